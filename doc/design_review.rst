@@ -1,0 +1,136 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had no part in it and who read only the
+requirements and the plan. Each row gives a case that failed on the plan, the fix now in the design,
+and the test or run that covers it. Rows 14 to 17 come from a second reading of the plan and the
+requirements. Bench runs are named as ``partition:RUN`` (``tb/mirror_partition_tb.sv``) and ``top:RUN``
+(``tb/mirror_top_tb.sv``); Murphi models are in ``murphi/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - With a queue owned by one link until its copy's last write, two first cells for one queue in
+       one cycle interleave two copies, the hand-over idles the queue for about nine cycles (646 to
+       1,488 cells per 1,000 cycles for short copies, about 100 with one queue), and a stalled owner
+       blocks the others.
+     - serious
+     - No ownership. The top builds each copy's chain with addresses from the credits, every write
+       carries its next pointer, and the last cell appends the whole copy to its queue.
+     - ``murphi/link_merge.m``; ``top:workload``, ``top:one_queue``, ``top:one_cell``, ``top:spread``
+       at 1,960 cells per 1,000 cycles or more
+   * - 2
+     - An output FIFO of five cells is held 11 to 13 cycles a slot, so one partition sends only
+       385 to 455 cells per 1,000 cycles against 490.
+     - serious
+     - Six cells, with the loop counted edge by edge in the interface specification, and the
+       top's queue of announced cells as deep.
+     - ``partition:release`` (``release_peak_cells_per_kcycle``); ``top:one_partition``
+   * - 3
+     - A chain walk that addresses its next read from the link table's output follows another
+       chain after a tap write or an idle cycle in between, because the output does not hold.
+     - serious
+     - Every read's pointer is saved in a register, and a read after an interruption is addressed
+       from that register.
+     - ``partition:release_loaded``; ``murphi/cell_pipeline.m`` with lost macro cycles
+   * - 4
+     - With the free pool empty, a tracker entry allocated without a cell keeps its last copy's
+       head and frees another copy's cells on a drop, and a cell taken without a successor orphans
+       the rest of its copy. The sustained workload empties the pool in ordinary operation.
+     - serious
+     - A copy is admitted only with a cell reserved for its first beat, every entry field is
+       written at allocation, and a copy without a successor ends at the last stored beat, marked
+       bad and counted.
+     - ``partition:exhaust``; ``murphi/cell_pipeline.m`` at four cells
+   * - 5
+     - With the whole top on scan phase 0, that phase shifts about 23,500 flops against 16,000 on
+       the others, which defeats the staggering.
+     - serious
+     - Each link slice runs on its partition's clock. Only the merge scheduler, the write ports and
+       the register port use phase 0.
+     - scan script's flops per phase; shift simulation on all four phases
+   * - 6
+     - With the clock entering on the west edge, an 850 um trunk puts the east write-port
+       registers 130 to 420 ps late against the 550 ps output budget.
+     - serious
+     - Clock pins at the middle of the north edge, the top's tree rooted at the die's centre, the
+       write-port registers within about 300 ps of the mean arrival and the partitions balanced to it.
+     - sign-off timing of ``sbuf*`` and ``tap*`` at SS and FF; own skew script
+   * - 7
+     - Two credits to one link in consecutive cycles overlap its beats on ``lnk_data`` and in the
+       first-half register.
+     - minor
+     - At most one credit per link every two cycles.
+     - assertion in ``mirror_link_transmitter``; ``partition:smoke`` credit checks
+   * - 8
+     - Two copies of one frame with different truncations share cells, so a per-cell end flag,
+       byte count or bad mark describes only one of them.
+     - minor
+     - A copy's end, last byte count and bad mark come from its tracker entry.
+     - ``partition:verdicts``
+   * - 9
+     - A released and a dropped copy of one frame can each drop a reference to one cell in the
+       same cycle. A single decrement then holds the cell forever.
+     - minor
+     - A count falls by 0, 1 or 2 in one cycle.
+     - ``partition:verdicts``; ``murphi/cell_pipeline.m``
+   * - 10
+     - A register write to a sampler word between a counter read and its write-back is overwritten
+       by the tap's update.
+     - minor
+     - Register writes join the counter forwarding compare, or merge into the same session's
+       update.
+     - ``partition:config``
+   * - 11
+     - A link is 274 wires, not 272, so the spine was sized on the wrong figure.
+     - minor
+     - Corrected, and 120 um still holds.
+     - top floorplan run (global route overflow)
+   * - 12
+     - The reserved third of M6 as one 35 um band over the staging macros leaves their centre
+       about 1% of IR drop from an M6 strap.
+     - minor
+     - Three bands of about 11.5 um.
+     - partition IR in func and shift; ``scripts/check_floorplan.py``
+   * - 13
+     - The platform's fakeram models OR each write into the old word and its 64x64 register-file
+       model has one port, so a reused cell reads back wrong.
+     - minor
+     - Own macro models in ``models/``, used by the wrappers in simulation.
+     - every partition run reuses cells; ``partition:workload`` reuses each at least twice
+   * - 14
+     - A released copy keeps its tracker entry until its last cell is sent. Behind one 141-cell copy
+       (282 cycles), 64-byte frames with every third kept fill 32 entries in 93 cycles, and about 60
+       copies are refused while only three await a verdict.
+     - serious
+     - A released copy moves to a release queue of 64 copies and frees its entry at once. The entry
+       waits only while that queue is full.
+     - ``partition:release_loaded``
+   * - 15
+     - Partly written copies can hold every shared-buffer address. With 1,024 cells for the mirror
+       and eight links on 141-cell copies, 127 cells each take all addresses and nothing finishes.
+     - serious
+     - The interface requires at least 2,048 cells for the mirror (eight open copies of 256) and at
+       most 16 unused credits per port, matched to the top's pool of 32.
+     - ``murphi/link_merge.m``; ``top:min_pool``
+   * - 16
+     - A chain walk that reads only from the saved pointer reads one cell every two cycles, so with
+       a third of beats kept the walk gets 333 cells per 1,000 cycles, not 500.
+     - serious
+     - When the previous cycle read this walk's cell, the next read is addressed from the link
+       table's output. The saved pointer serves only after an interruption.
+     - ``partition:release_loaded`` (``release_loaded_cells_per_kcycle``)
+   * - 17
+     - With one credit per cycle and an empty pool, a first cell that needs two addresses is passed
+       over every cycle by one-cell copies, so its link starves.
+     - serious
+     - When the turn reaches a link that lacks only addresses, the turn stays there and the arriving
+       addresses are kept for it.
+     - ``murphi/link_merge.m``; ``top:trickle``

@@ -1,0 +1,243 @@
+Egress mirror and sampler
+=========================
+
+The mirror takes copies of selected frames from the eight egress pipes of a 3.2 Tb/s cut-through
+switch and writes them into the shared packet buffer for the analyzer queues. In cut-through a frame
+is already leaving its port before the ingress MAC has checked its FCS, so a copy is cut from the
+egress stream while it passes and held until the pipe's late verdict. A good copy is released, and a
+bad one is dropped or released with its last cell marked bad, as its session says.
+
+The block is built in ASAP7 for 1.0 GHz at the slow corner (SS, 0.63 V, 100 C). It has eight copies of
+one hardened partition, ``mirror_partition``, one per egress pipe, and a top level, ``mirror_top``, that
+merges the partitions' links into two 512-bit shared-buffer write ports and hosts the register port.
+The ports, registers and protocols are specified in ``interface.rst``. This document explains how the
+design meets them, and derives its sizes and margins.
+
+Partition
+---------
+
+Each cycle the partition takes one 576-bit beat from its pipe: 512 data bits and 64 sideband bits
+with start, end, byte count, a 16-bit frame tag and two session slots. A frame can belong to one
+session in each of two tables, so it can give two copies, each with its own truncation, analyzer
+queue, sample period and policy.
+
+Beat pipeline
+~~~~~~~~~~~~~
+
+Every port is registered at the pin. We count stages from that register:
+
+=====  ==================================================================================
+stage  work
+=====  ==================================================================================
+P0     tap and verdict registered at the pins
+P1     start beat: the two session numbers address both descriptor macros and both
+       sampler read ports
+P2     descriptors and sampler words arrive; 1-in-N decision per slot, with forwarding of the
+       word written in the cycle before; admission (a reserved cell and a free tracker entry);
+       sampler word written back
+P3     the beat takes its reserved cell and reserves a successor when a copy continues; staging
+       write of 512 bits, link-table write of the next pointer, reference count set
+=====  ==================================================================================
+
+The staging macros store the beat at the edge that ends P3, four edges after the port register, so a
+beat is in the staging buffer one cycle inside the five allowed. The pipe may give a verdict six
+cycles after a frame's end beat. The end beat updates its copies' tracker entries at the end of P3,
+and the verdict is compared in the cycle after its own port register, so every entry has seen its
+frame's end two cycles before the earliest verdict can match it.
+
+Memories
+~~~~~~~~
+
+Nine macros serve each partition, 72 in the block. Each sits behind a wrapper in ``rtl/common``, and
+simulation uses the project's own macro models in ``models/``, because the platform's models OR each
+write into the old word and its 64x64 register-file model has a single port.
+
+==========================  ==================  =====  ===========================================
+function                    macro               count  use
+==========================  ==================  =====  ===========================================
+staging buffer              fakeram_256x128     4      one cell is one address in all four; S0
+                                                       holds bits 127:0, S1 383:256, S2 255:128,
+                                                       S3 511:384
+cell link table             fakeram7_256x34     1      next cell in bits 7:0, other bits 0
+session descriptors         fakeram7_64x28      2      one per slot, single port
+sampler words               fakeregfile_64x64   2      one per slot, one read and one write port
+==========================  ==================  =====  ===========================================
+
+Writes from the tap have priority on every macro because the tap cannot be stalled. Register
+accesses and chain walks use the cycles that the tap leaves. A macro's output does not hold across an
+idle cycle or another access, so a value that is needed later is registered.
+
+The staging buffer and link table are written once for each kept beat, in the same cycle. The next
+pointer is known then because the successor cell is reserved from the prefetch queue in that cycle.
+
+Cells and reference counts
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A 256-bit free bitmap and two bits of reference count per cell are flops. The bitmap is searched a
+group at a time into a small prefetch queue, so allocation takes a cell from the queue head and never
+waits on a 256-bit search. The queue refills one cell per cycle, as fast as the tap can take them.
+
+A cell that two copies cover is stored once with a count of two. Each sent or dropped reference
+lowers the count. A released copy's send and a dropped copy's walk can meet on one cell in one
+cycle, so a count can fall by two at once. The cell returns to the bitmap at zero.
+
+Copy tracker
+~~~~~~~~~~~~
+
+The tracker has ``TRACKER_DEPTH`` entries. An entry is allocated at a copy's start beat, and only when
+a cell is reserved for that beat, and every field is written then: tag, slot, queue, policy, head and
+last cell, last-cell byte count, cut flag and state. The copy's end, its last byte count and its bad
+mark always come from the entry. The link table cannot hold them because two copies of one frame with
+different truncations share cells.
+
+The registered verdict is compared with the tag of every entry in one cycle. A match moves the copy
+to the release queue (a good verdict, or a bad one under the mark policy) or to the drop queue (a bad
+verdict under the drop policy), and frees the entry. Only copies that still await a verdict occupy
+the tracker. The release queue holds 64 copies. While it is full a released copy keeps its entry.
+
+Release engine and link
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The release engine takes copies from the release queue in order and walks each chain from head to
+last cell. In each cycle without a tap write, and with an output FIFO slot free, it reads the link
+table and the four staging macros at one address. When the previous cycle read this walk's cell,
+the next address comes straight from the link table's output, so a walk reads one cell per cycle.
+After an interruption the walk restarts from the pointer that was registered after the last read.
+The drop walk reads only the link table and shares its port under the same rule.
+
+Released cells wait in an output FIFO of six cells. Each is announced to the top, which answers with
+a credit, and is sent as two 256-bit beats. A FIFO slot is held for eleven cycles from its read to its
+second beat (the loop table in ``interface.rst``). At one cell per two cycles, six slots keep the link
+busy, so a partition alone sends 500 cells per 1,000 cycles, above the 490 required.
+
+Session lookup and sampler
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``mirror_session`` owns both descriptor macros and both sampler macros. A start beat reads them in P1 and
+decides in P2. Start beats of one session can follow each other in consecutive cycles, while the word
+of the first is still being written back, so the word written in the previous cycle is forwarded into
+the decision. A register write to a sampler word joins the same forwarding. It is applied in a cycle
+without a tap update on that table, or merged into an update of the same session. After a core reset
+the unit clears all four tables in 64 cycles.
+
+Top
+---
+
+The top holds the eight partitions, one link slice for each, the merge scheduler, the address pool,
+the two write ports and the register port.
+
+A link slice has two register stages each way between its partition's pins and the scheduler, and the
+256-bit register that holds a cell's first half. It runs on its partition's clock in every mode. All
+links have the same stages, so a cell is written exactly nine cycles after its grant and every copy's
+cells stay in order without a receive buffer.
+
+The merge scheduler keeps a queue of announced cells for each link, as deep as the partition's FIFO.
+Each cycle it grants up to two cells, one for each write port with an unused credit, in round-robin
+order, and a link at most once in two cycles. Each credit from the buffer manager gives one free
+shared-buffer address. A copy's first cell takes its own address and, unless it is also the last, its
+successor's, and each later cell reserves its successor's, so every write carries its next pointer and
+the last cell can append the whole copy to its queue. Copies therefore interleave freely on both ports
+and no queue is held by one link. When the turn reaches a link that lacks only addresses, the turn
+stays there until it is served, so a first cell that needs two addresses is not starved by one-cell
+copies when credits arrive one at a time.
+
+The register port runs on ``reg_clk``. Its request is a level that crosses into ``clk`` through a
+synchronizer while the address and data stay still, and its completion crosses back the same way.
+The ``clk`` side performs the access on the partitions' configuration bus, to one partition or to all.
+
+Clocks, modes and resets
+------------------------
+
+=========  ============================  ==============  ======================================
+mode       clocks                        ``test_mode``   ``scan_en``
+=========  ============================  ==============  ======================================
+func       ``clk`` 1.0 ns, ``reg_clk``   0               0
+           10 ns, asynchronous
+shift      ``scan_clk0..3`` 5.0 ns,      1               1
+           edges at 0, 1.25, 2.5, 3.75
+capture    as shift                      1               0
+=========  ============================  ==============  ======================================
+
+In the test modes, clock muxes at the top drive each partition from one scan phase: partitions 0 and
+6 from phase 0, 1 and 7 from phase 1, 2 and 4 from phase 2, 3 and 5 from phase 3. The two partitions
+of a phase sit in different rows and columns. The merge scheduler, write ports and register port use
+phase 0. Staggering the phases spreads the shift current of about 80,000 flops over four edges per
+period.
+
+``rst_n`` and ``reg_rst_n`` are asserted asynchronously and released through a synchronizer on each clock
+root. ASAP7 scan flops have no asynchronous reset, so all logic resets synchronously from its
+synchronizer's output. Each partition has its own synchronizer, and so does each link slice.
+
+Floorplan
+---------
+
+Partition
+~~~~~~~~~
+
+The partition is a rectangle of about 2:1 with its tap edge north in its own frame and its spine
+edge south. Cells and macros fill 52% of the core. The macros take about 6,640 um2
+(four 16.72 x 84 um staging macros, a 8.93 x 42 um link table, two 14.63 x 6 um descriptor macros and
+two 8.36 x 28 um sampler macros), and the first synthesis gives the cell area, which together set the
+core at about 208 x 104 um.
+
+The four staging macros form two mirrored pairs, each with its pin edge facing a data lane: S0 (MY)
+and S1 (R0) around lane A, S2 (MY) and S3 (R0) around lane B. Lane A carries tap bits 127:0 and
+383:256 in and link bits 127:0 out, lane B tap bits 255:128 and 511:384 and link bits 255:128. The tap
+pins of a slice sit straight above its lane and its link pins straight below it, so the two-beat link
+mux stays inside the lane. Control (session lookup, sampler, tracker, allocator, release) sits between
+the pairs, with the five small macros pin side inward and the tracker near the verdict pins.
+
+The partition routes M1 to M6. One third of its M6 tracks, three horizontal bands of about 11.5 um
+over the macro rows, carry no partition wire or strap and stay open in its abstract for the chip's
+egress buses. Three bands rather than one keep every macro within reach of an M6 strap: one band of
+35 um would leave the staging macros' centre about 1% of drop from the nearest strap, the whole
+partition share.
+
+Top
+~~~
+
+Two rows of four partitions, the upper row R0 with its tap edge on the die's north edge and the lower
+row MX with its tap edge south, face a spine between them. The channels between partitions are 10 um,
+within the 12 um limit. The spine is sized from the wires that cross it between columns 2 and 3: six
+links of 274 wires, configuration and scan, about 1,900. On M4 and M6, the spine's horizontal layers
+above the cell rows, 120 um gives about 4,400 tracks, so the crossing uses under half. The die is
+therefore about 4 x 208 + 3 x 10 + 20 = 882 um wide and 2 x 104 + 120 + 4 = 332 um tall.
+
+The merge scheduler and write-port registers sit at the spine's east end next to the write ports, and
+the register port and test pins at its west end. The clock pins enter at the middle of the north edge,
+in the channel between columns 1 and 2, and the top's tree is rooted at the die's centre and runs along
+the spine. Port budgets count from the mean clock arrival at the top's registers, so the write-port
+registers must be clocked within about 300 ps of that mean, and the partitions' registers are balanced
+to it.
+
+The top routes to M7 and uses only M7 over the partitions. The supply comes from bumps at a 50 um pitch
+on M9, through an M8 and M9 mesh and M7 straps, down to the partitions' M6 straps.
+
+Budgets
+-------
+
+=====================================  =======================================================
+item                                   figure
+=====================================  =======================================================
+instances                              partition about 25,000 (ceiling 50,000), top about
+                                       16,000 (ceiling 32,000), 216,000 in all
+static IR drop at the workload's       partition 0.8%, top 1.6%, so 1.0% and 2.0% at 1.25 times
+power                                  that power: 3% in all
+Vt mix                                 SLVT at most 32% of cells, LVT free
+scan                                   chains of at most 280 flops (the limit is 300), 40 per
+                                       partition and 40 for the top
+timing                                 SS with 5% OCV for setup, FF for hold, uncertainty 30 ps
+                                       setup and 10 ps hold in every mode
+throughput                             top 1,960 cells or more per 1,000 cycles under the
+                                       sustained workload; a partition alone 490 or more
+=====================================  =======================================================
+
+The partition's boundary budgets follow from the top's. A tap or verdict bit reaches the top's port
+450 ps after the clock and crosses at most a few micrometres of top wiring to the partition pin
+below it, so the partition allows 550 ps. The link and configuration pins face the top's spine
+registers, a few tens of micrometres away, and get 400 ps each way. Every partition port is
+registered at the pin, so 400 ps leaves about 550 ps for the wire and the top's register.
+
+A top write-port budget of 550 ps at 1.0 GHz leaves 450 ps, less 30 ps of uncertainty, for the
+write-port register's clock-to-output and the path to the east edge, so those registers sit next to
+the port pins.
