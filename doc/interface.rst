@@ -234,7 +234,10 @@ Each ``creditK_valid`` pulse allows one write on port K and gives the mirror one
 ``creditK_addr``. The top pools the addresses of both ports. The buffer manager must follow two rules:
 
 * Credits sent on port K minus writes seen on port K must never exceed 16, so the top holds at most
-  32 unused addresses.
+  32 unused addresses. The manager gives each port 16 credits after reset and one more for each write
+  on that port, in the cycle after it sees the write. Each open copy keeps one address reserved for its
+  next cell, so a manager that allowed fewer than nine unused credits in all could leave eight open
+  copies with no address between them, and full rate needs the whole 16 on each port.
 * It must keep at least 2,048 shared-buffer cells for the mirror, counting those in the top, those
   written, and those not yet returned by the analyzers. A copy is at most 256 cells and each of the
   eight links builds at most one copy at a time, so with fewer cells every address can be held by

@@ -1,0 +1,48 @@
+include = "signoff/mirror_partition.limits.toml"
+design = "designs/mirror_partition.json"
+
+[files]
+synth = "build/partition/synth.v"
+odb = "build/partition/final.odb"
+gds = "build/partition/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mirror_partition.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mirror_partition.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/mirror_partition.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_256x34"
+model = ["models/fakeram7_256x34.v"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["models/fakeram7_64x28.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.v"]
+
+# Scan ports stand in the RTL with their outputs tied low; chains are stitched after placement
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped and stitched after placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the core reset is asserted asynchronously and released through mirror_reset_sync"
