@@ -53,8 +53,20 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=smoke"
-    ]
+      "+test=smoke",
+      "+test=workload",
+      "+test=one_queue",
+      "+test=one_cell",
+      "+test=spread",
+      "+test=one_partition",
+      "+test=trickle",
+      "+test=min_pool",
+      "+test=resets +seed=3",
+      "+test=random +seed=1",
+      "+test=verdicts +seed=2",
+      "+test=cuts +seed=4"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": "tb/mirror_model_pkg.sv",
@@ -62,7 +74,8 @@
     "fakeram_256x128",
     "fakeram7_256x34",
     "fakeram7_64x28",
-    "fakeregfile_64x64"
+    "fakeregfile_64x64",
+    "mirror_partition"
   ],
   "platform": "asap7",
   "flow": {

@@ -117,7 +117,7 @@ requirements. Bench runs are named as ``partition:RUN`` (``tb/mirror_partition_t
      - Partly written copies can hold every shared-buffer address. With 1,024 cells for the mirror
        and eight links on 141-cell copies, 127 cells each take all addresses and nothing finishes.
      - serious
-     - The interface requires at least 2,048 cells for the mirror (eight open copies of 256) and at
+     - The interface requires at least 2,048 cells for the mirror (the model gives 2,041 as the least) and at
        most 16 unused credits per port, matched to the top's pool of 32.
      - ``murphi/link_merge.m``; ``top:min_pool``
    * - 16

@@ -158,8 +158,8 @@ otherwise ``REFUSED_TRACKER``) and never appears on the link.
 
 When a beat is stored and some copy covers the following beat, a successor cell is reserved for it.
 If none is free, every copy that would continue is cut: it ends at the beat just stored, it is marked
-bad whatever its verdict, and it is counted in ``COPIES_CUT``. A frame longer than the free cells is
-therefore cut, never dropped silently.
+bad whatever its verdict, and it is counted in ``COPIES_CUT``. No later beat of that frame is stored.
+A frame longer than the free cells is therefore cut, never dropped silently.
 
 A stored beat is in the staging buffer at most four cycles after it is at the tap port.
 
@@ -169,7 +169,8 @@ Verdict
 ``verdict_valid`` carries one verdict for the frame with tag ``verdict_tag``, at most one per cycle.
 It must come at least six cycles after the cycle of the frame's end beat, and every frame gets
 exactly one verdict. The verdict applies to every admitted copy of that frame, in the cycle after it
-reaches the port. A verdict that matches no copy is ignored.
+reaches the port. A verdict matches only copies that still await one, so a copy of an older frame with
+the same tag is never released twice. A verdict that matches no copy is ignored.
 
 ============  =========  ===================================================
 verdict       policy     outcome
@@ -180,7 +181,8 @@ bad           drop (0)   the copy is dropped and its cells are freed
 ============  =========  ===================================================
 
 Released copies are sent in the order in which their verdicts arrived. For two copies of one frame
-released by one verdict, slot 0's copy goes first. A released copy leaves the tracker at once and waits
+released by one verdict, slot 0's copy goes first. A copy that waits for room in the release queue is
+never passed by a copy of a later verdict. A released copy leaves the tracker at once and waits
 in a release queue of 64 copies, so the tracker holds only copies that await a verdict. While the
 release queue is full, a released copy keeps its tracker entry until there is room. The full tap rate
 is kept while fewer than ``TRACKER_DEPTH`` copies await a verdict and cells are free.
@@ -240,8 +242,13 @@ Each ``creditK_valid`` pulse allows one write on port K and gives the mirror one
   copies with no address between them, and full rate needs the whole 16 on each port.
 * It must keep at least 2,048 shared-buffer cells for the mirror, counting those in the top, those
   written, and those not yet returned by the analyzers. A copy is at most 256 cells and each of the
-  eight links builds at most one copy at a time, so with fewer cells every address can be held by
-  partly written copies, none of which can finish.
+  eight links builds at most one copy at a time. An open copy that still needs an address holds at
+  most 255 (its written cells and its reserved successor), so with 8 x 255 = 2,040 cells or fewer
+  every address can be held by open copies, none of which can finish. The least pool that never
+  hangs is 2,041 cells, and 2,048 leaves a small margin.
+* It must keep sending credits while it is below its limit and has free addresses. The two ports'
+  limits must add up to at least nine (one more than the links), or a held turn can wait for an
+  address that no credit will bring.
 
 The merge scheduler grants up to two cells per cycle, one for each port that holds an unused credit,
 in round-robin order over the eight links, and a link at most once in two cycles. A grant takes the

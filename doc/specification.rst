@@ -120,6 +120,58 @@ the decision. A register write to a sampler word joins the same forwarding. It i
 without a tap update on that table, or merged into an update of the same session. After a core reset
 the unit clears all four tables in 64 cycles.
 
+Protocol models
+---------------
+
+Two Murphi models, run by ``make model`` outside CI, check the two protocols at the smallest sizes at
+which requests collide. ``murphi/link_merge.m`` holds two links, both write ports, one or two queues
+and four or five shared-buffer addresses, and checks the order of every copy's chain, that each
+address serves one live cell, the credit counts, one grant per link in two cycles and the absence of
+a stuck state. ``murphi/cell_pipeline.m`` runs the partition's cell pipeline cycle by cycle at three
+and four cells and two tracker entries, with the free bitmap, prefetch queue, reference counts, link
+table, release and drop queues and the output FIFO, and checks that no cell is freed while it is
+referenced or leaked, that a walk follows only its own chain and sends its cells in order, and that
+the pipeline drains.
+
+=====================  ================================================  ========  =====  ==============
+run                    configuration                                     states    time   result
+=====================  ================================================  ========  =====  ==============
+link_merge             2 links, 1 queue, copies of 1 to 3 cells,         675,868   31 s   pass
+                       5 addresses, 2 credits a port
+link_merge_queues      2 queues, copies of 1 or 2 cells, 4 addresses     588,220   23 s   pass
+link_merge_addresses   4 addresses                                       about     3 s    deadlock, as
+                                                                         100,000          required
+link_merge_credits     1 credit a port                                   about     0 s    deadlock, as
+                                                                         10,000           required
+cell_pipeline          3 cells, with the drain check                     34,597    33 s   pass
+cell_pipeline_four     4 cells, without the drain check                  601,435   235 s  pass
+=====================  ================================================  ========  =====  ==============
+
+The link model fixed two rules of the interface. With N links and copies of at most C cells the
+mirror needs N(C - 1) + 1 addresses, not N x C: at four addresses two links each write a first cell
+and reserve a successor, and both next cells then need an address that nobody can free. That gives
+2,041 for the block, so the required 2,048 holds. The ports' credit limits must also add up to at
+least N + 1, because a held turn can otherwise wait for an address while both ports sit at their
+limit. With the turn held, no link is passed more than N - 1 times. Without the rule of one grant per
+link in two cycles a link is granted while its previous beats are still in flight.
+
+The pipeline model found no fault in the plan. Each of its rules was taken out once to show that it is
+needed, and each counterexample is a testbench case: without the pointer register a walk that stalls
+one cycle for FIFO room reads a link-table output that no longer holds, so the register serves after
+any stall and not only after a tap write; without the decrement by two, mark and drop copies of one
+frame with a bad verdict leave a cell held forever; admission without a reserved cell leaves a copy
+with no head; and a field not written at allocation is read at the verdict. Writing the model also
+fixed these rules: a verdict matches only entries that still await one; copies enter the release
+queue in verdict order and a waiting copy is never passed; the tap has first claim on the link table
+and, of the two walks, the one that did not read in the last cycle goes next; a freed cell is in the
+bitmap at the end of its cycle and in the prefetch queue one cycle later; a cut ends every copy that
+would continue and no later beat of that frame is stored.
+
+The models leave out the sampler, descriptors, byte counts, data, reset and the register port. Delays
+are shortened to the least that keeps every overlap, the top may take a cell every cycle, and the
+link model checks for stuck states rather than proving that every cell is written, because the
+liveness run did not finish in 31 minutes.
+
 Top
 ---
 
