@@ -9,6 +9,7 @@
     "rtl/common/mirror_sampler_ram.sv",
     "rtl/partition/mirror_session_slot.sv",
     "rtl/partition/mirror_session.sv",
+    "rtl/partition/mirror_lowest_one.sv",
     "rtl/partition/mirror_cell_allocator.sv",
     "rtl/partition/mirror_copy_tracker.sv",
     "rtl/partition/mirror_release_engine.sv",
@@ -40,8 +41,20 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=smoke"
-    ]
+      "+test=smoke",
+      "+test=workload",
+      "+test=release",
+      "+test=release_loaded",
+      "+test=verdicts",
+      "+test=exhaust",
+      "+test=config",
+      "+test=resets",
+      "+test=long_frames",
+      "+test=random +seed=1",
+      "+test=random +seed=2 +mix=heavy",
+      "+test=registers"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": "tb/mirror_model_pkg.sv",

@@ -9,6 +9,7 @@
     "rtl/common/mirror_sampler_ram.sv",
     "rtl/partition/mirror_session_slot.sv",
     "rtl/partition/mirror_session.sv",
+    "rtl/partition/mirror_lowest_one.sv",
     "rtl/partition/mirror_cell_allocator.sv",
     "rtl/partition/mirror_copy_tracker.sv",
     "rtl/partition/mirror_release_engine.sv",

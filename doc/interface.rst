@@ -374,8 +374,8 @@ reset          minimum length               effect
 
 After ``rst_n`` rises, each partition clears both descriptor tables and both sampler tables in an init
 walk of 64 cycles, so every session is disabled and every sampler word is 0. ``STATE`` bit 0 reads 1
-once this is done. A frame whose start beat reaches the port within 70 cycles after ``rst_n`` rises is
-not mirrored and its verdict is ignored. Every frame from the 80th cycle on is mirrored, and one in
+once this is done. A frame whose start beat reaches the port within 64 cycles after ``rst_n`` rises is
+not mirrored and its verdict is ignored, because the walk starts two or three cycles after the rise. Every frame from the 80th cycle on is mirrored, and one in
 between may be either.
 
 While its logic is in reset no port accepts a transfer: taps and verdicts are ignored, no credit is

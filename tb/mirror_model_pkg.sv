@@ -13,7 +13,7 @@ package mirror_model_pkg;
   localparam int CREDIT_TO_BEAT = 2;
   localparam int CREDIT_MIN_SPACING = 2;
   localparam int RESET_MIN_CYCLES = 8;
-  localparam int INIT_QUIET_CYCLES = 70;
+  localparam int INIT_QUIET_CYCLES = 64;
   localparam int INIT_LIVE_CYCLES = 80;
 
   // Partition registers
@@ -246,7 +246,7 @@ package mirror_model_pkg;
                        frame, slot, tag, descriptor.queue, cells, last_bytes);
     endfunction
 
-    // Empty when the received copy is this copy as the spec gives it, complete or cut
+    // Empty when the received copy matches this one, whole or cut
     function string check(mirror_received_copy received);
       int count;
       int expected_bytes;
@@ -329,7 +329,7 @@ package mirror_model_pkg;
       end
     endfunction
 
-    // Expected read data; known is 0 where only the hardware can tell
+    // Expected read data, with known cleared where only the hardware can tell
     function logic [31:0] read(logic [9:0] address, output bit known);
       int slot;
       int session;
@@ -419,7 +419,7 @@ package mirror_model_pkg;
       missed = 0;
     endfunction
 
-    // A core reset discards every copy; frames from first_frame on are live
+    // A core reset discards every copy, and frames from first_frame on are live
     function void discard(int unsigned first_frame);
       foreach (awaiting[index]) begin
         awaiting[index].state = COPY_DISCARDED;
@@ -576,10 +576,6 @@ package mirror_model_pkg;
       end
       next_release = release_order.size();
       return result;
-    endfunction
-
-    function int unsigned outstanding();
-      return awaiting.size() + release_order.size() - next_release;
     endfunction
   endclass
 
