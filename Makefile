@@ -15,11 +15,42 @@ THREADS ?= 8
 -include tb/top.mk
 -include murphi/model.mk
 
-.PHONY: help ci ci-function ci-flow ci-early ci-floorplan signoff
+.PHONY: help ci ci-function ci-function-partition ci-function-top ci-flow ci-early ci-early-partition ci-early-top ci-floorplan signoff
 
 help:
 	@echo "make ci          checks run by CI (function, flow to global placement, early sign-off, floorplan rules)"
 	@echo "make model       Murphi models of the link and the cell pipeline (outside CI)"
 	@echo "make signoff     every level from a clean checkout to GDS, then signoff and the own scripts"
 
-ci: ci-function ci-flow ci-early ci-floorplan
+# CI runs the function checks of both levels, the partition flow to global placement, the early
+# sign-off of both levels and the floorplan rules; make -j runs the independent parts side by side.
+CI_OUT := build/ci
+SIGNOFF_JOBS ?= 3
+
+ci:
+	$(MAKE) -j 4 ci-function-partition ci-function-top ci-early ci-floorplan
+	@echo "ci: every check passed"
+
+ci-function: ci-function-partition ci-function-top
+
+ci-function-partition:
+	signoff run signoff/mirror_partition.toml --only lock,design,bench,coverage,mutants \
+	  --out $(CI_OUT)/partition_function -j $(SIGNOFF_JOBS)
+
+ci-function-top:
+	signoff run signoff/mirror_top.toml --only lock,design,bench,coverage,mutants \
+	  --out $(CI_OUT)/top_function -j $(SIGNOFF_JOBS)
+
+ci-flow: partition-place
+
+ci-early: ci-early-partition ci-early-top
+
+ci-early-partition: partition-place
+	signoff run signoff/mirror_partition.toml --early build/partition/place.odb \
+	  --out $(CI_OUT)/partition_early -j $(SIGNOFF_JOBS)
+
+ci-early-top: top-synth
+	signoff run signoff/mirror_top.toml --early build/top/synth.v \
+	  --out $(CI_OUT)/top_early -j $(SIGNOFF_JOBS)
+
+ci-floorplan: partition-check

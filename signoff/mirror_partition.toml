@@ -18,6 +18,29 @@ sdc = ["constraints/mirror_partition.sdc"]
 name = "capture"
 sdc = ["constraints/mirror_partition.sdc"]
 
+# Partition budgets, derived from the top's in the specification
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.40]
+output_ns = [0.0, 0.40]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "tap*"
+input_ns = [0.0, 0.55]
+
+[[timing.port]]
+name = "verdict*"
+input_ns = [0.0, 0.55]
+
+# The tester shifts the chains at 40% of the scan period
+[[timing.port]]
+name = "scan_*"
+modes = ["shift", "capture"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["models/fakeram_256x128.v"]

@@ -19,6 +19,26 @@ sdc = ["constraints/mirror_top.sdc"]
 name = "capture"
 sdc = ["constraints/mirror_top.sdc"]
 
+# Port environment of the top
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+# The tester drives and samples every port at 40% of the scan period
+[[timing.port]]
+name = "*"
+modes = ["shift", "capture"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+# Nothing outside uses the chains in functional mode
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.0]
+output_ns = [0.0, 0.0]
+
 # Hardened partition, eight copies
 [[macro]]
 name = "mirror_partition"

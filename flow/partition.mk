@@ -1,0 +1,96 @@
+# mirror_partition flow through global placement
+
+PARTITION_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+PARTITION_BUILD ?= $(PARTITION_ROOT)/build/partition
+PARTITION_SETTINGS ?= $(PARTITION_ROOT)/flow/partition_settings.tcl
+PARTITION_SDC ?= $(PARTITION_ROOT)/constraints/mirror_partition.sdc
+PARTITION_DESIGN ?= $(PARTITION_ROOT)/designs/mirror_partition.json
+
+# Synthesis reads the design's files without the macro models, which the Liberty views replace
+ifndef PARTITION_RTL
+PARTITION_RTL := $(shell python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print(" ".join(sys.argv[2] + "/" + f for f in d["files"] if not f.startswith("models/")))' $(PARTITION_DESIGN) $(PARTITION_ROOT))
+endif
+
+PARTITION_FLOW := $(PARTITION_ROOT)/flow
+PARTITION_REPORTS := $(PARTITION_BUILD)/reports
+PARTITION_LOGS := $(PARTITION_BUILD)/logs
+PARTITION_ENV := PARTITION_SETTINGS=$(PARTITION_SETTINGS) PARTITION_BUILD=$(PARTITION_BUILD) PARTITION_SDC=$(PARTITION_SDC)
+PARTITION_IMAGE_RUN := QT_QPA_PLATFORM=offscreen openroad -gui -no_init -exit $(PARTITION_FLOW)/partition_image.tcl
+
+PARTITION_SYNTH_INPUTS = $(PARTITION_RTL) $(PARTITION_SETTINGS) $(PARTITION_FLOW)/partition_synth.tcl
+PARTITION_FLOORPLAN_INPUTS = $(PARTITION_BUILD)/synth.v $(PARTITION_SETTINGS) $(PARTITION_SDC) \
+  $(addprefix $(PARTITION_FLOW)/,partition_floorplan.tcl partition_checks.tcl partition_scan.tcl \
+  partition_macros.tcl partition_pins.tcl partition_bands.tcl partition_pdn.tcl)
+PARTITION_PLACE_INPUTS = $(PARTITION_BUILD)/floorplan.odb $(PARTITION_SETTINGS) $(PARTITION_SDC) \
+  $(PARTITION_FLOW)/partition_place.tcl $(PARTITION_FLOW)/partition_checks.tcl
+
+.PHONY: partition-synth partition-floorplan partition-place partition-check partition-check-bad partition-clean partition-inputs-changed
+
+partition-synth: $(PARTITION_BUILD)/synth.v
+partition-floorplan: $(PARTITION_BUILD)/floorplan.odb $(PARTITION_REPORTS)/floorplan.png
+partition-place: $(PARTITION_BUILD)/place.odb $(PARTITION_REPORTS)/place.png
+
+# A stage is redone when the content of its inputs changes, not their dates.
+# Each stamp holds the hashes of its inputs and is rewritten only when they differ.
+define partition_stamp
+	@mkdir -p $(@D)
+	@sha256sum $(1) > $@.new
+	@echo "$(PARTITION_RTL)" | sha256sum >> $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+$(PARTITION_BUILD)/synth.stamp: partition-inputs-changed
+	$(call partition_stamp,$(PARTITION_SYNTH_INPUTS))
+
+$(PARTITION_BUILD)/floorplan.stamp: $(PARTITION_BUILD)/synth.v partition-inputs-changed
+	$(call partition_stamp,$(PARTITION_FLOORPLAN_INPUTS))
+
+$(PARTITION_BUILD)/place.stamp: $(PARTITION_BUILD)/floorplan.odb partition-inputs-changed
+	$(call partition_stamp,$(PARTITION_PLACE_INPUTS))
+
+$(PARTITION_BUILD)/synth.v: $(PARTITION_BUILD)/synth.stamp
+	@mkdir -p $(PARTITION_LOGS)
+	$(PARTITION_ENV) PARTITION_RTL="$(PARTITION_RTL)" yosys -q -l $(PARTITION_LOGS)/synth.log -c $(PARTITION_FLOW)/partition_synth.tcl \
+	  || { rm -f $@; tail -20 $(PARTITION_LOGS)/synth.log; exit 1; }
+	@cat $(PARTITION_REPORTS)/synth_cells.txt
+
+$(PARTITION_BUILD)/floorplan.odb: $(PARTITION_BUILD)/floorplan.stamp
+	@mkdir -p $(PARTITION_LOGS)
+	$(PARTITION_ENV) openroad -no_init -exit -log $(PARTITION_LOGS)/floorplan.log $(PARTITION_FLOW)/partition_floorplan.tcl > /dev/null \
+	  || { rm -f $@; tail -20 $(PARTITION_LOGS)/floorplan.log; exit 1; }
+
+$(PARTITION_BUILD)/place.odb: $(PARTITION_BUILD)/place.stamp
+	@mkdir -p $(PARTITION_LOGS)
+	$(PARTITION_ENV) openroad -no_init -exit -log $(PARTITION_LOGS)/place.log $(PARTITION_FLOW)/partition_place.tcl > /dev/null \
+	  || { rm -f $@; tail -20 $(PARTITION_LOGS)/place.log; exit 1; }
+	@cat $(PARTITION_REPORTS)/place_summary.txt
+
+$(PARTITION_REPORTS)/%.png: $(PARTITION_BUILD)/%.odb $(PARTITION_FLOW)/partition_image.tcl
+	PARTITION_IMAGE_DB=$< PARTITION_IMAGE=$@ $(PARTITION_IMAGE_RUN) > $(PARTITION_LOGS)/$*_image.log 2>&1 \
+	  || { rm -f $@; tail -5 $(PARTITION_LOGS)/$*_image.log; exit 1; }
+
+# Floorplan and scan rules on the placed design, then the known bad cases, each of which must fail
+PARTITION_CHECK := openroad -no_init -exit $(PARTITION_ROOT)/scripts/check_floorplan.tcl
+
+partition-check: $(PARTITION_BUILD)/place.odb partition-check-bad
+	CHECK_DB=$(PARTITION_BUILD)/place.odb CHECK_SETTINGS=$(PARTITION_SETTINGS) $(PARTITION_CHECK)
+
+partition-check-bad: $(PARTITION_BUILD)/place.odb
+	@mkdir -p $(PARTITION_BUILD)/cases
+	CASE_DB=$(PARTITION_BUILD)/place.odb CASE_DEF=$(PARTITION_BUILD)/cases/misoriented.def CHECK_SETTINGS=$(PARTITION_SETTINGS) \
+	  openroad -no_init -exit $(PARTITION_ROOT)/tests/cases/floorplan_misoriented.tcl > $(PARTITION_LOGS)/case_generate.log 2>&1
+	@for case in misoriented layer; do \
+	  if [ $$case = misoriented ]; then \
+	    env="CHECK_DEF=$(PARTITION_BUILD)/cases/misoriented.def CHECK_SETTINGS=$(PARTITION_SETTINGS)"; \
+	  else \
+	    env="CHECK_DB=$(PARTITION_BUILD)/place.odb CHECK_SETTINGS=$(PARTITION_ROOT)/tests/cases/floorplan_layer_settings.tcl"; \
+	  fi; \
+	  if env $$env $(PARTITION_CHECK) > $(PARTITION_LOGS)/case_$$case.log 2>&1; then \
+	    echo "check_floorplan passed the bad case $$case"; exit 1; \
+	  else \
+	    echo "check_floorplan rejects the bad case $$case: $$(grep -m1 'FAIL' $(PARTITION_LOGS)/case_$$case.log)"; \
+	  fi; \
+	done
+
+partition-clean:
+	rm -rf $(PARTITION_BUILD)
