@@ -150,9 +150,23 @@ module mirror_cell_allocator
     end
   end
 
+  // The place of a new cell is decoded from the registered count for each number of cells taken,
+  // and the late take picks one.
+  logic [PREFETCH_DEPTH-1:0] push_place;
+
+  always_comb begin
+    for (int index = 0; index < PREFETCH_DEPTH; index++) begin
+      case (cell_take)
+        2'd1: push_place[index] = prefetch_count == 3'(index + 1);
+        2'd2: push_place[index] = prefetch_count == 3'(index + 2);
+        default: push_place[index] = prefetch_count == 3'(index);
+      endcase
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int index = 0; index < PREFETCH_DEPTH; index++) begin
-      if (push && kept == 3'(index)) begin
+      if (push && push_place[index]) begin
         prefetch[index] <= push_cell;
       end else if (index + 2 < PREFETCH_DEPTH && cell_take == 2'd2) begin
         prefetch[index] <= prefetch[index + 2];
@@ -195,27 +209,26 @@ module mirror_cell_allocator
 
   // A count is only ever 0, 1 or 2 and never falls below zero, so the update is written per bit:
   // one reference lost moves 2 to 1 and 1 to 0, two lost move 2 to 0.
-  always_comb begin
-    for (int index = 0; index < CELLS; index++) begin
-      freed[index] = (send_hit[index] & drop_hit[index]) | ((send_hit[index] | drop_hit[index]) & reference[index][0]);
-    end
-  end
+  for (genvar index = 0; index < CELLS; index++) begin : g_cell
+    logic lost_one;
+    logic lost_two;
 
-  always_ff @(posedge clk) begin
-    for (int index = 0; index < CELLS; index++) begin
+    assign lost_one = send_hit[index] | drop_hit[index];
+    assign lost_two = send_hit[index] & drop_hit[index];
+    assign freed[index] = lost_two | (lost_one & reference[index][0]);
+
+    always_ff @(posedge clk) begin
       if (!reset_n) begin
         reference[index] <= 2'd0;
       end else if (set_hit[index]) begin
         reference[index] <= reference_count;
-      end else if (send_hit[index] | drop_hit[index]) begin
-        reference[index] <= {1'b0, reference[index][1] & !(send_hit[index] & drop_hit[index])};
+      end else if (lost_one) begin
+        reference[index] <= {1'b0, reference[index][1] & !lost_two};
       end
     end
-  end
 
-  // Free bitmap
-  always_ff @(posedge clk) begin
-    for (int index = 0; index < CELLS; index++) begin
+    // Free bitmap
+    always_ff @(posedge clk) begin
       if (!reset_n) begin
         free_map[index] <= 1'b1;
       end else if (freed[index]) begin
@@ -228,13 +241,15 @@ module mirror_cell_allocator
 
   // Free count
   // A cell freed by a port reads zero in the next cycle, so the count looks at the registered port
-  // addresses then, and adds the result a cycle later. FREE_CELLS lags the pool by two cycles.
+  // addresses then, and adds the result a cycle later. Takes are registered too, so FREE_CELLS lags
+  // the pool by up to two cycles.
   logic       send_release_q;
   logic       drop_release_q;
   logic [7:0] send_cell_q;
   logic [7:0] drop_cell_q;
   logic       freed_send_q;
   logic       freed_drop_q;
+  logic [1:0] take_q;
   logic [8:0] free_count;
 
   always_ff @(posedge clk) begin
@@ -243,7 +258,9 @@ module mirror_cell_allocator
       drop_release_q <= 1'b0;
       freed_send_q <= 1'b0;
       freed_drop_q <= 1'b0;
+      take_q <= 2'd0;
     end else begin
+      take_q <= cell_take;
       send_release_q <= send_release;
       drop_release_q <= drop_release;
       freed_send_q <= send_release_q & (reference[send_cell_q] == 2'd0);
@@ -260,7 +277,7 @@ module mirror_cell_allocator
     if (!reset_n) begin
       free_count <= 9'(CELLS);
     end else begin
-      free_count <= free_count - {7'd0, cell_take} + {8'd0, freed_send_q} + {8'd0, freed_drop_q};
+      free_count <= free_count - {7'd0, take_q} + {8'd0, freed_send_q} + {8'd0, freed_drop_q};
     end
   end
 

@@ -88,9 +88,28 @@ module mirror_ingress
     p1_data <= tap_data;
   end
 
+  // Quiet window after reset
+  // The init walk ends about 64 cycles after rst_n rises, but frames must stay unmirrored for 70
+  // cycles and be mirrored from cycle 80 on. We wait SETTLE_CYCLES more, which puts the first
+  // mirrored start beat near cycle 75, clear of both ends.
+  localparam int SETTLE_CYCLES = 11;
+
+  logic [3:0] settle_q;
+  logic       live_q;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      settle_q <= 4'd0;
+      live_q <= 1'b0;
+    end else if (init_done && !live_q) begin
+      settle_q <= settle_q + 4'd1;
+      live_q <= settle_q == 4'(SETTLE_CYCLES - 1);
+    end
+  end
+
   // Session lookup
-  // A frame that starts before the init walk is complete gets no lookup, so it is never admitted.
-  assign lookup_valid = p1_valid & p1_start & init_done;
+  // A frame that starts before the quiet window ends gets no lookup, so it is never admitted.
+  assign lookup_valid = p1_valid & p1_start & live_q;
   assign lookup_slot_valid = p1_slot_valid;
   assign lookup_session0 = p1_session[0];
   assign lookup_session1 = p1_session[1];
