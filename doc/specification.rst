@@ -90,6 +90,12 @@ last cell, last-cell byte count, cut flag and state. The copy's end, its last by
 mark always come from the entry. The link table cannot hold them because two copies of one frame with
 different truncations share cells.
 
+``TRACKER_DEPTH`` was set after the first synthesis. At 32 entries the partition synthesized to
+54,866 instances and at 16 to 49,192, against an estimate of 25,000 and a ceiling of 50,000, so the
+design uses 16, the accepted value nearest the estimate. Sixteen entries are ample because a copy
+leaves the tracker at its verdict: with verdicts six cycles after the end beat, only the copies of
+the current frame and of the last few frames wait in it.
+
 The registered verdict is compared with the tag of every entry in one cycle. A match moves the copy
 to the release queue (a good verdict, or a bad one under the mark policy) or to the drop queue (a bad
 verdict under the drop policy), and frees the entry. Only copies that still await a verdict occupy
@@ -103,7 +109,10 @@ last cell. In each cycle without a tap write, and with an output FIFO slot free,
 table and the four staging macros at one address. When the previous cycle read this walk's cell,
 the next address comes straight from the link table's output, so a walk reads one cell per cycle.
 After an interruption the walk restarts from the pointer that was registered after the last read.
-The drop walk reads only the link table and shares its port under the same rule.
+The drop walk reads only the link table and shares its port under the same rule. Dropped copies wait
+in a drop queue of eight copies. The release walk has the link table first, unless six or more copies
+wait to be dropped, so that dropped copies cannot hold tracker entries for long while the link is
+busy.
 
 Released cells wait in an output FIFO of six cells. Each is announced to the top, which answers with
 a credit, and is sent as two 256-bit beats. A FIFO slot is held for eleven cycles from its read to its

@@ -3,7 +3,7 @@
 package mirror_pkg;
 
   // Copy tracker and queues
-  parameter int TRACKER_DEPTH = 32;
+  parameter int TRACKER_DEPTH = 16;
   parameter int TRACKER_COUNT_WIDTH = $clog2(TRACKER_DEPTH + 1);
   parameter int RELEASE_DEPTH = 64;
   parameter int RELEASE_COUNT_WIDTH = $clog2(RELEASE_DEPTH + 1);
