@@ -1,0 +1,5 @@
+run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,note
+p1,7002e7b,mirror_partition,global placement,-554.9,-652652.1,-10.1,not run,not run,8157.2,TRACKER_DEPTH 32; scan_en timed at 1 GHz in the flow
+p2,8cca64a,mirror_partition,global placement,145.3,0.0,-10.1,not run,not run,8076.0,scan_en at shift rate in the flow; 53892 cells
+p3,23a2d87,mirror_partition,global placement,117.9,0.0,-10.1,not run,not run,7294.0,TRACKER_DEPTH 16; 48454 cells; core 231.1 x 115.6 um at 52.2%
+t1,f03d787,mirror_top,global placement,-605.6,-50507.5,-30.4,not run,not run,8459,temporary 208 x 104 um partition abstract; scan_in wires unbuffered
