@@ -390,7 +390,8 @@ given to the mirror.
 Test modes
 ----------
 
-``test_mode`` is 0 in functional mode and 1 in the shift and capture modes, and is held static. With it
+``test_mode`` is 0 in functional mode and 1 in the shift and capture modes, and is held static. It
+changes only while both resets are asserted. With it
 set, clock muxes at the top drive partitions 0 and 6 from ``scan_clk0``, 1 and 7 from ``scan_clk1``, 2
 and 4 from ``scan_clk2``, and 3 and 5 from ``scan_clk3``. The top's link slice for partition P runs on
 partition P's clock, and the merge scheduler, write ports and register port run on ``scan_clk0``.

@@ -700,7 +700,8 @@ module mirror_top_tb;
   end
 
   // Register port monitor
-  always @(posedge reg_clk) begin
+  always begin
+    port_edge();
     if (reg_rst_n === 1'b0) reg_low_edges++;
     else reg_low_edges = 0;
     if (reg_monitor_on) begin
@@ -724,15 +725,21 @@ module mirror_top_tb;
     #(period_ns * 0.1 * 1ns);
   endtask
 
-  // With at_once set the request goes out at the current reg_clk edge, otherwise at the next one
+  // The register port runs on scan_clk0 in the test modes
+  task automatic port_edge();
+    if (test_mode) @(posedge scan_clk[0]);
+    else @(posedge reg_clk);
+  endtask
+
+  // With at_once set the request goes out at the current port edge, otherwise at the next one
   task automatic csr_access(input bit write, input logic [15:0] address, input logic [31:0] write_data,
                             input bit at_once, output logic [31:0] read_data, output bit completed);
     int waited;
     completed = 1'b0;
     read_data = '0;
     if (!at_once) begin
-      @(posedge reg_clk);
-      while (reg_rst_n !== 1'b1) @(posedge reg_clk);
+      port_edge();
+      while (reg_rst_n !== 1'b1) port_edge();
     end
     host_busy = 1'b1;
     host_abort = 1'b0;
@@ -745,7 +752,7 @@ module mirror_top_tb;
 
     waited = 0;
     forever begin
-      @(posedge reg_clk);
+      port_edge();
       if (host_abort || reg_rst_n !== 1'b1) begin
         after_edge();
         csr_req = 1'b0;
@@ -771,7 +778,7 @@ module mirror_top_tb;
 
     waited = 0;
     forever begin
-      @(posedge reg_clk);
+      port_edge();
       if (host_abort || reg_rst_n !== 1'b1 || csr_ack !== 1'b1) break;
       waited++;
       if (waited > CSR_TIMEOUT) begin
@@ -1156,6 +1163,11 @@ module mirror_top_tb;
     set_session(-1, 1, 2, 100, 4, 1, 1'b0);
     // Every partition passes over its first session 1 frame
     reg_write(BROADCAST | 16'h082, 32'h0000_0001);
+
+    // Sampler words of both tables
+    reg_write(BROADCAST | 16'(sampler_address(0, 1, 1'b1)), 32'h0123_4567);
+    reg_write(BROADCAST | 16'(sampler_address(1, 2, 1'b0)), 32'h89AB_CD00);
+    reg_write(BROADCAST | 16'(sampler_address(1, 2, 1'b1)), 32'h0FED_CBA9);
     for (int p = 0; p < 8; p++) begin
       choices[p].push_back({1'b1, 6'd2, 1'b1, 6'd1});
       choices[p].push_back({1'b0, 6'd0, 1'b1, 6'd1});
@@ -1164,7 +1176,92 @@ module mirror_top_tb;
     bad_pct = 30;
     verdict_span = 14;
     all_pipes(1, 5);
-    final_checks(1'b1, 1'b0, 3);
+    final_checks(1'b1, 1'b0, 8);
+
+    capture_read_cut();
+  endtask
+
+  // Read cut by reg_rst_n in capture mode
+  // Only in capture mode do both sides of the register port share a clock, so only there can a reset
+  // cut a read within a cycle or two of its crossing. The host raises a write during the reset, and
+  // the cut read, which carries junk write data, must leave its register unchanged.
+  task automatic capture_read_cut();
+    // The credit driver runs on clk, which the top ignores in capture mode, so we empty the pool first.
+    hold_back(0);
+    returns_held = 1'b1;
+
+    // Clock change under both resets
+    @(tick);
+    after_edge();
+    rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    core_assert_cycle = cycle + 1;
+    core_rise_cycle = NEVER;
+    scratch_model = '0;
+    for (int p = 0; p < 8; p++) partition_model[p].reset();
+    wait_cycles(50);
+    test_mode = 1'b1;
+    wait_cycles(20);
+    after_edge();
+    rst_n = 1'b1;
+    core_rise_cycle = cycle + 1;
+
+    // The init walk and the port's hold after reset now count scan_clk0 cycles.
+    repeat (INIT_LIVE_CYCLES + 10) port_edge();
+    after_edge();
+    reg_rst_n = 1'b1;
+    expect_read(partition_reg(0, ADDR_STATE), 32'h1, "STATE in capture mode");
+
+    for (int offset = 0; offset < 5; offset++) begin
+      logic [15:0] target;
+      logic [31:0] data;
+      int          waited;
+      target = partition_reg(offset + 1, descriptor_address(0, 40 + offset));
+      data = 32'h5A00_0000 + offset;
+
+      // Read with junk write data
+      port_edge();
+      after_edge();
+      csr_write = 1'b0;
+      csr_addr = target;
+      csr_wdata = 32'h0ACE_0000 + offset;
+      csr_req = 1'b1;
+      repeat (offset + 2) port_edge();
+      after_edge();
+      reg_rst_n = 1'b0;
+      csr_req = 1'b0;
+
+      // Write raised during a reset of the minimum four cycles
+      port_edge();
+      after_edge();
+      csr_write = 1'b1;
+      csr_addr = SCRATCH;
+      csr_wdata = data;
+      csr_req = 1'b1;
+      repeat (3) port_edge();
+      after_edge();
+      reg_rst_n = 1'b1;
+
+      // Handshake of the write
+      waited = 0;
+      while (csr_ack !== 1'b1 && waited <= CSR_TIMEOUT) begin
+        port_edge();
+        waited++;
+      end
+      if (csr_ack !== 1'b1) fail("write raised during reg_rst_n in capture mode not acknowledged");
+      if (csr_rdata != '0) fail($sformatf("csr_rdata 0x%08h on a write to SCRATCH in capture mode", csr_rdata));
+      after_edge();
+      csr_req = 1'b0;
+      waited = 0;
+      while (csr_ack === 1'b1 && waited <= CSR_TIMEOUT) begin
+        port_edge();
+        waited++;
+      end
+      if (csr_ack === 1'b1) fail("csr_ack for SCRATCH never fell in capture mode");
+
+      expect_read(target, 32'h0, $sformatf("DESC0[%0d] of partition %0d after a read cut by reg_rst_n", 40 + offset, offset + 1));
+      expect_read(SCRATCH, data, "SCRATCH written after reg_rst_n in capture mode");
+    end
   endtask
 
   task automatic run_throughput(string kind);
