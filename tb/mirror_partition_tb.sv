@@ -236,6 +236,23 @@ module mirror_partition_tb;
     end
   endfunction
 
+  // One frame's held verdict leaves in the next cycle
+  function automatic void release_frame(tap_frame frame);
+    verdict_item item;
+    foreach (held_verdicts[index]) begin
+      if (held_verdicts[index].frame == frame) begin
+        item = held_verdicts[index];
+        held_verdicts.delete(index);
+        if (item.due < cycle + 1) begin
+          item.due = cycle + 1;
+        end
+        verdict_queue.push_back(item);
+        return;
+      end
+    end
+    fail($sformatf("bench: no held verdict for frame %0d", frame.number));
+  endfunction
+
   // Admission room
   // The partition must admit a copy when the copies awaiting a verdict leave a tracker entry and the
   // cells that could still be held leave room for the frame. The estimate counts every copy that is not
@@ -1034,6 +1051,9 @@ module mirror_partition_tb;
     tap_frame frame;
     tap_frame frames[$];
     int copies;
+    int batch;
+    int queued;
+    logic [31:0] state;
     int beats;
     int peak;
     int first_index;
@@ -1081,10 +1101,17 @@ module mirror_partition_tb;
     $display("FIGURE release_peak_cells_per_kcycle %0d", peak);
 
     // Release queue filled past its 64 copies while the link is held
-    // The third batch finds the queue full, so its copies keep their tracker entries until there is room.
+    // Batches of at most TRACKER_DEPTH - 2 copies bring 60 to the queue, and the last batch finds it
+    // full, so its copies keep their tracker entries until there is room.
     credits_paused = 1;
-    for (int batch = 0; batch < 3; batch++) begin
-      for (int index = 0; index < copies; index++) begin
+    queued = 0;
+    while (queued < RELEASE_QUEUE_DEPTH) begin
+      batch = copies;
+      if (queued < RELEASE_QUEUE_DEPTH - 4 && queued + batch > RELEASE_QUEUE_DEPTH - 4) begin
+        batch = RELEASE_QUEUE_DEPTH - 4 - queued;
+      end
+      queued += batch;
+      for (int index = 0; index < batch; index++) begin
         frame = new_frame(1, 64, 1, 5, 0, 0);
         frame.hold = 1;
         frame.force_admit = 1;
@@ -1095,6 +1122,10 @@ module mirror_partition_tb;
       release_held(1);
       wait_verdicts();
       wait_cycles(20);
+    end
+    cfg_read(ADDR_STATE, state);
+    if (state[23:16] != RELEASE_QUEUE_DEPTH || state[15:8] == 0) begin
+      fail($sformatf("release: STATE 0x%08h with the link held, expected a full release queue and copies left in the tracker", state));
     end
     wait_cycles(200);
     quiesce();
@@ -1210,14 +1241,39 @@ module mirror_partition_tb;
     end
     quiesce();
     check_counters("verdicts, drop and mark");
+
+    // Drop queue full
+    // A 150-cell copy keeps the drop walk busy while the bad verdicts of twelve shorter drop copies
+    // come one a cycle, so the drop queue fills and the rest wait in the tracker. Every short copy has
+    // its own length, so a copy dropped twice or lost leaves FREE_CELLS off 256.
+    set_session(0, 14, 0, 12, 1, POLICY_DROP);
+    for (int index = 0; index <= 12; index++) begin
+      int beats;
+      beats = index == 0 ? 150 : index;
+      frame = new_frame(beats, random_end_bytes(beats), 1, 14, 0, 0);
+      frame.good = 0;
+      frame.hold = 1;
+      frame.force_admit = 1;
+      send(frame);
+    end
+    wait_tap_idle();
+    wait_cycles(20);
+    release_held(1);
+    quiesce();
+    check_counters("verdicts, drop queue full");
+    long_round("verdicts, whole pool after the drops", 300, 64, 1, 12, 0, 0, 1, CELLS, 0);
   endtask
 
   // Exhausted tracker and pool
   task automatic run_exhaust();
     tap_frame frame;
     tap_frame long_frame;
+    tap_frame singles[$];
     status_t earlier;
     status_t later;
+    logic [31:0] value;
+    logic [31:0] admitted;
+    longint limit;
     set_session(0, 1, 0, 1, 1, POLICY_MARK);
     set_session(1, 2, 0, 17, 1, POLICY_MARK);
     credit_mode = CREDIT_IMMEDIATE;
@@ -1282,9 +1338,12 @@ module mirror_partition_tb;
     end
 
     // Sustained workload with verdicts held back for hundreds of cycles
+    // Frames are longer on a smaller tracker and the link stalls at times, so released copies hold
+    // cells as well and the pool runs out before the tracker fills.
     earlier = later;
     workload_sessions(256);
-    workload_traffic(3000, 40, 200, 1200);
+    credit_mode = CREDIT_STALL;
+    workload_traffic(3000, 1280 / tracker_depth, 200, 1200);
     quiesce();
     check_counters("exhaust, workload");
     read_status(later);
@@ -1294,6 +1353,51 @@ module mirror_partition_tb;
                      later.cut - earlier.cut));
     end
     $display("exhaust: %0d copies received, %0d cut", board.received_copies, board.received_cut);
+
+    // Pool refilled a cell at a time
+    // A long copy and eight one-cell copies take every cell. The one-cell copies are then sent one at a
+    // time, last first, and the frame after each must be admitted on the one cell that came back.
+    long_frame = new_frame(CELLS - 8, 64, 1, 1, 0, 0);
+    long_frame.hold = 1;
+    long_frame.force_admit = 1;
+    send(long_frame);
+    for (int index = 0; index < 8; index++) begin
+      frame = new_frame(1, 64, 1, 1, 0, 0);
+      frame.hold = 1;
+      frame.force_admit = 1;
+      singles.push_back(frame);
+      send(frame);
+    end
+    frame = new_frame(1, 64, 1, 1, 0, 0);
+    frame.hold = 1;
+    frame.refuse_slot[0] = 1;
+    send(frame);
+    wait_tap_idle();
+    wait_cycles(20);
+    for (int index = singles.size() - 1; index >= 0; index--) begin
+      release_frame(singles[index]);
+      limit = cycle + 200;
+      while (singles[index].copies[0].state != COPY_RECEIVED && cycle < limit) @(posedge clk);
+      wait_cycles(40);
+      cfg_read(ADDR_FREE_CELLS, value);
+      if (value != 1) begin
+        fail($sformatf("exhaust: FREE_CELLS %0d after one one-cell copy was sent into an empty pool", value));
+      end
+      cfg_read(ADDR_COPIES_ADMITTED, admitted);
+      frame = new_frame(1, 64, 1, 1, 0, 0);
+      frame.hold = 1;
+      frame.force_admit = 1;
+      send(frame);
+      wait_tap_idle();
+      wait_cycles(10);
+      cfg_read(ADDR_COPIES_ADMITTED, value);
+      if (value != admitted + 1) begin
+        fail($sformatf("exhaust: frame %0d refused with one cell free", frame.number));
+      end
+    end
+    release_held(1);
+    quiesce();
+    check_counters("exhaust, pool refilled a cell at a time");
   endtask
 
   // Core resets in mid-traffic
@@ -1451,11 +1555,60 @@ module mirror_partition_tb;
     end
   endtask
 
+  // Shared cells dropped while the link is held
+  // A shared cell stays held by the mark copy however far the drop walk gets ahead of the send. With
+  // the credits held, the release walk stops at a full FIFO and the drop walk passes all 256 cells
+  // alone, so the pool must stay empty and every frame in that time is refused.
+  task automatic long_held_link(string label);
+    tap_frame frame;
+    tap_frame probe;
+    status_t earlier;
+    status_t later;
+    logic [31:0] free;
+    read_status(earlier);
+    frame = new_frame(CELLS, 64, 1, 1, 1, 5);
+    frame.good = 0;
+    frame.hold = 1;
+    frame.force_admit = 1;
+    send(frame);
+    wait_tap_idle();
+    wait_cycles(20);
+    credits_paused = 1;
+    release_held(1);
+    wait_verdicts();
+    wait_cycles(2 * CELLS);
+    cfg_read(ADDR_FREE_CELLS, free);
+    if (free != 0) begin
+      fail($sformatf("%s: FREE_CELLS %0d after the drop walk, while the mark copy holds every cell", label, free));
+    end
+    for (int index = 0; index < 4; index++) begin
+      probe = new_frame(1, 64, 1, 1, 0, 0);
+      probe.gap = 40;
+      probe.refuse_slot[0] = 1;
+      send(probe);
+    end
+    wait_tap_idle();
+    wait_verdicts();
+    wait_cycles(20);
+    read_status(later);
+    if (later.refused_cell - earlier.refused_cell != 4) begin
+      fail($sformatf("%s: %0d frames refused for want of a cell, expected 4", label, later.refused_cell - earlier.refused_cell));
+    end
+    credits_paused = 0;
+    quiesce();
+    check_counters(label);
+    if (frame.copies.size() != 2 || frame.copies[0].received_count != CELLS) begin
+      fail($sformatf("%s: the mark copy sent %0d cells, expected %0d", label,
+                     frame.copies.size() > 0 ? frame.copies[0].received_count : 0, CELLS));
+    end
+  endtask
+
   task automatic run_long_frames();
     set_session(0, 1, 0, 3, 1, POLICY_MARK);
     set_session(1, 2, 0, 19, 1, POLICY_MARK);
     set_session(1, 3, 1000, 20, 1, POLICY_DROP);
     set_session(0, 4, 0, 4, 1, POLICY_DROP);
+    set_session(1, 5, 0, 21, 1, POLICY_DROP);
     credit_mode = CREDIT_RANDOM;
     watchdog_cycles = cycle + 30000;
     long_round("long, one copy", 300, 64, 1, 1, 0, 0, 1, CELLS, 0);
@@ -1465,6 +1618,7 @@ module mirror_partition_tb;
     long_round("exactly 256 beats", 256, 9, 1, 1, 0, 0, 1, CELLS, 0);
     long_round("long, bad verdict", 300, 64, 1, 1, 0, 0, 0, CELLS, 0);
     long_round("long, truncated copy kept", 280, 30, 1, 1, 1, 3, 1, CELLS, 16);
+    long_held_link("long, drop walk ahead of the held link");
   endtask
 
   // Mixed random traffic
@@ -1666,6 +1820,23 @@ module mirror_partition_tb;
     config_log.push_back(item);
   endtask
 
+  // A write issued offset cycles from the start of the next burst that opens with session pick
+  longint burst_start[$];
+  int     burst_first[$];
+
+  task automatic timed_write(logic [9:0] address, logic [31:0] data, int pick, int offset);
+    longint target;
+    target = -1;
+    foreach (burst_start[index]) begin
+      if (burst_first[index] == pick && burst_start[index] + offset > cycle + 2) begin
+        target = burst_start[index] + offset;
+        break;
+      end
+    end
+    while (cycle < target - 1) @(posedge clk);
+    logged_access(1, address, data);
+  endtask
+
   function automatic path_state apply_access(path_state state, config_access item, int slot, int session);
     path_state next;
     next = new();
@@ -1802,69 +1973,104 @@ module mirror_partition_tb;
   endfunction
 
   task automatic run_config();
-    int sessions[2] = '{3, 7};
+    int sessions[2][2] = '{'{3, 5}, '{7, 9}};
     tap_frame frames[$];
+    tap_frame session_frames[2][2][$];
     tap_frame frame;
-    descriptor_t first_descriptor[2];
-    sampler_t first_word[2];
-    descriptor_t last_descriptor[2];
-    sampler_t last_word[2];
+    descriptor_t first_descriptor[2][2];
+    sampler_t first_word[2][2];
+    descriptor_t last_descriptor[2][2];
+    sampler_t last_word[2][2];
     mirror_received_copy seen[2][int unsigned];
-    path_state result[2];
+    path_state result[2][2];
+    int write_count[2][2];
+    longint start;
     logic [31:0] value;
     string why;
-    int total;
     watchdog_cycles = cycle + 30000;
+    write_count = '{'{0, 0}, '{0, 0}};
 
     // Starting words
     for (int slot = 0; slot < 2; slot++) begin
-      descriptor_t descriptor;
-      descriptor = '0;
-      descriptor.period = 8'(slot == 0 ? 4 : 5);
-      descriptor.queue = 5'(16 * slot + 4);
-      descriptor.policy = POLICY_MARK;
-      cfg_write_model(descriptor_address(slot, sessions[slot]), {4'd0, descriptor});
-      cfg_write_model(sampler_address(slot, sessions[slot], 0), {$urandom_range('hFFFFFF), 8'(slot + 1)});
-      cfg_write_model(sampler_address(slot, sessions[slot], 1), $urandom);
-      first_descriptor[slot] = model.descriptor[slot][sessions[slot]];
-      first_word[slot] = model.sampler[slot][sessions[slot]];
+      for (int pick = 0; pick < 2; pick++) begin
+        descriptor_t descriptor;
+        descriptor = '0;
+        descriptor.period = 8'(pick == 1 ? 3 : slot == 0 ? 4 : 5);
+        descriptor.queue = 5'(16 * slot + 4 + pick);
+        descriptor.policy = POLICY_MARK;
+        cfg_write_model(descriptor_address(slot, sessions[slot][pick]), {4'd0, descriptor});
+        cfg_write_model(sampler_address(slot, sessions[slot][pick], 0), {$urandom_range('hFFFFFF), 8'(slot + 1)});
+        cfg_write_model(sampler_address(slot, sessions[slot][pick], 1), $urandom);
+        first_descriptor[slot][pick] = model.descriptor[slot][sessions[slot][pick]];
+        first_word[slot][pick] = model.sampler[slot][sessions[slot][pick]];
+      end
     end
     credit_mode = CREDIT_IMMEDIATE;
     deferred = 1;
 
-    // Bursts of one-beat frames with a cycle or more between bursts
-    for (int burst = 0; burst < 60; burst++) begin
+    // Bursts of one-beat frames at known cycles
+    // A burst carries one session of each slot, or alternates each slot between its two sessions from
+    // either one. Most bursts are one cycle apart.
+    start = cycle + 10;
+    for (int burst = 0; burst < 300; burst++) begin
       int length;
-      length = $urandom_range(16, 8);
+      int kind;
+      length = $urandom_range(12, 4);
+      kind = $urandom_range(5, 0);
+      burst_start.push_back(start);
+      burst_first.push_back(kind % 2);
       for (int index = 0; index < length; index++) begin
-        frame = new_frame(1, $urandom_range(CELL_BYTES, 8), 1, sessions[0], 1, sessions[1]);
-        frame.gap = index == 0 ? $urandom_range(3, 1) : 0;
+        int pick;
+        pick = kind < 2 ? kind : (index + kind) % 2;
+        frame = new_frame(1, $urandom_range(CELL_BYTES, 8), 1, sessions[0][pick], 1, sessions[1][pick]);
+        if (index == 0) begin
+          frame.start_at = start;
+        end
         frame.verdict_delay = $urandom_range(10, 6);
         frames.push_back(frame);
+        session_frames[0][pick].push_back(frame);
+        session_frames[1][pick].push_back(frame);
         send(frame);
       end
+      start += length + ($urandom_range(99) < 60 ? 1 : $urandom_range(3, 2));
     end
 
-    // Accesses among the bursts
+    // Accesses among the bursts, to each session in turn
+    // Sampler writes are issued from six cycles before to five cycles after the start of a burst that
+    // opens with their session, a different offset each time. So each write is seen to wait, to be
+    // merged into its own session's update, to meet its session's lookup after an idle cycle, and to
+    // meet that lookup while the other session's update is written.
     wait_cycles(20);
-    for (int round = 0; round < 4; round++) begin
+    for (int round = 0; round < 8; round++) begin
       for (int slot = 0; slot < 2; slot++) begin
         descriptor_t descriptor;
+        int pick;
         int session;
-        session = sessions[slot];
+        pick = round % 2;
+        session = sessions[slot][pick];
         descriptor = '0;
-        descriptor.period = 8'(slot == 0 ? $urandom_range(7, 4) : $urandom_range(8, 5));
+        if (pick == 1) begin
+          descriptor.period = 8'($urandom_range(4, 3));
+        end else begin
+          descriptor.period = 8'(slot == 0 ? $urandom_range(7, 4) : $urandom_range(8, 5));
+        end
         descriptor.queue = 5'(16 * slot + $urandom_range(15, 0));
         descriptor.truncate = 14'($urandom_range(2, 0) * 20);
         descriptor.policy = POLICY_MARK;
         logged_access(1, descriptor_address(slot, session), {4'd0, descriptor});
-        wait_cycles($urandom_range(12, 3));
-        logged_access(1, sampler_address(slot, session, 0), {$urandom_range('hFFFFFF), 8'($urandom_range(2, 0))});
-        logged_access(0, sampler_address(slot, session, 0), '0);
-        logged_access(1, sampler_address(slot, session, 1), $urandom);
-        logged_access(0, sampler_address(slot, session, 1), '0);
+        wait_cycles($urandom_range(8, 2));
+        for (int step = 0; step < 4; step++) begin
+          bit high;
+          int offset;
+          high = step == 1;
+          offset = (5 * write_count[slot][pick]) % 12 - 6;
+          write_count[slot][pick]++;
+          timed_write(sampler_address(slot, session, high), high ? $urandom : {$urandom_range('hFFFFFF), 8'($urandom_range(2, 0))},
+                      pick, offset);
+          logged_access(0, sampler_address(slot, session, high), '0);
+        end
         logged_access(0, descriptor_address(slot, session), '0);
-        wait_cycles($urandom_range(12, 3));
+        wait_cycles($urandom_range(8, 2));
       end
     end
     if (!tap_idle()) begin
@@ -1876,13 +2082,15 @@ module mirror_partition_tb;
 
     // Final words
     for (int slot = 0; slot < 2; slot++) begin
-      cfg_read(descriptor_address(slot, sessions[slot]), value);
-      if (value[31:28] != 0) fail($sformatf("descriptor bits 31:28 read 0x%h", value[31:28]));
-      last_descriptor[slot] = value[27:0];
-      cfg_read(sampler_address(slot, sessions[slot], 0), value);
-      last_word[slot][31:0] = value;
-      cfg_read(sampler_address(slot, sessions[slot], 1), value);
-      last_word[slot][63:32] = value;
+      for (int pick = 0; pick < 2; pick++) begin
+        cfg_read(descriptor_address(slot, sessions[slot][pick]), value);
+        if (value[31:28] != 0) fail($sformatf("descriptor bits 31:28 read 0x%h", value[31:28]));
+        last_descriptor[slot][pick] = value[27:0];
+        cfg_read(sampler_address(slot, sessions[slot][pick], 0), value);
+        last_word[slot][pick][31:0] = value;
+        cfg_read(sampler_address(slot, sessions[slot][pick], 1), value);
+        last_word[slot][pick][63:32] = value;
+      end
     end
 
     // Copies received, by slot and frame
@@ -1897,31 +2105,35 @@ module mirror_partition_tb;
       seen[slot][number] = received_list[index];
     end
 
-    // Placement search
-    total = 0;
+    // Placement search, a session at a time over its own frames
     for (int slot = 0; slot < 2; slot++) begin
-      result[slot] = config_resolve(slot, sessions[slot], frames, seen[slot], first_descriptor[slot], first_word[slot],
-                                    last_descriptor[slot], last_word[slot], why);
-      if (result[slot] == null) begin
-        fail($sformatf("config: %s", why));
+      for (int pick = 0; pick < 2; pick++) begin
+        result[slot][pick] = config_resolve(slot, sessions[slot][pick], session_frames[slot][pick], seen[slot],
+                                            first_descriptor[slot][pick], first_word[slot][pick],
+                                            last_descriptor[slot][pick], last_word[slot][pick], why);
+        if (result[slot][pick] == null) begin
+          fail($sformatf("config: %s", why));
+        end
       end
     end
 
     // Expected copies along the placement found, then the usual checks
     deferred = 0;
     for (int slot = 0; slot < 2; slot++) begin
-      for (path_state state = result[slot]; state != null; state = state.parent) begin
-        if (state.frame_index >= 0 && state.keep) begin
-          mirror_copy copy;
-          frame = frames[state.frame_index];
-          copy = new(frame.number, slot, frame.tag, state.used, frame.beats, frame.end_bytes);
-          copy.must_admit = 1;
-          copy.must_complete = 1;
-          frame.copies.push_back(copy);
+      for (int pick = 0; pick < 2; pick++) begin
+        for (path_state state = result[slot][pick]; state != null; state = state.parent) begin
+          if (state.frame_index >= 0 && state.keep) begin
+            mirror_copy copy;
+            frame = session_frames[slot][pick][state.frame_index];
+            copy = new(frame.number, slot, frame.tag, state.used, frame.beats, frame.end_bytes);
+            copy.must_admit = 1;
+            copy.must_complete = 1;
+            frame.copies.push_back(copy);
+          end
         end
+        model.descriptor[slot][sessions[slot][pick]] = last_descriptor[slot][pick];
+        model.sampler[slot][sessions[slot][pick]] = last_word[slot][pick];
       end
-      model.descriptor[slot][sessions[slot]] = last_descriptor[slot];
-      model.sampler[slot][sessions[slot]] = last_word[slot];
     end
     foreach (frames[index]) begin
       model.frames++;
@@ -1945,7 +2157,9 @@ module mirror_partition_tb;
     if (why != "") fail(why);
     check_counters("config");
     for (int slot = 0; slot < 2; slot++) begin
-      check_session_words(slot, sessions[slot]);
+      for (int pick = 0; pick < 2; pick++) begin
+        check_session_words(slot, sessions[slot][pick]);
+      end
     end
   endtask
 
