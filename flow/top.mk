@@ -1,0 +1,80 @@
+# mirror_top flow, included by the Makefile or run with make -f flow/top.mk
+
+TOP_BUILD ?= build/top
+TOP_SETTINGS := flow/top/settings.tcl
+TOP_SDC := constraints/mirror_top.sdc
+TOP_RTL ?= $(sort $(wildcard rtl/top/*.sv)) $(sort $(wildcard rtl/partition/*.sv)) $(sort $(wildcard rtl/common/*.sv))
+# The newest partition database past floorplanning
+TOP_BLOCK_ODB ?= $(firstword $(shell ls -t build/partition/*.odb 2>/dev/null | grep -v floorplan))
+TOP_BLOCK_SDC := flow/top/partition_model.sdc
+TOP_OPENROAD := openroad -exit -no_splash
+
+export TOP_BUILD TOP_SETTINGS TOP_SDC
+
+.PHONY: top-abstract top-synth top-floorplan top-place top-modes top-clean top-inputs
+top-abstract: $(TOP_BUILD)/abstract/mirror_partition.lef
+top-synth: $(TOP_BUILD)/synth.v
+top-floorplan: $(TOP_BUILD)/2_floorplan.odb
+top-place: $(TOP_BUILD)/3_place.odb
+top-modes: $(TOP_BUILD)/reports/shift_summary.txt $(TOP_BUILD)/reports/capture_summary.txt
+
+# Content stamps
+# A stage's stamp holds the hash of its inputs and is rewritten only when that hash
+# changes, so a stage reruns after a real edit and never after a mere touch.
+top-inputs:
+
+define top_stamp
+$(TOP_BUILD)/stamps/$(1): top-inputs $(2)
+	@mkdir -p $$(@D)
+	@sha256sum $(2) | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
+endef
+
+# Stage runner: log, run time and the log's tail on failure
+define top_run
+	@mkdir -p $(TOP_BUILD)/logs $(TOP_BUILD)/reports
+	@echo "$(1) started"; start=$$(date +%s); \
+	if $(2) > $(TOP_BUILD)/logs/$(1).log 2>&1; then \
+	  echo "$(1) $$(( $$(date +%s) - start )) s" | tee -a $(TOP_BUILD)/reports/stage_times.txt; \
+	else \
+	  tail -n 30 $(TOP_BUILD)/logs/$(1).log; echo "$(1) failed, log in $(TOP_BUILD)/logs/$(1).log"; exit 1; \
+	fi
+endef
+
+# Abstract of the hardened partition
+$(eval $(call top_stamp,abstract,$(TOP_BLOCK_ODB) $(TOP_BLOCK_SDC) $(TOP_SETTINGS) flow/top/abstract_lef.tcl flow/top/abstract_lib.tcl))
+$(TOP_BUILD)/abstract/mirror_partition.lef: $(TOP_BUILD)/stamps/abstract
+	@test -n "$(TOP_BLOCK_ODB)" || { echo "no partition database under build/partition"; exit 1; }
+	$(call top_run,abstract_lef,BLOCK_ODB=$(TOP_BLOCK_ODB) $(TOP_OPENROAD) flow/top/abstract_lef.tcl)
+	$(call top_run,abstract_SS,TOP_CORNER=SS BLOCK_ODB=$(TOP_BLOCK_ODB) BLOCK_SDC=$(TOP_BLOCK_SDC) $(TOP_OPENROAD) flow/top/abstract_lib.tcl)
+	$(call top_run,abstract_TT,TOP_CORNER=TT BLOCK_ODB=$(TOP_BLOCK_ODB) BLOCK_SDC=$(TOP_BLOCK_SDC) $(TOP_OPENROAD) flow/top/abstract_lib.tcl)
+	$(call top_run,abstract_FF,TOP_CORNER=FF BLOCK_ODB=$(TOP_BLOCK_ODB) BLOCK_SDC=$(TOP_BLOCK_SDC) $(TOP_OPENROAD) flow/top/abstract_lib.tcl)
+
+# Synthesis
+$(eval $(call top_stamp,synth,$(TOP_RTL) $(TOP_SETTINGS) flow/top/synth.tcl))
+$(TOP_BUILD)/synth.v: $(TOP_BUILD)/stamps/synth
+	$(call top_run,synth,TOP_RTL="$(TOP_RTL)" yosys -c flow/top/synth.tcl)
+	@cat $(TOP_BUILD)/reports/synth_cells.txt
+
+# Floorplan, pins and power grid
+TOP_VIEWS = $(TOP_BUILD)/abstract/mirror_partition.lef $(foreach corner,SS TT FF,$(TOP_BUILD)/abstract/mirror_partition_$(corner).lib)
+$(eval $(call top_stamp,floorplan,$(TOP_BUILD)/synth.v $(TOP_VIEWS) $(TOP_SDC) $(TOP_SETTINGS) flow/top/floorplan.tcl flow/top/checks.tcl))
+$(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/stamps/floorplan
+	$(call top_run,floorplan,$(TOP_OPENROAD) flow/top/floorplan.tcl)
+	$(call top_run,floorplan_image,TOP_IMAGE_DB=$@ TOP_IMAGE=$(TOP_BUILD)/reports/floorplan.png QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_splash flow/top/image.tcl)
+
+# Global placement and timing at SS
+$(eval $(call top_stamp,place,$(TOP_BUILD)/2_floorplan.odb $(TOP_SDC) $(TOP_SETTINGS) flow/top/place.tcl flow/top/checks.tcl))
+$(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/stamps/place
+	$(call top_run,place,$(TOP_OPENROAD) flow/top/place.tcl)
+	$(call top_run,place_image,TOP_IMAGE_DB=$@ TOP_IMAGE=$(TOP_BUILD)/reports/place.png QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_splash flow/top/image.tcl)
+	@cat $(TOP_BUILD)/reports/place_summary.txt
+
+# Test modes on the placed database
+$(eval $(call top_stamp,modes,$(TOP_BUILD)/3_place.odb $(TOP_SDC) $(TOP_SETTINGS) flow/top/modes.tcl flow/top/checks.tcl))
+$(TOP_BUILD)/reports/%_summary.txt: $(TOP_BUILD)/stamps/modes
+	$(call top_run,$*,SIGNOFF_MODE=$* $(TOP_OPENROAD) flow/top/modes.tcl)
+	@cat $@
+
+top-clean:
+	rm -rf $(TOP_BUILD)

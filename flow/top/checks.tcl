@@ -1,0 +1,143 @@
+# Checks that stop the top flow
+
+# Constraints
+# OpenSTA only warns about a name that matches nothing, so the log of read_sdc is
+# searched and any such warning is an error.
+proc read_constraints {path} {
+  utl::teeStringBegin
+  set failed [catch {read_sdc $path} message]
+  set log [utl::teeStringEnd]
+  if {$failed} {
+    error "reading $path failed: $message"
+  }
+  set misses [regexp -all -line -inline {^\[WARNING STA-\d+\] .*(not found|no valid objects).*$} $log]
+  if {[llength $misses]} {
+    error "$path names objects that do not exist:\n[join $misses \n]"
+  }
+}
+
+# An endpoint that no path reaches at all (scan_out before the partition has scan
+# chains, whose model then gives those pins no arc) is listed as a warning. Every
+# endpoint that some path reaches without a constraint fails.
+proc check_constrained {report} {
+  utl::teeStringBegin
+  check_setup -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
+  set log [utl::teeStringEnd]
+  if {![regexp -line {^Warning: .*} $log line]} {
+    return
+  }
+  sta::redirect_file_begin $report
+  check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
+  sta::redirect_file_end
+  if {![regexp -line {unconstrained endpoints?\.$} $line] || [regexp -all -line {^Warning: } $log] > 1} {
+    error "check_setup: $line, listed in $report"
+  }
+  set handle [open $report]
+  set endpoints [regexp -all -line -inline {^  \S+$} [read $handle]]
+  close $handle
+  set unreached {}
+  foreach endpoint $endpoints {
+    set name [string trim $endpoint]
+    set objects [get_ports -quiet $name]
+    if {![llength $objects]} {
+      set objects [get_pins $name]
+    }
+    sta::redirect_string_begin
+    report_checks -to $objects -unconstrained -format end
+    set paths [sta::redirect_string_end]
+    if {![string match "*No paths found*" $paths]} {
+      error "$name is an unconstrained endpoint, all listed in $report"
+    }
+    lappend unreached $name
+  }
+  utl::warn FLW 1 "[llength $unreached] endpoints are reached by no path, first [lindex $unreached 0]"
+}
+
+# Macros
+# Every partition is inside the die, on the origin grid, in an allowed orientation,
+# fixed, and overlaps nothing. Channels to the east neighbour must lie between the
+# clearance and the channel limit.
+proc check_macros {grid orientations clearance channel_limit} {
+  set block [ord::get_db_block]
+  set unit [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set grid_dbu [expr {round($grid * $unit)}]
+  set boxes {}
+  set faults {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set name [$inst getName]
+    set box [$inst getBBox]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+      lappend faults "$name is not fixed ([$inst getPlacementStatus])"
+    }
+    if {[$inst getOrient] ni $orientations} {
+      lappend faults "$name has orientation [$inst getOrient]"
+    }
+    if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
+      lappend faults "$name lies outside the die"
+    }
+    if {[$box xMin] % $grid_dbu != 0} {
+      lappend faults "$name is off the $grid um origin grid at x [expr {double([$box xMin]) / $unit}]"
+    }
+    lappend boxes [list $name [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  if {![llength $boxes]} {
+    lappend faults "no partition is placed"
+  }
+  set channels {}
+  foreach first $boxes {
+    lassign $first name x0 y0 x1 y1
+    set nearest {}
+    foreach second $boxes {
+      lassign $second other u0 v0 u1 v1
+      if {$other eq $name} continue
+      if {$u0 < $x1 && $x0 < $u1 && $v0 < $y1 && $y0 < $v1} {
+        lappend faults "$name overlaps $other"
+      }
+      if {$v0 < $y1 && $y0 < $v1 && $u0 >= $x1} {
+        if {$nearest eq "" || $u0 - $x1 < $nearest} {
+          set nearest [expr {$u0 - $x1}]
+        }
+      }
+    }
+    if {$nearest eq ""} continue
+    set width [expr {double($nearest) / $unit}]
+    if {$width < $clearance || $width > $channel_limit} {
+      lappend faults "channel of $width um east of $name"
+    }
+    lappend channels $width
+  }
+  if {[llength $faults]} {
+    error "illegal macro placement:\n[join $faults \n]"
+  }
+  return $channels
+}
+
+# Supplies
+# Every supply pin of every instance must be on a net of its kind.
+proc check_supply_pins {} {
+  set faults {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {$type ni {POWER GROUND}} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        lappend faults "[$inst getName]/[[$iterm getMTerm] getName] is unconnected"
+      } elseif {[$net getSigType] ne $type} {
+        lappend faults "[$inst getName]/[[$iterm getMTerm] getName] is on [$net getName]"
+      }
+    }
+  }
+  if {[llength $faults]} {
+    error "[llength $faults] supply pins unconnected, first: [lrange $faults 0 9]"
+  }
+}
+
+# check_power_grid stops with an error on a floating shape or instance.
+proc check_grid {nets} {
+  foreach net $nets {
+    check_power_grid -net $net
+  }
+}

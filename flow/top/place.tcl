@@ -1,0 +1,134 @@
+# mirror_top placement and timing at SS
+
+source $::env(TOP_SETTINGS)
+source [file dirname [info script]]/checks.tcl
+set build $::env(TOP_BUILD)
+set reports $build/reports
+file mkdir $reports
+set_thread_count $thread_count
+
+# Views
+foreach library [cell_libraries SS] {
+  read_liberty $library
+}
+read_liberty [block_library SS]
+read_db $build/2_floorplan.odb
+source $platform_dir/setRC.tcl
+set_layer_rc -layer M8 -resistance $m8_resistance -capacitance 0
+set_layer_rc -layer M9 -resistance $m9_resistance -capacitance 0
+read_constraints $::env(TOP_SDC)
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+set_dont_use $dont_use_cells
+
+# Long port nets
+# An input that reaches only partition pins far from its port (scan_in) gets a buffer
+# here, since repair_design never buffers a net that has no standard cell on it. Tap
+# and verdict ports stand right over their pins and need none.
+set block [ord::get_db_block]
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"} continue
+  set net [$bterm getNet]
+  set far 0
+  set cells 0
+  foreach iterm [$net getITerms] {
+    if {![[[$iterm getInst] getMaster] isBlock]} {
+      incr cells
+      continue
+    }
+    set pin [$iterm getBBox]
+    set port [$bterm getBBox]
+    set distance [expr {abs([$pin xMin] - [$port xMin]) + abs([$pin yMin] - [$port yMin])}]
+    if {$distance > 20000} {
+      set far 1
+    }
+  }
+  if {$far && !$cells} {
+    # Explicit names, because insert_buffer crashes making its own in a flat netlist.
+    insert_buffer -net [$net getName] -buffer_cell $buffer_cell \
+      -buffer_name port_buffer_$port_buffers -net_name port_net_$port_buffers
+    incr port_buffers
+  }
+}
+puts "Input ports buffered: $port_buffers"
+
+# Global placement
+global_placement -density $place_density
+
+# Regions guide global placement only
+# Their groups are dissolved here, so that repair buffers may sit among the members and
+# the legaliser need not keep them out. How many members stay inside is reported.
+set guided {}
+foreach group [$block getGroups] {
+  set region [$group getRegion]
+  if {$region eq "NULL"} continue
+  set box [lindex [$region getBoundaries] 0]
+  set inside 0
+  set members [$group getInsts]
+  foreach inst $members {
+    set cell [$inst getBBox]
+    if {[$cell xMin] >= [$box xMin] && [$cell xMax] <= [$box xMax] && [$cell yMin] >= [$box yMin] && [$cell yMax] <= [$box yMax]} {
+      incr inside
+    }
+  }
+  lappend guided "[$region getName] $inside/[llength $members]"
+  odb::dbGroup_destroy $group
+}
+
+# Repair and legalisation
+# Output ports get a buffer of their own, since repair_design leaves a net alone when a
+# partition pin drives it (scan_out runs from the east partitions to the west edge).
+# Inputs get none, because a buffer on a tap port would sit far from its pin.
+estimate_parasitics -placement
+buffer_ports -outputs -buffer_cell $buffer_cell
+repair_design
+repair_timing -setup -setup_margin 0 -max_passes 3
+
+global_connect
+detailed_placement
+check_placement -verbose
+check_macros $origin_grid_x [list $upper_orientation $lower_orientation] \
+  [expr {$channel_width - $origin_grid_x}] $channel_limit
+
+# Timing at SS
+estimate_parasitics -placement
+check_constrained $reports/place_unconstrained.txt
+report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 \
+  > $reports/place_setup_ss.txt
+report_checks -path_delay min -group_path_count 5 -digits 1 > $reports/place_hold_ss.txt
+report_design_area
+
+set cell_area 0.0
+set macro_area 0.0
+set cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * [$master getHeight] / 1e6}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+    if {[$master getType] ni {CORE_WELLTAP ENDCAP}} {
+      incr cells
+    }
+  }
+}
+set core [$block getCoreArea]
+set core_area [expr {[$core dx] * [$core dy] / 1e6}]
+set handle [open $reports/place_summary.txt w]
+puts $handle "worst_slack_ps [format %.1f [worst_slack -max]]"
+puts $handle "total_negative_slack_ps [format %.1f [total_negative_slack -max]]"
+puts $handle "hold_worst_slack_ps [format %.1f [worst_slack -min]]"
+puts $handle "standard_cells $cells"
+puts $handle "cell_area_um2 [format %.0f $cell_area]"
+puts $handle "core_area_um2 [format %.0f $core_area]"
+puts $handle "utilization_pct [format %.1f [expr {100 * ($cell_area + $macro_area) / $core_area}]]"
+puts $handle "region_members_inside [join $guided {, }]"
+puts $handle "spine_utilization_pct [format %.1f [expr {100 * $cell_area / ($core_area - $macro_area)}]]"
+close $handle
+
+# Power grid with the cells on their rails
+check_supply_pins
+check_grid {VDD VSS}
+
+write_db $build/3_place.odb

@@ -1,0 +1,115 @@
+# mirror_top flow settings
+
+# Platform
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set site_name asap7sc7p5t
+set design_top mirror_top
+set block_name mirror_partition
+set thread_count 6
+
+# Threshold flavours, the first gives flops, ties and buffers
+set threshold_flavours {L R SL}
+
+proc cell_libraries {corner} {
+  global platform_dir threshold_flavours
+  set libraries {}
+  foreach flavour $threshold_flavours {
+    set vt ${flavour}VT
+    foreach group {AO INVBUF OA SIMPLE} {
+      lappend libraries {*}[glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib.gz]
+    }
+    lappend libraries {*}[glob $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_*.lib]
+  }
+  return $libraries
+}
+
+proc cell_lefs {} {
+  global platform_dir threshold_flavours
+  set lefs {}
+  foreach flavour $threshold_flavours {
+    lappend lefs $platform_dir/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+  }
+  return $lefs
+}
+
+# Memories inside the partition, known to the top's synthesis as black boxes only
+set macro_masters {fakeram_256x128 fakeram7_256x34 fakeram7_64x28 fakeregfile_64x64}
+
+# Views of the hardened partition, one Liberty file per corner
+set corners {SS TT FF}
+proc block_lef {} {
+  return $::env(TOP_BUILD)/abstract/$::block_name.lef
+}
+proc block_library {corner} {
+  return $::env(TOP_BUILD)/abstract/${::block_name}_$corner.lib
+}
+
+# Synthesis
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
+set synthesis_period_ps 1000
+set tie_high_cell {TIEHIx1_ASAP7_75t_L H}
+set tie_low_cell {TIELOx1_ASAP7_75t_L L}
+set buffer_cell BUFx2_ASAP7_75t_L
+
+# Floorplan
+# Partition p sits in column p mod 4 and row p div 4. Origins snap to 0.432 um in x,
+# the common multiple of the site (0.054) and the M5 pitch (0.048), so both rows keep
+# their M5 pins on the top's tracks.
+set columns 4
+set channel_width 10.0
+set channel_limit 12.0
+set edge_margin_x 10.0
+set edge_margin_y 2.0
+set origin_grid_x 0.432
+set row_height 0.27
+set upper_orientation R0
+set lower_orientation MX
+
+# Spine height from the wires that cross it west of the east column: six links
+# plus configuration and scan of the two east partitions. M4 and M6 carry them,
+# and we give them 45% of those tracks, the rest is left for the spine logic.
+set crossing_links 6
+set crossing_partitions 2
+set horizontal_pitches {0.048 0.064}
+set crossing_track_share 0.45
+
+# Placement of the top's own logic, by instance prefix of the registers in the flat
+# netlist
+set merge_prefixes {u_merge_scheduler u_write_port u_address_pool}
+set register_port_prefixes {u_register_port}
+set region_density 0.45
+set minimum_region_width 30.0
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# Pins
+set edge_pin_layer M5
+set side_pin_layers {M4 M6}
+set side_pin_length 0.4
+set clock_ports {clk reg_clk scan_clk0 scan_clk1 scan_clk2 scan_clk3}
+
+# Power grid
+set rail_width 0.018
+set rail_pitch 0.54
+set m5_strap {0.12 0.072 5.4 0.300}
+set m6_strap {0.288 0.096 5.4 0.513}
+set m7_strap {0.544 0.544 10.8 2.0}
+set mesh_strap_width 1.6
+set mesh_strap_spacing 1.6
+set bump_pitch 50.0
+set bump_size 16.0
+set m6_m7_cut_pitch 0.078
+set m7_m8_cut_pitch 0.078
+set m8_m9_cut_pitch 0.114
+# The platform leaves M8 and M9 without resistance, values from the extraction rules
+set m8_resistance 8.4e-3
+set m9_resistance 8.9e-3
+
+# Routing
+set min_routing_layer M2
+set max_routing_layer M7
+set block_routing_layer M7
+
+# Placement
+set place_density 0.55
