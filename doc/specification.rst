@@ -238,8 +238,9 @@ Partition
 The partition is a rectangle of about 2:1 with its tap edge north in its own frame and its spine
 edge south. Cells and macros fill 52% of the core. The macros take about 6,640 um2
 (four 16.72 x 84 um staging macros, a 8.93 x 42 um link table, two 14.63 x 6 um descriptor macros and
-two 8.36 x 28 um sampler macros), and the first synthesis gives the cell area, which together set the
-core at about 208 x 104 um.
+two 8.36 x 28 um sampler macros), and synthesis gives the cell area, which together set the core.
+The plan expected about 208 x 104 um. With 7,294 um2 of placed cells the core is 231.1 x 115.6 um
+(run p3), because the partition has twice the estimated cells.
 
 The four staging macros form two mirrored pairs, each with its pin edge facing a data lane: S0 (MY)
 and S1 (R0) around lane A, S2 (MY) and S3 (R0) around lane B. Lane A carries tap bits 127:0 and
@@ -262,7 +263,8 @@ row MX with its tap edge south, face a spine between them. The channels between 
 within the 12 um limit. The spine is sized from the wires that cross it between columns 2 and 3: six
 links of 274 wires, configuration and scan, about 1,900. On M4 and M6, the spine's horizontal layers
 above the cell rows, 120 um gives about 4,400 tracks, so the crossing uses under half. The die is
-therefore about 4 x 208 + 3 x 10 + 20 = 882 um wide and 2 x 104 + 120 + 4 = 332 um tall.
+therefore about 4 x 208 + 3 x 10 + 20 = 882 um wide and 2 x 104 + 120 + 4 = 332 um tall on the
+planned partition, and 983.7 x 359.4 um on the partition as placed (run t2).
 
 The merge scheduler and write-port registers sit at the spine's east end next to the write ports, and
 the register port and test pins at its west end. The clock pins enter at the middle of the north edge,
@@ -280,8 +282,9 @@ Budgets
 =====================================  =======================================================
 item                                   figure
 =====================================  =======================================================
-instances                              partition about 25,000 (ceiling 50,000), top about
-                                       16,000 (ceiling 32,000), 216,000 in all
+instances                              planned: partition about 25,000 (ceiling 50,000), top
+                                       about 16,000 (ceiling 32,000); synthesized: partition
+                                       49,192, top 36,354
 static IR drop at the workload's       partition 0.8%, top 1.6%, so 1.0% and 2.0% at 1.25 times
 power                                  that power: 3% in all
 Vt mix                                 SLVT at most 32% of cells, LVT free

@@ -1,0 +1,54 @@
+Top placement
+=============
+
+Runs t1 and t2 place ``mirror_top`` on the partition's abstract through global placement
+(``make top-place``), at SS in functional mode with ideal clocks.
+
+t1: temporary abstract
+----------------------
+
+t1 used an abstract of the planned 208 x 104 um partition, drawn before the partition was placed. It
+missed by 606 ps on the scan inputs, whose wires from the west pins to the far partitions were left
+unbuffered::
+
+     1  142.9  241.4 1538.8 1538.8 ^ scan_in[158] (in)
+              4332.6    0.0 1538.8 ^ u_partition3/scan_in[38] (mirror_partition)
+                            -605.6   slack (VIOLATED)
+
+The functional-mode budget of the scan ports was also zero, which the early sign-off rejects, so the
+scan ports now have the partition's spine budget of 400 ps and are buffered like the other ports.
+
+t2: abstract of the placed partition
+------------------------------------
+
+With the abstract of run p3 (233.2 x 117.7 um) the die grows to 983.7 x 359.4 um. t2 ran on the top
+scripts as they stood before commit c88105a; the floorplan, settings, synthesis and SDC files in that
+commit were edited after t2 for the next run, which has not finished. t2 misses by
+1,237 ps, and reading the paths gives two causes. The write counters of the register port
+(``cells_written_0``) count writes at the east end, while their registers are kept with the register
+port at the west end, so a 32-bit increment crosses the die::
+
+    Startpoint: u_register_port.cells_written_0[0]$_SDFF_PN0_
+    Endpoint: u_register_port.cells_written_0[30]$_SDFF_PN0_
+     2   21.4   87.6  567.0  883.1 v wire5473/Y (BUFx16f_ASAP7_75t_SL)
+                            -1236.7   slack (VIOLATED)
+
+The reset input also misses its one-period bound to the far partitions (-369 ps to ``u_partition3``),
+because the pin is on the west edge and the partitions' synchronizers are up to a millimetre away.
+
+The fixes for the next run are in the RTL and the constraints: the counters move next to the write
+ports and the register port reads a registered copy, and the reset pin moves to the middle of the
+west end of the spine with a buffered trunk, since the one-period bound is our own and each partition
+releases through its own synchronizer. Neither has been run yet.
+
+=====  ================  ===========  ==========  ======  =======================
+run    partition view    WNS ps       TNS ns      hold    die um
+=====  ================  ===========  ==========  ======  =======================
+t1     208 x 104 um      -605.6       -50.5       -30.4   883.0 x 332.4
+t2     233.2 x 117.7 um  -1,236.7     -91.4       -14.1   983.7 x 359.4
+=====  ================  ===========  ==========  ======  =======================
+
+Hold is read with ideal clocks before any repair and means little yet. Global routing, the clock tree
+and the test modes were not run at the top.
+
+.. image:: top_place.png

@@ -9,29 +9,31 @@ links and hosts the register port. `doc/specification.rst` explains the design a
 
 ![mirror_partition after global placement (run p3)](runs/partition_place.png)
 
+![mirror_top after global placement (run t2)](runs/top_place.png)
+
 The design is **not signed off**. This tree holds the trial netlist: specification, protocol models,
 full-size RTL of both levels with their testbenches, constraints, and the flow through global
 placement. Clock trees, routing, GDS and the full sign-off run are the next milestone.
 
 ## Targets and results
 
-Figures come from commit `23a2d87` and the runs named in `runs/runs.csv`, unless the row says
-otherwise.
+Figures come from the runs named in `runs/runs.csv`, each with its commit: p3 at `23a2d87`, t2 on the top scripts
+just before `c88105a` (see `runs/top_place.rst`), and the bench and mutant figures at `c88105a`.
 
 | target | limit | measured | source |
 |---|---|---|---|
 | core clock, partition, SS, 5% OCV, 30 ps | 1.0 ns, slack >= 0 | +117.9 ps after global placement, ideal clocks | run p3 |
-| core clock, top | 1.0 ns, slack >= 0 | TOP_SETUP | TOP_RUN |
+| core clock, top | 1.0 ns, slack >= 0 | -1,236.7 ps after global placement: register-port counters and the reset span the die | run t2 |
 | hold at FF | >= 0 | not run (needs the clock tree) | . |
 | partition instances | about 25,000 (ceiling 50,000) | 49,192 at synthesis, 48,454 placed | p3 |
-| top instances | about 16,000 (ceiling 32,000) | TOP_CELLS | TOP_RUN |
+| top instances | about 16,000 (ceiling 32,000) | 36,354 at synthesis, over the ceiling: eight link slices of 881 flops and the two write ports | t2 |
 | partition utilization | 52% | 52.2% (core 231.1 x 115.6 um) | p3 |
 | SLVT share | at most 32% of cells | 8.8% of placed partition cells | p3 |
 | top write rate, sustained workload | 1,960 cells per 1,000 cycles | 2,000 | `top:workload` |
 | partition release rate, release only | 490 cells per 1,000 cycles | 500 | `partition:release` |
 | partition release rate, a third of beats kept | 500 (second review, case 3) | 417 | `partition:release_loaded` |
 | bench coverage | 90% lines and branches | passed on both levels | `signoff --only coverage` |
-| mutants | 26 of 30 and 14 of 20 | passed on both levels | `signoff --only mutants` |
+| mutants | 26 of 30 and 14 of 20 | partition 30 and 19 (one survivor writes a queue slot that nothing reads), top 30 and 20 | `signoff --only mutants` |
 | scan chains | at most 300 flops | flops swapped, chains not stitched | . |
 | static IR drop | 1.0% partition, 2.0% top at 1.25 x workload | not run | . |
 | DRC, LVS, antennas | clean | not run | . |
@@ -81,4 +83,8 @@ inputs changes.
   third of beats are kept; the six-cell FIFO's eleven-cycle loop is stretched by tap writes.
 - The partition is twice its estimated size: about 7,000 registers with enables (output FIFO, release
   queue, tracker entries) cost a multiplexer each. Clock gating them would save about 10,000 cells.
+- The top misses timing by 1.2 ns at global placement (run t2, `runs/top_place.rst` has the cause
+  and the fix), and it synthesizes to 36,354 instances against a ceiling of 32,000.
+- CI takes about 40 minutes: the partition bench is one large Verilator function that takes 6 to 20
+  minutes to compile, and the mutation checks take 13 and 19 minutes.
 - RTL freeze is not declared.
