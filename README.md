@@ -87,4 +87,9 @@ inputs changes.
   and the fix), and it synthesizes to 36,354 instances against a ceiling of 32,000.
 - CI takes about 40 minutes: the partition bench is one large Verilator function that takes 6 to 20
   minutes to compile, and the mutation checks take 13 and 19 minutes.
+- Known weaknesses of the verification: one partition mutant survives, and it rewrites the release
+  queue's tail slot, which nothing reads while it is written; the `exhaust` run reaches an empty pool
+  with a margin of two refused copies at a tracker depth of 16; the top bench switches `test_mode`
+  once, under both resets, to reach a capture-mode case of the register port.
+- The sampler's write-back path in the session unit had 0.5 ps to spare in a wire-free estimate.
 - RTL freeze is not declared.
