@@ -85,8 +85,9 @@ inputs changes.
   queue, tracker entries) cost a multiplexer each. Clock gating them would save about 10,000 cells.
 - The top misses timing by 1.2 ns at global placement (run t2, `runs/top_place.rst` has the cause
   and the fix), and it synthesizes to 36,354 instances against a ceiling of 32,000.
-- CI takes about 40 minutes: the partition bench is one large Verilator function that takes 6 to 20
-  minutes to compile, and the mutation checks take 13 and 19 minutes.
+- CI took 34 minutes in a clean clone with an empty HOME (`ci: 6 passed, 0 failed`), over the
+  20-minute aim: the partition bench is one large Verilator function that took up to 30 minutes to
+  compile on the loaded machine, and the mutation checks take 13 and 19 minutes.
 - Known weaknesses of the verification: one partition mutant survives, and it rewrites the release
   queue's tail slot, which nothing reads while it is written; the `exhaust` run reaches an empty pool
   with a margin of two refused copies at a tracker depth of 16; the top bench switches `test_mode`
