@@ -41,11 +41,32 @@ ports and the register port reads a registered copy, and the reset pin moves to 
 west end of the spine with a buffered trunk, since the one-period bound is our own and each partition
 releases through its own synchronizer. Neither has been run yet.
 
+t3: the scripts of commit c88105a
+---------------------------------
+
+t3 ran the committed scripts, which keep the merge and register-port logic in their regions and
+buffer the reset from its pin. The reset input now meets its bound with 444 ps to spare, and the
+miss falls to 650 ps. The two worst groups are the core's synchronized reset, which reaches the link
+slices' configuration registers across the spine, and the register port's counters, still fed from
+the write ports at the east end::
+
+    Startpoint: u_reset_core.stage2$_DFF_P_
+    Endpoint: u_link_slice2.config_valid$_SDFF_PN0_
+                            -650.2   slack (VIOLATED)
+    Startpoint: sbuf1_valid$_SDFF_PN0_
+    Endpoint: u_register_port.copies_written[30]$_SDFF_PN0_
+                            -646.2   slack (VIOLATED)
+
+Both need the RTL change above (counters beside the write ports) and a reset that is registered
+again near each slice. A fourth run with repair of the static test nets was started and did not
+finish in this session.
+
 =====  ================  ===========  ==========  ======  =======================
 run    partition view    WNS ps       TNS ns      hold    die um
 =====  ================  ===========  ==========  ======  =======================
 t1     208 x 104 um      -605.6       -50.5       -30.4   883.0 x 332.4
 t2     233.2 x 117.7 um  -1,236.7     -91.4       -14.1   983.7 x 359.4
+t3     233.2 x 117.7 um  -650.2       -44.1       -13.6   983.7 x 359.4
 =====  ================  ===========  ==========  ======  =======================
 
 Hold is read with ideal clocks before any repair and means little yet. Global routing, the clock tree

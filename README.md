@@ -17,16 +17,15 @@ placement. Clock trees, routing, GDS and the full sign-off run are the next mile
 
 ## Targets and results
 
-Figures come from the runs named in `runs/runs.csv`, each with its commit: p3 at `23a2d87`, t2 on the top scripts
-just before `c88105a` (see `runs/top_place.rst`), and the bench and mutant figures at `c88105a`.
+Figures come from the runs named in `runs/runs.csv`, each with its commit: p3 at `23a2d87`, t3 at `c88105a`, and the bench and mutant figures at `c88105a`.
 
 | target | limit | measured | source |
 |---|---|---|---|
 | core clock, partition, SS, 5% OCV, 30 ps | 1.0 ns, slack >= 0 | +117.9 ps after global placement, ideal clocks | run p3 |
-| core clock, top | 1.0 ns, slack >= 0 | -1,236.7 ps after global placement: register-port counters and the reset span the die | run t2 |
+| core clock, top | 1.0 ns, slack >= 0 | -650.2 ps after global placement: the core reset and the register-port counters cross the die | run t3 |
 | hold at FF | >= 0 | not run (needs the clock tree) | . |
 | partition instances | about 25,000 (ceiling 50,000) | 49,192 at synthesis, 48,454 placed | p3 |
-| top instances | about 16,000 (ceiling 32,000) | 36,354 at synthesis, over the ceiling: eight link slices of 881 flops and the two write ports | t2 |
+| top instances | about 16,000 (ceiling 32,000) | 36,354 at synthesis, over the ceiling: eight link slices of 881 flops and the two write ports | t3 |
 | partition utilization | 52% | 52.2% (core 231.1 x 115.6 um) | p3 |
 | SLVT share | at most 32% of cells | 8.8% of placed partition cells | p3 |
 | top write rate, sustained workload | 1,960 cells per 1,000 cycles | 2,000 | `top:workload` |
@@ -83,7 +82,7 @@ inputs changes.
   third of beats are kept; the six-cell FIFO's eleven-cycle loop is stretched by tap writes.
 - The partition is twice its estimated size: about 7,000 registers with enables (output FIFO, release
   queue, tracker entries) cost a multiplexer each. Clock gating them would save about 10,000 cells.
-- The top misses timing by 1.2 ns at global placement (run t2, `runs/top_place.rst` has the cause
+- The top misses timing by 650 ps at global placement (run t3, `runs/top_place.rst` has the cause
   and the fix), and it synthesizes to 36,354 instances against a ceiling of 32,000.
 - CI took 34 minutes in a clean clone with an empty HOME (`ci: 6 passed, 0 failed`), over the
   20-minute aim: the partition bench is one large Verilator function that took up to 30 minutes to
