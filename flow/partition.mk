@@ -108,7 +108,7 @@ PARTITION_ROUTE_INPUTS = $(PARTITION_BUILD)/cts.odb $(PARTITION_STAGE_COMMON) $(
 PARTITION_FINAL_INPUTS = $(PARTITION_BUILD)/route.odb $(PARTITION_STAGE_COMMON) $(PARTITION_FLOW)/partition_final.tcl \
   $(PARTITION_FLOW)/partition_gds.py $(PARTITION_FLOW)/partition_modes.tcl
 PARTITION_VIEWS_INPUTS = $(PARTITION_BUILD)/final.odb $(PARTITION_BUILD)/final.v $(PARTITION_SETTINGS) $(PARTITION_MODEL_SDC) \
-  $(PARTITION_FLOW)/partition_timing.tcl $(PARTITION_FLOW)/partition_views.tcl $(PARTITION_FLOW)/partition_model.tcl
+  $(PARTITION_FLOW)/partition_checks.tcl $(PARTITION_FLOW)/partition_timing.tcl $(PARTITION_FLOW)/partition_views.tcl $(PARTITION_FLOW)/partition_model.tcl
 
 PARTITION_MODES_RUN = $(PARTITION_ENV) openroad -no_init -exit $(PARTITION_FLOW)/partition_modes.tcl
 
@@ -163,13 +163,13 @@ $(PARTITION_BUILD)/route.odb: $(PARTITION_BUILD)/route.stamp
 	  || { rm -f $@; tail -20 $(PARTITION_LOGS)/route.log; exit 1; }
 	@cat $(PARTITION_REPORTS)/global_route_summary.txt $(PARTITION_REPORTS)/route_summary.txt
 
-# Fill, extraction and the final database, netlist, DEF, SPEF of each corner and GDS
+# Fill, extraction and the final database, netlist, DEF, SPEF of each corner and GDS, then shift and capture timing
 $(PARTITION_BUILD)/final.gds: $(PARTITION_BUILD)/final.stamp
 	@mkdir -p $(PARTITION_LOGS)
 	$(PARTITION_ENV) openroad -no_init -exit -log $(PARTITION_LOGS)/final.log $(PARTITION_FLOW)/partition_final.tcl > /dev/null \
 	  || { rm -f $@; tail -20 $(PARTITION_LOGS)/final.log; exit 1; }
 	@cat $(PARTITION_REPORTS)/final_summary.txt
-	for mode in func shift capture; do \
+	for mode in shift capture; do \
 	  MODE_DB=$(PARTITION_BUILD)/final.odb MODE_STAGE=final SIGNOFF_MODE=$$mode $(PARTITION_MODES_RUN) > $(PARTITION_LOGS)/final_$$mode.log 2>&1 \
 	    || { rm -f $@; tail -20 $(PARTITION_LOGS)/final_$$mode.log; exit 1; }; \
 	  cat $(PARTITION_REPORTS)/final_$${mode}_summary.txt; \

@@ -14,6 +14,32 @@ load_corners $timing_corners
 read_db $build/route.odb
 set ::clock_tree_built 1
 read_constraints $::env(PARTITION_SDC)
+foreach corner $timing_corners {
+  read_spef -corner $corner $build/route.spef
+}
+
+# Hold margin by threshold swap
+# A few hold paths come out of the router below the margin, and a new buffer would need
+# another detailed route. Their LVT data-path cells are swapped to RVT, which has the same
+# footprint and pins, so no wire moves.
+set block [ord::get_db_block]
+set swapped {}
+foreach path_end [find_timing_paths -path_delay min -group_path_count 500 -endpoint_path_count 1 -slack_max $hold_margin_ps] {
+  foreach pin [[$path_end path] pins] {
+    set name [get_full_name $pin]
+    set slash [string last / $name]
+    if {$slash < 0} continue
+    set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL" || [$inst getName] in $swapped} continue
+    set master [$inst getMaster]
+    if {![regexp {^(.*)_ASAP7_75t_L$} [$master getName] -> base] || [regexp {^(SDF|DFF|ICG|TIE)} $base]} continue
+    set slower [[ord::get_db] findMaster ${base}_ASAP7_75t_R]
+    if {$slower eq "NULL"} continue
+    $inst swapMaster $slower
+    lappend swapped [$inst getName]
+  }
+}
+puts "final: [llength $swapped] cells swapped from LVT to RVT for hold"
 
 # Fill every free site, so that every row is continuous for the wells
 filler_placement $filler_cells

@@ -36,7 +36,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
 unset_dont_use $hold_buffer_cells
-repair_timing -hold -hold_margin $hold_margin_ps -allow_setup_violations
+repair_timing -hold -hold_margin $route_hold_margin_ps -allow_setup_violations
 set_dont_use $hold_buffer_cells
 detailed_placement
 global_route -end_incremental -congestion_iterations $global_route_iterations \
@@ -79,6 +79,10 @@ write_db $build/route.odb
 # Reports on extracted parasitics
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rcx_rules
+write_spef $build/route.spef
+foreach corner $timing_corners {
+  read_spef -corner $corner $build/route.spef
+}
 stage_summary route $timing_corners
 set handle [open $reports/route_summary.txt a]
 puts $handle "drc_count $drc_count"

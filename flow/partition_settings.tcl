@@ -144,10 +144,16 @@ set hold_buffer_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t
 set layer_adjustments {M2 0.35 M3 0.25 M4 0.25 M5 0.2 M6 0.2}
 set global_route_iterations 50
 set route_setup_floor_ps -20
+# Routed hold came out up to 15 ps below the global-route estimate, so the repair there keeps more margin.
+set route_hold_margin_ps 15
 set detailed_route_iterations 64
 
 # Fill and stream-out
-set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Each threshold flavour has its own implant layer, so each needs fillers of its own flavour.
+set filler_cells {}
+foreach flavour $threshold_flavours {
+  lappend filler_cells FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+}
 set rcx_rules $platform_dir/rcx_patterns.rules
 set klayout_tech $platform_dir/KLayout/asap7.lyt
 proc cell_gds_files {} {

@@ -17,9 +17,9 @@ top-synth: $(TOP_BUILD)/synth.v
 top-floorplan: $(TOP_BUILD)/2_floorplan.odb
 top-place: $(TOP_BUILD)/3_place.odb
 top-stitch: $(TOP_BUILD)/3_stitch.odb
-top-cts: $(TOP_BUILD)/4_cts.odb
+top-cts: $(TOP_BUILD)/reports/cts_func_summary.txt
 top-global-route: $(TOP_BUILD)/5_1_global_route.odb
-top-route: $(TOP_BUILD)/5_route.odb
+top-route: $(TOP_BUILD)/reports/route_func_summary.txt
 top-final: $(TOP_BUILD)/final.gds
 top-modes: $(TOP_BUILD)/reports/shift_summary.txt $(TOP_BUILD)/reports/capture_summary.txt
 
@@ -89,18 +89,26 @@ $(TOP_BUILD)/3_stitch.odb: $(TOP_BUILD)/stamps/stitch
 	@cat $(TOP_BUILD)/reports/stitch_summary.txt
 
 # Clock tree and repair: functional first, then hold in each test mode
-TOP_MODE_REPORTS = $(foreach mode,func shift capture,$(call top_run,$(1)_$(mode),SIGNOFF_MODE=$(mode) TOP_STAGE=$(1) TOP_INPUT=$(2) $(TOP_OPENROAD) flow/top/timing.tcl))
-$(eval $(call top_stamp,cts,$(TOP_BUILD)/3_stitch.odb $(TOP_SDC) $(TOP_SETTINGS) flow/top/cts.tcl flow/top/test_hold.tcl flow/top/timing.tcl flow/top/summary.tcl flow/top/checks.tcl))
+$(eval $(call top_stamp,cts,$(TOP_BUILD)/3_stitch.odb $(TOP_SDC) $(TOP_SETTINGS) flow/top/cts.tcl flow/top/test_hold.tcl flow/top/summary.tcl flow/top/checks.tcl))
 $(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/stamps/cts
 	$(call top_run,cts,SIGNOFF_MODE=func $(TOP_OPENROAD) flow/top/cts.tcl)
 	$(call top_run,cts_shift,SIGNOFF_MODE=shift TOP_INPUT=4_1_cts.odb TOP_OUTPUT=4_2_shift.odb $(TOP_OPENROAD) flow/top/test_hold.tcl)
 	$(call top_run,cts_capture,SIGNOFF_MODE=capture TOP_INPUT=4_2_shift.odb TOP_OUTPUT=4_cts.odb $(TOP_OPENROAD) flow/top/test_hold.tcl)
-	$(call TOP_MODE_REPORTS,cts,4_cts.odb)
-	@cat $(TOP_BUILD)/reports/cts_func_summary.txt
+
+# Timing of every mode on a stage's database
+define top_modes
+$(TOP_BUILD)/reports/$(1)_func_summary.txt: $(TOP_BUILD)/$(2) flow/top/timing.tcl flow/top/summary.tcl
+	$$(call top_run,$(1)_timing_func,SIGNOFF_MODE=func TOP_STAGE=$(1) TOP_INPUT=$(2) $$(TOP_OPENROAD) flow/top/timing.tcl)
+	$$(call top_run,$(1)_timing_shift,SIGNOFF_MODE=shift TOP_STAGE=$(1) TOP_INPUT=$(2) $$(TOP_OPENROAD) flow/top/timing.tcl)
+	$$(call top_run,$(1)_timing_capture,SIGNOFF_MODE=capture TOP_STAGE=$(1) TOP_INPUT=$(2) $$(TOP_OPENROAD) flow/top/timing.tcl)
+	@cat $$@
+endef
+$(eval $(call top_modes,cts,4_cts.odb))
+$(eval $(call top_modes,route,5_route.odb))
 
 # Global route, judged before the detailed route
 $(eval $(call top_stamp,global_route,$(TOP_BUILD)/4_cts.odb $(TOP_SDC) $(TOP_SETTINGS) flow/top/global_route.tcl flow/top/summary.tcl flow/top/checks.tcl))
-$(TOP_BUILD)/5_1_global_route.odb: $(TOP_BUILD)/stamps/global_route
+$(TOP_BUILD)/5_1_global_route.odb: $(TOP_BUILD)/stamps/global_route | $(TOP_BUILD)/reports/cts_func_summary.txt
 	$(call top_run,global_route,$(TOP_OPENROAD) flow/top/global_route.tcl)
 	@cat $(TOP_BUILD)/reports/global_route_summary.txt
 
@@ -108,12 +116,11 @@ $(TOP_BUILD)/5_1_global_route.odb: $(TOP_BUILD)/stamps/global_route
 $(eval $(call top_stamp,route,$(TOP_BUILD)/5_1_global_route.odb $(TOP_SETTINGS) flow/top/route.tcl flow/top/checks.tcl))
 $(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/stamps/route
 	$(call top_run,route,$(TOP_OPENROAD) flow/top/route.tcl)
-	$(call TOP_MODE_REPORTS,route,5_route.odb)
-	@cat $(TOP_BUILD)/reports/route_summary.txt $(TOP_BUILD)/reports/route_func_summary.txt
+	@cat $(TOP_BUILD)/reports/route_summary.txt
 
 # Fill, netlist and GDS with the partition's layout merged in
 $(eval $(call top_stamp,final,$(TOP_BUILD)/5_route.odb $(TOP_SETTINGS) flow/top/final.tcl flow/top/gds.py flow/top/checks.tcl $(wildcard build/partition/final.gds)))
-$(TOP_BUILD)/final.gds: $(TOP_BUILD)/stamps/final
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/stamps/final | $(TOP_BUILD)/reports/route_func_summary.txt
 	$(call top_run,final,$(TOP_OPENROAD) flow/top/final.tcl)
 	$(call top_run,final_image,TOP_IMAGE_DB=$(TOP_BUILD)/final.odb TOP_IMAGE=$(TOP_BUILD)/reports/final.png QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_splash flow/top/image.tcl)
 

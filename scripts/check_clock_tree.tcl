@@ -140,6 +140,11 @@ foreach pin $clock_pins {
   lappend slews [list [get_full_name $pin] [get_property $pin slew_max]]
 }
 set slews [lsort -real -decreasing -index 1 $slews]
+set register_slew 0.0
+foreach pin [all_registers -clock_pins] {
+  set register_slew [expr {max($register_slew, [get_property $pin slew_max])}]
+}
+say [format "worst slew at a register clock pin %.1f ps" $register_slew]
 set over [lsearch -all -inline -exact -not [lmap entry $slews {expr {[lindex $entry 1] > $clock_slew_limit_ps}}] 0]
 set worst [lindex $slews 0]
 set summary [format "worst clock slew %.1f ps at %s, %d of %d clock pins over %d ps" [lindex $worst 1] [lindex $worst 0] [llength $over] [llength $slews] $clock_slew_limit_ps]

@@ -45,13 +45,17 @@ foreach inst $copies {
 set loaded [expr {[clock seconds] - $start}]
 
 # Constraints
+# In plain sta the SDC's mean clock arrival also counts the SRAMs' clock pins, which
+# openroad leaves out. Their 72 pins among about 94,000 registers move it by far less
+# than a picosecond.
+read_mode top func
+
 # The top's SDC leaves the partitions' SRAMs alone. Their views are typical only, so
 # they get the same doubled derate as in the partition's own SDC.
-read_mode top func
-set constrained [expr {[clock seconds] - $start}]
 set memories [get_lib_cells {*/fakeram_256x128 */fakeram7_256x34 */fakeram7_64x28 */fakeregfile_64x64}]
 set_timing_derate -early -cell_delay 0.90 $memories
 set_timing_derate -late -cell_delay 1.10 $memories
+set constrained [expr {[clock seconds] - $start}]
 
 set unannotated [unannotated_drivers]
 if {[llength $unannotated]} {
@@ -64,15 +68,15 @@ set worst [worst_slack -$side]
 set total [total_negative_slack -$side]
 
 # Violating endpoints by partition copy
-set by_level [dict create]
-if {$worst < $flat_slack_limit_ps} {
+set violations [dict create]
+if {$worst < 0} {
   sta::redirect_string_begin
-  report_checks -path_delay $side -group_path_count 100000 -endpoint_path_count 1 -format end -slack_max $flat_slack_limit_ps
+  report_checks -path_delay $side -group_path_count 100000 -endpoint_path_count 1 -format end -slack_max 0
   set text [sta::redirect_string_end]
   foreach line [split $text \n] {
     if {![regexp {^(\S+) .*\(VIOLATED\)$} $line -> endpoint]} continue
     set owner [expr {[regexp {^(u_partition\d+)[./]} $endpoint -> copy] ? $copy : "top"}]
-    dict incr by_level $owner
+    dict incr violations $owner
   }
 }
 set elapsed [expr {[clock seconds] - $start}]
@@ -80,8 +84,8 @@ set elapsed [expr {[clock seconds] - $start}]
 say "$check_name: mirror_top flat at $corner, [llength [get_cells -hierarchical *]] instances"
 say "read in $loaded s, constrained after $constrained s, done after $elapsed s"
 say [format "$check %s wns_ps %.1f tns_ps %.1f violating_endpoints %d" $corner $worst $total [sta::endpoint_violation_count $side]]
-dict for {owner count} $by_level {
-  say "  $count violating endpoints in $owner"
+foreach owner [lsort -dictionary [dict keys $violations]] {
+  say "  [dict get $violations $owner] violating endpoints in $owner"
 }
 if {$worst < $flat_slack_limit_ps} {
   fail [format "$check slack %.1f ps at %s, TNS %.1f ps, paths in %s" $worst $corner $total $reports/${check}_$corner.txt]

@@ -93,8 +93,7 @@ proc read_mode {level mode} {
   set_propagated_clock [all_clocks]
 }
 
-# Standard cells, leaving out fill, decap and taps, which are LEF class CORE SPACER
-# and CORE WELLTAP in ASAP7
+# Fill, decap and taps, which are LEF class CORE SPACER and CORE WELLTAP in ASAP7
 proc physical_only {master} {
   return [expr {[$master getType] in {CORE_SPACER CORE_WELLTAP CORE_ANTENNACELL ENDCAP ENDCAP_PRE ENDCAP_POST}}]
 }

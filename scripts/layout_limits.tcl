@@ -2,20 +2,21 @@
 
 # Cells
 # The partition is floorplanned at 52%. The tree, timing repair and hold buffers add
-# cells after placement, so a later database may reach 60% before routing suffers.
+# cells after placement, so a later database is allowed up to 60%.
 set utilization_pct(partition) {49 60}
-# The top's own cells over the core area that the partitions leave free
+# The top's own cells and taps over the rows beside the partitions
 set utilization_pct(top) {0 60}
 set slvt_limit_pct 32
 
 # Scan phases
-# Partition p shifts on phase [lindex $partition_phases p]. Link slice p follows its
-# partition, every other register of the top is on phase 0.
+# Partition p shifts on phase [lindex $partition_phases p]. The top's registers below
+# the clock mux of partition p share its phase, and those below the core and
+# register-port muxes are on phase 0.
 set partition_phases {0 1 2 3 2 3 0 1}
 set scan_clocks {scan_clk0 scan_clk1 scan_clk2 scan_clk3}
 set top_phase_default 0
-# An even split is 25%. The plan's first draft put 33% on phase 0, which is the case
-# that the staggering must rule out.
+# An even split is 25%. All of the top's registers on phase 0 would give about 33%,
+# which the staggering must rule out.
 set phase_share_limit_pct 30
 
 # Clock tree
@@ -24,8 +25,6 @@ set phase_share_limit_pct 30
 set arrival_window_ps 300
 set clock_slew_limit_ps 60
 set clock_slew_corner TT
-set clock_modes(partition) {func}
-set clock_modes(top) {func shift}
 # A clock net with more loads than this has not been through the tree builder
 set clock_fanout_limit 200
 

@@ -10,6 +10,7 @@ set spef [input_file CHECK_SPEF]
 set reports [file dirname [setting CHECK_REPORT]]
 file mkdir $reports
 set_thread_count $threads
+set start [clock seconds]
 
 read_views $level $ir_corner
 read_db $database
@@ -41,7 +42,9 @@ if {$level eq "top"} {
 
 # Activity
 # Every scan flop toggles in every shift cycle, and so does each scan input. SRAM
-# outputs are counted as toggling too, although their enables are off in shift.
+# outputs are counted as toggling too, although their enables are off in shift. The
+# four phases only move the edges apart, so the mean current, and with it the static
+# drop, is the same as on one phase.
 set_power_activity -input -activity 0
 set_power_activity -input_ports [get_ports scan_in*] -activity $shift_flop_activity
 set_power_activity -pins [all_registers -output_pins] -activity $shift_flop_activity
@@ -100,18 +103,24 @@ proc bump_sources {net_name points} {
   set net [$block findNet $net_name]
   set dbu [$block getDbUnitsPerMicron]
   set half [expr {round($bump_size * $dbu / 2)}]
+  set straps [dict create]
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} {
+        dict lappend straps [[$box getTechLayer] getName] $box
+      }
+    }
+  }
   set boxes {}
   foreach point $points {
     lassign $point layer_name x y
     set x [expr {round($x * $dbu)}]
     set y [expr {round($y * $dbu)}]
     set strap ""
-    foreach swire [$net getSWires] {
-      foreach box [$swire getWires] {
-        if {[$box isVia] || [[$box getTechLayer] getName] ne $layer_name} continue
-        if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
-          set strap $box
-        }
+    foreach box [expr {[dict exists $straps $layer_name] ? [dict get $straps $layer_name] : {}}] {
+      if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+        set strap $box
+        break
       }
     }
     if {$strap eq ""} {
@@ -165,6 +174,8 @@ if {$level eq "top"} {
   }
 }
 
+say "set up in [expr {[clock seconds] - $start}] s"
+
 # Analysis
 set_pdnsim_net_voltage -net VDD -voltage $supply_volts
 set_pdnsim_net_voltage -net VSS -voltage 0
@@ -172,7 +183,9 @@ set worst_pct 0.0
 foreach net_name {VDD VSS} {
   set voltages $reports/${level}_$net_name.voltage.csv
   file delete $voltages
+  set solve_start [clock seconds]
   analyze_power_grid -net $net_name -voltage_file $voltages
+  say "$net_name solved in [expr {[clock seconds] - $solve_start}] s"
   if {![file exists $voltages]} {
     error "$check_name: cannot run, analyze_power_grid wrote no voltages for $net_name"
   }

@@ -141,3 +141,29 @@ proc check_grid {nets} {
     check_power_grid -net $net
   }
 }
+
+# Nets that cannot take a buffer
+# A tap or verdict port stands right over its partition pin, where there are no rows,
+# so repair must leave its net alone. Its hold is met by the clock arrival at the
+# partition instead.
+proc keep_partition_port_nets {} {
+  set kept 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL"} continue
+    set cells 0
+    set pins 0
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        incr pins
+      } else {
+        incr cells
+      }
+    }
+    if {$pins && !$cells} {
+      $net setDoNotTouch 1
+      incr kept
+    }
+  }
+  return $kept
+}

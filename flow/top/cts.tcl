@@ -24,6 +24,34 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 read_constraints $::env(TOP_SDC)
 set_dont_use $scan_dont_use_cells
 
+# Scan clocks
+# In the test modes each root is driven through its mux from a scan clock, which has
+# no part in the functional tree and so none of the delay that balances the roots.
+# The scan clock nets lose the buffers that placement gave them, the scan clocks are
+# defined beside the functional ones with test_mode left free, and one run of the
+# tree builder balances both.
+set scan_clock_buffers {}
+foreach port {scan_clk0 scan_clk1 scan_clk2 scan_clk3} {
+  set nets [list [[[ord::get_db_block] findBTerm $port] getNet]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
+      lappend scan_clock_buffers [$inst getName]
+      lappend nets [[$inst findITerm Y] getNet]
+    }
+  }
+}
+if {[llength $scan_clock_buffers]} {
+  remove_buffers {*}$scan_clock_buffers
+}
+unset_case_analysis [get_ports test_mode]
+foreach port {scan_clk0 scan_clk1 scan_clk2 scan_clk3} phase {0 1 2 3} {
+  set rise [expr {$phase * 1250}]
+  create_clock -name $port -period 5000 -waveform [list $rise [expr {$rise + 2500}]] [get_ports $port]
+}
+
 # Tree
 clock_tree_synthesis -buf_list $clock_buffer_cells -root_buf $clock_root_buffer \
   -sink_clustering_enable -sink_clustering_size $clock_sink_cluster_size \
@@ -31,6 +59,7 @@ clock_tree_synthesis -buf_list $clock_buffer_cells -root_buf $clock_root_buffer 
 report_cts -out_file $reports/cts_tree.txt
 
 # Port budgets now count from the built tree's mean arrival.
+delete_clock [get_clocks {scan_clk0 scan_clk1 scan_clk2 scan_clk3}]
 set ::clock_tree_built 1
 read_constraints $::env(TOP_SDC)
 
@@ -40,6 +69,7 @@ estimate_parasitics -placement
 
 # Repair
 # Test modes get their own hold repair afterwards, in a session of their own.
+puts "Port nets kept from repair: [keep_partition_port_nets]"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 repair_design
@@ -52,6 +82,8 @@ global_connect
 detailed_placement
 check_placement -verbose
 
+write_db $build/4_1_cts.odb
+
 # Timing
 estimate_parasitics -placement
 check_constrained $reports/cts_unconstrained.txt
@@ -60,5 +92,3 @@ report_checks -path_delay min -scenes FF -group_path_count 10 -digits 1 > $repor
 report_clock_skew -digits 1 > $reports/cts_skew.txt
 report_clock_latency -digits 1 > $reports/cts_latency.txt
 stage_summary $reports/cts_summary.txt
-
-write_db $build/4_1_cts.odb

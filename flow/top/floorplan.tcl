@@ -171,7 +171,8 @@ proc make_region {name prefixes clock neighbours side} {
   set members $neighbours
   foreach inst [$block getInsts] {
     foreach prefix $prefixes {
-      if {![string match $prefix.* [$inst getName]]} continue
+      set instance [$inst getName]
+      if {![string match $prefix.* $instance] && ![string match "$prefix\\\\\\\[*" $instance] && ![string match $prefix\$* $instance]} continue
       if {$clock eq "" || $clock in [clock_source $inst]} {
         lappend members $inst
       }

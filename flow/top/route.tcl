@@ -11,7 +11,7 @@ foreach library [cell_libraries SS] {
 }
 read_liberty [partition_library SS]
 read_db $build/5_1_global_route.odb
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 
 # Antennas
 # The ASAP7 technology LEF has no antenna rules and the kit no diode cell, so the

@@ -106,6 +106,10 @@ set crossing_track_share 0.45
 # netlist. The core reset synchronizer goes with the merge logic, which holds most of
 # the registers that it resets.
 set merge_prefixes {u_merge_scheduler u_write_port u_write_counters u_address_pool u_reset_core}
+# A register that drives a top-level net is named after that net in the flat netlist,
+# so the merge logic's outputs are listed by net as well.
+lappend merge_prefixes cells_written_0 cells_written_1 copies_written addresses_held credit_count \
+  write_valid write_link write_address write_next write_head write_last write_queue sbuf_* pool_*
 set register_port_prefixes {u_register_port}
 set register_port_clock reg_clk
 set region_density 0.45
@@ -138,6 +142,9 @@ set m9_resistance 8.9e-3
 # Routing
 set min_routing_layer M2
 set max_routing_layer M7
+# Clock nets stay on M5 and above, as the tree was estimated. Left to M2 and M3 they
+# doubled the skew at global route.
+set min_clock_layer M5
 
 # Placement
 set place_density 0.55
@@ -175,7 +182,7 @@ set setup_margin_ps 10
 set hold_margin_ps 10
 # Hold repair may use the platform's delay cells, which the general list bars.
 set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
-set repair_passes 10
+set repair_passes 100
 
 # Global route
 # The spine is sparse, so the adjustments mainly keep M2 free around the dense merge

@@ -162,27 +162,22 @@ while {$total < $scan_chain_count} {
 }
 
 # Flops of a chain
-# A group's flops are taken root by root from west to east, each root's from west
-# to east, and cut into chains of equal length. The chain is then walked from the
-# flop nearest the scan ports to its nearest neighbour in turn.
+# The scan ports are timed in functional mode with 400 ps, which leaves too little for
+# a wire from the far end of the spine. Every chain therefore begins and ends at one
+# of its group's flops nearest the scan pins, and its body is a run of the group's
+# other flops, taken root by root and then from west to east, walked from the flop
+# nearest the head to its nearest neighbour in turn.
 set box [[$block findBTerm "scan_in\[$scan_first_bit\]"] getBBox]
 set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
 
-proc nearest_order {flops start_y} {
-  set start 0
-  set best ""
-  for {set i 0} {$i < [llength $flops]} {incr i} {
-    lassign [lindex $flops $i] inst x y
-    set distance [expr {$x + abs($y - $start_y)}]
-    if {$best eq "" || $distance < $best} {
-      set best $distance
-      set start $i
-    }
-  }
-  set order [list [lindex $flops $start]]
-  set left [lreplace $flops $start $start]
+proc pin_distance {flop} {
+  return [expr {[lindex $flop 1] + abs([lindex $flop 2] - $::pin_y)}]
+}
+
+proc nearest_order {flops x0 y0} {
+  set order {}
+  set left $flops
   while {[llength $left]} {
-    lassign [lindex $order end] inst x0 y0
     set best ""
     set next 0
     set i 0
@@ -194,12 +189,15 @@ proc nearest_order {flops start_y} {
       }
       incr i
     }
-    lappend order [lindex $left $next]
+    set flop [lindex $left $next]
+    lappend order $flop
     set left [lreplace $left $next $next]
+    lassign $flop inst x0 y0
   }
   return $order
 }
 
+# A chain must not end on a synchronizer's first stage, so none serves as a chain end.
 proc first_stage {inst} {
   foreach pattern $::synchronizer_first_stages {
     if {[string match $pattern [$inst getName]]} {
@@ -209,10 +207,22 @@ proc first_stage {inst} {
   return 0
 }
 
+# Groups on clk come first, in phase order, so the reg_clk chain takes the last port.
 set chains {}
-foreach group [lsort [dict keys $groups]] {
+foreach group [lsort -command {apply {{a b} {string compare [lreverse $a] [lreverse $b]}}} [dict keys $groups]] {
+  set count [dict get $chain_counts $group]
+  set ends {}
+  set body {}
+  foreach flop [lsort -command {apply {{a b} {expr {[pin_distance $a] - [pin_distance $b]}}}} [dict get $groups $group]] {
+    if {[llength $ends] < 2 * $count && ![first_stage [lindex $flop 0]]} {
+      lappend ends $flop
+    } else {
+      lappend body $flop
+    }
+  }
+
   set roots {}
-  foreach flop [dict get $groups $group] {
+  foreach flop $body {
     dict lappend roots [lindex $flop 3] $flop
   }
   set ranked {}
@@ -227,26 +237,22 @@ foreach group [lsort [dict keys $groups]] {
   foreach entry [lsort -real -index 0 $ranked] {
     lappend ordered {*}[lsort -integer -index 1 [dict get $roots [lindex $entry 1]]]
   }
-  set count [dict get $chain_counts $group]
-  set size [llength $ordered]
+
+  set size [llength [dict get $groups $group]]
   set first 0
   for {set chain 0} {$chain < $count} {incr chain} {
-    set length [expr {$size / $count + ($chain < $size % $count ? 1 : 0)}]
+    set length [expr {$size / $count + ($chain < $size % $count ? 1 : 0) - 2}]
+    set head [lindex $ends [expr {2 * $chain}]]
+    set tail [lindex $ends [expr {2 * $chain + 1}]]
     set members [lrange $ordered $first [expr {$first + $length - 1}]]
     incr first $length
-    set order {}
-    foreach flop [nearest_order $members $pin_y] {
+    set order [list [lindex $head 0]]
+    foreach flop [nearest_order $members [lindex $head 1] [lindex $head 2]] {
       lappend order [lindex $flop 0]
     }
-
-    # A chain must not end on a synchronizer's first stage, so the last flop that is
-    # none moves to the end.
+    lappend order [lindex $tail 0]
     if {[first_stage [lindex $order end]]} {
-      for {set i [expr {[llength $order] - 2}]} {$i >= 0} {incr i -1} {
-        if {![first_stage [lindex $order $i]]} break
-      }
-      set moved [lindex $order $i]
-      set order [linsert [lreplace $order $i $i] end $moved]
+      error "chain [llength $chains] ends on the synchronizer stage [[lindex $order end] getName]"
     }
     lappend chains [list $group $order]
   }

@@ -3,26 +3,29 @@
 # Latency of every register's clock pin, the partitions left out, taken at each corner
 # by the same measure that places the port budgets.
 proc clock_figures {handle} {
-  foreach clock [all_clocks] {
-    lassign [::clock_arrival::measure [get_name $clock]] name pins means
-    if {![dict size $means]} continue
-    dict for {corner mean} $means {
-      set times {}
-      dict for {pin corners} $pins {
-        if {[dict exists $corners $corner]} {
-          lappend times [dict get $corners $corner]
-        }
+  set all [::clock_arrival::latencies [::clock_arrival::macros]]
+  dict for {clock pins} $all {
+    set times {}
+    dict for {pin corners} $pins {
+      dict for {corner time} $corners {
+        dict lappend times $corner $time
       }
-      set low [expr {[tcl::mathfunc::min {*}$times] * 1e12}]
-      set high [expr {[tcl::mathfunc::max {*}$times] * 1e12}]
+    }
+    dict for {corner values} $times {
+      set low [expr {[tcl::mathfunc::min {*}$values] * 1e12}]
+      set high [expr {[tcl::mathfunc::max {*}$values] * 1e12}]
+      set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values] * 1e12}]
       set corner_name [string tolower [lindex [split $corner] 0]]
-      puts $handle "clock_${name}_${corner_name}_latency_ps [format {%.1f %.1f %.1f} $low [expr {$mean * 1e12}] $high]"
-      puts $handle "clock_${name}_${corner_name}_skew_ps [format %.1f [expr {$high - $low}]]"
+      puts $handle "clock_${clock}_${corner_name}_latency_ps [format {%.1f %.1f %.1f} $low $mean $high]"
+      puts $handle "clock_${clock}_${corner_name}_skew_ps [format %.1f [expr {$high - $low}]]"
     }
   }
 }
 
-proc stage_summary {path {setup_corner SS} {hold_corner FF}} {
+# The latency walk takes many minutes with the four scan clocks, so the test modes skip it.
+proc stage_summary {path {clocks 1}} {
+  set setup_corner SS
+  set hold_corner FF
   set block [ord::get_db_block]
   set cell_area 0.0
   set macro_area 0.0
@@ -48,6 +51,8 @@ proc stage_summary {path {setup_corner SS} {hold_corner FF}} {
   puts $handle "standard_cells $cells"
   puts $handle "cell_area_um2 [format %.0f $cell_area]"
   puts $handle "utilization_pct [format %.1f [expr {100 * ($cell_area + $macro_area) / $core_area}]]"
-  clock_figures $handle
+  if {$clocks} {
+    clock_figures $handle
+  }
   close $handle
 }

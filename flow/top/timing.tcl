@@ -48,4 +48,4 @@ report_checks -path_delay max -scenes SS -group_path_count 1000 -endpoint_path_c
 report_checks -path_delay min -scenes FF -group_path_count 10 -digits 1 > $reports/${stage}_${mode}_hold_ff.txt
 report_check_types -max_slew -max_capacitance -violators > $reports/${stage}_${mode}_electrical.txt
 report_clock_skew -digits 1 > $reports/${stage}_${mode}_skew.txt
-stage_summary $reports/${stage}_${mode}_summary.txt
+stage_summary $reports/${stage}_${mode}_summary.txt [expr {$mode eq "func"}]
