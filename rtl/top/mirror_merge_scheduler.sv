@@ -314,12 +314,17 @@ module mirror_merge_scheduler (
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      from_turn    <= '1;
-      granted_last <= '0;
+      from_turn <= '1;
     end else begin
-      from_turn    <= next_from_turn;
-      granted_last <= granted;
+      from_turn <= next_from_turn;
     end
+  end
+
+  // The grant registers drive the credits and sit beside the link slices, so they take
+  // no reset: nothing is granted while has_credit is clear, which it is from the first
+  // cycle of a core reset, so they hold zero from the second cycle of the reset on.
+  always_ff @(posedge clk) begin
+    granted_last <= granted;
   end
 
   assign credit = granted_last;
@@ -535,7 +540,16 @@ module mirror_merge_scheduler (
   end
 
   // Checks
+  logic reset_n_last;
+
+  always_ff @(posedge clk) begin
+    reset_n_last <= reset_n;
+  end
+
   always @(posedge clk) begin
+    if (reset_n && !reset_n_last) begin
+      grants_clear_after_reset: assert (granted_last == '0);
+    end
     if (reset_n) begin
       link_once_in_two: assert ((granted & granted_last) == '0);
       grant_counts_agree: assert (port_used == {|port_grant[1], |port_grant[0]});
