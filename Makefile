@@ -15,7 +15,8 @@ THREADS ?= 8
 -include tb/top.mk
 -include murphi/model.mk
 
-.PHONY: help ci ci-function ci-function-partition ci-function-top ci-flow ci-early ci-early-partition ci-early-top ci-floorplan signoff
+.PHONY: help ci ci-function ci-function-partition ci-function-top ci-flow ci-early ci-early-partition ci-early-top ci-floorplan \
+  signoff signoff-partition signoff-top signoff-checks
 
 help:
 	@echo "make ci          checks run by CI (function, flow to global placement, early sign-off, floorplan rules)"
@@ -54,3 +55,23 @@ ci-early-top: top-synth
 	  --out $(CI_OUT)/top_early -j $(SIGNOFF_JOBS)
 
 ci-floorplan: partition-check
+
+# Sign-off of both levels from a clean checkout: the partition to GDS and views, the top on
+# those views to GDS, then the full signoff run of each level and the own checks.
+# It runs outside CI and takes several hours.
+SIGNOFF_OUT := build/signoff
+SIGNOFF_FULL_JOBS ?= 6
+
+signoff: signoff-partition signoff-top signoff-checks
+
+signoff-partition: partition-final partition-views
+	signoff run signoff/mirror_partition.toml --out $(SIGNOFF_OUT)/mirror_partition -j $(SIGNOFF_FULL_JOBS)
+
+signoff-top: signoff-partition top-final
+	signoff run signoff/mirror_top.toml --out $(SIGNOFF_OUT)/mirror_top -j $(SIGNOFF_FULL_JOBS)
+
+signoff-checks: partition-final top-final
+	$(MAKE) -f scripts/sim_checks.mk check-reset-partition check-reset-top check-reset-final check-reset-top-netlist \
+	  check-scan-partition check-scan-top check-sim-bad
+	$(MAKE) -f scripts/layout_checks.mk check-layout check-layout-bad
+

@@ -36,5 +36,35 @@ p5     clock tree       +81.7        +7.9        55,595       54.6      7.7
 p6     global route     +58.9        +8.0        55,959       54.7      7.6
 =====  ===============  ===========  ==========  ===========  ========  =======
 
-Detailed routing, antennas, fill, GDS and the hand-off views were started and did not finish in this
-session, so no partition sign-off run beyond ``--early`` exists yet.
+p7: detailed route
+------------------
+
+The first detailed route of p6 came out with hold at -3.1 ps at FF (TNS -9.9 ps), 15 ps below the
+global-route estimate. The route stage therefore repairs hold at global route with a 15 ps margin
+(``route_hold_margin_ps``) and writes its own SPEF. That repair inserted 4,586 delay buffers::
+
+    [INFO RSZ-0046] Found 4744 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 4586 hold buffers.
+
+Detailed routing then took 68 minutes on 8 threads (22.4 GB at peak) and ended with no DRC or antenna
+violation. Setup gained 28 ps from global route, and hold came out at -3.3 ps on one endpoint.
+
+p8: fill, GDS and views
+-----------------------
+
+The final stage swaps the LVT data cells on hold paths under the margin to RVT, which has the same
+footprint and pins, so no wire moves (12 cells), then fills every row with the fillers of each Vt,
+extracts and streams the GDS with the kit's cell layouts merged in. The views for the top are written
+by ``make partition-views``, with one session for each Liberty corner.
+
+=====  ===============  ===========  ==========  ===========  ========  =======
+run    stage            setup SS ps  hold FF ps  cells        util %    SLVT %
+=====  ===============  ===========  ==========  ===========  ========  =======
+p6     global route     +58.9        +8.0        55,959       54.7      7.6
+p7     detailed route   +84.8        -3.3        60,318       55.9      7.1
+p8     final            +80.0        +0.6        60,318       55.9      7.1
+=====  ===============  ===========  ==========  ===========  ========  =======
+
+In p8, shift mode reads +4.7 ps of hold at SS and +2.0 ps at FF, and capture mode the same. The views
+give the clock pin 0.89 fF, and ``lnk_req`` a clock-to-output of 317 ps at SS and 181 ps at FF.
+

@@ -12,3 +12,5 @@ p4,this commit,mirror_partition,scan stitch,90.7,0.0,9.0 (SS),not run,not run,72
 p5,this commit,mirror_partition,clock tree and repair,81.7,0.0,7.9,not run,not run,7856.2,634 BUFx12f; 55595 cells; 54.6%; SLVT 7.7%; shift and capture hold +8.0 ps at FF
 p6,this commit,mirror_partition,global route,58.9,0.0,8.0,0,not run,7883.2,55959 cells; latency 203 to 295 ps (skew 91.6 ps); detailed route started and not finished in this session
 t5s,36f5e70 (t5 placement) with the flow/top scripts of the next commit,mirror_top,scan stitch,-378.3,-21419.9,not run,not run,not run,,40 chains: 19 on scan_clk0 core, 7+7+6 on the slices of phases 1 to 3, 1 of 94 reg_clk flops; longest 294 flops
+p7,8da4bbe,mirror_partition,detailed route,84.8,0.0,-3.3,0,0,8200.9,hold repair at global route with 15 ps margin (4586 buffers); 60318 cells; 55.9%; 0 antenna
+p8,8da4bbe,mirror_partition,final,80.0,0.0,0.6,0,0,8200.9,12 LVT cells swapped to RVT for hold; fill and GDS; views per corner
