@@ -101,10 +101,11 @@ if {$mode eq "func"} {
   set_output_delay {*}$register_reference -min 0 $register_outputs
 
   # Scan ports
-  # Nothing outside uses the chains in functional mode; they get the spine budget of a partition.
-  set_input_delay {*}$core_reference -max 400 [scan_ports in 0 359]
+  # Nothing outside drives or samples the chains in functional mode, so the ports keep
+  # the whole cycle for the wire between the west edge and the far partitions.
+  set_input_delay {*}$core_reference -max 0 [scan_ports in 0 359]
   set_input_delay {*}$core_reference -min 0 [scan_ports in 0 359]
-  set_output_delay {*}$core_reference -max 400 [scan_ports out 0 359]
+  set_output_delay {*}$core_reference -max 0 [scan_ports out 0 359]
   set_output_delay {*}$core_reference -min 0 [scan_ports out 0 359]
 
   # Crossings between clk and reg_clk

@@ -32,12 +32,12 @@ modes = ["shift", "capture"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 
-# Nothing outside uses the chains in functional mode
+# Nothing outside drives or samples the chains in functional mode
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.4]
-output_ns = [0.0, 0.4]
+input_ns = [0.0, 0.0]
+output_ns = [0.0, 0.0]
 
 # Hardened partition, eight copies
 [[macro]]

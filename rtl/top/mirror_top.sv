@@ -888,6 +888,19 @@ module mirror_top (
     .copies_written  (copies_written)
   );
 
+  // Configuration returns
+  // A read crosses the spine in two cycles, so the done pulses and read data of the
+  // slices are registered once on their way to the register port. These registers take
+  // no reset, because a slice clears its done pulse in reset and the data is only taken
+  // with a done pulse.
+  logic [7:0]       config_done_returned;
+  logic [7:0][31:0] config_rdata_returned;
+
+  always_ff @(posedge core_clock) begin
+    config_done_returned  <= config_done;
+    config_rdata_returned <= config_rdata;
+  end
+
   // Register port
   mirror_register_port u_register_port (
     .reg_clk        (register_clock),
@@ -904,8 +917,8 @@ module mirror_top (
     .config_write   (config_write),
     .config_addr    (config_addr),
     .config_wdata   (config_wdata),
-    .config_done    (config_done),
-    .config_rdata   (config_rdata),
+    .config_done    (config_done_returned),
+    .config_rdata   (config_rdata_returned),
     .cells_written_0 (cells_written_0),
     .cells_written_1 (cells_written_1),
     .copies_written  (copies_written),
