@@ -772,6 +772,24 @@ module mirror_top (
     .config_rdata  (config_rdata[7])
   );
 
+  // Credit returns
+  // The buffer manager's budget leaves half a cycle, too little for the pool's and the
+  // scheduler's counts, so the returns are registered at the ports first.
+  logic [1:0]       credit_valid;
+  logic [1:0][15:0] credit_addr;
+
+  always_ff @(posedge core_clock) begin
+    if (!core_reset_n) begin
+      credit_valid <= '0;
+    end else begin
+      credit_valid <= {credit1_valid, credit0_valid};
+    end
+  end
+
+  always_ff @(posedge core_clock) begin
+    credit_addr <= {credit1_addr, credit0_addr};
+  end
+
   // Address pool
   logic [3:0][15:0] pool_window;
   logic [2:0]       pool_take;
@@ -780,8 +798,8 @@ module mirror_top (
   mirror_address_pool u_address_pool (
     .clk          (core_clock),
     .reset_n      (core_reset_n),
-    .credit_valid ({credit1_valid, credit0_valid}),
-    .credit_addr  ({credit1_addr, credit0_addr}),
+    .credit_valid (credit_valid),
+    .credit_addr  (credit_addr),
     .window       (pool_window),
     .take         (pool_take),
     .held         (addresses_held)
@@ -805,7 +823,7 @@ module mirror_top (
     .request_first (request_first),
     .request_last  (request_last),
     .credit        (credit),
-    .credit_valid  ({credit1_valid, credit0_valid}),
+    .credit_valid  (credit_valid),
     .pool_window   (pool_window),
     .pool_take     (pool_take),
     .credit_count  (credit_count),
@@ -888,6 +906,23 @@ module mirror_top (
     .copies_written  (copies_written)
   );
 
+  // Configuration requests
+  // The register port sits at the west end of the spine and the slices along it, so
+  // the requests are registered once on the way, where the placer puts them mid-spine.
+  // These registers take no reset, because the register port holds its valid bits low
+  // in reset.
+  logic [7:0]  config_valid_issued;
+  logic        config_write_issued;
+  logic [9:0]  config_addr_issued;
+  logic [31:0] config_wdata_issued;
+
+  always_ff @(posedge core_clock) begin
+    config_valid <= config_valid_issued;
+    config_write <= config_write_issued;
+    config_addr  <= config_addr_issued;
+    config_wdata <= config_wdata_issued;
+  end
+
   // Configuration returns
   // A read crosses the spine in two cycles, so the done pulses and read data of the
   // slices are registered once on their way to the register port. These registers take
@@ -913,10 +948,10 @@ module mirror_top (
     .csr_rdata      (csr_rdata),
     .clk            (core_clock),
     .reset_n        (register_core_reset_n),
-    .config_valid   (config_valid),
-    .config_write   (config_write),
-    .config_addr    (config_addr),
-    .config_wdata   (config_wdata),
+    .config_valid   (config_valid_issued),
+    .config_write   (config_write_issued),
+    .config_addr    (config_addr_issued),
+    .config_wdata   (config_wdata_issued),
     .config_done    (config_done_returned),
     .config_rdata   (config_rdata_returned),
     .cells_written_0 (cells_written_0),
