@@ -64,6 +64,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and stitched after placement"
 
+# Sideband bits 63:39 are reserved and ignored by the partition
+[[allow]]
+what = "unread_input"
+names = ["tap_sideband[39]", "tap_sideband[40]", "tap_sideband[41]", "tap_sideband[42]", "tap_sideband[43]", "tap_sideband[44]", "tap_sideband[45]", "tap_sideband[46]", "tap_sideband[47]", "tap_sideband[48]", "tap_sideband[49]", "tap_sideband[50]", "tap_sideband[51]", "tap_sideband[52]", "tap_sideband[53]", "tap_sideband[54]", "tap_sideband[55]", "tap_sideband[56]", "tap_sideband[57]", "tap_sideband[58]", "tap_sideband[59]", "tap_sideband[60]", "tap_sideband[61]", "tap_sideband[62]", "tap_sideband[63]"]
+reason = "the tap sideband's bits 63 to 39 are reserved, and the partition ignores them"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
