@@ -30,9 +30,10 @@ check              figure                     cause and fix
 structure          25 unread inputs           The reserved sideband bits 63:39, which the
                                               interface says are ignored. Listed under
                                               ``[[allow]]`` in commit ``5bc244f``.
-clocks             77.9 ps clock slew at TT,  The tree was built with clusters of 20 sinks within
-                   16 of 10,443 pins (60)     40 um and no slew target. Not yet traced pin by pin.
-                                              Needs smaller clusters and a rerun from the tree.
+clocks             77.9 ps clock slew at TT,  The own check finds the inputs of clkbuf_leaf_269
+                   16 of 10,443 pins (60)     to 273 at 106 to 108.5 ps, so one branch above them
+                                              switches slowly. The tree had no slew target at SS.
+                                              Needs a rerun from the tree.
 ir                 2.14% VDD, 1.76% VSS       The drop sits on the small macros' own pins (map
                    (0.8%)                     below), so the macro grid's M4-to-M5 connections are
                                               the suspected cause. Needs a rerun from the
