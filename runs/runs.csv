@@ -14,3 +14,5 @@ p6,this commit,mirror_partition,global route,58.9,0.0,8.0,0,not run,7883.2,55959
 t5s,36f5e70 (t5 placement) with the flow/top scripts of the next commit,mirror_top,scan stitch,-378.3,-21419.9,not run,not run,not run,,40 chains: 19 on scan_clk0 core, 7+7+6 on the slices of phases 1 to 3, 1 of 94 reg_clk flops; longest 294 flops
 p7,8da4bbe,mirror_partition,detailed route,84.8,0.0,-3.3,0,0,8200.9,hold repair at global route with 15 ps margin (4586 buffers); 60318 cells; 55.9%; 0 antenna
 p8,8da4bbe,mirror_partition,final,80.0,0.0,0.6,0,0,8200.9,12 LVT cells swapped to RVT for hold; fill and GDS; views per corner
+t7,9b2f76d,mirror_top,global placement,-291.2,-65016.6,-13.8,not run,not run,9060,partition views of p8; scan ports at 400 ps in func; read mux and credit inputs cross the spine
+t8,dea4748,mirror_top,global placement,-142.8,-1638.1,-14.1,not run,not run,9101,configuration and credits registered; read multiplexer select still crosses the spine

@@ -110,6 +110,40 @@ and drags the merge logic's own reset loads with it. The next fix gives the regi
 a reset that is registered again beside them, or none where their input is already zero under
 reset. It has not been run.
 
+t7: the partition's final views
+-------------------------------
+
+From t7 on the top is built on the partition's views of run p8 (LEF, Liberty at SS, TT and FF
+from separate sessions). The reset fix of commit ``9b2f76d`` (the grant registers by the slices
+take no reset) removed every reset path from the worst list, and the run showed what was left::
+
+    worst_slack_ps -291.2          (scan_out[153], 400 ps outside in functional mode)
+    -260.35 u_register_port.core_read_data[27]     (8:1 read mux across the spine)
+    -107.55 partition_cfg_addr[42]                 (configuration address to slice 4)
+    -94.54  u_merge_scheduler.addresses_2          (credit0_valid into the address counts)
+
+Three fixes went into the RTL and the SDC together: the scan ports keep the whole cycle in
+functional mode, where nothing outside uses them (commit ``4a13df7``); the configuration requests
+and returns are registered once on their way along the spine; the credit returns are registered at
+the ports (commit ``dea4748``).
+
+t8: registered configuration and credits
+----------------------------------------
+
+The scan, credit and configuration-request misses are gone, and TNS fell from -65.0 to -1.6 ns. The
+read data still missed by 142.8 ps, now through the select of the read multiplexer::
+
+    Startpoint: u_register_port.access_address[11]$_DFFE_PP_
+    Endpoint: u_register_port.core_read_data[1]$_SDFFCE_PP0P_
+         2   11.4   68.8   75.4  203.7 v _50250_/Y (OR5x2_ASAP7_75t_SL)
+         1   31.0   34.9  172.3  956.8 v wire2246/Y (BUFx12f_ASAP7_75t_SL)
+                                -142.8   slack (VIOLATED)
+
+The decoded address runs out to multiplexer gates that the placer put beside the slices, and their
+outputs come back. The fix clears each slice's returned data outside its done pulse, so the register
+port ORs the eight returns with no select at all. A read has a single target, so the OR gives the
+same data.
+
 =====  ================  ===========  ==========  ======  =======================
 run    partition view    WNS ps       TNS ns      hold    die um
 =====  ================  ===========  ==========  ======  =======================
@@ -119,6 +153,8 @@ t3     233.2 x 117.7 um  -650.2       -44.1       -13.6   983.7 x 359.4
 t4     233.2 x 117.7 um  -281.7       -27.7       -13.9   983.7 x 359.4
 t5     233.2 x 117.7 um  -356.9       -15.7       -13.9   983.7 x 359.4
 t6     233.2 x 117.7 um  -177.9       -4.3        -13.9   983.7 x 359.4
+t7     views of p8       -291.2       -65.0       -13.8   983.7 x 359.4
+t8     views of p8       -142.8       -1.6        -14.1   983.7 x 359.4
 =====  ================  ===========  ==========  ======  =======================
 
 Hold is read with ideal clocks before any repair and means little yet. Global routing, the clock tree

@@ -157,7 +157,6 @@ module mirror_register_port (
   logic [31:0] access_data;
   logic [7:0]  access_targets;
   logic        access_top;
-  logic [2:0]  access_source;
 
   always_ff @(posedge clk) begin
     if (core_state == CORE_IDLE && request_seen) begin
@@ -177,7 +176,6 @@ module mirror_register_port (
   assign single         = !region[3] && table_range;
   assign broadcast      = region == 4'h8 && table_range;
   assign access_top     = access_address[15:3] == 13'h1E00;
-  assign access_source  = broadcast ? 3'd0 : region[2:0];
   assign access_targets = broadcast ? (access_write ? 8'hFF : 8'h01)
                         : single    ? 8'd1 << region[2:0]
                         :             8'd0;
@@ -255,6 +253,17 @@ module mirror_register_port (
   end
 
   // Read data, held while the state reads done
+  // A slice's return is zero outside the cycle of its done pulse and a read has one
+  // target, so the returns are ORed rather than selected by address.
+  logic [31:0] returned_data;
+
+  always_comb begin
+    returned_data = '0;
+    for (int slice = 0; slice < 8; slice++) begin
+      returned_data = returned_data | config_rdata[slice];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (core_state == CORE_BUSY) begin
       if (access_write) begin
@@ -262,7 +271,7 @@ module mirror_register_port (
       end else if (access_top) begin
         core_read_data <= top_read_data;
       end else if (access_targets != '0) begin
-        core_read_data <= config_rdata[access_source];
+        core_read_data <= returned_data;
       end else begin
         core_read_data <= '0;
       end

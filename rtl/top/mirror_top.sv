@@ -925,15 +925,17 @@ module mirror_top (
 
   // Configuration returns
   // A read crosses the spine in two cycles, so the done pulses and read data of the
-  // slices are registered once on their way to the register port. These registers take
-  // no reset, because a slice clears its done pulse in reset and the data is only taken
-  // with a done pulse.
+  // slices are registered once on their way to the register port. The data is cleared
+  // outside the done pulse, so that the register port can OR the returns. These
+  // registers take no reset, because a slice clears its done pulse in reset.
   logic [7:0]       config_done_returned;
   logic [7:0][31:0] config_rdata_returned;
 
   always_ff @(posedge core_clock) begin
-    config_done_returned  <= config_done;
-    config_rdata_returned <= config_rdata;
+    config_done_returned <= config_done;
+    for (int slice = 0; slice < 8; slice++) begin
+      config_rdata_returned[slice] <= config_done[slice] ? config_rdata[slice] : '0;
+    end
   end
 
   // Register port
