@@ -39,8 +39,7 @@ ir                 2.14% VDD, 1.76% VSS       The drop sits on the small macros'
                                               the suspected cause. Needs a rerun from the
                                               floorplan.
 goals              417 of 490                 Unchanged, see ``signoff/pending``.
-record             no row                     A second run with ``--record`` was started to
-                                              write ``runs/signoff.csv``.
+record             no row                     Written by the second run (``--record``).
 =================  =========================  ==================================================
 
 The own shift-mode IR script (``make -f scripts/layout_checks.mk check-ir-shift-partition``) had read
@@ -51,3 +50,14 @@ from signoff, so the two figures are not comparable, and the lower one proves no
 
 Worst VDD drop per pixel over the partition (blue low, red 15 mV), drawn by
 ``python3 scripts/ir_map.py build/signoff/mirror_partition/ir/VDD.voltage.csv --supply 0.7``.
+
+Second run
+----------
+
+After the ``[[allow]]`` entry, a second full run with ``--record`` (commit ``5bc244f``, same
+database) ended in ``SIGNOFF FAIL`` with 25 checks passed; ir and clocks fail with the same figures,
+the release goal is open, and the run wrote its 19 figures to ``runs/signoff.csv``.
+
+.. image:: partition_final.png
+
+The routed partition of run p8.

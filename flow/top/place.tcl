@@ -52,8 +52,33 @@ foreach bterm [$block getBTerms] {
 }
 puts "Input ports buffered: $port_buffers"
 
+# Spine pipeline registers
+# A register with one driver and one load lies anywhere on the line between them, and
+# the placer left the configuration returns beside the far slices, so the register port
+# read across the whole spine in one cycle. Each return is fixed halfway between its
+# partition's configuration pins and the register port's region for global placement.
+set dbu [$block getDbUnitsPerMicron]
+set register_box [lindex [[$block findRegion register_port] getBoundaries] 0]
+set register_x [expr {([$register_box xMin] + [$register_box xMax]) / 2}]
+set register_y [expr {([$register_box yMin] + [$register_box yMax]) / 2}]
+set pipeline_registers {}
+foreach inst [$block getInsts] {
+  if {![regexp {^config_(rdata|done)_returned\\?\[(\d+)\\?\]} [$inst getName] -> kind bit]} continue
+  set slice [expr {$kind eq "rdata" ? $bit / 32 : $bit}]
+  set pin [[[$block findInst u_partition$slice] findITerm cfg_done] getBBox]
+  set x [expr {([$pin xMin] + $register_x) / 2 + ($bit % 32) * $dbu}]
+  set y [expr {([$pin yMin] + $register_y) / 2}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus FIRM
+  lappend pipeline_registers $inst
+}
+puts "Spine pipeline registers placed halfway: [llength $pipeline_registers]"
+
 # Global placement
 global_placement -density $place_density
+foreach inst $pipeline_registers {
+  $inst setPlacementStatus PLACED
+}
 
 # Regions guide global placement only
 # Their groups are dissolved here, so that repair buffers may sit among the members and
