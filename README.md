@@ -7,42 +7,44 @@ hardened copies of `mirror_partition`, one per pipe, and a top level, `mirror_to
 links and hosts the register port. `doc/specification.rst` explains the design and
 `doc/interface.rst` specifies its ports and registers.
 
-![mirror_partition after global placement (run p3)](runs/partition_place.png)
+![mirror_partition routed, run p8](runs/partition_final.png)
 
 ![mirror_top after global placement (run t6)](runs/top_place.png)
 
-The design is **not signed off**. This tree holds the specification, protocol models, full-size RTL
-of both levels with their testbenches, constraints, and the flow of both levels. The partition has
-been carried through scan stitching, its clock tree and global routing; the top through global
-placement, and its scan stitching has run on a copy of an earlier placement. Detailed routing, GDS,
-hand-off views and the full sign-off runs have not finished yet, and RTL freeze is not declared.
+The design is **not signed off**. The partition has been carried to GDS and hand-off views (run
+p8) and through two full `signoff run`s, which fail only the clock slew at TT and the static IR drop
+and leave the loaded release rate open. The top has been placed on the partition's final views; its
+scan stitching, clock tree, routing and GDS are the subject of the runs named below. RTL freeze is
+not declared.
 
 ## Targets and results
 
-Figures come from the runs named in `runs/runs.csv`, each with its commit: p3 at `23a2d87`, p4 to p6 on the scripts of `aac4acd`, t6 on the RTL of `36f5e70` with the scripts of `9691ba7`, the top's bench, coverage and mutant figures at `36f5e70`, and the partition's at `c88105a`.
+Figures come from the runs named in `runs/runs.csv`, each with its commit. The partition's
+layout figures come from run p8 (scripts of `8da4bbe`) and its sign-off figures from the full run of
+`5bc244f` (`runs/partition_signoff.rst`). The top's placement figures come from runs t7 to t9
+(`runs/top_place.rst`); the top's bench, coverage and mutant figures from the RTL of `dea4748`.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock, partition, SS, 5% OCV, 30 ps | 1.0 ns, slack >= 0 | +117.9 ps after global placement, ideal clocks | run p3 |
-| core clock, partition after global route | 1.0 ns, slack >= 0 | +58.9 ps at SS, propagated clocks | run p6 |
-| core clock, top | 1.0 ns, slack >= 0 | -177.9 ps after global placement: the core reset still reaches registers beside the link slices | run t6 |
-| hold at FF, partition | >= 0 | +8.0 ps after global route, func; +8.0 in shift and capture after the tree | runs p5, p6 |
-| hold at FF, top | >= 0 | not run (needs the clock tree) | . |
-| partition clock tree | . | latency 203 to 295 ps, skew 91.6 ps | run p6 |
-| partition instances | about 25,000 (ceiling 50,000) | 49,192 at synthesis, 48,454 placed | p3 |
-| top instances | about 16,000 (ceiling 32,000) | 36,662 at synthesis, over the plan's ceiling but within sign-off's bar of 1.5 times 32,000: eight link slices of 881 flops and the two write ports | t5 |
-| partition utilization | 52% | 52.2% (core 231.1 x 115.6 um) | p3 |
-| SLVT share | at most 32% of cells | 7.6% of partition cells after global route | p6 |
+| core clock, partition, SS, 5% OCV, 30 ps | 1.0 ns, slack >= 0 | +80.0 ps routed (+80.0 in signoff, every mode) | p8, full signoff run |
+| hold, partition | >= 0 | +0.6 ps at FF in the flow, +3.3 ps in signoff | p8, full signoff run |
+| core clock, top | 1.0 ns, slack >= 0 | -81.2 ps after global placement (t9), on the register port's read data | t9 |
+| hold at FF, top | >= 0 | not yet read after the tree | . |
+| partition clock tree | clock-pin slew at TT at most 60 ps | latency 178 to 261 ps at SS (skew 82 ps); slew 77.9 ps on 16 of 10,443 register pins (fails) | p7, full signoff run |
+| partition instances | about 25,000 (ceiling 50,000) | 49,183 at synthesis, 60,318 routed | signoff size, p8 |
+| top instances | about 16,000 (ceiling 32,000) | 37,470 at synthesis (t8), over the plan's ceiling and within sign-off's bar of 1.5 times | t8 |
+| partition utilization | 52% | 55.9% routed (52.2% placed) | p8 |
+| SLVT share | at most 32% of cells | 7.1% of partition cells | p8, `check-cells-partition` |
+| static IR drop, partition | 0.8% at the workload's power | 2.14% VDD, 1.76% VSS, at the small macros' pins (fails) | full signoff run |
+| DRC, LVS, antennas, partition | clean | DRC clean on 58 of 288 windows, LVS by trace passes, the kit has no antenna rules | full signoff run |
 | top write rate, sustained workload | 1,960 cells per 1,000 cycles | 2,000 | `top:workload` |
 | partition release rate, release only | 490 cells per 1,000 cycles | 500 | `partition:release` |
-| partition release rate, a third of beats kept | 500 (second review, case 3) | 417 | `partition:release_loaded` |
+| partition release rate, a third of beats kept | 490 (locked goal) | 417 (open) | `partition:release_loaded` |
 | bench coverage | 90% lines and branches | passed on both levels | `signoff --only coverage` |
-| mutants | 26 of 30 and 14 of 20 | partition 30 and 19 (one survivor writes a queue slot that nothing reads), top passes with one survivor (below) | `signoff --only mutants` |
-| scan chains | at most 300 flops (280 aimed) | partition 40 chains of 261 or 262; top 40 chains, longest 294 (on the t5 placement) | p4, t5s |
-| scan shift simulation | every chain, no error | partition: 40 chains, 6,757 bits compared, no error; top: all 360 chains on the four phases with no error, on the scan netlist stitched on the t5 placement | `check-scan-partition` |
-| four-state reset simulation | no unknown control output | RTL of both levels and the top's synthesized netlist pass; the partition's scan netlist leaves 25 of 40 `scan_out` bits unknown | `scripts/sim_checks.mk` |
-| static IR drop | 1.0% partition, 2.0% top at 1.25 x workload | not run | . |
-| DRC, LVS, antennas | clean | not run | . |
+| mutants | 85% of 30 and 70% of 20 | both levels pass, with survivors (below) | `signoff --only mutants` |
+| scan chains | at most 300 flops (280 aimed) | partition 40 chains of 261 or 262; top 40 chains, longest 294 (t5 placement) | p4, t5s |
+| scan shift simulation | every chain, no error | partition final netlist: 40 chains, 6,757 bits compared, no error; top: all 360 chains on the four phases, on the t5 scan netlist | `check-scan-partition`, `check-scan-top` |
+| four-state reset simulation | no unknown control output | RTL of both levels pass; the partition's final netlist leaves 25 of 40 `scan_out` bits unknown (fails) | `scripts/sim_checks.mk` |
 
 ## Tools
 
@@ -59,10 +61,13 @@ needs Debian's `rumur`. `.ci/run` installs the Debian packages it uses.
 | `make tb-partition`, `make tb-top` | the two testbenches, outside sign-off |
 | `make partition-place` | synthesis, scan swap, floorplan, grid and global placement of the partition |
 | `make partition-check` | floorplan and scan rules on the placed partition, and the two bad cases that must fail |
-| `make top-place` | the top on the partition's abstract, through global placement |
+| `make top-place` | the top on the partition's views under `build/views` once all four exist (its own abstract before that), through global placement |
 | `make partition-stitch`, `partition-cts`, `partition-route`, `partition-final`, `partition-views` | scan chains, clock tree, routing, fill and GDS, and the hand-off views under `build/views` |
 | `make -f flow/top.mk top-stitch`, `top-cts`, `top-route`, `top-final` | the same stages at the top |
 | `make -f scripts/sim_checks.mk check-reset-partition` (and the other targets there) | the four-state reset and scan shift simulations, and their bad cases |
+| `make -f scripts/layout_checks.mk check-layout` (and `check-layout-bad`) | utilization, Vt mix and flops per phase, clock skew, insertion delay and slew at every tree pin, flat timing, shift-mode IR drop, and their bad cases |
+| `python3 scripts/ir_map.py NET.voltage.csv --supply 0.7 --out map.png` | a picture of the worst drop per pixel from a static IR analysis |
+| `make signoff` | both levels from a clean checkout to GDS and views, the full `signoff run` of each level and the own checks (outside CI, several hours) |
 | `make model` | both Murphi models (outside CI, about seven minutes) |
 
 `build/` holds every output. Each flow stage saves a database and reruns only when the content of its
@@ -79,43 +84,50 @@ inputs changes.
 | `constraints/` | SDC of both levels, modes `func`, `shift` and `capture` |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and their make fragments |
 | `signoff/` | sign-off configurations and the locked limits |
-| `scripts/`, `tests/cases/` | the floorplan check and its bad inputs |
+| `scripts/`, `tests/cases/` | the project's own checks (floorplan, reset and scan simulation, layout) and their bad inputs |
 | `doc/` | specification, interface, integration notes and design review |
 | `runs/` | the table of runs, run records and layout pictures |
 
 ## Open items
 
-- The top misses timing by 177.9 ps at global placement (run t6). Every worst path starts at the core
-  reset, which reaches the scheduler's credit registers beside the link slices within one cycle.
-  `runs/top_place.rst` gives the fix (a reset registered again beside the slices), which has not been
-  run.
-- Detailed routing, antennas, fill, GDS and hand-off views of both levels, the top's clock tree, and
-  the full `signoff run` on both levels in every mode. The scripts are in `flow/` and had not finished
-  running at this commit.
-- The project's layout checks (Vt mix and flops per phase, clock skew and slew, flat timing, shift
-  IR) are scripts under `scripts/` that are not yet wired into make and have produced no result. The
-  top's scan shift simulation has not run.
-- The partition's scan netlist leaves 25 of 40 `scan_out` bits unknown after reset in the four-state
-  simulation (224 of 360 at the top's early scan netlist), because the stitched chains end on data
-  flops without reset. Either the chains end on a reset flop or the interface allows an unknown
-  `scan_out` in functional mode; neither is done.
+Every miss of a sign-off check stands in `signoff/pending` with its figure, the run that gave it and
+its suspected cause. In short:
+
+- Partition clock slew at TT is 77.9 ps on 16 of 10,443 register clock pins against 60 ps. The own
+  check finds the inputs of five leaf buffers at up to 108.5 ps, so one branch above them switches
+  slowly. The tree was built with no slew target at SS, and a rebuild from the tree is needed.
+- Partition static IR drop is 2.14% on VDD and 1.76% on VSS against 0.8%, at the pins of the small
+  macros (`runs/partition_ir_vdd.png`). The macro grid needs more M4-to-M5 connections, which means
+  a rerun from the floorplan. The own shift-mode script read 0.94% on an earlier database with its
+  own feed model, which does not contradict this.
+- The partition's loaded release rate is 417 of 490 cells per 1,000 cycles; the six-cell FIFO's
+  eleven-cycle loop is stretched by tap writes.
+- The partition's final netlist leaves 25 of 40 `scan_out` bits unknown after reset in the four-state
+  simulation, because the stitched chains end on data flops without reset (`reset_netlist_partition`).
+  Either the chains end on a reset flop or the interface allows an unknown `scan_out` in functional
+  mode; neither is done.
+- The top's placed timing was -81.2 ps in t9, on the register port's read data from the far slices.
+  Run t10 fixes the return registers halfway along the spine for global placement; its result and the
+  top's scan, tree, routing and GDS are recorded in `runs/` as they land.
+- The top's full `signoff run` has not run on a routed top. The top's function checks pass on the RTL
+  of `dea4748` (bench, coverage, mutants); the RTL change of `76797ee` has passed the top bench only.
 - The top's 40 chains cannot all stay within the 280 aimed for: phase 0 needs 20 chains and each
   other phase 7, so six chains on `scan_clk3` hold 293 or 294 flops (limit 300).
-- A top mutant survives in the mutation check of `36f5e70`: `write_valid[1]` stuck at 1 in the
-  copy count of `u_write_counters`. The bench needs a read of `COPIES_WRITTEN` after port 1 idles
-  with its last flag high.
-- The partition reaches 417 of the 500 cells per 1,000 cycles that the second review asks for while a
-  third of beats are kept; the six-cell FIFO's eleven-cycle loop is stretched by tap writes.
-- The partition is twice its estimated size: about 7,000 registers with enables (output FIFO, release
-  queue, tracker entries) cost a multiplexer each. Clock gating them would save about 10,000 cells.
-  The top synthesizes to 36,662 instances against the plan's ceiling of 32,000.
-- CI took 34 minutes in a clean clone with an empty HOME (`ci: 6 passed, 0 failed`), over the
-  20-minute aim: the partition bench is one large Verilator function that took up to 30 minutes to
-  compile on the loaded machine, and the mutation checks take 13 and 19 minutes (the top's took
-  41 minutes beside the flow runs of this session).
-- Known weaknesses of the verification: one partition mutant survives, and it rewrites the release
-  queue's tail slot, which nothing reads while it is written; the `exhaust` run reaches an empty pool
-  with a margin of two refused copies at a tracker depth of 16; the top bench switches `test_mode`
-  once, under both resets, to reach a capture-mode case of the register port.
-- The sampler's write-back path in the session unit had 0.5 ps to spare in a wire-free estimate.
-- RTL freeze is not declared, because the top's reset fix above is still to come.
+- Mutant survivors. Partition: `u_tracker.release_push` stuck at 1 in the release queue's tail
+  store, a slot that nothing reads while it is written. Top: `write_valid[1]` stuck at 1 in the copy
+  count of `u_write_counters`, which a legal run cannot expose, because the scheduler clears
+  `write_last` on every idle cycle and a core reset of the minimum length flushes a last flag in
+  flight; and `u_partition7.u_allocator.row_push[1]` stuck at 0, inside a partition, which the
+  partition's own bench catches but the top bench does not.
+- The top bench's twelve runs take 38 to 43 seconds together on the loaded machine, at the 40-second
+  aim. In capture mode the reset synchronizers are bypassed and the top runs on the 5 ns scan clock,
+  so the minimum reset length of 8 `clk` cycles does not flush the write port's field pipeline in
+  that mode; the interface gives no minimum per mode.
+- The partition is twice its estimated size: about 7,000 registers with enables cost a multiplexer
+  each, and clock gating them would save about 10,000 cells. The top synthesizes to 37,470 instances
+  against the plan's ceiling of 32,000.
+- CI took 34 minutes in the last clean clone, over the 20-minute aim, mostly for the partition bench's
+  compile and the two mutation checks.
+- Known weaknesses of the verification: the `exhaust` run reaches an empty pool with a margin of two
+  refused copies at a tracker depth of 16; the top bench switches `test_mode` once, under both resets.
+- RTL freeze is not declared, because the top's register-port read path may still need a change.
