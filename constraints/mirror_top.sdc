@@ -102,10 +102,10 @@ if {$mode eq "func"} {
 
   # Scan ports
   # Nothing outside drives or samples the chains in functional mode, so the ports keep
-  # the whole cycle for the wire between the west edge and the far partitions.
-  set_input_delay {*}$core_reference -max 0 [scan_ports in 0 359]
+  # all but 50 ps of the cycle for the wire between the west edge and the far partitions.
+  set_input_delay {*}$core_reference -max 50 [scan_ports in 0 359]
   set_input_delay {*}$core_reference -min 0 [scan_ports in 0 359]
-  set_output_delay {*}$core_reference -max 0 [scan_ports out 0 359]
+  set_output_delay {*}$core_reference -max 50 [scan_ports out 0 359]
   set_output_delay {*}$core_reference -min 0 [scan_ports out 0 359]
 
   # Crossings between clk and reg_clk

@@ -36,8 +36,8 @@ output_ns = [0.0, 2.0]
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+input_ns = [0.0, 0.05]
+output_ns = [0.0, 0.05]
 
 # Hardened partition, eight copies
 [[macro]]

@@ -200,6 +200,13 @@ module mirror_register_port (
   assign top_registers[1] = scratch;
   assign top_read_data    = top_registers[access_address[2:0]];
 
+  // Done pulses, one cycle late to stay with the read data
+  logic [7:0] returned_done;
+
+  always_ff @(posedge clk) begin
+    returned_done <= config_done;
+  end
+
   // Access sequence
   // A partition access issues its configuration pulses in the first busy cycle and
   // waits for a done from every target. Top and unmapped accesses finish at once.
@@ -234,8 +241,8 @@ module mirror_register_port (
               scratch <= access_data;
             end
           end else begin
-            pending <= pending & ~config_done;
-            if ((pending & ~config_done) == '0) begin
+            pending <= pending & ~returned_done;
+            if ((pending & ~returned_done) == '0) begin
               core_state <= CORE_DONE;
             end
           end
@@ -254,14 +261,21 @@ module mirror_register_port (
 
   // Read data, held while the state reads done
   // A slice's return is zero outside the cycle of its done pulse and a read has one
-  // target, so the returns are ORed rather than selected by address.
+  // target, so the returns are ORed rather than selected by address. The OR spans
+  // the spine, so its result and the done pulses take a register here before the
+  // access sequence and the read multiplexer see them.
+  logic [31:0] returns_ored;
   logic [31:0] returned_data;
 
   always_comb begin
-    returned_data = '0;
+    returns_ored = '0;
     for (int slice = 0; slice < 8; slice++) begin
-      returned_data = returned_data | config_rdata[slice];
+      returns_ored = returns_ored | config_rdata[slice];
     end
+  end
+
+  always_ff @(posedge clk) begin
+    returned_data <= returns_ored;
   end
 
   always_ff @(posedge clk) begin
