@@ -69,6 +69,12 @@ foreach path [find_timing_paths -path_delay max -sort_by_slack -group_path_count
   }
 }
 puts "Setup slack without the scan ports: $setup_slack"
+
+# A first pass may carry a top that misses timing on to GDS, to try the later stages,
+# with TOP_ROUTE_SETUP_FLOOR_PS set lower on make's command line.
+if {[info exists ::env(TOP_ROUTE_SETUP_FLOOR_PS)]} {
+  set route_setup_floor_ps $::env(TOP_ROUTE_SETUP_FLOOR_PS)
+}
 if {$setup_slack ne "" && $setup_slack < $route_setup_floor_ps} {
   error [format "setup is %.1f ps at global route, below %.1f ps, so detailed route is not started" \
     $setup_slack $route_setup_floor_ps]
