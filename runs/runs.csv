@@ -16,3 +16,5 @@ p7,8da4bbe,mirror_partition,detailed route,84.8,0.0,-3.3,0,0,8200.9,hold repair 
 p8,8da4bbe,mirror_partition,final,80.0,0.0,0.6,0,0,8200.9,12 LVT cells swapped to RVT for hold; fill and GDS; views per corner
 t7,9b2f76d,mirror_top,global placement,-291.2,-65016.6,-13.8,not run,not run,9060,partition views of p8; scan ports at 400 ps in func; read mux and credit inputs cross the spine
 t8,dea4748,mirror_top,global placement,-142.8,-1638.1,-14.1,not run,not run,9101,configuration and credits registered; read multiplexer select still crosses the spine
+t9,76797ee,mirror_top,global placement,-81.2,-1143.8,-14.0,not run,not run,9054,returns ORed; return registers left by the far slices; database lost to a script edit during the run
+t10,b30e17a,mirror_top,global placement,-462.2,-10818.3,-13.9,not run,not run,9149,return registers fixed halfway; OR and read multiplexer spread along the spine

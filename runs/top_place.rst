@@ -144,6 +144,32 @@ outputs come back. The fix clears each slice's returned data outside its done pu
 port ORs the eight returns with no select at all. A read has a single target, so the OR gives the
 same data.
 
+t9: ORed returns
+----------------
+
+Clearing each return outside its done pulse removed the select, and the miss fell to 81.2 ps
+(TNS -1.1 ns), all 24 endpoints on ``core_read_data``. The return registers still sat beside the
+far slices, so the OR crossed the spine in one cycle. The run's database was lost: an edit of
+``place.tcl`` while the run was still reading it stopped the stage after its reports were written.
+
+t10: returns fixed halfway
+--------------------------
+
+``place.tcl`` fixed the 264 return registers halfway between each partition's configuration pins and
+the register port's region for global placement. That made it worse, -462.2 ps (TNS -10.8 ns): the
+OR gates and the top-register multiplexer now spread between the halfway registers and the
+register port, and the path from ``u_register_port.scratch`` ran through both::
+
+    Startpoint: u_register_port.scratch[5]$_SDFFE_PN0P_
+    Endpoint: u_register_port.core_read_data[5]$_SDFFCE_PP0P_
+               327.7  108.4  559.9 v _50279_/A1 (AO21x1_ASAP7_75t_SL)
+                                -275.6   slack (VIOLATED)
+
+The fix in commit ``1fc7a04`` registers the ORed returns and their done pulses inside the register
+port, so the final multiplexer sees only local registers, and keeps the halfway placement. The
+t10 database is carried on through the clock tree and routing as a first pass of the top's later
+stages, with the routing floor lowered, because nothing else exercises those scripts yet.
+
 =====  ================  ===========  ==========  ======  =======================
 run    partition view    WNS ps       TNS ns      hold    die um
 =====  ================  ===========  ==========  ======  =======================
@@ -155,6 +181,8 @@ t5     233.2 x 117.7 um  -356.9       -15.7       -13.9   983.7 x 359.4
 t6     233.2 x 117.7 um  -177.9       -4.3        -13.9   983.7 x 359.4
 t7     views of p8       -291.2       -65.0       -13.8   983.7 x 359.4
 t8     views of p8       -142.8       -1.6        -14.1   983.7 x 359.4
+t9     views of p8       -81.2        -1.1        -14.0   983.7 x 359.4
+t10    views of p8       -462.2       -10.8       -13.9   983.7 x 359.4
 =====  ================  ===========  ==========  ======  =======================
 
 Hold is read with ideal clocks before any repair and means little yet. Global routing, the clock tree
