@@ -180,11 +180,26 @@ module mirror_register_port (
                         : single    ? 8'd1 << region[2:0]
                         :             8'd0;
 
+  // Read selection
+  // The access registers also drive the configuration requests mid-spine, which pulls
+  // them away from here, so the read multiplexer gets its own select registers. They are
+  // decoded from the held access, which keeps them apart from the access registers.
+  logic       read_top;
+  logic       read_partition;
+  logic [2:0] read_index;
+
+  always_ff @(posedge clk) begin
+    if (core_state == CORE_IDLE && request_seen) begin
+      read_top       <= !held_write && held_address[15:3] == 13'h1E00;
+      read_partition <= !held_write && (held_address[15] ? held_address[14:10] == 5'b00000 : held_address[11:10] == 2'b00);
+      read_index     <= held_address[15:3] == 13'h1E00 ? held_address[2:0] : 3'd0;
+    end
+  end
+
   // Top registers
   // The counters and the pool figures come from the merge end of the spine, so they
   // are registered once here and a read returns them one cycle late.
   logic [31:0]      scratch;
-  logic [31:0]      top_read_data;
   logic [7:0][31:0] top_registers;
 
   always_ff @(posedge clk) begin
@@ -198,7 +213,6 @@ module mirror_register_port (
 
   assign top_registers[0] = 32'h4D49_5231;
   assign top_registers[1] = scratch;
-  assign top_read_data    = top_registers[access_address[2:0]];
 
   // Done pulses, one cycle late to stay with the read data
   logic [7:0] returned_done;
@@ -280,11 +294,9 @@ module mirror_register_port (
 
   always_ff @(posedge clk) begin
     if (core_state == CORE_BUSY) begin
-      if (access_write) begin
-        core_read_data <= '0;
-      end else if (access_top) begin
-        core_read_data <= top_read_data;
-      end else if (access_targets != '0) begin
+      if (read_top) begin
+        core_read_data <= top_registers[read_index];
+      end else if (read_partition) begin
         core_read_data <= returned_data;
       end else begin
         core_read_data <= '0;
