@@ -170,6 +170,22 @@ port, so the final multiplexer sees only local registers, and keeps the halfway 
 t10 database is carried on through the clock tree and routing as a first pass of the top's later
 stages, with the routing floor lowered, because nothing else exercises those scripts yet.
 
+t11: ORed returns registered in the register port
+-------------------------------------------------
+
+With the ORed returns registered inside the register port the miss fell back to 279.3 ps (TNS
+-6.1 ns), and the start moved to the access address registers::
+
+    Startpoint: config_addr_issued[4]$_DFFE_PP_
+    Endpoint: u_register_port.core_read_data[5]$_SDFFCE_PP0P_
+         2   25.1   40.9   73.8  672.1 v wire2792/Y (BUFx16f_ASAP7_75t_SL)
+                                -246.0   slack (VIOLATED)
+
+Those registers also drive the configuration request registers mid-spine, which pulled them out
+of the register port, and the decoded top-register select came back from there. Commit
+``7183a24`` decodes the read selection into registers of its own when an access is taken. Run
+t12 places it; t11 was stopped at its scan stitching.
+
 =====  ================  ===========  ==========  ======  =======================
 run    partition view    WNS ps       TNS ns      hold    die um
 =====  ================  ===========  ==========  ======  =======================
@@ -183,6 +199,7 @@ t7     views of p8       -291.2       -65.0       -13.8   983.7 x 359.4
 t8     views of p8       -142.8       -1.6        -14.1   983.7 x 359.4
 t9     views of p8       -81.2        -1.1        -14.0   983.7 x 359.4
 t10    views of p8       -462.2       -10.8       -13.9   983.7 x 359.4
+t11    views of p8       -279.3       -6.1        -13.5   983.7 x 359.4
 =====  ================  ===========  ==========  ======  =======================
 
 Hold is read with ideal clocks before any repair and means little yet. Global routing, the clock tree
