@@ -19,3 +19,4 @@ t8,dea4748,mirror_top,global placement,-142.8,-1638.1,-14.1,not run,not run,9101
 t9,76797ee,mirror_top,global placement,-81.2,-1143.8,-14.0,not run,not run,9054,returns ORed; return registers left by the far slices; database lost to a script edit during the run
 t10,b30e17a,mirror_top,global placement,-462.2,-10818.3,-13.9,not run,not run,9149,return registers fixed halfway; OR and read multiplexer spread along the spine
 t11,1fc7a04,mirror_top,global placement,-279.3,-6129.3,-13.5,not run,not run,9259,ORed returns registered in the register port; access address registers pulled mid-spine by the configuration requests
+t12,7183a24,mirror_top,global placement,-529.1,-11275.0,-13.3,not run,not run,,own read select registers; scratch and top registers now cross the spine into core_read_data

@@ -186,6 +186,23 @@ of the register port, and the decoded top-register select came back from there. 
 ``7183a24`` decodes the read selection into registers of its own when an access is taken. Run
 t12 places it; t11 was stopped at its scan stitching.
 
+t12: own read select registers
+------------------------------
+
+With the read selection in registers of its own the miss grew to 529.1 ps (TNS -11.3 ns), again
+all on ``core_read_data``, now from ``u_register_port.scratch``::
+
+    Startpoint: u_register_port.scratch[20]$_SDFFE_PN0P_
+         1   20.9   58.0  339.9  451.8 v wire5079/Y (BUFx16f_ASAP7_75t_SL)
+         1   23.3   33.1  167.6 1408.4 v wire2654/Y (BUFx12f_ASAP7_75t_SL)
+
+Runs t9 to t12 show the same cause in four forms. The register port's ``clk`` side is placed
+freely, and its read register gathers the top registers (pulled to the merge end), the partition
+returns (along the spine) and the crossing to ``csr_rdata`` (the west region), so whichever source
+is cut loose ends up across the spine. The next step is a floorplan decision rather than another
+register: a region for the register port's ``clk`` side beside its ``reg_clk`` region, with the top
+registers and returns pipelined into it, judged at placement before the later stages run again.
+
 =====  ================  ===========  ==========  ======  =======================
 run    partition view    WNS ps       TNS ns      hold    die um
 =====  ================  ===========  ==========  ======  =======================
@@ -200,9 +217,12 @@ t8     views of p8       -142.8       -1.6        -14.1   983.7 x 359.4
 t9     views of p8       -81.2        -1.1        -14.0   983.7 x 359.4
 t10    views of p8       -462.2       -10.8       -13.9   983.7 x 359.4
 t11    views of p8       -279.3       -6.1        -13.5   983.7 x 359.4
+t12    views of p8       -529.1       -11.3       -13.3   983.7 x 359.4
 =====  ================  ===========  ==========  ======  =======================
 
 Hold is read with ideal clocks before any repair and means little yet. Global routing, the clock tree
 and the test modes were not run at the top.
 
 .. image:: top_place.png
+
+The top after global placement in run t12.
