@@ -29,21 +29,27 @@ CI_OUT := build/ci
 SIGNOFF_JOBS ?= 3
 # The top's mutants are CI's longest part (about 20 minutes of bench runs at 3 jobs), so
 # its function checks get more jobs than the others.
-SIGNOFF_TOP_JOBS ?= 6
+SIGNOFF_TOP_JOBS ?= 8
 
 ci:
-	$(MAKE) -j 5 ci-function-partition ci-function-top ci-early ci-floorplan
+	$(MAKE) -j 5 CI_START=$$(date +%s) ci-function-partition ci-function-top ci-early ci-floorplan
 	@echo "ci: 6 passed, 0 failed"
+
+# Each part prints the seconds since CI's start at its end, so that a CI log shows the longest part
+CI_START ?= $(shell date +%s)
+ci_time = @echo "ci: $@ ended $$(( $$(date +%s) - $(CI_START) )) s after the start"
 
 ci-function: ci-function-partition ci-function-top
 
 ci-function-partition:
 	signoff run signoff/mirror_partition.toml --only lock,design,bench,coverage,mutants \
 	  --out $(CI_OUT)/partition_function -j $(SIGNOFF_JOBS)
+	$(ci_time)
 
 ci-function-top:
 	signoff run signoff/mirror_top.toml --only lock,design,bench,coverage,mutants \
 	  --out $(CI_OUT)/top_function -j $(SIGNOFF_TOP_JOBS)
+	$(ci_time)
 
 ci-flow: partition-place
 
@@ -52,12 +58,15 @@ ci-early: ci-early-partition ci-early-top
 ci-early-partition: partition-place
 	signoff run signoff/mirror_partition.toml --early build/partition/place.odb \
 	  --out $(CI_OUT)/partition_early -j $(SIGNOFF_JOBS)
+	$(ci_time)
 
 ci-early-top: top-synth
 	signoff run signoff/mirror_top.toml --early build/top/synth.v \
 	  --out $(CI_OUT)/top_early -j $(SIGNOFF_JOBS)
+	$(ci_time)
 
 ci-floorplan: partition-check
+	$(ci_time)
 
 # Sign-off of both levels from a clean checkout: the partition to GDS and views, the top on
 # those views to GDS, then the full signoff run of each level and the own checks.
