@@ -1,8 +1,8 @@
 name,figure,value
-mirror_partition,bench_cycles,4284
-mirror_partition,bench_release_loaded_cells_per_kcycle,417
+mirror_partition,bench_cycles,4359
+mirror_partition,bench_release_loaded_cells_per_kcycle,450
 mirror_partition,bench_release_peak_cells_per_kcycle,500
-mirror_partition,bench_workload_cells_per_kcycle,384
+mirror_partition,bench_workload_cells_per_kcycle,362
 mirror_partition,bench_workload_from_ns,648
 mirror_partition,bench_workload_to_ns,3648
 mirror_partition,cell_area_um2,8200.93

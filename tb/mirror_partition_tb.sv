@@ -658,40 +658,66 @@ module mirror_partition_tb;
     end
   end
 
+  // A register access runs in the process cfg_server below, and the task only hands it over.
+  // The access keeps the cycles of one run in the caller. Verilator copies a task's whole body
+  // into every call site of a process, and with the body in the callers the bench's main process
+  // was one function of 6 MB of C++ that took five to twenty minutes to compile; handed over, the
+  // largest is 0.3 MB. Verilator draws $urandom from one stream for all processes, so the seed
+  // still sets every run's stimulus.
+  logic        cfg_job_write;
+  logic [9:0]  cfg_job_address;
+  logic [31:0] cfg_job_data;
+  logic [31:0] cfg_job_read;
+  event        cfg_job_start;
+  event        cfg_job_end;
+
   task automatic cfg_access(input bit write, input logic [9:0] address, input logic [31:0] data,
                             output logic [31:0] read_data);
-    int unsigned count;
-    longint start;
     while (cfg_busy) @(posedge clk);
     cfg_busy = 1;
-
-    // Inputs from a task change at the falling edge, away from the sampling edge
-    @(negedge clk);
-    count = cfg_done_count;
-    cfg_valid = 1'b1;
-    cfg_write = write;
-    cfg_addr = address;
-    cfg_wdata = data;
-    cfg_pending = 1;
-    cfg_pending_write = write;
-    cfg_valid_cycle = cycle;
-    start = cycle;
-    @(negedge clk);
-    cfg_valid = 1'b0;
-    cfg_write = 1'($urandom);
-    cfg_addr = 10'($urandom);
-    cfg_wdata = $urandom;
-    while (cfg_done_count == count) begin
-      @(posedge clk);
-      if (cycle - start > 3000) begin
-        fail($sformatf("no cfg_done for the access to 0x%03h", address));
-        cfg_pending = 0;
-        break;
-      end
-    end
-    read_data = cfg_done_data;
+    cfg_job_write = write;
+    cfg_job_address = address;
+    cfg_job_data = data;
+    ->cfg_job_start;
+    @(cfg_job_end);
+    read_data = cfg_job_read;
     cfg_busy = 0;
   endtask
+
+  initial begin : cfg_server
+    int unsigned count;
+    longint start;
+    forever begin
+      @(cfg_job_start);
+
+      // Inputs from a task change at the falling edge, away from the sampling edge
+      @(negedge clk);
+      count = cfg_done_count;
+      cfg_valid = 1'b1;
+      cfg_write = cfg_job_write;
+      cfg_addr = cfg_job_address;
+      cfg_wdata = cfg_job_data;
+      cfg_pending = 1;
+      cfg_pending_write = cfg_job_write;
+      cfg_valid_cycle = cycle;
+      start = cycle;
+      @(negedge clk);
+      cfg_valid = 1'b0;
+      cfg_write = 1'($urandom);
+      cfg_addr = 10'($urandom);
+      cfg_wdata = $urandom;
+      while (cfg_done_count == count) begin
+        @(posedge clk);
+        if (cycle - start > 3000) begin
+          fail($sformatf("no cfg_done for the access to 0x%03h", cfg_job_address));
+          cfg_pending = 0;
+          break;
+        end
+      end
+      cfg_job_read = cfg_done_data;
+      ->cfg_job_end;
+    end
+  end
 
   // Quiescent register access, kept in step with the model
   task automatic cfg_write_model(logic [9:0] address, logic [31:0] data);
@@ -769,7 +795,7 @@ module mirror_partition_tb;
 
   // Wait for all traffic to end and the link to fall silent
   // A released copy that has not arrived by then was never admitted.
-  task automatic quiesce(int silence = 120);
+  task automatic quiesce_body(int silence = 120);
     longint start;
     string message;
     start = cycle;
@@ -802,6 +828,25 @@ module mirror_partition_tb;
       if (message != "") fail(message);
     end
   endtask
+
+  // Run in a process of its own, as cfg_access is, so that its call sites stay small
+  int          quiesce_silence;
+  event        quiesce_start;
+  event        quiesce_end;
+
+  task automatic quiesce(int silence = 120);
+    quiesce_silence = silence;
+    ->quiesce_start;
+    @(quiesce_end);
+  endtask
+
+  initial begin : quiesce_server
+    forever begin
+      @(quiesce_start);
+      quiesce_body(quiesce_silence);
+      ->quiesce_end;
+    end
+  end
 
   // Status registers
   typedef struct {
@@ -861,7 +906,7 @@ module mirror_partition_tb;
   endtask
 
   // Counters at quiescence against the scoreboard since the last core reset
-  task automatic check_counters(string label);
+  task automatic check_counters_body(string label);
     status_t status;
     int unsigned refused;
     int unsigned missing;
@@ -913,6 +958,25 @@ module mirror_partition_tb;
       fail($sformatf("%s: %0d copies refused and %0d cut under light load", label, refused, status.cut));
     end
   endtask
+
+  // Run in a process of its own, as cfg_access is, so that its call sites stay small
+  string       check_counters_label;
+  event        check_counters_start;
+  event        check_counters_end;
+
+  task automatic check_counters(string label);
+    check_counters_label = label;
+    ->check_counters_start;
+    @(check_counters_end);
+  endtask
+
+  initial begin : check_counters_server
+    forever begin
+      @(check_counters_start);
+      check_counters_body(check_counters_label);
+      ->check_counters_end;
+    end
+  end
 
   // Throughput over a window of cycles, from the first beat of each cell
   function automatic int cells_between(longint first, longint last);
@@ -2163,8 +2227,101 @@ module mirror_partition_tb;
     end
   endtask
 
+  // Each run is a process of its own, started from the main process below, so that the
+  // simulator compiles each run apart instead of all runs as one process
+  string test;
+  event  run_start;
+  event  run_end;
+
+  initial begin : run_smoke_process
+    @(run_start);
+    if (test == "smoke") begin
+      run_smoke();
+      ->run_end;
+    end
+  end
+
+  initial begin : run_workload_process
+    @(run_start);
+    if (test == "workload") begin
+      run_workload();
+      ->run_end;
+    end
+  end
+
+  initial begin : run_release_process
+    @(run_start);
+    if (test == "release") begin
+      run_release();
+      ->run_end;
+    end
+  end
+
+  initial begin : run_release_loaded_process
+    @(run_start);
+    if (test == "release_loaded") begin
+      run_release_loaded();
+      ->run_end;
+    end
+  end
+
+  initial begin : run_verdicts_process
+    @(run_start);
+    if (test == "verdicts") begin
+      run_verdicts();
+      ->run_end;
+    end
+  end
+
+  initial begin : run_exhaust_process
+    @(run_start);
+    if (test == "exhaust") begin
+      run_exhaust();
+      ->run_end;
+    end
+  end
+
+  initial begin : run_config_process
+    @(run_start);
+    if (test == "config") begin
+      run_config();
+      ->run_end;
+    end
+  end
+
+  initial begin : run_resets_process
+    @(run_start);
+    if (test == "resets") begin
+      run_resets();
+      ->run_end;
+    end
+  end
+
+  initial begin : run_long_frames_process
+    @(run_start);
+    if (test == "long_frames") begin
+      run_long_frames();
+      ->run_end;
+    end
+  end
+
+  initial begin : run_random_process
+    @(run_start);
+    if (test == "random") begin
+      run_random();
+      ->run_end;
+    end
+  end
+
+  initial begin : run_registers_process
+    @(run_start);
+    if (test == "registers") begin
+      run_registers();
+      ->run_end;
+    end
+  end
+
   initial begin
-    string test;
     int seed;
     tap_valid = 1'b0;
     tap_data = '0;
@@ -2230,17 +2387,10 @@ module mirror_partition_tb;
     read_configuration();
 
     case (test)
-      "smoke": run_smoke();
-      "workload": run_workload();
-      "release": run_release();
-      "release_loaded": run_release_loaded();
-      "verdicts": run_verdicts();
-      "exhaust": run_exhaust();
-      "config": run_config();
-      "resets": run_resets();
-      "long_frames": run_long_frames();
-      "random": run_random();
-      "registers": run_registers();
+      "smoke", "workload", "release", "release_loaded", "verdicts", "exhaust", "config", "resets", "long_frames", "random", "registers": begin
+        ->run_start;
+        @(run_end);
+      end
       default: fail($sformatf("unknown run %s", test));
     endcase
 

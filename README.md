@@ -54,7 +54,7 @@ database listed in `runs/top_signoff.rst`.
 | DRC, LVS, antennas, partition | clean | DRC clean on 58 of 288 windows, LVS by trace passes, the kit has no antenna rules | full signoff run |
 | top write rate, sustained workload | 1,960 cells per 1,000 cycles | 2,000 | `top:workload` |
 | partition release rate, release only | 490 cells per 1,000 cycles | 500 | `partition:release` |
-| partition release rate, a third of beats kept | 490 (locked goal) | 417 (open) | `partition:release_loaded` |
+| partition release rate, a third of beats kept | 490 (locked goal) | 450 (open) | `partition:release_loaded` |
 | bench coverage | 90% lines and branches | passed on both levels | `signoff --only coverage` |
 | mutants | 85% of 30 and 70% of 20 | both levels pass, with survivors (below) | `signoff --only mutants` |
 | scan chains | at most 300 flops (280 aimed) | partition 40 chains of 261 or 262; top 40 chains, longest 294 | p4, t13 |
@@ -122,8 +122,9 @@ its suspected cause. In short:
   macros (`runs/partition_ir_vdd.png`). The macro grid needs more M4-to-M5 connections, which means
   a rerun from the floorplan. The own shift-mode script, run again in this stop on the p8 database,
   reads 0.944% on VDD (at the same macro) and 1.010% on VSS against its 1.0%, so it fails too.
-- The partition's loaded release rate is 417 of 490 cells per 1,000 cycles; the six-cell FIFO's
-  eleven-cycle loop is stretched by tap writes.
+- The partition's loaded release rate is 450 of 490 cells per 1,000 cycles (417 before the bench's
+  register accesses moved to a process of their own, which reorders its random draws); the six-cell
+  FIFO's eleven-cycle loop is stretched by tap writes.
 - The partition's final netlist leaves 25 of 40 `scan_out` bits unknown after reset in the four-state
   simulation, because the stitched chains end on data flops without reset (`reset_netlist_partition`).
   Either the chains end on a reset flop or the interface allows an unknown `scan_out` in functional
