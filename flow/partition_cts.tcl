@@ -47,6 +47,54 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_clock_nets
 
+# Drivers beside their loads
+# Where the tree's last branch buffers stand by a macro's edge, they sit up to 40 um from
+# the leaf buffers that they drive, and the slew at those leaves reached 108 ps at TT after
+# routing, against 60 at the registers. A clock buffer whose slowest load is over
+# clock_driver_slew_ps goes to the centre of its loads; three rounds, since a move can slow
+# the net above it.
+set dbu [$block getDbUnitsPerMicron]
+for {set round 1} {$round <= 3} {incr round} {
+  set moved 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver NULL
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } else {
+        lappend loads $iterm
+      }
+    }
+    if {$driver eq "NULL" || [llength $loads] < 4} continue
+    if {![string match clkbuf* [$driver getName]]} continue
+    set worst 0.0
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $loads {
+      set inst [$iterm getInst]
+      set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+      set box [$inst getBBox]
+      incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+      incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    if {$worst < $clock_driver_slew_ps} continue
+    set box [$driver getBBox]
+    set x [expr {$sum_x / [llength $loads] - ([$box xMax] - [$box xMin]) / 2}]
+    set y [expr {$sum_y / [llength $loads]}]
+    puts [format "cts: round %d, %s (slowest load %.1f ps, %d loads) from %.1f %.1f to %.1f %.1f um" $round \
+      [$driver getName] $worst [llength $loads] [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+      [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    $driver setLocation $x $y
+    incr moved
+  }
+  if {!$moved} break
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 # Each macro clock pin joins the nearest leaf of the register tree
 proc pin_centre {iterm} {
   lassign [$iterm getAvgXY] found x y

@@ -79,7 +79,7 @@ set pin_side(spine) bottom
 # Power grid
 set rail_width 0.018
 set rail_pitch 0.54
-set m5_strap {0.12 0.072 5.4 0.300}
+set m5_strap {0.12 0.072 2.7 0.300}
 set m6_strap {0.288 0.096 5.4 0.513}
 
 # Routing
@@ -124,6 +124,8 @@ set max_fanout 24
 set scan_chain_count 40
 set scan_chain_limit 280
 set port_buffer_cell BUFx2_ASAP7_75t_L
+# Gate of each scan_out by scan_en
+set scan_out_gate_cell AND2x2_ASAP7_75t_L
 # A chain may pass through a synchronizer's first stage only straight into its second stage.
 set synchronizer_first_stages {*sync*.stage1*}
 
@@ -132,6 +134,8 @@ set clock_buffer_cells {BUFx12f_ASAP7_75t_L}
 set clock_wire_layer M5
 set clock_sink_cluster_size 20
 set clock_sink_cluster_diameter 40
+# A clock buffer whose slowest load switches slower than this at placement goes to its loads
+set clock_driver_slew_ps 45
 
 # Timing repair after the tree, at SS for setup and FF for hold
 set timing_corners {SS FF}

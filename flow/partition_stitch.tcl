@@ -158,6 +158,16 @@ proc remove_tie {port} {
   return [llength $doomed_insts]
 }
 
+# The chains end on data flops without reset, so scan_out would be unknown after a reset. Each
+# scan_out is the chain's last QN gated by scan_en: 0 in functional and capture mode, the chain
+# in shift. The gate stands at the port and joins no chain.
+set scan_enable_net [[$block findBTerm $scan_enable_port] getNet]
+set scan_out_gate_master [[ord::get_db] findMaster $scan_out_gate_cell]
+if {$scan_out_gate_master eq "NULL"} {
+  error "stitch: no master $scan_out_gate_cell"
+}
+set core [$block getCoreArea]
+
 set removed 0
 set index 0
 foreach flops $chains {
@@ -170,7 +180,18 @@ foreach flops $chains {
     set previous [[$inst findITerm QN] getNet]
   }
   incr removed [remove_tie "scan_out\[$index\]"]
-  [$block findBTerm "scan_out\[$index\]"] connect $previous
+  set port [$block findBTerm "scan_out\[$index\]"]
+  set gate [odb::dbInst_create $block $scan_out_gate_master "scan_out_gate_$index"]
+  [$gate findITerm A] connect $previous
+  [$gate findITerm B] connect $scan_enable_net
+  set gated [odb::dbNet_create $block "scan_out_gated_$index"]
+  [$gate findITerm Y] connect $gated
+  $port connect $gated
+  set box [$port getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$scan_out_gate_master getWidth])}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$scan_out_gate_master getHeight])}]
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
   incr index
 }
 puts "stitch: $flop_count flops in [llength $chains] chains, $synchronizers synchronizers kept whole, $removed tie cells and buffers removed"

@@ -5,11 +5,14 @@ TOP_SETTINGS := flow/top/settings.tcl
 TOP_SDC := constraints/mirror_top.sdc
 TOP_RTL ?= $(sort $(wildcard rtl/top/*.sv)) $(sort $(wildcard rtl/partition/*.sv)) $(sort $(wildcard rtl/common/*.sv))
 # The newest partition database past floorplanning
-TOP_BLOCK_ODB ?= $(firstword $(shell ls -t build/partition/*.odb 2>/dev/null | grep -v floorplan))
+TOP_PARTITION_BUILD ?= build/partition
+TOP_BLOCK_ODB ?= $(firstword $(shell ls -t $(TOP_PARTITION_BUILD)/*.odb 2>/dev/null | grep -v floorplan))
 TOP_BLOCK_SDC := flow/top/partition_model.sdc
 TOP_OPENROAD := openroad -exit -no_splash
 
-export TOP_BUILD TOP_SETTINGS TOP_SDC
+TOP_PARTITION_VIEWS ?= build/views
+TOP_PARTITION_GDS := $(TOP_PARTITION_BUILD)/final.gds
+export TOP_BUILD TOP_SETTINGS TOP_SDC TOP_PARTITION_VIEWS TOP_PARTITION_GDS
 
 .PHONY: top-abstract top-synth top-floorplan top-place top-stitch top-cts top-global-route top-route top-final top-modes top-clean top-inputs
 top-abstract: $(TOP_BUILD)/abstract/mirror_partition.lef
@@ -49,7 +52,7 @@ endef
 # Abstract of the hardened partition
 $(eval $(call top_stamp,abstract,$(TOP_BLOCK_ODB) $(TOP_BLOCK_SDC) $(TOP_SETTINGS) flow/top/abstract_lef.tcl flow/top/abstract_lib.tcl))
 $(TOP_BUILD)/abstract/mirror_partition.lef: $(TOP_BUILD)/stamps/abstract
-	@test -n "$(TOP_BLOCK_ODB)" || { echo "no partition database under build/partition"; exit 1; }
+	@test -n "$(TOP_BLOCK_ODB)" || { echo "no partition database under $(TOP_PARTITION_BUILD)"; exit 1; }
 	$(call top_run,abstract_lef,BLOCK_ODB=$(TOP_BLOCK_ODB) $(TOP_OPENROAD) flow/top/abstract_lef.tcl)
 	$(call top_run,abstract_SS,TOP_CORNER=SS BLOCK_ODB=$(TOP_BLOCK_ODB) BLOCK_SDC=$(TOP_BLOCK_SDC) $(TOP_OPENROAD) flow/top/abstract_lib.tcl)
 	$(call top_run,abstract_TT,TOP_CORNER=TT BLOCK_ODB=$(TOP_BLOCK_ODB) BLOCK_SDC=$(TOP_BLOCK_SDC) $(TOP_OPENROAD) flow/top/abstract_lib.tcl)
@@ -64,7 +67,7 @@ $(TOP_BUILD)/synth.v: $(TOP_BUILD)/stamps/synth
 # Floorplan, pins and power grid
 # The partition's released views replace the abstract once all four are there, and a
 # change in them reruns every stage from the floorplan.
-TOP_RELEASED_VIEWS := build/views/mirror_partition.lef $(foreach corner,ss tt ff,build/views/mirror_partition_$(corner).lib)
+TOP_RELEASED_VIEWS := $(TOP_PARTITION_VIEWS)/mirror_partition.lef $(foreach corner,ss tt ff,$(TOP_PARTITION_VIEWS)/mirror_partition_$(corner).lib)
 ifeq ($(words $(wildcard $(TOP_RELEASED_VIEWS))),4)
 TOP_VIEWS = $(TOP_RELEASED_VIEWS)
 else
@@ -119,7 +122,7 @@ $(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/stamps/route
 	@cat $(TOP_BUILD)/reports/route_summary.txt
 
 # Fill, netlist and GDS with the partition's layout merged in
-$(eval $(call top_stamp,final,$(TOP_BUILD)/5_route.odb $(TOP_SETTINGS) flow/top/final.tcl flow/top/gds.py flow/top/checks.tcl $(wildcard build/partition/final.gds)))
+$(eval $(call top_stamp,final,$(TOP_BUILD)/5_route.odb $(TOP_SETTINGS) flow/top/final.tcl flow/top/gds.py flow/top/checks.tcl $(wildcard $(TOP_PARTITION_BUILD)/final.gds)))
 $(TOP_BUILD)/final.gds: $(TOP_BUILD)/stamps/final | $(TOP_BUILD)/reports/route_func_summary.txt
 	$(call top_run,final,$(TOP_OPENROAD) flow/top/final.tcl)
 	$(call top_run,final_image,TOP_IMAGE_DB=$(TOP_BUILD)/final.odb TOP_IMAGE=$(TOP_BUILD)/reports/final.png QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_splash flow/top/image.tcl)

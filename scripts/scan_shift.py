@@ -357,8 +357,27 @@ def read_chains(path):
 
 
 # Structural trace
+def enable_nets(design):
+    # Nets that carry scan_en unchanged: the port's net and those behind its buffers
+    start = design.find("scan_en")
+    nets = set()
+    pending = [start]
+    while pending:
+        net = pending.pop()
+        if net in nets:
+            continue
+        nets.add(net)
+        for instance, pin in design.loads[net]:
+            if instance != "port" and buffer_kind(design.cell(instance)) == 0:
+                pending += outputs_of(design, instance)
+    return nets
+
+
 def follow(design, net, inversions, blocks):
-    # Endpoints reached from a net through buffers and inverters only
+    # Endpoints reached from a net through buffers and inverters, and through an AND2 gate
+    # whose other input is scan_en (each scan_out's gate), which passes the chain in shift
+    if not hasattr(design, "enables"):
+        design.enables = enable_nets(design)
     found = []
     pending = [(net, inversions)]
     seen = set()
@@ -377,6 +396,10 @@ def follow(design, net, inversions, blocks):
             if kind is not None:
                 for out_net in outputs_of(design, instance):
                     pending.append((out_net, parity + kind))
+            elif cell.startswith("AND2") and pin in ("A", "B") and \
+                    design.pin_net.get((instance, "B" if pin == "A" else "A")) in design.enables:
+                for out_net in outputs_of(design, instance):
+                    pending.append((out_net, parity))
             elif is_scan_flop(cell) and pin == "SI":
                 found.append(("flop", instance, parity))
             elif cell in blocks and pin.startswith("scan_in"):

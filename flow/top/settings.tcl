@@ -51,7 +51,8 @@ proc block_library {corner} {
 
 # The partition's released views replace the abstract once all four are in place.
 # The abstract scripts keep writing to the paths above.
-set partition_views build/views
+# TOP_PARTITION_VIEWS and TOP_PARTITION_GDS name another partition build, as a trial run on a new partition does.
+set partition_views [expr {[info exists ::env(TOP_PARTITION_VIEWS)] ? $::env(TOP_PARTITION_VIEWS) : "build/views"}]
 proc partition_views_ready {} {
   foreach name [list $::block_name.lef ${::block_name}_ss.lib ${::block_name}_tt.lib ${::block_name}_ff.lib] {
     if {![file exists $::partition_views/$name]} {
@@ -166,6 +167,8 @@ set scan_chain_count 40
 set scan_chain_target 280
 set scan_chain_limit 300
 set scan_port_buffer_cell BUFx4_ASAP7_75t_L
+# Gate of each top chain's scan_out by scan_en
+set scan_out_gate_cell AND2x2_ASAP7_75t_L
 set synchronizer_first_stages {*sync.stage1* u_reset_*.stage1*}
 # A fanout limit makes repair_design build a tree for scan_en rather than a string of buffers.
 set max_fanout 24
@@ -204,7 +207,7 @@ set detailed_route_iterations 64
 set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 set rcx_rules $platform_dir/rcx_patterns.rules
 set klayout_tech $platform_dir/KLayout/asap7.lyt
-set partition_gds build/partition/final.gds
+set partition_gds [expr {[info exists ::env(TOP_PARTITION_GDS)] ? $::env(TOP_PARTITION_GDS) : "build/partition/final.gds"}]
 proc cell_gds_files {} {
   global platform_dir threshold_flavours
   set files {}

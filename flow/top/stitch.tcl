@@ -258,6 +258,11 @@ foreach group [lsort -command {apply {{a b} {string compare [lreverse $a] [lreve
   }
 }
 
+set scan_out_gate_master [[ord::get_db] findMaster $scan_out_gate_cell]
+if {$scan_out_gate_master eq "NULL"} {
+  error "stitch: no master $scan_out_gate_cell"
+}
+
 # Stitching
 # scan_in gets a buffer at its pin. scan_out keeps the buffer from placement, whose
 # input leaves the RTL's tie-low for the chain's last flop.
@@ -283,6 +288,19 @@ foreach chain $chains {
       set driver [$iterm getInst]
     }
   }
+  # The chain ends on a data flop without reset, so its scan_out is gated by scan_en: 0 in
+  # functional and capture mode, the chain in shift.
+  set gate [odb::dbInst_create $block $scan_out_gate_master "scan_out_gate_$bit"]
+  [$gate findITerm A] connect $net
+  [$gate findITerm B] connect $enable_net
+  set net [odb::dbNet_create $block "scan_out_gated_$bit"]
+  [$gate findITerm Y] connect $net
+  set anchor [expr {$driver ne "" ? [$driver getBBox] : [$port_out getBBox]}]
+  set core [$block getCoreArea]
+  set x [expr {min(max([$anchor xMin], [$core xMin]), [$core xMax] - [$scan_out_gate_master getWidth])}]
+  set y [expr {min(max([$anchor yMin], [$core yMin]), [$core yMax] - [$scan_out_gate_master getHeight])}]
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
   if {$driver ne "" && [string match BUF* [[$driver getMaster] getName]]} {
     set input [$driver findITerm A]
     $input disconnect
