@@ -153,7 +153,10 @@ set max_routing_layer M7
 set min_clock_layer M5
 
 # Placement
-set place_density 0.55
+# The spine is 7% full. At a density of 0.55 the placer packed the write ports' data
+# multiplexers and about 2,000 link-slice registers into 100 by 40 um at x 700 to 800 um
+# (t13), where the router left 4,072 of its 6,227 violations; 0.35 spreads them.
+set place_density 0.35
 # Without a length bound, repair_design left 500 um reset wires behind one BUFx16f (450 ps).
 set max_wire_length 150
 
