@@ -42,7 +42,7 @@ port                dir    width  function
 ``test_mode``       in     1      static, 1 in the test modes
 ``scan_en``         in     1      1 while scan chains shift
 ``scan_in``         in     40     scan chain inputs
-``scan_out``        out    40     scan chain outputs
+``scan_out``        out    40     scan chain outputs, 0 while ``scan_en`` is 0
 ==================  =====  =====  ==================================================
 
 Top ports
@@ -397,4 +397,8 @@ and 4 from ``scan_clk2``, and 3 and 5 from ``scan_clk3``. The top's link slice f
 partition P's clock, and the merge scheduler, write ports and register port run on ``scan_clk0``.
 ``scan_en`` high shifts every chain by one flop per clock edge. While ``scan_en`` is 1 no macro is enabled,
 so shift never writes a memory. Each chain holds at most 300 flops and stays within one partition or
-the top, so within one clock.
+the top, so within one clock. ``scan_out`` is the chain's last flop gated by ``scan_en``: it is 0
+while ``scan_en`` is 0, so in functional mode, in capture and after a reset, whatever the chain's
+last flop holds. The tester reads ``scan_out`` only while shifting. The gates are added with the
+chains after placement; from the partition's scan netlist of run p9 and the top's of the run after
+t13 on.
