@@ -1,10 +1,14 @@
 include = "signoff/mirror_partition.limits.toml"
 design = "designs/mirror_partition.json"
 
+# -D build=build/partition_p9 judges a trial build beside the main one
+[vars]
+build = "build/partition"
+
 [files]
-synth = "build/partition/synth.v"
-odb = "build/partition/final.odb"
-gds = "build/partition/final.gds"
+synth = "$build/synth.v"
+odb = "$build/final.odb"
+gds = "$build/final.gds"
 
 [[mode]]
 name = "func"

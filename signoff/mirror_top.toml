@@ -5,10 +5,16 @@ patience = 4
 # The four scan clocks run at one period, a quarter period apart, from one tester
 related_clocks = [["scan_clk0", "scan_clk1", "scan_clk2", "scan_clk3"]]
 
+# -D names a trial build of the top, or of the partition that it holds, beside the main ones
+[vars]
+build = "build/top"
+partition_build = "build/partition"
+partition_views = "build/views"
+
 [files]
-synth = "build/top/synth.v"
-odb = "build/top/final.odb"
-gds = "build/top/final.gds"
+synth = "$build/synth.v"
+odb = "$build/final.odb"
+gds = "$build/final.gds"
 
 [[mode]]
 name = "func"
@@ -45,9 +51,9 @@ output_ns = [0.0, 0.05]
 # Hardened partition, eight copies
 [[macro]]
 name = "mirror_partition"
-lef = "build/views/mirror_partition.lef"
-gds = "build/partition/final.gds"
-lib = { slow = "build/views/mirror_partition_ss.lib", typical = "build/views/mirror_partition_tt.lib", fast = "build/views/mirror_partition_ff.lib" }
+lef = "$partition_views/mirror_partition.lef"
+gds = "$partition_build/final.gds"
+lib = { slow = "$partition_views/mirror_partition_ss.lib", typical = "$partition_views/mirror_partition_tt.lib", fast = "$partition_views/mirror_partition_ff.lib" }
 
 [[macro]]
 name = "fakeram_256x128"
