@@ -43,7 +43,16 @@ set route_repair [expr {![info exists ::env(TOP_ROUTE_REPAIR)] || $::env(TOP_ROU
 if {!$route_repair} {
   puts "Repair at global route left out (TOP_ROUTE_REPAIR=0)"
 } else {
-  global_route -start_incremental
+  # TOP_ROUTE_REPAIR_MODE=reroute repairs on the placement's wire estimate and then routes
+  # every net again from the start, for when the incremental router stops with GRT-0229.
+  set repair_mode [expr {[info exists ::env(TOP_ROUTE_REPAIR_MODE)] ? $::env(TOP_ROUTE_REPAIR_MODE) : "incremental"}]
+  if {$repair_mode eq "reroute"} {
+    estimate_parasitics -placement
+  } elseif {$repair_mode eq "incremental"} {
+    global_route -start_incremental
+  } else {
+    error "TOP_ROUTE_REPAIR_MODE is $repair_mode, not incremental or reroute"
+  }
   repair_design
   repair_timing -setup -setup_margin $setup_margin_ps -max_passes $repair_passes
   # A first pass on a tree that is known to be unbalanced may leave hold to the later
@@ -63,8 +72,13 @@ if {!$route_repair} {
   if {[info exists ::env(TOP_ROUTE_ALLOW_CONGESTION)] && $::env(TOP_ROUTE_ALLOW_CONGESTION)} {
     set congestion_options -allow_congestion
   }
-  global_route -end_incremental -congestion_iterations $global_route_iterations \
-    -congestion_report_file $reports/global_route_congestion.rpt {*}$congestion_options
+  if {$repair_mode eq "reroute"} {
+    global_route -congestion_iterations $global_route_iterations \
+      -congestion_report_file $reports/global_route_congestion.rpt {*}$congestion_options
+  } else {
+    global_route -end_incremental -congestion_iterations $global_route_iterations \
+      -congestion_report_file $reports/global_route_congestion.rpt {*}$congestion_options
+  }
 }
 global_connect
 check_placement -verbose
