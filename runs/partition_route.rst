@@ -68,3 +68,46 @@ p8     final            +80.0        +0.6        60,318       55.9      7.1
 In p8, shift mode reads +4.7 ps of hold at SS and +2.0 ps at FF, and capture mode the same. The views
 give the clock pin 0.89 fF, and ``lnk_req`` a clock-to-output of 317 ps at SS and 181 ps at FF.
 
+
+p9: macro rails, clock branches and scan_out gates
+--------------------------------------------------
+
+p9 reruns the partition from synthesis (scripts of 040cf39) with three changes for the misses of the
+p8 sign-off:
+
+- M5 straps at a pitch of 2.7 um instead of 5.4 (``m5_strap``). In p8's static analysis the
+  worst drop sat on the M4 rails of the small macros, which one M5 strap crossed, and the worst
+  cell (1.06%) stood at a row end beside a macro, 2.7 um from the nearest strap.
+- After the tree, each clock buffer whose slowest load switches slower than 45 ps goes to the centre
+  of its loads (``clock_driver_slew_ps``). The tree builder had left its last branch buffers beside
+  a macro edge, 20 to 40 um from the leaf buffers that they drive. In a placement trial on p8's
+  stitched database (TT, placement estimate) the worst clock pin fell from 98.7 to 52.1 ps and the
+  pins over 60 ps from 22 to 0. In p9 the three rounds moved 20, 17 and 16 buffers (one whose loads
+  stay slow after its move is counted again at the same centre).
+- Each ``scan_out`` is the chain's last QN gated by ``scan_en`` (an AND2 at the port), so it is 0
+  after a reset. The scan shift simulation of p9's stitched netlist passes (40 chains, 6,757 bits,
+  no error), with its tracer passing an AND2 whose other input is ``scan_en``.
+
+Placement came out as in p8 (the new straps lie above the cells' layers). Figures:
+
+=====  ===============  ===========  ==========  ===========  ========  =======
+run    stage            setup SS ps  hold FF ps  cells        util %    SLVT %
+=====  ===============  ===========  ==========  ===========  ========  =======
+p9     placement        +117.9       (ideal)     48,454       52.2      8.8
+p9     scan stitch      +92.2        (ideal)     49,460       52.5      8.6
+p9     clock tree       +78.0        +8.0        54,992       54.5      7.8
+p9     global route     +51.5        +13.5       59,802       55.8      7.1
+=====  ===============  ===========  ==========  ===========  ========  =======
+
+Global route had no overflow (M2 39.1%, M5 5.3% of their resources), and hold repair there inserted
+4,611 delay buffers. Clock-pin slew at TT on the global-route estimate, the same script on both
+databases: p9 worst 96.0 ps, 35 of 11,774 clock pins over 60 ps; p8 worst 115.4 ps, 57 over. The
+branch inputs are no longer the worst; the worst are now registers on leaves that also drive a
+macro's clock pin, which the flow joins to the nearest leaf after the tree (``clknet_leaf_45_clk``:
+23 pins over 30 um, the sampler macro's pin among them, 96.0 ps at ``u_allocator.reference[61]``).
+Those leaves need the macro pin on a buffer of its own.
+
+Detailed routing of p9 did not finish in this session: it was stopped twice by the kernel's
+out-of-memory killer (about 18 GB at 70% of the first iteration, beside the top's sign-off run,
+which held about 17 GB in its main process and 10 GB in each timing or IR session). Its global
+route database stays in the build folder; final, views and the p9 sign-off are still to run.

@@ -25,3 +25,7 @@ t13,2402c61,mirror_top,clock tree,-213.1,-24688.0,-176.0,not run,not run,10859,5
 t13,9dacf3b,mirror_top,global route,-270.0,-18080.3,-178.6,0,not run,10859,repair at global route left out after GRT-0229 in the incremental router; -233.1 ps without the scan ports
 t13,9dacf3b,mirror_top,detailed route,-77.6,-153.9,-112.3,0,6227,10859,router stopped after two iterations (25089 then 6227 violations); timing extracted in func
 t13,58c8ce7,mirror_top,final,-77.6,-153.9,-112.3,0,6227,10859,fill of each Vt; GDS with the partition's layout merged
+p9,040cf39,mirror_partition,global placement,117.9,0.0,-10.1,not run,not run,7294.0,M5 straps at 2.7 um; placement as p8
+p9,040cf39,mirror_partition,scan stitch,92.2,0.0,9.0,not run,not run,7282.7,scan_out gated by scan_en
+p9,040cf39,mirror_partition,clock tree,78.0,0.0,8.0,not run,not run,7812.8,branch drivers moved to their loads; hold at FF
+p9,040cf39,mirror_partition,global route,51.5,0.0,13.5,0,not run,8163.8,4611 hold buffers; detailed route stopped twice by the out-of-memory killer
