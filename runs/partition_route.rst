@@ -107,7 +107,10 @@ macro's clock pin, which the flow joins to the nearest leaf after the tree (``cl
 23 pins over 30 um, the sampler macro's pin among them, 96.0 ps at ``u_allocator.reference[61]``).
 Those leaves need the macro pin on a buffer of its own.
 
-Detailed routing of p9 did not finish in this session: it was stopped twice by the kernel's
-out-of-memory killer (about 18 GB at 70% of the first iteration, beside the top's sign-off run,
-which held about 17 GB in its main process and 10 GB in each timing or IR session). Its global
-route database stays in the build folder; final, views and the p9 sign-off are still to run.
+Detailed routing of p9 did not finish in this session. The kernel's out-of-memory killer stopped it
+twice (about 18 GB at 70% of the first iteration, beside the top's sign-off run, which held up to 17
+GB in its main process and about 10 GB in each timing or IR session), and a third attempt, resumed
+from the saved global route, was stopped by hand in its second iteration when the machine's free
+memory fell to 0.1 GB; its first iteration had ended with 17,388 violations after 20 minutes on 8
+threads. The global route database stays in the build folder; detailed route, final, views and the
+p9 sign-off are still to run, and need the machine to themselves.

@@ -166,8 +166,11 @@ its suspected cause. In short:
 - The partition is twice its estimated size: about 7,000 registers with enables cost a multiplexer
   each, and clock gating them would save about 10,000 cells. The top synthesizes to 37,040 instances
   against the plan's ceiling of 32,000.
-- CI took 34 minutes in the last clean clone, over the 20-minute aim. The top's mutants were its
-  longest part (26 minutes at 3 jobs in this stop), so CI now gives the top's function checks 6
-  jobs and runs its five parts side by side (`make -j 5`); the new time has not been measured.
+- CI: a clean clone of caa0d6f ran `make ci` in 19 minutes 41 seconds on this machine, with other
+  runs of the project beside it (`runs/ci.rst`); its longest part is now the partition's flow to
+  global placement with the early sign-off (1,181 s). The partition's function checks had been the
+  longest (1,829 s), because its bench compiled as one C++ function of 6 MB; the bench now starts its
+  register accesses, quiescence waits, counter checks and each run in processes of their own, and
+  compiles in under a minute. That moved its random stimulus, so its figures were recorded again.
 - Known weaknesses of the verification: the `exhaust` run reaches an empty pool with a margin of two
   refused copies at a tracker depth of 16; the top bench switches `test_mode` once, under both resets.
