@@ -87,6 +87,9 @@ p8 sign-off:
 - Each ``scan_out`` is the chain's last QN gated by ``scan_en`` (an AND2 at the port), so it is 0
   after a reset. The scan shift simulation of p9's stitched netlist passes (40 chains, 6,757 bits,
   no error), with its tracer passing an AND2 whose other input is ``scan_en``.
+  The four-state reset simulation of p9's stitched netlist (``scan.v``, run with
+  ``scripts/reset_sim.py`` as ``check-reset-final`` runs it) passes both runs, idle data 0 and X,
+  where p8's final netlist left 25 of 40 ``scan_out`` bits unknown.
 
 Placement came out as in p8 (the new straps lie above the cells' layers). Figures:
 
