@@ -57,9 +57,10 @@ database listed in `runs/top_signoff.rst`.
 | partition release rate, a third of beats kept | 490 (locked goal) | 450 (open) | `partition:release_loaded` |
 | bench coverage | 90% lines and branches | passed on both levels | `signoff --only coverage` |
 | mutants | 85% of 30 and 70% of 20 | both levels pass, with survivors (below) | `signoff --only mutants` |
+| CI time | about 20 minutes | 19 min 41 s in a clean clone of `caa0d6f` with other runs beside it | `runs/ci.rst` |
 | scan chains | at most 300 flops (280 aimed) | partition 40 chains of 261 or 262; top 40 chains, longest 294 | p4, t13 |
 | scan shift simulation | every chain, no error | partition final netlist: 40 chains, 6,757 bits compared, no error; top: all 360 chains on the four phases, 71,705 bits compared, no error, on t13's scan netlist with the partition's final netlist | `check-scan-partition`, `check-scan-top` |
-| four-state reset simulation | no unknown control output | RTL of both levels pass; the partition's final netlist leaves 25 of 40 `scan_out` bits unknown (fails) | `scripts/sim_checks.mk` |
+| four-state reset simulation | no unknown control output | RTL of both levels pass; the partition's final netlist (p8) leaves 25 of 40 `scan_out` bits unknown (fails); p9's stitched netlist, with each `scan_out` gated by `scan_en`, passes | `scripts/sim_checks.mk`, p8 and p9 |
 
 ## Tools
 
@@ -80,6 +81,10 @@ needs Debian's `rumur`. `.ci/run` installs the Debian packages it uses.
 | `make partition-stitch`, `partition-cts`, `partition-route`, `partition-final`, `partition-views` | scan chains, clock tree, routing, fill and GDS, and the hand-off views under `build/views` |
 | `make -f flow/top.mk top-stitch`, `top-cts`, `top-route`, `top-final` | the same stages at the top |
 | `TOP_ROUTE_SETUP_FLOOR_PS=-1000 TOP_ROUTE_REPAIR=0 TOP_ROUTE_HOLD_REPAIR=0 TOP_ROUTE_ALLOW_CONGESTION=1 TOP_ROUTE_ITERATIONS=1 TOP_ROUTE_ALLOW_DRC=1` | first-pass switches of the top's global and detailed route, which carry a top that misses timing or routing on to GDS; run t13 used the floor, `TOP_ROUTE_REPAIR=0`, `TOP_ROUTE_ITERATIONS=1` and `TOP_ROUTE_ALLOW_DRC=1`, and ran those two stages and the final one as `openroad` sessions of their own with `TOP_THREADS` 9, 10 and 6 |
+| `make partition-views PARTITION_BUILD=$PWD/build/partition_p9 PARTITION_VIEWS=$PWD/build/views_p9` | a trial build of the partition beside the main one (run p9) |
+| `make -f flow/top.mk top-place TOP_BUILD=build/top_t15 TOP_PARTITION_BUILD=build/partition_p9 TOP_PARTITION_VIEWS=build/views_p9` | a trial build of the top on such a partition |
+| `TOP_ROUTE_REPAIR_MODE=reroute` | repair at the top's global route on the placement's wire estimate, then every net routed again, for when the incremental router stops with GRT-0229 (not yet run) |
+| `signoff run signoff/mirror_partition.toml -D build=build/partition_p9 --out build/signoff/p9` | sign-off of a trial build; the top's configuration takes `build`, `partition_build` and `partition_views` |
 | `make -f scripts/sim_checks.mk check-reset-partition` (and the other targets there) | the four-state reset and scan shift simulations, and their bad cases |
 | `make -f scripts/layout_checks.mk check-layout` (and `check-layout-bad`) | utilization, Vt mix and flops per phase, clock skew, insertion delay and slew at every tree pin, flat timing, shift-mode IR drop, and their bad cases |
 | `python3 scripts/ir_map.py NET.voltage.csv --supply 0.7 --out map.png` | a picture of the worst drop per pixel from a static IR analysis |
@@ -115,20 +120,26 @@ reason from a report, a review finding or a failing test, named in its commit.
 Every miss of a sign-off check stands in `signoff/pending` with its figure, the run that gave it and
 its suspected cause. In short:
 
-- Partition clock slew at TT is 77.9 ps on 16 of 10,443 register clock pins against 60 ps. The own
-  check finds the inputs of five leaf buffers at up to 108.5 ps, so one branch above them switches
-  slowly. The tree was built with no slew target at SS, and a rebuild from the tree is needed.
-- Partition static IR drop is 2.14% on VDD and 1.76% on VSS against 0.8%, at the pins of the small
-  macros (`runs/partition_ir_vdd.png`). The macro grid needs more M4-to-M5 connections, which means
-  a rerun from the floorplan. The own shift-mode script, run again in this stop on the p8 database,
-  reads 0.944% on VDD (at the same macro) and 1.010% on VSS against its 1.0%, so it fails too.
+- Partition clock slew at TT is 77.9 ps on 16 of 10,443 register clock pins against 60 ps (p8). The
+  own check finds the inputs of five leaf buffers at up to 108.5 ps: the tree's last branch buffers
+  stood by a macro edge, 20 to 40 um from their leaves. Run p9 moves such buffers to their loads
+  after the tree; on the global-route estimate at TT its worst clock pin is 96.0 ps against p8's
+  115.4, and the worst are now registers on the leaves that also carry a macro's clock pin, which
+  need the macro pin on a buffer of its own (`runs/partition_route.rst`).
+- Partition static IR drop is 2.14% on VDD and 1.76% on VSS against 0.8% (p8), at the M4 rails of
+  the small macros (`runs/partition_ir_vdd.png`), which one M5 strap crossed; the worst cell, at a
+  row end beside a macro, reads 1.06%. The own shift-mode script reads 0.944% on VDD and 1.010% on
+  VSS against its 1.0%. p9 puts the M5 straps at 2.7 um instead of 5.4; its detailed route did not
+  finish in this stop (stopped three times for memory beside the top's sign-off), so neither drop
+  has been measured on it.
 - The partition's loaded release rate is 450 of 490 cells per 1,000 cycles (417 before the bench's
   register accesses moved to a process of their own, which reorders its random draws); the six-cell
   FIFO's eleven-cycle loop is stretched by tap writes.
-- The partition's final netlist leaves 25 of 40 `scan_out` bits unknown after reset in the four-state
-  simulation, because the stitched chains end on data flops without reset (`reset_netlist_partition`).
-  Either the chains end on a reset flop or the interface allows an unknown `scan_out` in functional
-  mode; neither is done.
+- The partition's final netlist (p8) leaves 25 of 40 `scan_out` bits unknown after reset in the
+  four-state simulation, because the stitched chains end on data flops without reset
+  (`reset_netlist_partition`), and the top's 222 of 360. Stitching now gates each `scan_out` by
+  `scan_en` at both levels (`doc/interface.rst`, test modes); p9's stitched netlist passes, and the
+  items close with p9's final netlist and the next top run.
 - The top's first pass (t13, `runs/top_route.rst`) is dirty by intent. Its clock tree has 374.5 ps of
   skew inside the core root: the register port's registers at the west end arrive about 130 ps after
   the merge logic's. The credit address registers at the ports arrive about 100 ps after the mean at
@@ -142,6 +153,13 @@ its suspected cause. In short:
   after setup repair; the detailed route was stopped after two iterations with 6,227 violations,
   most on M2 beside the merge region (25,089 after the first iteration, which took 60 minutes at 10
   threads). Its GDS therefore cannot pass DRC, and its timing is that of an unrepaired route.
+  The 4,072 violations in one patch of the spine (x 700 to 800 um, y 160 to 200 um) sit where the
+  placer packed the write ports' 8-to-1 data multiplexers (about 2,900 AO221 and AO22 cells, which
+  carry no module name in the flat netlist and so join no region) with about 2,000 of the link
+  slices' `cell_data` registers: 11,700 cells in 100 by 40 um of a spine that is 7% full. The top's
+  placement density is now 0.35 instead of 0.55 for the next run (not yet run: its placement was
+  stopped by the out-of-memory killer beside the sign-off run). Keeping the multiplexers in the
+  merge region, or an OR chain along the spine, are the next steps if spreading is not enough.
 - The top's sign-off on t13 ran in groups (`runs/top_signoff.rst`): lock, design, bench, coverage,
   mutants, gatesim, size, equiv, rtl, structure, crossings and placement pass; levels fails on the
   partition; goals and record had no figure to read without a whole run. Grid passes too. Timing (-145.1 ps setup and
