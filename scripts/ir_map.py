@@ -49,6 +49,8 @@ def main():
     parser.add_argument("--supply", type=float, required=True, help="nominal supply in volts")
     parser.add_argument("--ground", action="store_true", help="the net is a ground, so drop is the rise above 0")
     parser.add_argument("--width", type=int, default=600, help="picture width in pixels")
+    parser.add_argument("--full-scale-mv", type=float, help="drop shown as red; larger drops are clipped to it "
+                        "(default: the worst drop)")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -79,16 +81,18 @@ def main():
         if known:
             line[:] = [line[min(known, key=lambda k: abs(k - i))] for i in range(width)]
     filled = [r for r, line in enumerate(drop) if line[0] is not None]
+    scale = worst if args.full_scale_mv is None else args.full_scale_mv * 1e-3
     rows = []
     for r in range(height):
         line = drop[min(filled, key=lambda k: abs(k - r))]
         pixels = []
         for value in line:
-            pixels.extend(colour(value / worst if worst > 0 else 0.0))
+            pixels.extend(colour(value / scale if scale > 0 else 0.0))
         rows.append(pixels)
     write_png(args.out, width, height, rows)
     print(f"ir_map: {len(points)} points, worst drop {worst * 1000:.2f} mV "
-          f"({100 * worst / args.supply:.3f}% of {args.supply} V), {width} x {height} pixels, {args.out}")
+          f"({100 * worst / args.supply:.3f}% of {args.supply} V), red at {scale * 1000:.2f} mV, "
+          f"{width} x {height} pixels, {args.out}")
 
 
 if __name__ == "__main__":
