@@ -1,6 +1,78 @@
 Top sign-off on the first pass (t13)
 ====================================
 
+Whole run
+---------
+
+``signoff run signoff/mirror_top.toml --record -j 8`` ran whole on t13's final database (synthesis
+of ``7183a24``, repository at ``16c318f``: configuration of ``3a5fdb2``, benches of ``caa0d6f``), with the
+partition's views and GDS of p8. It had not finished when this landed, after 3 hours 35 minutes:
+its SDC audits (``sdc``, ``constrained``, ``exceptions``) were still running, one mode at a time,
+with ``clocks``, ``routing``, ``levels``, ``goals``, ``faults`` and ``record`` still to report, so
+the run wrote no ``report.json`` and recorded no figure. A first whole run at 3 jobs was stopped after two hours, since its drc at two or three
+windows at a time would have needed about eight more hours: the deck runs on 713 of the die's 3,564
+windows of 10 um.
+
+=============  ========  ===============================================================
+check          result    figure (seconds from the start)
+=============  ========  ===============================================================
+lock           pass      2 of 2 (0)
+design         pass      14 of 14 (173)
+size           pass      2 of 2 (155)
+structure      pass      6 of 6 (195)
+equiv          pass      6 of 6; compared with scan_en and test_mode at 0 (216)
+bench          pass      16 of 16 (225)
+rtl            pass      6 of 6 (236)
+coverage       pass      3 of 3 (293)
+gatesim        pass      24 of 24 (641)
+mutants        pass      2 of 2, survivors as before (1,354)
+lvs            fail      6 of 7: 291 shorts, from the unfinished detailed route (3,964)
+placement      pass      4 of 4 (4,841)
+crossings      pass      11 of 11 (7,746)
+power          pass      4 of 4 (8,134)
+drc            fail      3 of 17 on 713 windows: 14 rules of M3 to M6 and V3, V4, most at
+                         x 709 to 773 um, y 162 to 184 um (the spine patch) and at the edge
+                         pins (8,605)
+grid           pass      7 of 7 (9,030)
+macros         pass      7 of 7 (9,203)
+parasitics     pass      3 of 3 (10,646)
+electrical     fail      9 of 19: slew at SS on 962 pins (worst 737 ps at a scan input of
+                         ``u_address_pool``, 518 ps at ``cell_data[1005]``), at TT and FF on
+                         17 and 20; 4,762 ports without a buffer (10,648)
+slack          fail      21 of 45: setup at SS -164.8 ps (``config_wdata`` to the far
+                         slices' ``partition_cfg_wdata``, 247 endpoints), hold -254.1 ps at
+                         SS and -235.2 ps at FF (``scan_in`` to the register port's chain),
+                         shift setup -606.5 ps and output setup -2,011.6 ps at the scan
+                         ports; 12 more items in the report that was not written (10,652)
+corners        pass      14 of 14 (10,652)
+ir             fail      VDD 4.555%, VSS 4.548% against 1.6%, at one node of a partition
+                         each (below) (11,759)
+antenna        n/a       the kit has no antenna rules
+frozen,        n/a       nothing frozen, no rebuilt view
+rebuilt
+clocks, sdc,   not       still running or waiting when this landed
+constrained,   finished
+exceptions,
+routing,
+levels,
+goals,
+faults, record
+=============  ========  ===============================================================
+
+The static IR drop is 4.55% on both nets, but only at one node in each of four partitions: the
+analysis puts each partition's whole current (its own run's power) on one node at the partition's
+centre, on M1, where partitions 0, 2, 4 and 6 read 4.5% and 1, 3, 5 and 7 under 1.5%. The top's own
+cells read at most 0.53% (``cell_data[3112]``, at the write ports' multiplexers mid-spine). Maps:
+``runs/top_ir_vdd.png`` at full scale, and ``runs/top_ir_vdd_4mv.png`` with red at 4 mV, where the
+spine's multiplexer patch and the merge end show; each partition's node is drawn as a line there,
+since the map fills empty pixels from their row. The own shift-mode script reads the same node
+(2.289% on VDD at ``u_partition6``, 613.4, 61.2 um). A partition's current enters over its M6 pins
+in the layout, so a node of this kind overstates the drop at that point; the partition's own drop
+(2.14% in its last whole run) comes on top of the top's in any case, so the item fails either way.
+
+Grouped runs before
+-------------------
+
 ``signoff run signoff/mirror_top.toml`` was run on t13's final database (``build/top/final.odb``,
 ``final.gds``, synthesis of ``7183a24``) in groups side by side with ``--only``, each with its own
 ``--out``, so that the groups that finish first are not lost to the ones that take longest. No

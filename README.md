@@ -16,7 +16,8 @@ p8) and through two full `signoff run`s, which fail only the clock slew at TT an
 and leave the loaded release rate open. The top meets its placed timing on the partition's final
 views (run t13, -1.3 ps against the -50 ps allowed), and t13 has been carried through scan
 stitching, the clock tree, global routing and a first detailed route to GDS (`build/top/final.gds`,
-scripts up to `58c8ce7`) and through sign-off in groups. That pass is dirty by intent: its clock
+scripts up to `58c8ce7`), through sign-off in groups, and through a whole `signoff run` that had not
+finished its SDC audits, clocks, routing and project checks when this landed (`runs/top_signoff.rst`). That pass is dirty by intent: its clock
 tree has 374 ps of skew, hold misses by up to 283 ps after repair, and the router was stopped after
 two iterations with 6,227 violations. RTL freeze is declared at commit `7183a24` (below).
 
@@ -49,6 +50,7 @@ database listed in `runs/top_signoff.rst`.
 | shift-mode IR drop, partition | 1.0% at 1.25 times an alternating shift | VDD 0.944%, VSS 1.010% (fails) | p8, `check-ir-shift-partition` |
 | SLVT share, top | at most 32% of cells | 9.2% of the top's cells, 7.3% with the partitions | t13, `check-cells-top` |
 | flat timing, top with partitions | slack >= 0 | setup -166.9 ps at SS, hold -262.5 ps at FF, 547,222 instances | t13, `check-flat-timing` |
+| static IR drop, top | 1.6% | 4.555% VDD, 4.548% VSS at one node of each of four partitions, where the analysis puts the partition's whole current; the top's own cells at most 0.53% (maps `runs/top_ir_vdd.png`, `runs/top_ir_vdd_4mv.png`) | t13, whole signoff run (unfinished) |
 | shift-mode IR drop, top | 2.0% at 1.25 times an alternating shift | VDD 2.289% at `u_partition6` (fails); VSS not solved when this landed | t13, `check-ir-shift-top` |
 | clock slew, top | 60 ps at TT | 314.2 ps, 915 of 13,633 clock pins over (fails) | t13, `check-clock-top` |
 | DRC, LVS, antennas, partition | clean | DRC clean on 58 of 288 windows, LVS by trace passes, the kit has no antenna rules | full signoff run |
@@ -160,15 +162,19 @@ its suspected cause. In short:
   placement density is now 0.35 instead of 0.55 for the next run (not yet run: its placement was
   stopped by the out-of-memory killer beside the sign-off run). Keeping the multiplexers in the
   merge region, or an OR chain along the spine, are the next steps if spreading is not enough.
-- The top's sign-off on t13 ran in groups (`runs/top_signoff.rst`): lock, design, bench, coverage,
-  mutants, gatesim, size, equiv, rtl, structure, crossings and placement pass; levels fails on the
-  partition; goals and record had no figure to read without a whole run. Grid passes too. Timing (-145.1 ps setup and
-  -254.1 ps hold in its functional reports at SS), macros, routing, power, ir, drc and lvs had not
-  finished when this landed, so the top's IR map is not drawn either; with 6,227 routing violations,
-  routing, drc and lvs cannot pass on this database.
-  The own checks on it: flat timing fails (-166.9 ps setup at SS, -262.5 ps hold at FF), clock slew
-  at TT fails (314.2 ps on the core root's leaves), the four-state reset simulation of the final
-  netlist leaves 222 of 360 `scan_out` bits unknown, and cells, Vt mix and flops per phase pass.
+- The top's sign-off on t13 (`runs/top_signoff.rst`): a whole run at 8 jobs passed lock, design,
+  size, structure, equiv, bench, rtl, coverage, gatesim, mutants, placement, crossings, power,
+  grid, macros, parasitics and corners, and failed lvs (291 shorts), drc (14 rules, on 713 of 3,564
+  windows), electrical (slew on 962 pins at SS, 4,762 unbuffered ports), slack (-164.8 ps setup at
+  SS on the configuration data, -254.1 ps hold on the scan inputs) and ir (4.55%, at the node where
+  each partition's current enters). Its SDC audits, clocks, routing, levels, goals, faults and
+  record had not finished after 3 hours 35 minutes, when this landed, so it wrote no report and
+  recorded no figure; the missing items stand in `signoff/pending`. The earlier grouped runs on the
+  same database found levels failing on the partition. The own checks on it: flat timing fails
+  (-166.9 ps setup at SS, -262.5 ps hold at FF), clock slew at TT fails (314.2 ps on the core root's
+  leaves), the four-state reset simulation of the final netlist leaves 222 of 360 `scan_out` bits
+  unknown, shift-mode IR fails on VDD (2.289% at the same partition node; VSS was stopped twice by
+  the out-of-memory killer beside sign-off runs), and cells, Vt mix and flops per phase pass.
 - The top's 40 chains cannot all stay within the 280 aimed for: phase 0 needs 20 chains and each
   other phase 7, so six chains on `scan_clk3` hold 293 or 294 flops (limit 300).
 - Mutant survivors. Partition: `u_tracker.release_push` stuck at 1 in the release queue's tail
