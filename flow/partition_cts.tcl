@@ -95,7 +95,11 @@ for {set round 1} {$round <= 3} {incr round} {
   estimate_parasitics -placement
 }
 
-# Each macro clock pin joins the nearest leaf of the register tree
+# Each macro clock pin gets a buffer of its own
+# A macro's clock pin loads 25 fF, as much as fifty register clock pins, so joined to a
+# leaf of the register tree it slowed that leaf's registers (96 ps at TT on p9's
+# global-route estimate, against 60). Each pin now takes a buffer of the leaf's master,
+# driven from the branch net above the nearest leaf, so that it arrives with the leaves.
 proc pin_centre {iterm} {
   lassign [$iterm getAvgXY] found x y
   if {!$found} {
@@ -119,27 +123,61 @@ foreach net [$block getNets] {
   }
   if {$driver ne "NULL" && $registers} {
     set box [$driver getBBox]
-    lappend leaves [list $net [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    lappend leaves [list $driver [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
   }
 }
 if {![llength $leaves]} {
   error "cts: no leaf nets found for the macro clock pins"
 }
+set macro_buffer 0
 foreach iterm $macro_clock_pins {
   lassign [pin_centre $iterm] x y
   set best {}
   set best_distance {}
   foreach leaf $leaves {
-    lassign $leaf net leaf_x leaf_y
+    lassign $leaf driver leaf_x leaf_y
     set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
     if {$best eq "" || $distance < $best_distance} {
-      set best $net
+      set best $driver
       set best_distance $distance
     }
   }
-  $iterm connect $best
-  puts [format "cts: %s/%s on %s, %.1f um from its driver" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
-    [$best getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+  set branch NULL
+  foreach driver_iterm [$best getITerms] {
+    if {[$driver_iterm isInputSignal] && [$driver_iterm getNet] ne "NULL"} {
+      set branch [$driver_iterm getNet]
+    }
+  }
+  if {$branch eq "NULL"} {
+    error "cts: leaf buffer [$best getName] has no input net for [[$iterm getInst] getName]"
+  }
+  set master [$best getMaster]
+  set name clkbuf_macro_$macro_buffer
+  set buffer [odb::dbInst_create $block $master $name]
+  set net [odb::dbNet_create $block clknet_macro_$macro_buffer]
+  $net setSigType CLOCK
+  foreach buffer_iterm [$buffer getITerms] {
+    if {[$buffer_iterm isInputSignal]} {
+      $buffer_iterm connect $branch
+    } elseif {[$buffer_iterm isOutputSignal]} {
+      $buffer_iterm connect $net
+    }
+  }
+  $iterm connect $net
+  # Beside the pin, outside the macro's edge that holds it; legalisation finds the nearest
+  # free site.
+  set macro_box [[$iterm getInst] getBBox]
+  if {$x - [$macro_box xMin] <= [$macro_box xMax] - $x} {
+    set buffer_x [expr {[$macro_box xMin] - [$master getWidth] - round(($macro_halo + 0.5) * $dbu)}]
+  } else {
+    set buffer_x [expr {[$macro_box xMax] + round(($macro_halo + 0.5) * $dbu)}]
+  }
+  $buffer setLocation $buffer_x [expr {$y - [$master getHeight] / 2}]
+  $buffer setPlacementStatus PLACED
+  puts [format "cts: %s/%s on %s, driven from %s above %s, %.1f um from that leaf" \
+    [[$iterm getInst] getName] [[$iterm getMTerm] getName] $name [$branch getName] [$best getName] \
+    [expr {$best_distance / double($dbu)}]]
+  incr macro_buffer
 }
 detailed_placement
 
