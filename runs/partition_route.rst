@@ -117,3 +117,31 @@ from the saved global route, was stopped by hand in its second iteration when th
 memory fell to 0.1 GB; its first iteration had ended with 17,388 violations after 20 minutes on 8
 threads. The global route database stays in the build folder; detailed route, final, views and the
 p9 sign-off are still to run, and need the machine to themselves.
+
+p10: a clock buffer for each macro pin
+--------------------------------------
+
+p10 starts from p9's stitched database (``stitch.odb``, scripts of 040cf39) and reruns the tree
+stage with one change (``e8ea900``): each macro clock pin gets a buffer of its own, of the leaf
+buffers' master, driven from the branch net above the nearest leaf and placed beside the macro's
+pin edge. A fakeram clock pin loads 25 fF (its Liberty), as much as fifty register clock pins, so
+on a leaf with registers it slowed their edges. The eleven macro pins took eleven buffers, each
+4.0 to 8.1 um from the leaf whose branch drives it; the driver moves after the tree were those of
+p9 (20, 17 and 16 in three rounds).
+
+=====  ===============  ===========  ==========  ===========  ========  =======
+run    stage            setup SS ps  hold FF ps  cells        util %    SLVT %
+=====  ===============  ===========  ==========  ===========  ========  =======
+p10    clock tree       +75.2        +7.8        54,761       54.4      7.8
+p10    global route     +46.7        +7.4        59,399       55.7      7.2
+=====  ===============  ===========  ==========  ===========  ========  =======
+
+Global route had no overflow (M2 38.8%, M5 5.2%, 21.6% of all resources), and hold repair there
+inserted 4,623 delay buffers. Clock-pin slew at TT on the global-route estimate, the same script as
+for p8 and p9: worst 49.5 ps at the input of a load buffer (``clkload24/A``), registers at most
+35.7 ps, no clock pin over 60 ps (p9: 96.0 ps, 35 of 11,774 over). Setup skew there is 84.4 ps.
+
+The route stage's session was stopped by the out-of-memory killer at the start of detailed routing
+(its pin access had finished), beside the top's whole sign-off run, whose main process held 27 GB;
+the global route database was written before, and detailed routing resumes from it once the machine
+has the memory.
