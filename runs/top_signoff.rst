@@ -137,8 +137,11 @@ check                                  result
                                        547,222 instances with every partition's SPEF
 ``check-ir-shift-partition`` (p8)      failed: VDD 0.944%, VSS 1.010% against 1.0%
 ``check-ir-shift-top``                 failed: VDD 2.289% against 2.0% at
-                                       ``u_partition6``, 273 bumps; VSS not solved
-                                       when this landed
+                                       ``u_partition6`` (273 bumps), VSS 2.537% at
+                                       ``u_partition4`` (266 bumps), and 3.547% with
+                                       the partition's own 1.010% against 3.0%
+                                       (repository at ``ce68fb5``; VSS solved in
+                                       2,009 s beside the whole sign-off run)
 =====================================  ====================================================
 
 The flow's own routed timing of t13 in functional mode (``timing.tcl`` with extraction) reads

@@ -51,7 +51,7 @@ database listed in `runs/top_signoff.rst`.
 | SLVT share, top | at most 32% of cells | 9.2% of the top's cells, 7.3% with the partitions | t13, `check-cells-top` |
 | flat timing, top with partitions | slack >= 0 | setup -166.9 ps at SS, hold -262.5 ps at FF, 547,222 instances | t13, `check-flat-timing` |
 | static IR drop, top | 1.6% | 4.555% VDD, 4.548% VSS at one node of each of four partitions, where the analysis puts the partition's whole current; the top's own cells at most 0.53% (maps `runs/top_ir_vdd.png`, `runs/top_ir_vdd_4mv.png`) | t13, whole signoff run (unfinished) |
-| shift-mode IR drop, top | 2.0% at 1.25 times an alternating shift | VDD 2.289% at `u_partition6` (fails); VSS not solved: stopped by the out-of-memory killer beside sign-off runs, twice | t13, `check-ir-shift-top` |
+| shift-mode IR drop, top | 2.0% at 1.25 times an alternating shift, 3.0% with the partition's | VDD 2.289% at `u_partition6`, VSS 2.537% at `u_partition4`, 3.547% with the partition's 1.010% (fails; each partition's current sits on one node) | t13, `check-ir-shift-top` at `ce68fb5` |
 | clock slew, top | 60 ps at TT | 314.2 ps, 915 of 13,633 clock pins over (fails) | t13, `check-clock-top` |
 | DRC, LVS, antennas, partition | clean | DRC clean on 58 of 288 windows, LVS by trace passes, the kit has no antenna rules | full signoff run |
 | top write rate, sustained workload | 1,960 cells per 1,000 cycles | 2,000 | `top:workload` |
