@@ -113,13 +113,14 @@ set spine_bottom [dbu [expr {$lower_y + $partition_height}]]
 set spine_top [dbu $upper_y]
 
 # Rows and taps
-# Rows stop short of the partitions and are dropped from the thin strips along the
-# north and south edges, where only the tap wires pass.
+# Rows stop short of the partitions. The thin strips along the north and south edges
+# keep the rows outside the halo, but not the row on the die's edge, to hold the buffer
+# of each tap and verdict port beside its pin (sign-off's port-buffer rule).
 set macro_halo 1.08
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[$box yMin] < [dbu $lower_y] || [$box yMax] > [dbu [expr {$upper_y + $partition_height}]]} {
+  if {[$box yMin] < [dbu $row_height] || [$box yMax] > [dbu [expr {$die_height - $row_height}]]} {
     odb::dbRow_destroy $row
   }
 }

@@ -117,14 +117,14 @@ foreach group [$block getGroups] {
 }
 
 # Repair and legalisation
-# Output ports get a buffer of their own, since repair_design leaves a net alone when a
-# partition pin drives it (scan_out runs from the east partitions to the west edge).
-# Inputs get none, because a buffer on a tap port would sit far from its pin.
+# Every port but the clocks gets a buffer of its own at its pin (sign-off's port-buffer
+# rule): repair_design leaves a net alone when a partition pin drives it (scan_out runs
+# from the east partitions to the west edge), and the tap, verdict and register-port
+# inputs would otherwise meet the partitions' pins and the merge logic directly.
+# buffer_ports skips an input under case analysis, and repair_design leaves such a net
+# alone, yet test_mode and scan_en fan out over the whole die, so the analysis is lifted
+# while the ports are buffered and the design is repaired.
 estimate_parasitics -placement
-buffer_ports -outputs -buffer_cell $buffer_cell
-
-# repair_design leaves a net under case analysis alone, yet test_mode and scan_en fan
-# out over the whole die, so the analysis is lifted while the design is repaired.
 set static_ports {}
 foreach port [all_inputs] {
   set value [sta::pin_case_logic_value [sta::get_port_pin $port]]
@@ -133,6 +133,22 @@ foreach port [all_inputs] {
     unset_case_analysis $port
   }
 }
+buffer_ports -inputs -outputs -buffer_cell $buffer_cell
+# An input that nothing reads yet (the top's own scan_in, until stitching) keeps no buffer.
+set unloaded 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $buffer_cell} continue
+  set output [$inst findITerm Y]
+  set net [$output getNet]
+  if {$net eq "NULL" || ([llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0)} {
+    odb::dbInst_destroy $inst
+    if {$net ne "NULL"} {
+      odb::dbNet_destroy $net
+    }
+    incr unloaded
+  }
+}
+puts "Port buffers without a load removed: $unloaded"
 repair_design -max_wire_length $max_wire_length
 foreach {port value} $static_ports {
   set_case_analysis $value $port
