@@ -89,7 +89,10 @@ set columns 4
 set channel_width 10.0
 set channel_limit 12.0
 set edge_margin_x 10.0
-set edge_margin_y 2.0
+# The north and south strips hold the buffer of each tap and verdict port beside its pin
+# and the hold buffers on those inputs: 2 um left three rows outside the partitions'
+# halo, and detailed placement after the tree failed on 57 of them (trial on the abstract).
+set edge_margin_y 5.0
 set origin_grid_x 0.432
 set row_height 0.27
 set upper_orientation R0
