@@ -145,3 +145,40 @@ The route stage's session was stopped by the out-of-memory killer at the start o
 (its pin access had finished), beside the top's whole sign-off run, whose main process held 27 GB;
 the global route database was written before, and detailed routing resumes from it once the machine
 has the memory.
+
+p11: the partition from a clean checkout
+----------------------------------------
+
+p11 builds the partition from a clean checkout with the scripts of ``6aa8199`` (the same partition
+scripts as p10, whose build folder was lost with its machine): ``make partition-views`` took 81
+minutes on 8 threads, beside the top's synthesis and trial placements. Up to global route every
+figure equals p9's and p10's, so the flow repeats exactly at this thread count.
+
+=====  ===============  ===========  ==========  ===========  ========  =======
+run    stage            setup SS ps  hold FF ps  cells        util %    SLVT %
+=====  ===============  ===========  ==========  ===========  ========  =======
+p11    global placement +117.9       -10.1 (SS)  48,454       52.2      8.8
+p11    scan stitch      +92.2        +9.0 (SS)   49,460       52.5      8.6
+p11    clock tree       +75.2        +7.8        54,761       54.4      7.8
+p11    global route     +46.7        +7.4        59,399       55.7      7.2
+p11    detailed route   +77.8        -2.5        59,399       55.7      7.2
+p11    final            +86.7        -1.5        59,399       55.7      7.2
+=====  ===============  ===========  ==========  ===========  ========  =======
+
+Global route had no overflow (M2 38.8%, 21.6% of all resources) and inserted 4,623 hold buffers.
+Detailed routing took 39 minutes on 8 threads: 16,969 violations after the first iteration, 2,798
+after the second, none after the 54th, and no antenna violation. At the final stage, with the
+extracted parasitics, hold reads -30.1 ps at SS on ``scan_in[33]`` (the route stage's estimate read
++0.5), which the threshold swap of 14 cells did not reach; the sign-off run reads -21.1 ps
+(``runs/partition_signoff.rst``).
+
+The own clock check on the final database (``make -f scripts/layout_checks.mk
+check-clock-partition``): worst clock-pin slew at TT 47.1 ps at ``clkload24/A``, none of 11,796
+tree pins over 60 ps (p8: 43 of 11,774 over, worst 108.5 ps); at SS 62.8 ps, where no limit applies. Every register
+lies within 300 ps of its clock's mean arrival. The four-state reset simulation of the final
+netlist passes (1,204 checks, both idle-data cases), and the scan shift simulation compares 6,757
+``scan_out`` bits on the 40 chains with no mismatch.
+
+.. image:: partition_final.png
+
+p11 routed (``build/partition/reports/final.png``).

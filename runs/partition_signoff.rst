@@ -48,7 +48,7 @@ from signoff, so the two figures are not comparable, and the lower one proves no
 
 .. image:: partition_ir_vdd.png
 
-Worst VDD drop per pixel over the partition (blue low, red 15 mV), drawn by
+Worst VDD drop per pixel over the partition in p8 (blue low, red 15 mV; the picture now shows p11, below), drawn by
 ``python3 scripts/ir_map.py build/signoff/mirror_partition/ir/VDD.voltage.csv --supply 0.7``.
 
 Second run
@@ -61,3 +61,63 @@ the release goal is open, and the run wrote its 19 figures to ``runs/signoff.csv
 .. image:: partition_final.png
 
 The routed partition of run p8.
+
+Third run, p11
+--------------
+
+Run p11 is the partition rebuilt from a clean checkout with the scripts of ``6aa8199`` (M5 straps at
+2.7 um, each ``scan_out`` gated by ``scan_en``, branch drivers moved to their loads, a buffer for
+each macro clock pin; ``runs/partition_route.rst``). ``signoff run signoff/mirror_partition.toml
+--record -j 5`` on its final database and GDS (configuration of ``1cd2ef0``) took 18 minutes beside
+the top's flow and ended in ``SIGNOFF FAIL`` with 23 checks passed::
+
+    FAIL   slack        48 of 54 items passed, 372 s
+            fail hold/func/SS: -0.021055 ns (at least 0), scan_in[33] to u_ingress.p2_data[418]$_DFF_P_/SI; 2 of 21811 endpoints miss
+            fail hold/func/TT: -0.005296 ns (at least 0), scan_in[33] to u_ingress.p2_data[418]$_DFF_P_/SI; 1 of 21811 endpoints miss
+            (the same in shift and capture)
+    FAIL   clocks       14 of 18 items passed, 1067 s
+            fail port_skew/func/SS/clk: 0.053738 ns (at most 0.05), tap_data_q[435]$_DFF_P_/CLK at 0.2808, mean 0.227; 10 of 957 port registers over
+            fail pending/slew/func/TT: nothing fails under the pending row mirror_partition:clocks:slew/func/TT: remove the row
+            (and the rows of shift and capture)
+    FAIL   electrical   16 of 19 items passed, 370 s
+            fail slew/func/SS: 4 pins over; worst _78290_/A 0.3207 ns (at most 0.32), _78402_/A 0.3207 ns (at most 0.32)
+            (the same in shift and capture)
+    OPEN   ir           0 of 2 items passed, 859 s
+            fail drop/VDD: 0.94214 % (at most 0.8), 6.59 mV at u_session.u_slot0.u_sampler_ram.u_macro (70.7, 30.816)
+            fail drop/VSS: 0.91343 % (at most 0.8), 6.39 mV at u_session.u_slot1.u_descriptor_ram.u_macro (159.391, 51.6)
+    OPEN   goals        1 of 2 items passed, 0 s
+
+The clock slew at TT passes (27.5 ps at the worst register clock pin, 77.9 in p8), and the rows
+that carried it were removed from ``signoff/pending``. The static drop fell from 2.14% to 0.94% on
+VDD and from 1.76% to 0.91% on VSS with the denser M5 straps, still at the small macros' pins.
+Setup is +86.7 ps at SS; every other check passes, DRC on 58 of 288 windows. The new misses:
+
+=================  =========================  ==================================================
+check              figure                     cause and fix
+=================  =========================  ==================================================
+slack (hold)       -21.1 ps at SS, -5.3 at    Two scan inputs. Their budget is referenced to an
+                   TT, 2 endpoints            early leaf (199.5 ps in the flow) and the chain's
+                                              first flop is on a late one (294.8 ps); the route
+                                              stage read +0.5 ps on its estimate, extraction
+                                              -30.1 in the flow. Fix: a delay cell on each by ECO
+                                              on the routed database.
+clocks             53.7 ps port skew at SS    Ten tap registers on the tree's longest branches.
+                   (50), 10 of 957            TT reads 32.4 and FF 20.9 ps. Fix: port registers
+                                              on leaves of their own, from the tree.
+electrical         320.7 ps slew at SS        One BUFx2 from placement repair drives 23 inputs
+                   (320), 4 pins              over 24 by 52 um; the flow repairs to Liberty's
+                                              limit without margin. Fix: a slew margin.
+ir                 0.94% VDD, 0.91% VSS       The small macros' M4 pins (map below). Fix: a
+                   (0.8%)                     macro grid of their own, from the floorplan.
+=================  =========================  ==================================================
+
+The run wrote its figures to ``runs/signoff.csv`` with ``--record``.
+
+.. image:: partition_ir_vdd.png
+
+Worst VDD drop per pixel over p11 (blue low, red 6.59 mV), drawn by ``python3 scripts/ir_map.py
+build/signoff/mirror_partition_r3/ir/VDD.voltage.csv --supply 0.7``. Only four nodes read more than
+0.8%: the supply nodes of the two slots' sampler and descriptor macros (6.4 to 6.6 mV), each of
+which the analysis gives a single node for the macro's whole current, as it does each partition at
+the top. The worst standard cell reads 0.46% on VDD (a filler at 158.4, 57.0 um) and 0.58% on VSS
+(a hold buffer at 43.6, 86.4 um), both under 0.8%.

@@ -31,3 +31,9 @@ p9,040cf39,mirror_partition,clock tree,78.0,0.0,8.0,not run,not run,7812.8,branc
 p9,040cf39,mirror_partition,global route,51.5,0.0,13.5,0,not run,8163.8,4611 hold buffers; detailed route stopped twice by the out-of-memory killer
 p10,e8ea900,mirror_partition,clock tree,75.2,0.0,7.8,not run,not run,7798.1,p9's stitched database; a buffer for each macro clock pin from the branch above its nearest leaf
 p10,e8ea900,mirror_partition,global route,46.7,0.0,7.4,0,not run,8136.8,4623 hold buffers; clock-pin slew at TT 49.5 ps worst on the global-route estimate (p9 96.0); detailed route stopped by the out-of-memory killer at its start
+p11,6aa8199,mirror_partition,global placement,117.9,0.0,-10.1 (SS),not run,not run,7294.0,clean checkout; 48454 cells; equal to p9
+p11,6aa8199,mirror_partition,scan stitch,92.2,0.0,9.0 (SS),not run,not run,7282.7,40 chains of 261 or 262 flops
+p11,6aa8199,mirror_partition,clock tree,75.2,0.0,7.8,not run,not run,7798.1,equal to p10; 54761 cells
+p11,6aa8199,mirror_partition,global route,46.7,0.0,7.4,0,not run,8136.8,4623 hold buffers; M2 38.8%
+p11,6aa8199,mirror_partition,detailed route,77.8,0.0,-2.5,0,0,8136.8,39 minutes on 8 threads; 0 antenna
+p11,6aa8199,mirror_partition,final,86.7,0.0,-1.5,0,0,8136.8,hold -30.1 ps at SS on scan_in[33] after extraction; 14 cells swapped to RVT; views per corner

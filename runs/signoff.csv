@@ -5,16 +5,16 @@ mirror_partition,bench_release_peak_cells_per_kcycle,500
 mirror_partition,bench_workload_cells_per_kcycle,362
 mirror_partition,bench_workload_from_ns,648
 mirror_partition,bench_workload_to_ns,3648
-mirror_partition,cell_area_um2,8200.93
+mirror_partition,cell_area_um2,8136.82
 mirror_partition,core_area_um2,26702
 mirror_partition,die_area_um2,27455.4
 mirror_partition,excepted_endpoints,4
 mirror_partition,exceptions,4
-mirror_partition,hold_slack_ns,0.003311
+mirror_partition,hold_slack_ns,-0.021055
 mirror_partition,max_delays_ns,1
 mirror_partition,period_ns,1
-mirror_partition,power_mw,71.9909
-mirror_partition,setup_slack_ns,0.080031
+mirror_partition,power_mw,71.6386
+mirror_partition,setup_slack_ns,0.086721
 mirror_partition,synth_cells,49183
-mirror_partition,timed_endpoints,66464
-mirror_partition,wire_length_um,337370
+mirror_partition,timed_endpoints,66384
+mirror_partition,wire_length_um,332410
