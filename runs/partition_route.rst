@@ -182,3 +182,29 @@ netlist passes (1,204 checks, both idle-data cases), and the scan shift simulati
 .. image:: partition_final.png
 
 p11 routed (``build/partition/reports/final.png``).
+
+p12 and p13: the final stage again
+----------------------------------
+
+p11's final stage swapped seven clock buffers from LVT to RVT, the tree's root buffer among them
+(``clkbuf_0_clk``, ``clkbuf_1_1_0_clk``, ``clkbuf_2_3_0_clk``, ``clkbuf_3_7_0_clk``,
+``clkbuf_5_31_0_clk``, ``clkbuf_6_62__f_clk``, ``clkbuf_leaf_285_clk``): its hold swap walked every
+pin of each path under the margin, and the path of an input whose budget is referenced to a
+register's clock pin holds the clock network up to that pin. The slower branch delayed the capture
+clock of two scan inputs' first flops (hold +0.5 ps on the route stage's extraction, -30.1 after the
+swap) and of ten tap registers (53.7 ps from the port registers' mean at SS in sign-off, against 50).
+
+p12 reran only the final stage and the views on p11's routed database, with the swap kept to data
+cells (``2817b47``); p13 added the slew swap of the same commit, in which the driver of each net
+over the slew limit becomes SLVT (one BUFx2 from placement repair, ``place5324``, which drove 23
+inputs at 320.7 ps against 320).
+
+=====  ===============  ===========  ==========  ==========  ===========  ======================
+run    stage            setup SS ps  hold SS ps  hold FF ps  swaps        max slew
+=====  ===============  ===========  ==========  ==========  ===========  ======================
+p11    final            +86.7        -30.1       -1.5        14 to RVT    320.7 ps, 4 pins over
+p12    final            +77.8        +13.2       +1.3        7 to RVT     320.7 ps, 4 pins over
+p13    final            +77.8        +13.2       +1.3        7, 1 to SL   none over
+=====  ===============  ===========  ==========  ==========  ===========  ======================
+
+The top's run t15 was already on p11's views when this was found, and stays on them.

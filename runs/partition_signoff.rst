@@ -121,3 +121,27 @@ build/signoff/mirror_partition_r3/ir/VDD.voltage.csv --supply 0.7``. Only four n
 which the analysis gives a single node for the macro's whole current, as it does each partition at
 the top. The worst standard cell reads 0.46% on VDD (a filler at 158.4, 57.0 um) and 0.58% on VSS
 (a hold buffer at 43.6, 86.4 um), both under 0.8%.
+
+p12 and p13
+-----------
+
+p12 and p13 rerun only the final stage on p11's routed database (``runs/partition_route.rst``): the
+threshold swap for hold no longer touches the clock tree, and p13 gives the one net over the slew
+limit an SLVT driver. ``signoff run signoff/mirror_partition.toml -D build=build/partition_p12``
+(``-j 5``, 18 minutes) passed hold and the port-register skew and failed only on the pending rows
+that they had left behind and on the recorded figures. ``signoff run signoff/mirror_partition.toml
+-D build=build/partition_p13 --record -j 5`` (commit ``2817b47`` with this ``signoff/pending``, 21
+minutes beside the top's detailed route) ended in ``SIGNOFF OPEN`` with 26 checks passed::
+
+    OPEN  ir           0 of 2 items passed, 832 s
+            fail drop/VDD: 0.94214 % (at most 0.8), 6.59 mV at u_session.u_slot0.u_sampler_ram.u_macro (70.7, 30.816)
+            fail drop/VSS: 0.91343 % (at most 0.8), 6.39 mV at u_session.u_slot1.u_descriptor_ram.u_macro (159.391, 51.6)
+    OPEN  goals        1 of 2 items passed, 0 s
+            fail bench_release_loaded_cells_per_kcycle: 450 (at least 490)
+    SIGNOFF OPEN mirror_partition (not signed off): 26 passed; open: ir, goals
+
+Setup +77.8 ps and hold +2.7 ps in every mode, clock skew 29.0 ps and port-register skew 15.7 ps at
+SS (p11: 78.5 and 53.7), clock slew 27.5 ps at TT, power 71.6 mW on the workload; DRC on 58 of
+288 windows, LVS, equivalence, the RTL match, gate-level simulation, mutants and coverage pass. What
+stands between p13 and ``SIGNOFF PASS`` is the static drop at the slots' four macros and the loaded
+release rate. Its figures are in ``runs/signoff.csv``.

@@ -10,11 +10,11 @@ mirror_partition,core_area_um2,26702
 mirror_partition,die_area_um2,27455.4
 mirror_partition,excepted_endpoints,4
 mirror_partition,exceptions,4
-mirror_partition,hold_slack_ns,-0.021055
+mirror_partition,hold_slack_ns,0.002722
 mirror_partition,max_delays_ns,1
 mirror_partition,period_ns,1
-mirror_partition,power_mw,71.6386
-mirror_partition,setup_slack_ns,0.086721
+mirror_partition,power_mw,71.6406
+mirror_partition,setup_slack_ns,0.077806
 mirror_partition,synth_cells,49183
 mirror_partition,timed_endpoints,66384
 mirror_partition,wire_length_um,332410
