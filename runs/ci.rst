@@ -16,6 +16,9 @@ commit     total       parts (seconds from the start) and load beside
 caa0d6f    19 min 41 s partition function 364, early top 644, top function 884, floorplan 896,
                        early partition 1,181; beside the top's whole sign-off at 3 jobs and the
                        partition's flow (p9) at 8 threads
+5a36804    16 min 50 s partition function 396, early top 481, floorplan 869, top function 928,
+                       early partition 1,005; at ``nice -n 10`` beside the top's detailed route
+                       (t15) at 10 threads, on a new machine
 =========  ==========  ============================================================================
 
 The partition's function checks were the longest part at 8f04aa5: its bench compiled for 19

@@ -117,9 +117,8 @@ The run wrote its figures to ``runs/signoff.csv`` with ``--record``.
 
 Worst VDD drop per pixel over p11 (blue low, red 6.59 mV), drawn by ``python3 scripts/ir_map.py
 build/signoff/mirror_partition_r3/ir/VDD.voltage.csv --supply 0.7``. Only four nodes read more than
-0.8%: the supply nodes of the two slots' sampler and descriptor macros (6.4 to 6.6 mV), each of
-which the analysis gives a single node for the macro's whole current, as it does each partition at
-the top. The worst standard cell reads 0.46% on VDD (a filler at 158.4, 57.0 um) and 0.58% on VSS
+0.8%: the supply nodes of the two slots' sampler and descriptor macros (6.4 to 6.6 mV), each
+reported at one node at the macro's centre, as the analysis reports each partition at the top. The worst standard cell reads 0.46% on VDD (a filler at 158.4, 57.0 um) and 0.58% on VSS
 (a hold buffer at 43.6, 86.4 um), both under 0.8%.
 
 p12 and p13

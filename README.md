@@ -34,32 +34,32 @@ database listed in `runs/top_signoff.rst`.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock, partition, SS, 5% OCV, 30 ps | 1.0 ns, slack >= 0 | +80.0 ps routed (+80.0 in signoff, every mode) | p8, full signoff run |
-| hold, partition | >= 0 | +0.6 ps at FF in the flow, +3.3 ps in signoff | p8, full signoff run |
+| core clock, partition, SS, 5% OCV, 30 ps | 1.0 ns, slack >= 0 | +77.8 ps routed (+77.8 in signoff, every mode) | p13, whole signoff run |
+| hold, partition | >= 0 | +1.3 ps at FF and +13.2 ps at SS in the flow, +2.7 ps in signoff (p11: -21.1 ps, below) | p13, whole signoff run |
 | core clock, top | 1.0 ns, slack >= 0 | -1.3 ps after global placement (t13, within the -50 ps allowed at placement); -213.1 ps after the tree, -270.0 ps at global route (-233.1 without the scan ports); routed: -77.6 ps in the flow's extracted timing, -145.1 ps in sign-off's functional timing at SS (a register-port crossing that capture-mode hold repair filled), -166.9 ps in flat timing with the eight partitions | t13 |
 | hold at FF, top | >= 0 | -176.0 ps after the tree and its 5,691 hold buffers (credit address registers at the ports, and crossings in capture); -178.6 ps at global route; routed: -112.3 ps in the flow, -254.1 ps in sign-off's functional timing at SS, -262.5 ps at FF in flat timing (4,312 endpoints) | t13 |
 | top clock tree | . | latency 735 to 1,110 ps at SS (mean 839), skew 374.5 ps, all inside the core root | t13 |
 | top global route | no overflow | no overflow, 17.5% of resources (M2 43.5%), with repair at global route left out | t13 |
 | top detailed route | no violation | 6,227 violations after two iterations (25,089 after the first), most on M2 | t13 |
-| partition clock tree | clock-pin slew at TT at most 60 ps | latency 178 to 261 ps at SS (skew 82 ps); slew 77.9 ps on 16 of 10,443 register pins (fails) | p7, full signoff run |
-| partition instances | about 25,000 (ceiling 50,000) | 49,183 at synthesis, 60,318 routed | signoff size, p8 |
+| partition clock tree | clock-pin slew at TT at most 60 ps; port registers within 50 ps of their mean | mean latency 210 ps at SS, skew 29.0 ps, port-register skew 15.7 ps; slew 27.5 ps at the worst register pin, 47.1 ps at the worst tree pin (own check, none over 60; p8 had 77.9 ps on 16 pins) | p13, whole signoff run; p11, `check-clock-partition` |
+| partition instances | about 25,000 (ceiling 50,000) | 49,183 at synthesis, 59,399 routed | signoff size, p13 |
 | top instances | about 16,000 (ceiling 32,000) | 37,040 at synthesis (t13), over the plan's ceiling and within sign-off's bar of 1.5 times; 64,598 cells after the tree | t13 |
-| partition utilization | 52% | 55.9% routed (52.2% placed) | p8 |
-| SLVT share | at most 32% of cells | 7.1% of partition cells | p8, `check-cells-partition` |
-| static IR drop, partition | 0.8% at the workload's power | 2.14% VDD, 1.76% VSS, at the small macros' pins (fails) | full signoff run |
-| shift-mode IR drop, partition | 1.0% at 1.25 times an alternating shift | VDD 0.944%, VSS 1.010% (fails) | p8, `check-ir-shift-partition` |
+| partition utilization | 52% | 55.7% routed (52.2% placed) | p11 |
+| SLVT share | at most 32% of cells | 7.2% of partition cells | p11, `check-cells-partition` |
+| static IR drop, partition | 0.8% at the workload's power | 0.94% VDD, 0.91% VSS, at the supply nodes of the slots' four small macros; every standard cell under 0.6% (fails; p8: 2.14% and 1.76%) | p13, whole signoff run |
+| shift-mode IR drop, partition | 1.0% at 1.25 times an alternating shift | VDD 0.416%, VSS 0.512% (p8: 0.944% and 1.010%) | p11, `check-ir-shift-partition` |
 | SLVT share, top | at most 32% of cells | 9.2% of the top's cells, 7.3% with the partitions | t13, `check-cells-top` |
 | flat timing, top with partitions | slack >= 0 | setup -166.9 ps at SS, hold -262.5 ps at FF, 547,222 instances | t13, `check-flat-timing` |
 | static IR drop, top | 1.6% | 4.555% VDD, 4.548% VSS at one node of each of four partitions, where the analysis puts the partition's whole current; the top's own cells at most 0.53% (maps `runs/top_ir_vdd.png`, `runs/top_ir_vdd_4mv.png`) | t13, whole signoff run (unfinished) |
 | shift-mode IR drop, top | 2.0% at 1.25 times an alternating shift, 3.0% with the partition's | VDD 2.289% at `u_partition6`, VSS 2.537% at `u_partition4`, 3.547% with the partition's 1.010% (fails; each partition's current sits on one node) | t13, `check-ir-shift-top` at `ce68fb5` |
 | clock slew, top | 60 ps at TT | 314.2 ps, 915 of 13,633 clock pins over (fails) | t13, `check-clock-top` |
-| DRC, LVS, antennas, partition | clean | DRC clean on 58 of 288 windows, LVS by trace passes, the kit has no antenna rules | full signoff run |
+| DRC, LVS, antennas, partition | clean | DRC clean on 58 of 288 windows, LVS by trace passes, the kit has no antenna rules | p13, whole signoff run |
 | top write rate, sustained workload | 1,960 cells per 1,000 cycles | 2,000 | `top:workload` |
 | partition release rate, release only | 490 cells per 1,000 cycles | 500 | `partition:release` |
 | partition release rate, a third of beats kept | 490 (locked goal) | 450 (open) | `partition:release_loaded` |
 | bench coverage | 90% lines and branches | passed on both levels | `signoff --only coverage` |
 | mutants | 85% of 30 and 70% of 20 | both levels pass, with survivors (below) | `signoff --only mutants` |
-| CI time | about 20 minutes | 19 min 41 s in a clean clone of `caa0d6f` with other runs beside it | `runs/ci.rst` |
+| CI time | about 20 minutes | 16 min 50 s in a clean clone of `5a36804` beside the top's detailed route | `runs/ci.rst` |
 | scan chains | at most 300 flops (280 aimed) | partition 40 chains of 261 or 262; top 40 chains, longest 294 | p4, t13 |
 | scan shift simulation | every chain, no error | partition final netlist: 40 chains, 6,757 bits compared, no error; top: all 360 chains on the four phases, 71,705 bits compared, no error, on t13's scan netlist with the partition's final netlist | `check-scan-partition`, `check-scan-top` |
 | four-state reset simulation | no unknown control output | RTL of both levels pass; the partition's final netlist (p8) leaves 25 of 40 `scan_out` bits unknown (fails); p9's stitched netlist, with each `scan_out` gated by `scan_en`, passes | `scripts/sim_checks.mk`, p8 and p9 |
@@ -122,26 +122,21 @@ reason from a report, a review finding or a failing test, named in its commit.
 Every miss of a sign-off check stands in `signoff/pending` with its figure, the run that gave it and
 its suspected cause. In short:
 
-- Partition clock slew at TT is 77.9 ps on 16 of 10,443 register clock pins against 60 ps (p8). The
-  own check finds the inputs of five leaf buffers at up to 108.5 ps: the tree's last branch buffers
-  stood by a macro edge, 20 to 40 um from their leaves. Run p9 moves such buffers to their loads
-  after the tree; on the global-route estimate at TT its worst clock pin is 96.0 ps against p8's
-  115.4, and the worst are now registers on the leaves that also carry a macro's clock pin, which
-  need the macro pin on a buffer of its own (`runs/partition_route.rst`).
-- Partition static IR drop is 2.14% on VDD and 1.76% on VSS against 0.8% (p8), at the M4 rails of
-  the small macros (`runs/partition_ir_vdd.png`), which one M5 strap crossed; the worst cell, at a
-  row end beside a macro, reads 1.06%. The own shift-mode script reads 0.944% on VDD and 1.010% on
-  VSS against its 1.0%. p9 puts the M5 straps at 2.7 um instead of 5.4; its detailed route did not
-  finish in this stop (stopped three times for memory beside the top's sign-off), so neither drop
-  has been measured on it.
+- The partition (p13) fails only its static IR drop in sign-off: 0.94% on VDD and 0.91% on VSS
+  against 0.8%, at the supply nodes of the two slots' sampler and descriptor macros, each reported
+  at one node at the macro's centre, while every standard cell reads under 0.6%
+  (`runs/partition_signoff.rst`, map `runs/partition_ir_vdd.png`). The M5 straps at 2.7 um (p9)
+  took it from 2.14%; the next step is a grid of its own over those macros' M4 rails, from the
+  floorplan. Clock slew at TT (77.9 ps in p8), the `scan_out` bits unknown after reset (p8's final
+  netlist), hold on two scan inputs and the port-register skew (p11) are closed.
+- p11's final stage had swapped seven clock buffers to RVT, the root among them, while it added
+  hold margin by threshold swaps; that cost 30 ps of hold on two scan inputs and put ten tap
+  registers 53.7 ps from the port registers' mean. The swap now leaves the tree alone (p12), and a
+  net over the slew limit gets an SLVT driver (p13). The top's run t15 is built on p11's views and
+  GDS, since it had started when this was found.
 - The partition's loaded release rate is 450 of 490 cells per 1,000 cycles (417 before the bench's
   register accesses moved to a process of their own, which reorders its random draws); the six-cell
   FIFO's eleven-cycle loop is stretched by tap writes.
-- The partition's final netlist (p8) leaves 25 of 40 `scan_out` bits unknown after reset in the
-  four-state simulation, because the stitched chains end on data flops without reset
-  (`reset_netlist_partition`), and the top's 222 of 360. Stitching now gates each `scan_out` by
-  `scan_en` at both levels (`doc/interface.rst`, test modes); p9's stitched netlist passes, and the
-  items close with p9's final netlist and the next top run.
 - The top's first pass (t13, `runs/top_route.rst`) is dirty by intent. Its clock tree has 374.5 ps of
   skew inside the core root: the register port's registers at the west end arrive about 130 ps after
   the merge logic's. The credit address registers at the ports arrive about 100 ps after the mean at
@@ -190,11 +185,11 @@ its suspected cause. In short:
 - The partition is twice its estimated size: about 7,000 registers with enables cost a multiplexer
   each, and clock gating them would save about 10,000 cells. The top synthesizes to 37,040 instances
   against the plan's ceiling of 32,000.
-- CI: a clean clone of caa0d6f ran `make ci` in 19 minutes 41 seconds on this machine, with other
-  runs of the project beside it (`runs/ci.rst`); its longest part is now the partition's flow to
-  global placement with the early sign-off (1,181 s). The partition's function checks had been the
-  longest (1,829 s), because its bench compiled as one C++ function of 6 MB; the bench now starts its
-  register accesses, quiescence waits, counter checks and each run in processes of their own, and
-  compiles in under a minute. That moved its random stimulus, so its figures were recorded again.
+- CI: a clean clone of 5a36804 ran `make ci` in 16 minutes 50 seconds on a new machine, at
+  `nice -n 10` beside the top's detailed route (`runs/ci.rst`); its longest part is the partition's
+  flow to global placement with the early sign-off (1,005 s). The partition's function checks had
+  been the longest (1,829 s at 8f04aa5), because its bench compiled as one C++ function of 6 MB; the
+  bench now starts its register accesses, quiescence waits, counter checks and each run in
+  processes of their own, and compiles in under a minute.
 - Known weaknesses of the verification: the `exhaust` run reaches an empty pool with a margin of two
   refused copies at a tracker depth of 16; the top bench switches `test_mode` once, under both resets.
