@@ -37,3 +37,9 @@ p11,6aa8199,mirror_partition,clock tree,75.2,0.0,7.8,not run,not run,7798.1,equa
 p11,6aa8199,mirror_partition,global route,46.7,0.0,7.4,0,not run,8136.8,4623 hold buffers; M2 38.8%
 p11,6aa8199,mirror_partition,detailed route,77.8,0.0,-2.5,0,0,8136.8,39 minutes on 8 threads; 0 antenna
 p11,6aa8199,mirror_partition,final,86.7,0.0,-1.5,0,0,8136.8,hold -30.1 ps at SS on scan_in[33] after extraction; 14 cells swapped to RVT; views per corner
+t15,1ef130f,mirror_top,global placement,-1.1,-2.9,7.4,not run,not run,9587,p11 views; a buffer at every port (4851 in and 1503 out); 5 um edge strips with rows; density 0.35; 55506 cells; 10 threads
+t15,1ef130f,mirror_top,scan stitch,-47.3,-632.9,not run,not run,not run,,40 chains; longest 294 flops
+t15,1ef130f,mirror_top,clock tree,-141.5,-5701.8,-230.4,not run,not run,10858,balance.tcl in the stage (27 buffers); skew 364.7 ps at SS; 7030 + 4004 + 1804 hold buffers in func shift capture
+t15,1ef130f,mirror_top,global route,-183.2,-8452.3,-185.6,0,not run,11299,repair on the placement estimate then a full reroute; no hold repair; M2 43.8%
+t15,1ef130f,mirror_top,detailed route,188.7,0.0,-92.2,0,0,11299,converged in 36 iterations (89 min); extracted timing in func; core latency 370 to 603 ps at SS (495 mean) against 741 to 1110 on the estimate
+t15,1ef130f,mirror_top,final,188.7,0.0,-92.2,0,0,11299,fill of each Vt; GDS with p11's layout merged

@@ -120,3 +120,74 @@ which is the densest patch of the placement picture (``runs/top_place.png``); 80
 end and 397 at the west edge, where the scan outputs' pins meet the M4 rails. Which logic fills that
 patch has not been read yet; it is the first thing to look at before the router runs again. The
 result with 6,227 violations is carried to GDS only to run the later stages and sign-off on it.
+
+Run t15: port buffers, spread spine, balanced roots, repair at global route
+===========================================================================
+
+Run t15 builds the top from a clean checkout on the views of partition p11 (``build/views``) with
+the scripts of ``1ef130f`` and 10 threads in every stage, through global route with
+``TOP_ROUTE_REPAIR_MODE=reroute TOP_ROUTE_SETUP_FLOOR_PS=-1000 TOP_ROUTE_HOLD_REPAIR=0`` and
+then ``make -f flow/top.mk top-final`` with ``TOP_ROUTE_ALLOW_DRC=1`` and the router's full
+iteration count. What changed against t13:
+
+- Every top-level port but the clocks has a buffer of its own (sign-off's port-buffer rule had
+  found 4,762 ports meeting logic directly): 4,851 input and 1,503 output buffers. The tap and
+  verdict ports stand over the partitions' pins, so the north and south strips are now 5 um and
+  keep their rows outside the halo; a trial on the partition's abstract with 2 um strips failed
+  detailed placement after the tree on 57 cells. The die is 983.7 x 365.3 um (359.4 before).
+- Placement density 0.35 instead of 0.55, to spread the patch at x 700 to 800 um where t13's router
+  left 4,072 of its 6,227 violations.
+- ``flow/top/balance.tcl`` runs inside the tree stage: 27 buffers bring the register root from
+  419.9 to 858.3 ps against the core root's 865.0.
+- Repair at global route on the placement's wire estimate, then every net routed again
+  (``TOP_ROUTE_REPAIR_MODE=reroute``), after the incremental router's GRT-0229 in t13; hold repair
+  is left to the tree stage.
+
+=============  ===========  ==========  ===========  ========================================
+stage          setup SS ps  hold ps     cells        note
+=============  ===========  ==========  ===========  ========================================
+place          -1.1         +7.4        55,506       15 min; util 63.8%, spine 6.9%
+scan stitch    -47.3        .           .            40 chains, longest 294; 4 min
+clock tree     -141.5       -230.4 FF   65,271       13 min; 7,030 hold buffers in func
+shift, capture .            -69.1 FF    71,079       4,004 and 1,804 more hold buffers
+global route   -183.2       -185.6 FF   71,150       7 min; no overflow, M2 43.8%, 16.8% in all
+=============  ===========  ==========  ===========  ========================================
+
+The tree (latency 752 to 1,117 ps at SS, mean 857, skew 364.7 ps) is as unbalanced inside the core
+root as t13's (374.5 ps): ``cts_skew.txt`` pairs ``config_wdata[18]`` at 1,151 ps with
+``partition_cfg_wdata[242]`` at 728 ps, and the worst setup endpoints are the configuration data
+registers again (``partition_cfg_wdata[235]``, -404 ps before repair). The register root now
+arrives with the core root (skew 5.7 ps inside it). Hold after the tree misses by 230 ps at FF on
+``u_register_port.returned_data[2]/SI`` from ``scan_in``, where repair stopped with
+``Unable to repair all hold checks within margin``.
+
+Detailed route (89 minutes at 10 threads, the machine shared with the partition's sign-off runs
+and a CI clone for part of it) converged: 23,391 violations after the first iteration (t13:
+25,089), 5,469 after the second, 947 after the fourth, 173 after the 30th, none after the 36th, and
+no antenna violation. So the spread placement routes clean; t13's router was stopped with 6,227.
+The last stubborn ones were shorts and spacing on M4 to M6.
+
+Timing on the extracted route (``flow/top/timing.tcl``, each mode a session)::
+
+    mode     setup SS ps   hold FF ps   hold TNS ps
+    func     +188.7        -92.2        -234,623.7
+    shift    -1,395.2      -427.1       -1,083,437.6
+    capture  -639.8        -427.1       -1,083,437.6
+
+Extraction moves the clock: the core root's latency reads 370 to 603 ps at SS (mean 495, skew
+232.7 ps) against 741 to 1,110 ps on the global-route estimate, for which the settings give every
+clock wire M5's resistance. With the tree some 350 ps earlier against the partitions' fixed insertion, setup
+gains and hold loses where a top path meets a partition pin: the worst functional hold misses are
+tap inputs into the partitions (``tap5_data[415]`` into ``u_partition5``, -91.6 ps) and link-slice
+paths (``u_link_slice4.data_1[66]`` to ``u_link_slice2.data_1[24]``, -92.2 ps). Hold repair at
+the tree was done against the estimate, so the next run needs the clock estimate that extraction
+confirms before the tree's repair, and hold repair after the route. In shift and capture the worst
+paths are the scan and register-port inputs (``scan_in[359]`` to ``csr_rdata[17]``, -427.1 ps).
+
+The final stage (fill of each Vt, netlist and GDS with p11's layout merged, 3 minutes) wrote
+``build/top/final.gds``; the layout picture is ``runs/top_final.png``, the placement
+``runs/top_place_t15.png``.
+
+.. image:: top_final.png
+
+t15 routed (``build/top/reports/final.png``).

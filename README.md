@@ -7,43 +7,45 @@ hardened copies of `mirror_partition`, one per pipe, and a top level, `mirror_to
 links and hosts the register port. `doc/specification.rst` explains the design and
 `doc/interface.rst` specifies its ports and registers.
 
-![mirror_partition routed, run p8](runs/partition_final.png)
+![mirror_partition routed, run p11](runs/partition_final.png)
 
-![mirror_top routed, first pass (run t13)](runs/top_final.png)
+![mirror_top routed, run t15](runs/top_final.png)
 
-The design is **not signed off**. The partition has been carried to GDS and hand-off views (run
-p8) and through two full `signoff run`s, which fail only the clock slew at TT and the static IR drop
-and leave the loaded release rate open. The top meets its placed timing on the partition's final
-views (run t13, -1.3 ps against the -50 ps allowed), and t13 has been carried through scan
-stitching, the clock tree, global routing and a first detailed route to GDS (`build/top/final.gds`,
-scripts up to `58c8ce7`), through sign-off in groups, and through a whole `signoff run` that had not
-finished its SDC audits, clocks, routing and project checks when this landed (`runs/top_signoff.rst`). That pass is dirty by intent: its clock
-tree has 374 ps of skew, hold misses by up to 283 ps after repair, and the router was stopped after
-two iterations with 6,227 violations. RTL freeze is declared at commit `7183a24` (below).
+The design is **not signed off**. Both levels were rebuilt from a clean checkout in this stop. The
+partition (run p11, final stage rerun as p13) has GDS and views per corner, and its whole `signoff
+run` ends in `SIGNOFF OPEN`: 26 checks pass, and the static IR drop at four small macros (0.94%
+against 0.8%) and the loaded release rate stay open (`runs/partition_signoff.rst`). The top (run
+t15, on p11's views) has been carried through port buffering, scan stitching, the clock tree,
+global route with repair and a detailed route that converged to no violation, to GDS
+(`build/top/final.gds`, scripts of `1ef130f`); its extracted timing meets setup in functional mode
+(+188.7 ps) and misses hold by up to 92 ps there and 427 ps in the test modes
+(`runs/top_route.rst`). No whole `signoff run` of the top has finished yet: the one on the earlier
+pass t13 stopped at landing after 3 hours 35 minutes, and t15's is the next step
+(`runs/top_signoff.rst`). RTL freeze is declared at commit `7183a24` (below).
 
 ## Targets and results
 
 Figures come from the runs named in `runs/runs.csv`, each with its commit. The partition's
-layout figures come from run p8 (scripts of `8da4bbe`) and its sign-off figures from the full runs
-at `5bc244f` (`runs/partition_signoff.rst`). The top's placement figures come from runs t7 to t13
-(`runs/top_place.rst`; t13 is synthesis of `7183a24` with the scripts of `2402c61`), its later
-stages from t13 with the scripts of `9dacf3b` (`runs/top_route.rst`), and its bench, coverage and
-mutant figures from the RTL of `7183a24` (`signoff run --only lock,design,bench,coverage,mutants`
-in this stop). The top's sign-off figures come from the grouped `signoff run`s on t13's final
-database listed in `runs/top_signoff.rst`.
+layout figures come from run p11 (a clean checkout with the scripts of `6aa8199`) and its final
+stage p13 (`2817b47`), its sign-off figures from the whole runs on p11 and p13
+(`runs/partition_signoff.rst`). The top's figures come from run t15 (synthesis of the RTL frozen at
+`7183a24`, scripts of `1ef130f`, on p11's views; `runs/top_route.rst`) and its own checks on t15's
+final database, except where a row names t13, the earlier pass, whose whole sign-off run did not
+finish (`runs/top_signoff.rst`). Bench, coverage and mutant figures come from the whole runs'
+function checks and from CI on the RTL of `7183a24`.
 
 | target | limit | measured | source |
 |---|---|---|---|
 | core clock, partition, SS, 5% OCV, 30 ps | 1.0 ns, slack >= 0 | +77.8 ps routed (+77.8 in signoff, every mode) | p13, whole signoff run |
 | hold, partition | >= 0 | +1.3 ps at FF and +13.2 ps at SS in the flow, +2.7 ps in signoff (p11: -21.1 ps, below) | p13, whole signoff run |
-| core clock, top | 1.0 ns, slack >= 0 | -1.3 ps after global placement (t13, within the -50 ps allowed at placement); -213.1 ps after the tree, -270.0 ps at global route (-233.1 without the scan ports); routed: -77.6 ps in the flow's extracted timing, -145.1 ps in sign-off's functional timing at SS (a register-port crossing that capture-mode hold repair filled), -166.9 ps in flat timing with the eight partitions | t13 |
-| hold at FF, top | >= 0 | -176.0 ps after the tree and its 5,691 hold buffers (credit address registers at the ports, and crossings in capture); -178.6 ps at global route; routed: -112.3 ps in the flow, -254.1 ps in sign-off's functional timing at SS, -262.5 ps at FF in flat timing (4,312 endpoints) | t13 |
-| top clock tree | . | latency 735 to 1,110 ps at SS (mean 839), skew 374.5 ps, all inside the core root | t13 |
-| top global route | no overflow | no overflow, 17.5% of resources (M2 43.5%), with repair at global route left out | t13 |
-| top detailed route | no violation | 6,227 violations after two iterations (25,089 after the first), most on M2 | t13 |
+| core clock, top | 1.0 ns, slack >= 0 | -1.1 ps after global placement (within the -50 ps allowed there); -141.5 ps after the tree, -183.2 ps at global route (the configuration data); routed and extracted: +188.7 ps in functional mode, -1,395.2 ps in shift and -639.8 ps in capture (scan and register-port inputs) | t15 |
+| hold at FF, top | >= 0 | -230.4 ps after the tree and its 12,838 hold buffers in the three modes; -185.6 ps at global route; routed and extracted: -92.2 ps in functional mode (TNS -234.6 ns, tap inputs into the partitions and link slices, once extraction moved the tree 350 ps earlier), -427.1 ps in shift and capture | t15 |
+| top clock tree | . | on the global-route estimate latency 741 to 1,110 ps at SS, skew 369.0 ps inside the core root; extracted 370 to 603 ps (mean 495), skew 232.7 ps; the register root within 6 ps of the core root's arrival (balance.tcl, 27 buffers) | t15 |
+| top global route | no overflow | no overflow, 16.8% of resources (M2 43.8%), repair on the placement's estimate and every net routed again | t15 |
+| top detailed route | no violation | none after 36 iterations (23,391 after the first; t13 was stopped with 6,227), no antenna violation, 89 minutes at 10 threads | t15 |
 | partition clock tree | clock-pin slew at TT at most 60 ps; port registers within 50 ps of their mean | mean latency 210 ps at SS, skew 29.0 ps, port-register skew 15.7 ps; slew 27.5 ps at the worst register pin, 47.1 ps at the worst tree pin (own check, none over 60; p8 had 77.9 ps on 16 pins) | p13, whole signoff run; p11, `check-clock-partition` |
 | partition instances | about 25,000 (ceiling 50,000) | 49,183 at synthesis, 59,399 routed | signoff size, p13 |
-| top instances | about 16,000 (ceiling 32,000) | 37,040 at synthesis (t13), over the plan's ceiling and within sign-off's bar of 1.5 times; 64,598 cells after the tree | t13 |
+| top instances | about 16,000 (ceiling 32,000) | 37,040 at synthesis, over the plan's ceiling and within sign-off's bar of 1.5 times; 55,506 placed with 6,354 port buffers, 71,150 routed | t15 |
 | partition utilization | 52% | 55.7% routed (52.2% placed) | p11 |
 | SLVT share | at most 32% of cells | 7.2% of partition cells | p11, `check-cells-partition` |
 | static IR drop, partition | 0.8% at the workload's power | 0.94% VDD, 0.91% VSS, at the supply nodes of the slots' four small macros; every standard cell under 0.6% (fails; p8: 2.14% and 1.76%) | p13, whole signoff run |
@@ -60,7 +62,7 @@ database listed in `runs/top_signoff.rst`.
 | bench coverage | 90% lines and branches | passed on both levels | `signoff --only coverage` |
 | mutants | 85% of 30 and 70% of 20 | both levels pass, with survivors (below) | `signoff --only mutants` |
 | CI time | about 20 minutes | 16 min 50 s in a clean clone of `5a36804` beside the top's detailed route | `runs/ci.rst` |
-| scan chains | at most 300 flops (280 aimed) | partition 40 chains of 261 or 262; top 40 chains, longest 294 | p4, t13 |
+| scan chains | at most 300 flops (280 aimed) | partition 40 chains of 261 or 262; top 40 chains, longest 294 | p11, t15 |
 | scan shift simulation | every chain, no error | partition final netlist: 40 chains, 6,757 bits compared, no error; top: all 360 chains on the four phases, 71,705 bits compared, no error, on t13's scan netlist with the partition's final netlist | `check-scan-partition`, `check-scan-top` |
 | four-state reset simulation | no unknown control output | RTL of both levels pass; the partition's final netlist (p8) leaves 25 of 40 `scan_out` bits unknown (fails); p9's stitched netlist, with each `scan_out` gated by `scan_en`, passes | `scripts/sim_checks.mk`, p8 and p9 |
 
