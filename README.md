@@ -50,11 +50,11 @@ function checks and from CI on the RTL of `7183a24`.
 | SLVT share | at most 32% of cells | 7.2% of partition cells | p11, `check-cells-partition` |
 | static IR drop, partition | 0.8% at the workload's power | 0.94% VDD, 0.91% VSS, at the supply nodes of the slots' four small macros; every standard cell under 0.6% (fails; p8: 2.14% and 1.76%) | p13, whole signoff run |
 | shift-mode IR drop, partition | 1.0% at 1.25 times an alternating shift | VDD 0.416%, VSS 0.512% (p8: 0.944% and 1.010%) | p11, `check-ir-shift-partition` |
-| SLVT share, top | at most 32% of cells | 9.2% of the top's cells, 7.3% with the partitions | t13, `check-cells-top` |
-| flat timing, top with partitions | slack >= 0 | setup -166.9 ps at SS, hold -262.5 ps at FF, 547,222 instances | t13, `check-flat-timing` |
+| SLVT share, top | at most 32% of cells | 8.7% of the top's cells, 7.4% with the partitions | t15, `check-cells-top` |
+| flat timing, top with partitions | slack >= 0 | setup -72.1 ps at SS (133 endpoints, worst a shared-buffer output), hold -201.0 ps at FF (2,835 endpoints, 2,480 of them inside the partitions), 546,422 instances (t13: -166.9 and -262.5 ps) | t15, `check-flat-timing` |
 | static IR drop, top | 1.6% | 4.555% VDD, 4.548% VSS at one node of each of four partitions, where the analysis puts the partition's whole current; the top's own cells at most 0.53% (maps `runs/top_ir_vdd.png`, `runs/top_ir_vdd_4mv.png`) | t13, whole signoff run (unfinished) |
 | shift-mode IR drop, top | 2.0% at 1.25 times an alternating shift, 3.0% with the partition's | VDD 2.289% at `u_partition6`, VSS 2.537% at `u_partition4`, 3.547% with the partition's 1.010% (fails; each partition's current sits on one node) | t13, `check-ir-shift-top` at `ce68fb5` |
-| clock slew, top | 60 ps at TT | 314.2 ps, 915 of 13,633 clock pins over (fails) | t13, `check-clock-top` |
+| clock slew, top | 60 ps at TT | 287.1 ps, 1,061 of 13,781 clock pins over (fails; t13 314.2 ps), the worst on one branch under partition 1's clock mux | t15, `check-clock-top` |
 | DRC, LVS, antennas, partition | clean | DRC clean on 58 of 288 windows, LVS by trace passes, the kit has no antenna rules | p13, whole signoff run |
 | top write rate, sustained workload | 1,960 cells per 1,000 cycles | 2,000 | `top:workload` |
 | partition release rate, release only | 490 cells per 1,000 cycles | 500 | `partition:release` |
@@ -63,8 +63,8 @@ function checks and from CI on the RTL of `7183a24`.
 | mutants | 85% of 30 and 70% of 20 | both levels pass, with survivors (below) | `signoff --only mutants` |
 | CI time | about 20 minutes | 16 min 50 s in a clean clone of `5a36804` beside the top's detailed route | `runs/ci.rst` |
 | scan chains | at most 300 flops (280 aimed) | partition 40 chains of 261 or 262; top 40 chains, longest 294 | p11, t15 |
-| scan shift simulation | every chain, no error | partition final netlist: 40 chains, 6,757 bits compared, no error; top: all 360 chains on the four phases, 71,705 bits compared, no error, on t13's scan netlist with the partition's final netlist | `check-scan-partition`, `check-scan-top` |
-| four-state reset simulation | no unknown control output | RTL of both levels pass; the partition's final netlist (p8) leaves 25 of 40 `scan_out` bits unknown (fails); p9's stitched netlist, with each `scan_out` gated by `scan_en`, passes | `scripts/sim_checks.mk`, p8 and p9 |
+| scan shift simulation | every chain, no error | partition final netlist: 40 chains, 6,757 bits compared, no error; top: all 360 chains on the four phases, 71,705 bits compared, no error, on t15's final netlist with the partition's final netlist (494 s) | p11 and t15, `check-scan-partition`, `check-scan-top` |
+| four-state reset simulation | no unknown control output | RTL of both levels, the partition's final netlist (1,204 checks) and the top's final netlist with it (1,030 checks) pass; p8's and t13's final netlists had left 25 of 40 and 222 of 360 `scan_out` bits unknown | `scripts/sim_checks.mk`, p11 and t15 |
 
 ## Tools
 
