@@ -84,11 +84,11 @@ needs Debian's `rumur`. `.ci/run` installs the Debian packages it uses.
 | `make top-place` | the top on the partition's views under `build/views` once all four exist (its own abstract before that), through global placement |
 | `make partition-stitch`, `partition-cts`, `partition-route`, `partition-final`, `partition-views` | scan chains, clock tree, routing, fill and GDS, and the hand-off views under `build/views` |
 | `make -f flow/top.mk top-stitch`, `top-cts`, `top-route`, `top-final` | the same stages at the top |
-| `TOP_ROUTE_SETUP_FLOOR_PS=-1000 TOP_ROUTE_REPAIR=0 TOP_ROUTE_HOLD_REPAIR=0 TOP_ROUTE_ALLOW_CONGESTION=1 TOP_ROUTE_ITERATIONS=1 TOP_ROUTE_ALLOW_DRC=1` | first-pass switches of the top's global and detailed route, which carry a top that misses timing or routing on to GDS; run t13 used the floor, `TOP_ROUTE_REPAIR=0`, `TOP_ROUTE_ITERATIONS=1` and `TOP_ROUTE_ALLOW_DRC=1`, and ran those two stages and the final one as `openroad` sessions of their own with `TOP_THREADS` 9, 10 and 6 |
-| `make partition-views PARTITION_BUILD=$PWD/build/partition_p9 PARTITION_VIEWS=$PWD/build/views_p9` | a trial build of the partition beside the main one (run p9) |
-| `make -f flow/top.mk top-place TOP_BUILD=build/top_t15 TOP_PARTITION_BUILD=build/partition_p9 TOP_PARTITION_VIEWS=build/views_p9` | a trial build of the top on such a partition |
-| `TOP_ROUTE_REPAIR_MODE=reroute` | repair at the top's global route on the placement's wire estimate, then every net routed again, for when the incremental router stops with GRT-0229 (not yet run) |
-| `signoff run signoff/mirror_partition.toml -D build=build/partition_p9 --out build/signoff/p9` | sign-off of a trial build; the top's configuration takes `build`, `partition_build` and `partition_views` |
+| `TOP_ROUTE_SETUP_FLOOR_PS=-1000 TOP_ROUTE_REPAIR=0 TOP_ROUTE_HOLD_REPAIR=0 TOP_ROUTE_ALLOW_CONGESTION=1 TOP_ROUTE_ITERATIONS=1 TOP_ROUTE_ALLOW_DRC=1` | first-pass switches of the top's global and detailed route, which carry a top that misses timing or routing on to GDS; run t15 used `TOP_THREADS=10` in every stage, `TOP_ROUTE_REPAIR_MODE=reroute TOP_ROUTE_SETUP_FLOOR_PS=-1000 TOP_ROUTE_HOLD_REPAIR=0` at global route and `TOP_ROUTE_ALLOW_DRC=1` with the full iteration count at detailed route |
+| `make partition-views PARTITION_BUILD=$PWD/build/partition_p13 PARTITION_VIEWS=$PWD/build/views_p13` | a trial build of the partition beside the main one (runs p9 to p13; p12 and p13 were copies of p11's folder with the stage stamps' paths rewritten, so that only the final stage ran) |
+| `make -f flow/top.mk top-place TOP_BUILD=build/top_t16 TOP_PARTITION_BUILD=build/partition_p13 TOP_PARTITION_VIEWS=build/views_p13` | a trial build of the top on such a partition |
+| `TOP_ROUTE_REPAIR_MODE=reroute` | repair at the top's global route on the placement's wire estimate, then every net routed again, for when the incremental router stops with GRT-0229 (run t15: 7 minutes, no overflow) |
+| `signoff run signoff/mirror_partition.toml -D build=build/partition_p13 --out build/signoff/p13` | sign-off of a trial build; the top's configuration takes `build`, `partition_build` and `partition_views` |
 | `make -f scripts/sim_checks.mk check-reset-partition` (and the other targets there) | the four-state reset and scan shift simulations, and their bad cases |
 | `make -f scripts/layout_checks.mk check-layout` (and `check-layout-bad`) | utilization, Vt mix and flops per phase, clock skew, insertion delay and slew at every tree pin, flat timing, shift-mode IR drop, and their bad cases |
 | `python3 scripts/ir_map.py NET.voltage.csv --supply 0.7 --out map.png` | a picture of the worst drop per pixel from a static IR analysis |
@@ -139,39 +139,26 @@ its suspected cause. In short:
 - The partition's loaded release rate is 450 of 490 cells per 1,000 cycles (417 before the bench's
   register accesses moved to a process of their own, which reorders its random draws); the six-cell
   FIFO's eleven-cycle loop is stretched by tap writes.
-- The top's first pass (t13, `runs/top_route.rst`) is dirty by intent. Its clock tree has 374.5 ps of
-  skew inside the core root: the register port's registers at the west end arrive about 130 ps after
-  the merge logic's. The credit address registers at the ports arrive about 100 ps after the mean at
-  FF, so hold misses there by 100 to 180 ps and cannot be repaired without breaking setup; signoff's
-  port-register check needs them within 30 ps of the mean. In capture mode the register root and the
-  core root share `scan_clk0`, and hold repair there broke the functional bound of the register
-  port's crossings by up to 147 ps; `flow/top/balance.tcl` now balances the two roots but has not
-  run inside the tree stage. The configuration data reaches the far slices from a single register
-  mid-spine and misses by up to 170 ps once the tree is in.
-- The top's global route ran without repair, because the incremental router stopped with GRT-0229
-  after setup repair; the detailed route was stopped after two iterations with 6,227 violations,
-  most on M2 beside the merge region (25,089 after the first iteration, which took 60 minutes at 10
-  threads). Its GDS therefore cannot pass DRC, and its timing is that of an unrepaired route.
-  The 4,072 violations in one patch of the spine (x 700 to 800 um, y 160 to 200 um) sit where the
-  placer packed the write ports' 8-to-1 data multiplexers (about 2,900 AO221 and AO22 cells, which
-  carry no module name in the flat netlist and so join no region) with about 2,000 of the link
-  slices' `cell_data` registers: 11,700 cells in 100 by 40 um of a spine that is 7% full. The top's
-  placement density is now 0.35 instead of 0.55 for the next run (not yet run: its placement was
-  stopped by the out-of-memory killer beside the sign-off run). Keeping the multiplexers in the
-  merge region, or an OR chain along the spine, are the next steps if spreading is not enough.
-- The top's sign-off on t13 (`runs/top_signoff.rst`): a whole run at 8 jobs passed lock, design,
-  size, structure, equiv, bench, rtl, coverage, gatesim, mutants, placement, crossings, power,
-  grid, macros, parasitics and corners, and failed lvs (291 shorts), drc (14 rules, on 713 of 3,564
-  windows), electrical (slew on 962 pins at SS, 4,762 unbuffered ports), slack (-164.8 ps setup at
-  SS on the configuration data, -254.1 ps hold on the scan inputs) and ir (4.55%, at the node where
-  each partition's current enters). Its SDC audits, clocks, routing, levels, goals, faults and
-  record had not finished after 3 hours 35 minutes, when this landed, so it wrote no report and
-  recorded no figure; the missing items stand in `signoff/pending`. The earlier grouped runs on the
-  same database found levels failing on the partition. The own checks on it: flat timing fails
-  (-166.9 ps setup at SS, -262.5 ps hold at FF), clock slew at TT fails (314.2 ps on the core root's
-  leaves), the four-state reset simulation of the final netlist leaves 222 of 360 `scan_out` bits
-  unknown, shift-mode IR fails on VDD (2.289% at the same partition node; VSS was stopped twice by
-  the out-of-memory killer beside sign-off runs), and cells, Vt mix and flops per phase pass.
+- No whole `signoff run` of the top has finished. The one on t13 (`runs/top_signoff.rst`) passed
+  17 checks and failed lvs, drc, electrical, slack and ir before it was stopped at landing after 3
+  hours 35 minutes; its misses stand in `signoff/pending` under t13's name. t15 has had only a
+  grouped run of the layout and electrical checks in this stop (`runs/top_signoff.rst`); its whole
+  run, the top's item for this milestone, is the next step, with the machine to itself (the t13 run
+  held 27 GB in its main process).
+- The top's timing (t15, `runs/top_route.rst`). The tree's hold repair used the global-route
+  estimate, on which the core root's latency is 741 to 1,110 ps at SS; extracted, it is 370 to 603
+  ps. So the routed top meets setup in functional mode in the flow (+188.7 ps), though flat timing
+  finds -72.1 ps on a shared-buffer output, and it misses hold by up to 92 ps in the flow and 201
+  ps in flat timing, where 2,480 of the 2,835 misses are inside the partitions. The next tree needs the clock
+  estimate that extraction confirms, and hold repair after the route. The core root's own skew is
+  still 232.7 ps extracted (364.7 on the estimate; t13 374.5): `cts_skew.txt` pairs
+  `config_wdata[18]` with `partition_cfg_wdata[242]`, so the configuration data again sets setup
+  at the tree (-141.5 ps). The scan and register-port inputs miss by up to 427 ps of hold and 1,395
+  ps of setup in shift and capture, where one budget cannot carry the wire from the west edge.
+- Clock slew at TT on the top is 287.1 ps (limit 60), 1,061 of 13,781 clock pins over, the worst
+  on one branch of twelve leaves under partition 1's clock mux.
+- Shift-mode IR drop of the top on t15 and the static drop of the top in sign-off: see the table
+  and `signoff/pending`; both analyses put each partition's current on one node at its centre.
 - The top's 40 chains cannot all stay within the 280 aimed for: phase 0 needs 20 chains and each
   other phase 7, so six chains on `scan_clk3` hold 293 or 294 flops (limit 300).
 - Mutant survivors. Partition: `u_tracker.release_push` stuck at 1 in the release queue's tail
