@@ -81,6 +81,9 @@ set rail_width 0.018
 set rail_pitch 0.54
 set m5_strap {0.12 0.072 2.7 0.300}
 set m6_strap {0.288 0.096 5.4 0.513}
+# Straps of the small macros' own grid (partition_pdn.tcl)
+set small_macro_masters {fakeregfile_64x64 fakeram7_64x28}
+set small_macro_m5_strap {0.12 0.072 0.9 0.300}
 
 # Routing
 set min_routing_layer M2
