@@ -53,7 +53,7 @@ function checks and from CI on the RTL of `7183a24`.
 | SLVT share, top | at most 32% of cells | 8.7% of the top's cells, 7.4% with the partitions | t15, `check-cells-top` |
 | flat timing, top with partitions | slack >= 0 | setup -72.1 ps at SS (133 endpoints, worst a shared-buffer output), hold -201.0 ps at FF (2,835 endpoints, 2,480 of them inside the partitions), 546,422 instances (t13: -166.9 and -262.5 ps) | t15, `check-flat-timing` |
 | static IR drop, top | 1.6% | 4.555% VDD, 4.548% VSS at one node of each of four partitions, where the analysis puts the partition's whole current; the top's own cells at most 0.53% (maps `runs/top_ir_vdd.png`, `runs/top_ir_vdd_4mv.png`) | t13, whole signoff run (unfinished) |
-| shift-mode IR drop, top | 2.0% at 1.25 times an alternating shift, 3.0% with the partition's | VDD 2.289% at `u_partition6`, VSS 2.537% at `u_partition4`, 3.547% with the partition's 1.010% (fails; each partition's current sits on one node) | t13, `check-ir-shift-top` at `ce68fb5` |
+| shift-mode IR drop, top | 2.0% at 1.25 times an alternating shift, 3.0% with the partition's | VDD 2.179% at `u_partition6`, VSS 2.475% at `u_partition4` (fails; each partition's current sits on one node), 2.987% with the partition's 0.512% (passes; t13 3.547%) | t15, `check-ir-shift-top` |
 | clock slew, top | 60 ps at TT | 287.1 ps, 1,061 of 13,781 clock pins over (fails; t13 314.2 ps), the worst on one branch under partition 1's clock mux | t15, `check-clock-top` |
 | DRC, LVS, antennas, partition | clean | DRC clean on 58 of 288 windows, LVS by trace passes, the kit has no antenna rules | p13, whole signoff run |
 | top write rate, sustained workload | 1,960 cells per 1,000 cycles | 2,000 | `top:workload` |
@@ -158,8 +158,12 @@ its suspected cause. In short:
   ps of setup in shift and capture, where one budget cannot carry the wire from the west edge.
 - Clock slew at TT on the top is 287.1 ps (limit 60), 1,061 of 13,781 clock pins over, the worst
   on one branch of twelve leaves under partition 1's clock mux.
-- Shift-mode IR drop of the top on t15 and the static drop of the top in sign-off: see the table
-  and `signoff/pending`; both analyses put each partition's current on one node at its centre.
+- Shift-mode IR drop of the top on t15 is 2.179% on VDD and 2.475% on VSS against 2.0% (with the
+  partition's own, 2.987% against 3.0% passes), and the static drop in sign-off was 4.55% on t13:
+  both analyses put each partition's current on one node at its centre.
+- Sign-off's electrical check on t15 (grouped run): every port now has its buffer and FF slew
+  passes; slew at SS is over 320 ps on 741 pins (worst 471.8 ps at a link-data register's input)
+  and at TT on 2, after a last slew repair on the global-route estimate.
 - The top's 40 chains cannot all stay within the 280 aimed for: phase 0 needs 20 chains and each
   other phase 7, so six chains on `scan_clk3` hold 293 or 294 flops (limit 300).
 - Mutant survivors. Partition: `u_tracker.release_push` stuck at 1 in the release queue's tail
