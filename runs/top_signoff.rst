@@ -148,3 +148,68 @@ The flow's own routed timing of t13 in functional mode (``timing.tcl`` with extr
 -77.6 ps setup at SS (TNS -153.9 ps) and -112.3 ps hold at FF. Sign-off's functional timing at SS
 reads -145.1 ps on ``held_address`` to ``read_index``, the crossing that capture-mode hold repair
 filled with buffers (``runs/top_route.rst``), and -254.1 ps of hold.
+
+Run t15
+=======
+
+t15 (``runs/top_route.rst``) is the top from a clean checkout on partition p11's views and GDS,
+routed with no violation. Its whole ``signoff run`` has not been started: on this machine the t13
+run held 27 GB in its main process and about 10 GB in each timing and IR session, and it needs the
+machine to itself for three to four hours, more than was left in this stop after the top's route.
+What ran on t15's final database instead:
+
+Grouped run ``signoff run signoff/mirror_top.toml --only electrical,routing,placement,grid,macros
+-j 4 --out build/signoff/t15_group1`` (configuration of ``1cd2ef0``, beside the own checks):
+
+=============  ========  ===============================================================
+check          result    figure (seconds from the start)
+=============  ========  ===============================================================
+placement      pass      4 of 4 (249)
+grid           pass      7 of 7 (2,435)
+macros         pass      7 of 7; the partitions' macros are not placed at this level,
+                         so their views were not compared (2,670)
+electrical     fail      13 of 23 (3,071): every port has its buffer or pad (t13: 4,762
+                         did not), slew at FF passes; slew over 320 ps on 741 pins at SS
+                         (worst ``cell_data[827]`` D, 471.8 ps) and on 2 at TT (350.2 ps);
+                         the rows of the passing items were removed from
+                         ``signoff/pending``
+routing        fail      5 of 6 (4,545): 430 shorts, VSS to the west edge's scan ports
+                         on M4 at x = 0.274 um; the core grid's first VSS strap on M5
+                         (x 0.240 to 0.360 um) takes a via stack to the M2 rails through
+                         the side pins, M4 shapes 0.4 um from the edge, which the router
+                         does not see as a conflict
+=============  ========  ===============================================================
+
+Own checks (``scripts/sim_checks.mk``, ``scripts/layout_checks.mk`` at ``a2ff699``):
+
+=====================================  ====================================================
+check                                  result
+=====================================  ====================================================
+``check-reset-top-netlist``            passed: t15's final netlist with p11's, 1,030 checks
+                                       (t13: 222 of 360 ``scan_out`` bits unknown)
+``check-scan-top`` (final netlist)     passed: 360 chains on the four phases, 71,705 bits
+                                       compared, no mismatch, 494 s
+``check-cells-top``                    passed: SLVT 8.7% of 71,150 top cells and 7.4% of
+                                       546,342 with the partitions; 11,079 registers each on
+                                       its mux's phase; busiest phase 28.2% of 94,615 flops
+``check-clock-top`` func and shift     every register within 300 ps of its clock's mean at
+                                       SS and FF; TT fails on slew: 287.1 ps at
+                                       ``clkbuf_leaf_19_u_clock_partition1.clock_out_regs/A``,
+                                       1,061 of 13,781 clock pins over 60 ps in func and
+                                       1,064 of 13,735 in shift
+``check-flat-timing``                  failed: setup -72.1 ps at SS (133 endpoints, 129 in
+                                       the top), hold -201.0 ps at FF (2,835 endpoints, 355
+                                       in the top, 2,480 in the partitions), 546,422
+                                       instances with every partition's SPEF
+``check-ir-shift-partition`` (p11)     passed: VDD 0.416%, VSS 0.512% against 1.0%
+``check-ir-shift-top``                 failed: VDD 2.179% at ``u_partition6``, VSS 2.475%
+                                       at ``u_partition4`` against 2.0%; with the
+                                       partition's own 0.512% 2.987% against 3.0% passes
+``check-sim-bad``                      passed: the reset case with an unreset counter is
+                                       rejected, the scan cases with a wrong order and a
+                                       broken chain are rejected, the good ones accepted
+=====================================  ====================================================
+
+The grouped run ended ``SIGNOFF FAIL`` with 3 checks passed and electrical and routing failed.
+The routing check's other items pass: no open among 78,692 signal nets, no rule violation, no wire
+outside the die or above M7.

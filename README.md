@@ -116,7 +116,9 @@ inputs changes.
 ## RTL freeze
 
 The RTL is frozen at commit `7183a24`. Run t13 met placed timing at the top with a floorplan change
-alone, and the later stages have asked for no RTL change so far. From here on an RTL change needs a
+alone, and the later stages of t13 and t15 have made no RTL change; the configuration data's
+setup at the top's tree (-141.5 ps in t15) and the partition's loaded release rate are the reports
+that may yet call for one. From here on an RTL change needs a
 reason from a report, a review finding or a failing test, named in its commit.
 
 ## Open items
@@ -161,9 +163,12 @@ its suspected cause. In short:
 - Shift-mode IR drop of the top on t15 is 2.179% on VDD and 2.475% on VSS against 2.0% (with the
   partition's own, 2.987% against 3.0% passes), and the static drop in sign-off was 4.55% on t13:
   both analyses put each partition's current on one node at its centre.
-- Sign-off's electrical check on t15 (grouped run): every port now has its buffer and FF slew
-  passes; slew at SS is over 320 ps on 741 pins (worst 471.8 ps at a link-data register's input)
-  and at TT on 2, after a last slew repair on the global-route estimate.
+- Sign-off's grouped run on t15 (placement, grid, macros pass): every port now has its buffer
+  and FF slew passes, but slew at SS is over 320 ps on 741 pins (worst 471.8 ps at a link-data
+  register's input) and at TT on 2, after a last slew repair on the global-route estimate; and
+  routing finds 430 shorts at the west edge, where the core grid's first VSS strap on M5 (x 0.24
+  to 0.36 um) drops its via stack through the side pins' M4 shapes (0.4 um from the edge). No net
+  is open and no other routing rule fails. A strap offset clear of the side pins is the fix.
 - The top's 40 chains cannot all stay within the 280 aimed for: phase 0 needs 20 chains and each
   other phase 7, so six chains on `scan_clk3` hold 293 or 294 flops (limit 300).
 - Mutant survivors. Partition: `u_tracker.release_push` stuck at 1 in the release queue's tail
