@@ -78,6 +78,13 @@ $(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/stamps/floorplan
 	$(call top_run,floorplan,$(TOP_OPENROAD) flow/top/floorplan.tcl)
 	$(call top_run,floorplan_image,TOP_IMAGE_DB=$@ TOP_IMAGE=$(TOP_BUILD)/reports/floorplan.png QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_splash flow/top/image.tcl)
 
+# check_pin_clearance, which the floorplan runs after the grid, must reject a VSS strap
+# over the west edge's M4 pins, added to this floorplan (tests/cases/top_pin_clearance.tcl).
+.PHONY: top-floorplan-check-bad
+top-floorplan-check-bad: $(TOP_BUILD)/2_floorplan.odb
+	$(call top_run,floorplan_check_bad,CASE_DB=$< $(TOP_OPENROAD) tests/cases/top_pin_clearance.tcl)
+	@grep -m1 'rejects' $(TOP_BUILD)/logs/floorplan_check_bad.log
+
 # Global placement and timing at SS
 $(eval $(call top_stamp,place,$(TOP_BUILD)/2_floorplan.odb $(TOP_SDC) $(TOP_SETTINGS) flow/top/place.tcl flow/top/checks.tcl))
 $(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/stamps/place

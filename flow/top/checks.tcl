@@ -135,6 +135,90 @@ proc check_supply_pins {} {
   }
 }
 
+# Ports against the grid
+# A grid shape on a port's layer must keep the clearance from the port's shape, and no
+# port may lie under a strap of the layer whose via stacks go down to the rails, on a
+# layer that those stacks pass through. In t15 the first VSS strap on M5 took its
+# stack to the M2 rails through the west edge's M4 pins: 430 shorts that the router
+# did not see. A stack is assumed wherever the strap runs.
+proc check_pin_clearance {nets rail_layer stack_layer clearance} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set dbu_um [$tech getDbUnitsPerMicron]
+  set gap [expr {round($clearance * $dbu_um)}]
+  set rail_level [[$tech findLayer $rail_layer] getRoutingLevel]
+  set stack_level [[$tech findLayer $stack_layer] getRoutingLevel]
+  set bucket [expr {5 * $dbu_um}]
+  # Port shapes
+  set pins {}
+  set pin_levels {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        set level [[$box getTechLayer] getRoutingLevel]
+        lappend pins [list [$bterm getName] $level [[$box getTechLayer] getName] \
+          [expr {[$box xMin] - $gap}] [expr {[$box yMin] - $gap}] [expr {[$box xMax] + $gap}] [expr {[$box yMax] + $gap}]]
+        dict set pin_levels $level 1
+      }
+    }
+  }
+  if {![llength $pins]} {
+    error "check_pin_clearance: no port shapes"
+  }
+  # Grid shapes that can meet a port, in buckets of 5 um
+  set grid [dict create]
+  set count 0
+  foreach name $nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "check_pin_clearance: no net $name"
+    }
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia]} continue
+        set level [[$box getTechLayer] getRoutingLevel]
+        if {![dict exists $pin_levels $level] && $level != $stack_level} continue
+        set shape [list $name $level [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        incr count
+        for {set bx [expr {[$box xMin] / $bucket}]} {$bx <= [$box xMax] / $bucket} {incr bx} {
+          for {set by [expr {[$box yMin] / $bucket}]} {$by <= [$box yMax] / $bucket} {incr by} {
+            dict lappend grid $bx,$by $shape
+          }
+        }
+      }
+    }
+  }
+  if {!$count} {
+    error "check_pin_clearance: no grid shapes of [join $nets {, }] on the ports' layers"
+  }
+  set faults {}
+  foreach pin $pins {
+    lassign $pin port level layer x0 y0 x1 y1
+    set under [expr {$level > $rail_level && $level < $stack_level}]
+    set seen {}
+    for {set bx [expr {$x0 / $bucket}]} {$bx <= $x1 / $bucket} {incr bx} {
+      for {set by [expr {$y0 / $bucket}]} {$by <= $y1 / $bucket} {incr by} {
+        if {![dict exists $grid $bx,$by]} continue
+        foreach shape [dict get $grid $bx,$by] {
+          lassign $shape net shape_level shape_layer sx0 sy0 sx1 sy1
+          if {$shape_level != $level && !($under && $shape_level == $stack_level)} continue
+          if {$sx0 < $x1 && $sx1 > $x0 && $sy0 < $y1 && $sy1 > $y0 && $shape ni $seen} {
+            lappend seen $shape
+            lappend faults "$port on $layer against $net on $shape_layer at\
+              [format {(%.3f, %.3f)} [expr {double($sx0) / $dbu_um}] [expr {double($y0 + $gap) / $dbu_um}]] um"
+          }
+        }
+      }
+    }
+  }
+  set ::pin_clearance_faults $faults
+  if {[llength $faults]} {
+    error "[llength $faults] ports too close to the grid, first: [join [lrange $faults 0 4] {; }]"
+  }
+  puts "Pin clearance: [llength $pins] port shapes clear of $count grid shapes by $clearance um"
+}
+
 # check_power_grid stops with an error on a floating shape or instance.
 proc check_grid {nets} {
   foreach net $nets {

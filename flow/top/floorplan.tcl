@@ -475,6 +475,29 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -power VDD -ground VSS
 
+# Keep-outs over the ports on the straps' layers
+# pdngen does not treat a port's shape as an obstruction, so in t15 M5 straps ran over
+# 149 tap and verdict pins on M5 and M6 straps over 203 side pins on M6. An obstruction
+# on the port's layer, its shape grown by the clearance, stops the straps short of it
+# while the grid is built; it is removed again after pdngen, so that routing can reach
+# the pin.
+set strap_layers {M5 M6 M7}
+set pin_keepouts {}
+set keepout [dbu $pin_grid_clearance]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set layer [$box getTechLayer]
+      if {[$layer getName] ni $strap_layers} continue
+      lappend pin_keepouts [odb::dbObstruction_create $block $layer \
+        [expr {[$box xMin] - $keepout}] [expr {[$box yMin] - $keepout}] \
+        [expr {[$box xMax] + $keepout}] [expr {[$box yMax] + $keepout}]]
+    }
+  }
+}
+puts "Port keep-outs for the grid: [llength $pin_keepouts]"
+
 define_pdn_grid -name core -pins M9
 add_pdn_stripe -grid core -layer M1 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
@@ -504,6 +527,9 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
 define_pdn_grid -name partitions -macro -cells $block_name -grid_over_boundary
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
 pdngen
+foreach obstruction $pin_keepouts {
+  odb::dbObstruction_destroy $obstruction
+}
 
 # Bumps
 # Each net has a bump every 50 um, VSS offset by half a pitch in both directions.
@@ -541,6 +567,7 @@ close $handle
 # The grid itself is checked after placement, where check_power_grid also sees the
 # cells on their rails. It takes about five minutes a net here.
 check_supply_pins
+check_pin_clearance {VDD VSS} $rail_layer $rail_stack_layer $pin_grid_clearance
 read_constraints $::env(TOP_SDC)
 report_design_area
 

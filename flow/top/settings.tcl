@@ -135,7 +135,12 @@ set clock_ports {clk reg_clk scan_clk0 scan_clk1 scan_clk2 scan_clk3}
 # Power grid
 set rail_width 0.018
 set rail_pitch 0.54
-set m5_strap {0.12 0.072 5.4 0.300}
+# The first M5 pair's VSS strap is centred 0.972 um from the west edge, clear of the
+# 0.4 um side pins on M4 that the via stacks from M5 to the M2 rails would cross (at
+# 0.300 in t15 the first VSS strap shorted 430 of them). At that offset the pattern also
+# ends 5.2 um short of the east edge, where 0.732 put a VSS strap over the east pins.
+# 0.972 is 0.300 plus fourteen M5 pitches, so the straps keep their place on the tracks.
+set m5_strap {0.12 0.072 5.4 0.972}
 set m6_strap {0.288 0.096 5.4 0.513}
 set m7_strap {0.544 0.544 10.8 2.0}
 set mesh_strap_width 1.6
@@ -144,6 +149,11 @@ set bump_size 16.0
 set m6_m7_cut_pitch 0.078
 set m7_m8_cut_pitch 0.078
 set m8_m9_cut_pitch 0.114
+# Ports keep this clearance from grid shapes on their layer, and no M3 or M4 port
+# lies under an M5 strap, whose via stacks reach the M2 rails (check_pin_clearance).
+set rail_layer M2
+set rail_stack_layer M5
+set pin_grid_clearance 0.1
 # The platform leaves M8 and M9 without resistance, values from the extraction rules
 set m8_resistance 8.4e-3
 set m9_resistance 8.9e-3
