@@ -33,9 +33,18 @@ foreach net [[ord::get_db_block] getNets] {
     break
   }
 }
+# extract_parasitics fills the database's parasitics but not the timer's, so they go
+# through a SPEF: t15's route timing was read without them, every wire at zero (setup
+# +188.7 ps and hold -92.2 ps, against -72.1 and -201.0 in flat timing on the SPEF).
 if {$routed} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $rcx_rules
+  set spef $build/${stage}_$mode.spef
+  write_spef $spef
+  foreach corner $timing_corners {
+    read_spef -corner $corner $spef
+  }
+  file delete $spef
 } else {
   set_wire_rc -clock -layer $clock_wire_layer
   estimate_parasitics -placement
