@@ -14,7 +14,7 @@ TOP_PARTITION_VIEWS ?= build/views
 TOP_PARTITION_GDS := $(TOP_PARTITION_BUILD)/final.gds
 export TOP_BUILD TOP_SETTINGS TOP_SDC TOP_PARTITION_VIEWS TOP_PARTITION_GDS
 
-.PHONY: top-abstract top-synth top-floorplan top-place top-stitch top-cts top-global-route top-route top-final top-modes top-clean top-inputs
+.PHONY: top-abstract top-synth top-floorplan top-place top-stitch top-cts top-global-route top-route top-eco top-final top-modes top-clean top-inputs
 top-abstract: $(TOP_BUILD)/abstract/mirror_partition.lef
 top-synth: $(TOP_BUILD)/synth.v
 top-floorplan: $(TOP_BUILD)/2_floorplan.odb
@@ -23,6 +23,7 @@ top-stitch: $(TOP_BUILD)/3_stitch.odb
 top-cts: $(TOP_BUILD)/reports/cts_func_summary.txt
 top-global-route: $(TOP_BUILD)/5_1_global_route.odb
 top-route: $(TOP_BUILD)/reports/route_func_summary.txt
+top-eco: $(TOP_BUILD)/reports/eco_func_summary.txt
 top-final: $(TOP_BUILD)/final.gds
 top-modes: $(TOP_BUILD)/reports/shift_summary.txt $(TOP_BUILD)/reports/capture_summary.txt
 
@@ -128,9 +129,22 @@ $(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/stamps/route
 	$(call top_run,route,$(TOP_OPENROAD) flow/top/route.tcl)
 	@cat $(TOP_BUILD)/reports/route_summary.txt
 
+# Repair on the routed database's extraction: slew, setup and hold in functional mode,
+# then hold in shift and capture, each mode a session, then the changed nets routed again
+TOP_ECO_SIGNATURE = $(TOP_BUILD)/eco_signature.txt
+$(eval $(call top_stamp,eco,$(TOP_BUILD)/5_route.odb $(TOP_SDC) $(TOP_SETTINGS) flow/top/eco_repair.tcl flow/top/eco_route.tcl flow/top/eco_common.tcl flow/top/summary.tcl flow/top/checks.tcl))
+$(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/stamps/eco | $(TOP_BUILD)/reports/route_func_summary.txt
+	rm -f $(TOP_ECO_SIGNATURE)
+	$(call top_run,eco_func,SIGNOFF_MODE=func TOP_INPUT=5_route.odb TOP_OUTPUT=5_2_eco_func.odb TOP_ECO_SIGNATURE=$(TOP_ECO_SIGNATURE) $(TOP_OPENROAD) flow/top/eco_repair.tcl)
+	$(call top_run,eco_shift,SIGNOFF_MODE=shift TOP_INPUT=5_2_eco_func.odb TOP_OUTPUT=5_2_eco_shift.odb TOP_ECO_SIGNATURE=$(TOP_ECO_SIGNATURE) $(TOP_OPENROAD) flow/top/eco_repair.tcl)
+	$(call top_run,eco_capture,SIGNOFF_MODE=capture TOP_INPUT=5_2_eco_shift.odb TOP_OUTPUT=5_2_eco_capture.odb TOP_ECO_SIGNATURE=$(TOP_ECO_SIGNATURE) $(TOP_OPENROAD) flow/top/eco_repair.tcl)
+	$(call top_run,eco_route,TOP_INPUT=5_2_eco_capture.odb TOP_OUTPUT=5_3_eco.odb TOP_ECO_SIGNATURE=$(TOP_ECO_SIGNATURE) $(TOP_OPENROAD) flow/top/eco_route.tcl)
+	@cat $(TOP_BUILD)/reports/eco_route_summary.txt
+$(eval $(call top_modes,eco,5_3_eco.odb))
+
 # Fill, netlist and GDS with the partition's layout merged in
-$(eval $(call top_stamp,final,$(TOP_BUILD)/5_route.odb $(TOP_SETTINGS) flow/top/final.tcl flow/top/gds.py flow/top/checks.tcl $(wildcard $(TOP_PARTITION_BUILD)/final.gds)))
-$(TOP_BUILD)/final.gds: $(TOP_BUILD)/stamps/final | $(TOP_BUILD)/reports/route_func_summary.txt
+$(eval $(call top_stamp,final,$(TOP_BUILD)/5_3_eco.odb $(TOP_SETTINGS) flow/top/final.tcl flow/top/gds.py flow/top/checks.tcl $(wildcard $(TOP_PARTITION_BUILD)/final.gds)))
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/stamps/final | $(TOP_BUILD)/reports/eco_func_summary.txt
 	$(call top_run,final,$(TOP_OPENROAD) flow/top/final.tcl)
 	$(call top_run,final_image,TOP_IMAGE_DB=$(TOP_BUILD)/final.odb TOP_IMAGE=$(TOP_BUILD)/reports/final.png QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_splash flow/top/image.tcl)
 

@@ -10,7 +10,8 @@ foreach library [cell_libraries SS] {
   read_liberty $library
 }
 read_liberty [partition_library SS]
-read_db $build/5_route.odb
+# The routed database after the ECO stage's repair and reroute
+read_db $build/5_3_eco.odb
 
 # Each threshold flavour has its own implant layer, so each needs fillers of its own flavour.
 set filler_cells {}

@@ -1,0 +1,89 @@
+# Procedures that the routed-database repair (eco_repair.tcl, eco_route.tcl) shares
+
+# Each signal net's pins: instance, pin, master, place and orientation, and the ports.
+# A net whose signature differs from the routed database's lost its wires' meaning.
+proc net_signature {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins "port [$bterm getName]"
+  }
+  return [lsort $pins]
+}
+
+proc signal_nets {block} {
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+    lappend nets $net
+  }
+  return $nets
+}
+
+proc write_net_signature {path} {
+  set handle [open $path w]
+  set count 0
+  foreach net [signal_nets [ord::get_db_block]] {
+    puts $handle [list [$net getName] [net_signature $net]]
+    incr count
+  }
+  close $handle
+  puts "Net signature of $count nets written to $path"
+}
+
+proc read_net_signature {path} {
+  set signature [dict create]
+  set handle [open $path]
+  while {[gets $handle line] >= 0} {
+    dict set signature [lindex $line 0] [lindex $line 1]
+  }
+  close $handle
+  if {![dict size $signature]} {
+    error "$path holds no net"
+  }
+  return $signature
+}
+
+# extract_parasitics fills the database's parasitics but not the timer's, so they go
+# through a SPEF for every corner.
+proc read_extraction {spef corners} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::rcx_rules
+  write_spef $spef
+  foreach corner $corners {
+    read_spef -corner $corner $spef
+  }
+  file delete $spef
+}
+
+proc cell_masters {block} {
+  set masters [dict create]
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  return $masters
+}
+
+# Placed cells that were there before the repair with the same master are locked.
+proc lock_unchanged_cells {block masters} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  puts "Locked [llength $locked] unchanged cells"
+  return $locked
+}
+
+proc unlock_cells {cells} {
+  foreach inst $cells {
+    $inst setPlacementStatus PLACED
+  }
+}

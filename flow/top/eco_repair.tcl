@@ -1,0 +1,69 @@
+# mirror_top repair on the routed database, one mode a session, from TOP_INPUT to TOP_OUTPUT
+#
+# The tree's hold repair and the last slew repair ran on wire estimates. This stage
+# repairs on the extraction of the routed database: slew, capacitance and setup in
+# functional mode, hold in every mode. Existing cells are locked, so only new and
+# resized cells move; eco_route.tcl then reroutes the nets that changed.
+# TOP_ECO_SIGNATURE names the file of each net's pins that the first session writes
+# from the routed database, against which eco_route.tcl finds the changed nets.
+
+source $::env(TOP_SETTINGS)
+source [file dirname [info script]]/checks.tcl
+source [file dirname [info script]]/summary.tcl
+source [file dirname [info script]]/eco_common.tcl
+set build $::env(TOP_BUILD)
+set reports $build/reports
+set mode $::env(SIGNOFF_MODE)
+set_thread_count $thread_count
+
+source $platform_dir/liberty_suppressions.tcl
+define_corners {*}$timing_corners
+foreach corner $timing_corners {
+  foreach library [cell_libraries $corner] {
+    read_liberty -corner $corner $library
+  }
+  read_liberty -corner $corner [partition_library $corner]
+}
+read_db $build/$::env(TOP_INPUT)
+source $platform_dir/setRC.tcl
+set_layer_rc -layer M8 -resistance $m8_resistance -capacitance 0
+set_layer_rc -layer M9 -resistance $m9_resistance -capacitance 0
+set ::clock_tree_built 1
+read_constraints $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+set_dont_use $scan_dont_use_cells
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+
+set signature $::env(TOP_ECO_SIGNATURE)
+if {![file exists $signature]} {
+  write_net_signature $signature
+}
+
+# Parasitics of the routed nets; nets that an earlier session changed have their old
+# wires or none until eco_route.tcl, so their figures here are estimates.
+read_extraction $build/eco_${mode}.spef $timing_corners
+stage_summary $reports/eco_repair_${mode}_before_summary.txt [expr {$mode eq "func"}]
+
+set block [ord::get_db_block]
+set masters [cell_masters $block]
+if {$mode eq "func"} {
+  repair_design
+  repair_timing -setup -setup_margin $setup_margin_ps -max_passes $repair_passes
+}
+# As in the tree stage, port inputs are left out of test-mode hold repair: their
+# test-mode delays count from the scan clock's edge at the pin.
+if {$mode ne "func"} {
+  set_false_path -hold -from [all_inputs]
+}
+unset_dont_use $hold_delay_cells
+repair_timing -hold -hold_margin $hold_margin_ps -max_passes $repair_passes
+set_dont_use $hold_delay_cells
+# Cells that repair neither added nor resized stay where they are routed.
+set locked [lock_unchanged_cells $block $masters]
+detailed_placement
+unlock_cells $locked
+global_connect
+check_placement -verbose
+check_supply_pins
+write_db $build/$::env(TOP_OUTPUT)
+stage_summary $reports/eco_repair_${mode}_summary.txt [expr {$mode eq "func"}]
