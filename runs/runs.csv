@@ -41,5 +41,5 @@ t15,1ef130f,mirror_top,global placement,-1.1,-2.9,7.4,not run,not run,9587,p11 v
 t15,1ef130f,mirror_top,scan stitch,-47.3,-632.9,not run,not run,not run,,40 chains; longest 294 flops
 t15,1ef130f,mirror_top,clock tree,-141.5,-5701.8,-230.4,not run,not run,10858,balance.tcl in the stage (27 buffers); skew 364.7 ps at SS; 7030 + 4004 + 1804 hold buffers in func shift capture
 t15,1ef130f,mirror_top,global route,-183.2,-8452.3,-185.6,0,not run,11299,repair on the placement estimate then a full reroute; no hold repair; M2 43.8%
-t15,1ef130f,mirror_top,detailed route,188.7,0.0,-92.2,0,0,11299,converged in 36 iterations (89 min); extracted timing in func; core latency 370 to 603 ps at SS (495 mean) against 741 to 1110 on the estimate
-t15,1ef130f,mirror_top,final,188.7,0.0,-92.2,0,0,11299,fill of each Vt; GDS with p11's layout merged
+t15,1ef130f,mirror_top,detailed route,-51.1,-1898.0,-160.2,0,0,11299,converged in 36 iterations (89 min); timing in func on the extraction read through a SPEF (99f10ba; 1ef130f's reading without wires gave +188.7 and -92.2); core latency 656 to 996 ps at SS
+t15,1ef130f,mirror_top,final,-51.1,-1898.0,-160.2,0,0,11299,fill of each Vt; GDS with p11's layout merged; timing of the routed database

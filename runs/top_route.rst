@@ -167,22 +167,33 @@ and a CI clone for part of it) converged: 23,391 violations after the first iter
 no antenna violation. So the spread placement routes clean; t13's router was stopped with 6,227.
 The last stubborn ones were shorts and spacing on M4 to M6.
 
-Timing on the extracted route (``flow/top/timing.tcl``, each mode a session)::
+Timing on the extracted route (``flow/top/timing.tcl``, each mode a session). The first reading,
+with the scripts of ``1ef130f``, ran ``extract_parasitics`` and reported without reading the result
+back: that command fills the database's parasitics and not the timer's, so every wire counted as
+zero (``report_net`` after it: wire capacitance 0.0000 on ``clk`` and the tree's nets, against
+16.7 fF on ``clk`` on the estimate). Its figures (setup +188.7 ps and hold -92.2 ps in func, core
+latency 370 to 603 ps) and the conclusion drawn from them, that extraction puts the tree 350 ps
+earlier than the global-route estimate, were wrong. ``99f10ba`` reads the extraction through a SPEF
+for each corner; the same database (t15's ``5_route.odb``) then reads::
 
-    mode     setup SS ps   hold FF ps   hold TNS ps
-    func     +188.7        -92.2        -234,623.7
-    shift    -1,395.2      -427.1       -1,083,437.6
-    capture  -639.8        -427.1       -1,083,437.6
+    mode     setup SS ps   setup TNS ps   hold FF ps   hold TNS ps
+    func     -51.1         -1,898.0       -160.2       -10,569.7
+    shift    -1,965.4      -18,463.5      -587.5       -1,618,813.7
+    capture  -555.4        -3,485.0       -587.5       -1,618,813.7
 
-Extraction moves the clock: the core root's latency reads 370 to 603 ps at SS (mean 495, skew
-232.7 ps) against 741 to 1,110 ps on the global-route estimate, for which the settings give every
-clock wire M5's resistance. With the tree some 350 ps earlier against the partitions' fixed insertion, setup
-gains and hold loses where a top path meets a partition pin: the worst functional hold misses are
-tap inputs into the partitions (``tap5_data[415]`` into ``u_partition5``, -91.6 ps) and link-slice
-paths (``u_link_slice4.data_1[66]`` to ``u_link_slice2.data_1[24]``, -92.2 ps). Hold repair at
-the tree was done against the estimate, so the next run needs the clock estimate that extraction
-confirms before the tree's repair, and hold repair after the route. In shift and capture the worst
-paths are the scan and register-port inputs (``scan_in[359]`` to ``csr_rdata[17]``, -427.1 ps).
+    (without the wires, 1ef130f: func +188.7 / -92.2, shift -1,395.2 / -427.1, capture -639.8 / -427.1)
+
+The core root's latency on the extraction is 655.6 to 995.9 ps at SS (mean 782.0, skew 340.4 ps),
+near the global-route estimate's 741 to 1,110 ps, so the estimate that the tree's repair used was
+not far off. The worst functional setup endpoints are the shared-buffer output registers
+(``sbuf1_data[252]``, -51.1 ps; 101 endpoints miss), the same that flat timing names; the worst
+functional hold paths are ``config_rdata`` to ``config_rdata_returned`` (-160.2 ps) and scan inputs
+into the register port and the link slices (``scan_in[321]`` to ``u_register_port.returned_data[2]``,
+-153.3 ps). In shift the worst setup is ``scan_out[357]`` (-1,965.4 ps, the chain end's path to the
+west edge) and the worst hold the scan and register-port inputs (``scan_in[359]`` to
+``csr_rdata[17]``, -587.5 ps), whose test-mode delays count from the scan clock's edge at the pin and
+which the tree stage's test-mode hold repair leaves out. Hold repair on the routed database's
+extraction (the ECO stage of ``46004e3``) is the planned fix for the functional misses.
 
 The final stage (fill of each Vt, netlist and GDS with p11's layout merged, 3 minutes) wrote
 ``build/top/final.gds``; the layout picture is ``runs/top_final.png``, the placement

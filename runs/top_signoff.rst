@@ -144,8 +144,10 @@ check                                  result
                                        2,009 s beside the whole sign-off run)
 =====================================  ====================================================
 
-The flow's own routed timing of t13 in functional mode (``timing.tcl`` with extraction) reads
--77.6 ps setup at SS (TNS -153.9 ps) and -112.3 ps hold at FF. Sign-off's functional timing at SS
+The flow's own routed timing of t13 in functional mode (``timing.tcl`` with extraction) read
+-77.6 ps setup at SS (TNS -153.9 ps) and -112.3 ps hold at FF; that script did not read the
+extraction back into the timer until ``99f10ba``, so these figures count every wire as zero
+(``runs/top_route.rst``). Sign-off's functional timing at SS
 reads -145.1 ps on ``held_address`` to ``read_index``, the crossing that capture-mode hold repair
 filled with buffers (``runs/top_route.rst``), and -254.1 ps of hold.
 
