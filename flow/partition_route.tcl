@@ -65,12 +65,56 @@ if {$antenna_violations} {
 # Detailed route
 detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter $detailed_route_iterations -verbose 1
 
-set drc_count 0
-if {[file exists $reports/route_drc.rpt]} {
-  set handle [open $reports/route_drc.rpt]
-  set drc_count [regexp -all -line {^\s*violation type} [read $handle]]
+proc route_violations {report} {
+  if {![file exists $report]} {
+    return {}
+  }
+  set handle [open $report]
+  set text [read $handle]
   close $handle
+  set violations {}
+  foreach {all srcs} [regexp -all -line -inline {^\s*srcs:(.*)$} $text] {
+    lappend violations $srcs
+  }
+  if {[llength $violations] != [regexp -all -line {^\s*violation type} $text]} {
+    error "route: $report has a violation without its sources"
+  }
+  return $violations
 }
+set violations [route_violations $reports/route_drc.rpt]
+
+# Violations that the router leaves, up to this many, are routed again from their nets
+# (at most two rounds); more stop the stage.
+set route_repair_limit 20
+
+# A few violations that the router's iterations leave (p14: one short on M4 between a
+# net and a stage macro) are routed again: the nets that they name lose their wires and
+# the router routes them anew from their guides, the other nets staying as they are.
+set route_repair_round 0
+while {[llength $violations] && [llength $violations] <= $route_repair_limit && $route_repair_round < 2} {
+  incr route_repair_round
+  set nets {}
+  foreach srcs $violations {
+    foreach {all name} [regexp -all -inline {net:(\S+)} $srcs] {
+      set net [[ord::get_db_block] findNet $name]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && $name ni $nets} {
+        lappend nets $name
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+          odb::dbWire_destroy $wire
+        }
+      }
+    }
+  }
+  if {![llength $nets]} {
+    break
+  }
+  puts "route: repair round $route_repair_round, [llength $violations] violations, nets routed again: $nets"
+  file rename -force $reports/route_drc.rpt $reports/route_drc_$route_repair_round.rpt
+  detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter $detailed_route_iterations -verbose 1
+  set violations [route_violations $reports/route_drc.rpt]
+}
+set drc_count [llength $violations]
 set antenna_violations [check_antennas -report_file $reports/route_antenna.rpt]
 
 # The extraction drops the router's patches, so the database is written first.
@@ -86,6 +130,7 @@ foreach corner $timing_corners {
 stage_summary route $timing_corners
 set handle [open $reports/route_summary.txt a]
 puts $handle "drc_count $drc_count"
+puts $handle "route_repair_rounds $route_repair_round"
 puts $handle "antenna_violations $antenna_violations"
 close $handle
 
