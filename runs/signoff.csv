@@ -18,3 +18,21 @@ mirror_partition,setup_slack_ns,0.077806
 mirror_partition,synth_cells,49183
 mirror_partition,timed_endpoints,66384
 mirror_partition,wire_length_um,332410
+mirror_top,bench_cycles,14625
+mirror_top,bench_partition_cells_per_kcycle,500
+mirror_top,bench_steady_end_ns,4216
+mirror_top,bench_steady_start_ns,1216
+mirror_top,bench_write_cells_per_kcycle,2000
+mirror_top,cell_area_um2,11298.6
+mirror_top,core_area_um2,359342
+mirror_top,die_area_um2,359342
+mirror_top,excepted_endpoints,1564
+mirror_top,exceptions,14
+mirror_top,hold_slack_ns,-0.961817
+mirror_top,max_delays_ns,5.5
+mirror_top,period_ns,1
+mirror_top,power_mw,614.059
+mirror_top,setup_slack_ns,-1.96544
+mirror_top,synth_cells,37032
+mirror_top,timed_endpoints,86721
+mirror_top,wire_length_um,2.13604e+06

@@ -1,8 +1,106 @@
-Top sign-off on the first pass (t13)
-====================================
+Top sign-off
+============
 
-Whole run
----------
+Whole run on t15
+----------------
+
+``signoff run signoff/mirror_top.toml --record -j 12 --out build/signoff/mirror_top_t15`` ran whole
+on t15's final database (``build/top/final.odb``, ``final.gds``; synthesis of the RTL frozen at
+``7183a24``, scripts of ``1ef130f``, partition p11's views and GDS), with the repository at
+``370d39e`` (configuration, constraints and ``signoff/pending`` of that commit), alone on the
+machine except for the own runs named below. It finished in 13,377 s (3 hours 43 minutes) with
+``SIGNOFF FAIL``: 18 checks passed; crossings, drc, slack, clocks, sdc, goals and record failed;
+routing, ir, lvs, electrical and levels were open (every failing item on the pending list). goals
+and record failed only on rows of the t13 run that nothing fails under any more, as did eight drc
+rows and one slack row; those rows are removed. Its figures are in ``runs/signoff.csv``.
+
+=============  ========  ===============================================================
+check          result    figure (seconds from the start at which the check ended)
+=============  ========  ===============================================================
+lock           pass      2 of 2 (0)
+size           pass      2 of 2; 37,032 cells at synthesis (73)
+design         pass      14 of 14 (90)
+equiv          pass      6 of 6 (90)
+structure      pass      6 of 6 (91)
+bench          pass      16 of 16; write rate 2,000 cells per 1,000 cycles (105)
+rtl            pass      6 of 6 (110)
+coverage       pass      3 of 3 (130)
+gatesim        pass      24 of 24 (219)
+mutants        pass      2 of 2 (724)
+drc            fail      3 of 16 on 733 of 3,663 windows of 10 um: M4.AUX.3 (158) and M4.S.1
+                         (106) at x 0.25 to 0.35 um, the west edge's M4 pins; M5.AUX.3
+                         (231) at y 0.25 um, the south edge's tap pins; M6.AUX.3 (16) and
+                         M6.S.1 (46) at x 0.40 and 983.26 to 983.46 um, M6 side pins; one
+                         more item in the report; eight rows of t13 stale (2,557)
+grid           pass      7 of 7 (2,806)
+power          pass      4 of 4 (3,564)
+crossings      fail      10 of 11: the entry for the end of the reg_clk chain
+                         (``csr_rdata[17]`` to ``scan_out``) matches nothing in t15, whose
+                         chain ends at ``csr_rdata[16]`` behind the scan_en gate (3,575)
+placement      pass      4 of 4 (3,589)
+macros         pass      7 of 7 (3,599)
+lvs            open      6 of 7: 2 shorts, VSS and VDD each joined to three side pins
+                         (``credit0_addr[7]``, ``credit0_addr[9]``, ``csr_addr[5]``;
+                         ``credit0_addr[11]``, ``credit0_addr[13]``, ``credit1_addr[7]``);
+                         t13 had 291 (3,070)
+parasitics     pass      3 of 3 (4,486)
+electrical     open      13 of 19: slew over 320 ps at SS on 741 pins (worst
+                         ``cell_data[827]`` D, 471.8 ps) and at TT on 2, in every mode;
+                         every port buffered, capacitance and fanout pass (4,487)
+slack          fail      25 of 46: func setup -51.1 ps at SS (95 endpoints, shared-buffer
+                         outputs), output setup -55.0 ps, hold -200.9 ps at SS and -176.2
+                         at FF (138 and 337 endpoints, ``scan_in[321]`` into the register
+                         port's chain); shift and capture setup -652.6 ps, output setup
+                         -1,965.4 ps (``scan_out[357]``), hold -961.8 ps at SS and -587.5
+                         ps at FF on about 4,990 port inputs; one t13 row stale (4,488)
+corners        pass      14 of 14 (4,488)
+ir             open      VDD 4.338%, VSS 4.383% against 1.6%, at the node of partitions 6
+                         and 4 where the analysis puts each partition's current (7,230)
+clocks         fail      28 of 36: clock slew at TT 244.5 ps at ``cell_data[906]`` CLK (587
+                         of 11,071 pins over 60 ps); port skew 164.4 ps at SS in func
+                         (``u_register_port.returned_data[26]``, 23 of 1,223 port
+                         registers) and 280.7 ps against 250 in the test modes
+                         (``csr_rdata[12]``, 86 registers) (12,130)
+exceptions     pass      3 of 3 (12,130)
+constrained    pass      26 of 26 (12,130)
+sdc            fail      26 of 30: in shift and capture the port delays, counted from the
+                         scan clock's edge, read [-0.627, 1.373] ns against the mean clock
+                         arrival at SS for inputs and [0.627, 2.627] for outputs, where
+                         [at most 0, at least 2] is asked (12,144)
+routing        open      5 of 6: 430 shorts, VSS to the west edge's M4 pins at x 0.274 um;
+                         no open net, no other rule (13,377)
+levels         open      reads p11's run r3, which fails (13,377)
+goals          fail      only the stale t13 row; the bench's write rate 2,000 meets 1,960
+record         fail      only the stale t13 row; 18 figures written to runs/signoff.csv
+frozen,        n/a       nothing frozen, no rebuilt view, the kit has no antenna rules, no
+rebuilt,                 [[fault]] listed
+antenna,
+faults
+=============  ========  ===============================================================
+
+The layout misses (drc, lvs, routing) all come from ports that touch the core grid, which the
+router does not see as a conflict. The check that the floorplan now runs after pdngen
+(``check_pin_clearance``, ``a13a454``) finds them in t15's floorplan: at zero clearance 404 M4
+pins under the first VSS strap at the west edge, 592 under a VDD strap at the east edge, 149
+M5 tap and verdict pins inside M5 straps and 115 M6 side pins over M6 straps. ``a13a454`` moves
+the M5 pattern to an offset of 0.972 um (clear of both edges) and keeps every strap off the
+ports with obstructions that exist only while pdngen runs; a trial floorplan
+(``build/top_fp``) passes the check at 0.1 um, and ``make -f flow/top.mk top-floorplan-check-bad``
+shows it rejecting a VSS strap put back over the west pins. No routed top has been built with it
+yet.
+
+The timing misses have three causes. The functional setup and hold misses are the flow's: repair
+ended at global route (-183.2 ps of setup, hold repair stopped at the tree with -230.4 ps) and
+nothing repaired the routed database; the sign-off figures equal the flow's routed timing once
+that reads the extraction (-51.1 ps, ``runs/top_route.rst``). The test-mode misses follow from the
+SDC: its test-mode port delays count from the scan clock's edge, not from the tree's mean
+arrival as the functional budgets do, which is the sdc item and leaves every tester input with
+0.6 to 0.9 ns of hold to find (4,096 of the 4,992 hold misses at FF are the partitions' tap
+inputs). Clock slew and port skew are the tree's: no slew target, and the register port's
+returned-data registers on a late leaf.
+
+Whole run on t13 (first pass, unfinished)
+-----------------------------------------
 
 ``signoff run signoff/mirror_top.toml --record -j 8`` ran whole on t13's final database (synthesis
 of ``7183a24``, repository at ``16c318f``: configuration of ``3a5fdb2``, benches of ``caa0d6f``), with the
@@ -151,14 +249,11 @@ extraction back into the timer until ``99f10ba``, so these figures count every w
 reads -145.1 ps on ``held_address`` to ``read_index``, the crossing that capture-mode hold repair
 filled with buffers (``runs/top_route.rst``), and -254.1 ps of hold.
 
-Run t15
-=======
+Grouped run and own checks on t15 (before its whole run)
+---------------------------------------------------------
 
 t15 (``runs/top_route.rst``) is the top from a clean checkout on partition p11's views and GDS,
-routed with no violation. Its whole ``signoff run`` has not been started: on this machine the t13
-run held 27 GB in its main process and about 10 GB in each timing and IR session, and it needs the
-machine to itself for three to four hours, more than was left in this stop after the top's route.
-What ran on t15's final database instead:
+routed with no violation. Before its whole run (above), these ran on its final database:
 
 Grouped run ``signoff run signoff/mirror_top.toml --only electrical,routing,placement,grid,macros
 -j 4 --out build/signoff/t15_group1`` (configuration of ``1cd2ef0``, beside the own checks):

@@ -17,11 +17,13 @@ run` ends in `SIGNOFF OPEN`: 26 checks pass, and the static IR drop at four smal
 against 0.8%) and the loaded release rate stay open (`runs/partition_signoff.rst`). The top (run
 t15, on p11's views) has been carried through port buffering, scan stitching, the clock tree,
 global route with repair and a detailed route that converged to no violation, to GDS
-(`build/top/final.gds`, scripts of `1ef130f`); its extracted timing meets setup in functional mode
-(+188.7 ps) and misses hold by up to 92 ps there and 427 ps in the test modes
-(`runs/top_route.rst`). No whole `signoff run` of the top has finished yet: the one on the earlier
-pass t13 stopped at landing after 3 hours 35 minutes, and t15's is the next step
-(`runs/top_signoff.rst`). RTL freeze is declared at commit `7183a24` (below).
+(`build/top/final.gds`, scripts of `1ef130f`). Its whole `signoff run` (3 hours 43 minutes, repository
+at `370d39e`) ends in `SIGNOFF FAIL`: 18 checks pass, and every failing item stands in
+`signoff/pending` (`runs/top_signoff.rst`). The layout misses (2 LVS shorts, 430 routing shorts, DRC on
+the edges) come from ports that touch the core grid; the timing misses from repair that ended before
+the route (functional setup -51.1 ps, hold -200.9 ps) and from test-mode port delays that count from
+the scan clock's edge (hold -961.8 ps, the sdc items); clock slew at TT is 244.5 ps. Fixes for the
+grid and a repair stage after the route are committed and not yet built into a routed top. RTL freeze is declared at commit `7183a24` (below).
 
 ## Targets and results
 
@@ -30,17 +32,17 @@ layout figures come from run p11 (a clean checkout with the scripts of `6aa8199`
 stage p13 (`2817b47`), its sign-off figures from the whole runs on p11 and p13
 (`runs/partition_signoff.rst`). The top's figures come from run t15 (synthesis of the RTL frozen at
 `7183a24`, scripts of `1ef130f`, on p11's views; `runs/top_route.rst`) and its own checks on t15's
-final database, except where a row names t13, the earlier pass, whose whole sign-off run did not
-finish (`runs/top_signoff.rst`). Bench, coverage and mutant figures come from the whole runs'
+final database, and its whole sign-off run (repository at `370d39e`, `runs/top_signoff.rst`),
+except where a row names t13, the earlier pass, whose whole sign-off run did not finish. Bench, coverage and mutant figures come from the whole runs'
 function checks and from CI on the RTL of `7183a24`.
 
 | target | limit | measured | source |
 |---|---|---|---|
 | core clock, partition, SS, 5% OCV, 30 ps | 1.0 ns, slack >= 0 | +77.8 ps routed (+77.8 in signoff, every mode) | p13, whole signoff run |
 | hold, partition | >= 0 | +1.3 ps at FF and +13.2 ps at SS in the flow, +2.7 ps in signoff (p11: -21.1 ps, below) | p13, whole signoff run |
-| core clock, top | 1.0 ns, slack >= 0 | -1.1 ps after global placement (within the -50 ps allowed there); -141.5 ps after the tree, -183.2 ps at global route (the configuration data); routed and extracted: +188.7 ps in functional mode, -1,395.2 ps in shift and -639.8 ps in capture (scan and register-port inputs) | t15 |
-| hold at FF, top | >= 0 | -230.4 ps after the tree and its 12,838 hold buffers in the three modes; -185.6 ps at global route; routed and extracted: -92.2 ps in functional mode (TNS -234.6 ns, tap inputs into the partitions and link slices, once extraction moved the tree 350 ps earlier), -427.1 ps in shift and capture | t15 |
-| top clock tree | . | on the global-route estimate latency 741 to 1,110 ps at SS, skew 369.0 ps inside the core root; extracted 370 to 603 ps (mean 495), skew 232.7 ps; the register root within 6 ps of the core root's arrival (balance.tcl, 27 buffers) | t15 |
+| core clock, top | 1.0 ns, slack >= 0 | -1.1 ps after global placement (within the -50 ps allowed there); -141.5 ps after the tree, -183.2 ps at global route (the configuration data); routed: -51.1 ps at SS in functional mode (95 endpoints, the shared-buffer outputs), the same in the flow once it reads the extraction (the flow's earlier +188.7 ps counted no wire); shift and capture -652.6 ps on inputs, -1,965.4 ps on `scan_out[357]` | t15, whole signoff run |
+| hold, top | >= 0 | -230.4 ps after the tree and its 12,838 hold buffers in the three modes; -185.6 ps at global route; routed: -200.9 ps at SS and -176.2 ps at FF in functional mode (138 and 337 endpoints, scan inputs into the chains), -961.8 ps at SS in shift and capture on about 4,990 port inputs whose test-mode delays count from the scan clock's edge | t15, whole signoff run |
+| top clock tree | port registers within 50 ps of their mean; clock slew at TT at most 60 ps | on the global-route estimate latency 741 to 1,110 ps at SS, skew 369.0 ps inside the core root; extracted 656 to 996 ps (mean 782), skew 340.4 ps; the register root within 6 ps of the core root's arrival (balance.tcl, 27 buffers); port skew 164.4 ps (the register port's returned-data registers), clock slew 244.5 ps at TT on 587 of 11,071 pins | t15, whole signoff run and `timing.tcl` of `99f10ba` |
 | top global route | no overflow | no overflow, 16.8% of resources (M2 43.8%), repair on the placement's estimate and every net routed again | t15 |
 | top detailed route | no violation | none after 36 iterations (23,391 after the first; t13 was stopped with 6,227), no antenna violation, 89 minutes at 10 threads | t15 |
 | partition clock tree | clock-pin slew at TT at most 60 ps; port registers within 50 ps of their mean | mean latency 210 ps at SS, skew 29.0 ps, port-register skew 15.7 ps; slew 27.5 ps at the worst register pin, 47.1 ps at the worst tree pin (own check, none over 60; p8 had 77.9 ps on 16 pins) | p13, whole signoff run; p11, `check-clock-partition` |
@@ -52,10 +54,11 @@ function checks and from CI on the RTL of `7183a24`.
 | shift-mode IR drop, partition | 1.0% at 1.25 times an alternating shift | VDD 0.416%, VSS 0.512% (p8: 0.944% and 1.010%) | p11, `check-ir-shift-partition` |
 | SLVT share, top | at most 32% of cells | 8.7% of the top's cells, 7.4% with the partitions | t15, `check-cells-top` |
 | flat timing, top with partitions | slack >= 0 | setup -72.1 ps at SS (133 endpoints, worst a shared-buffer output), hold -201.0 ps at FF (2,835 endpoints, 2,480 of them inside the partitions), 546,422 instances (t13: -166.9 and -262.5 ps) | t15, `check-flat-timing` |
-| static IR drop, top | 1.6% | 4.555% VDD, 4.548% VSS at one node of each of four partitions, where the analysis puts the partition's whole current; the top's own cells at most 0.53% (maps `runs/top_ir_vdd.png`, `runs/top_ir_vdd_4mv.png`) | t13, whole signoff run (unfinished) |
+| static IR drop, top | 1.6% | 4.338% VDD, 4.383% VSS at the node of partitions 6 and 4 where the analysis puts each partition's whole current (t13: 4.555% and 4.548%, with the top's own cells at most 0.53%; maps of t13 `runs/top_ir_vdd.png`, `runs/top_ir_vdd_4mv.png`) | t15, whole signoff run |
 | shift-mode IR drop, top | 2.0% at 1.25 times an alternating shift, 3.0% with the partition's | VDD 2.179% at `u_partition6`, VSS 2.475% at `u_partition4` (fails; each partition's current sits on one node), 2.987% with the partition's 0.512% (passes; t13 3.547%) | t15, `check-ir-shift-top` |
 | clock slew, top | 60 ps at TT | 287.1 ps, 1,061 of 13,781 clock pins over (fails; t13 314.2 ps), the worst on one branch under partition 1's clock mux | t15, `check-clock-top` |
 | DRC, LVS, antennas, partition | clean | DRC clean on 58 of 288 windows, LVS by trace passes, the kit has no antenna rules | p13, whole signoff run |
+| DRC, LVS, routing, top | clean | detailed route with no violation; sign-off: DRC fails on 5 rules at the die's edges (M4, M5 and M6 pins against the grid) on 733 of 3,663 windows, LVS 2 shorts and routing 430 shorts, all where ports touch the core grid; no open net | t15, whole signoff run |
 | top write rate, sustained workload | 1,960 cells per 1,000 cycles | 2,000 | `top:workload` |
 | partition release rate, release only | 490 cells per 1,000 cycles | 500 | `partition:release` |
 | partition release rate, a third of beats kept | 490 (locked goal) | 450 (open) | `partition:release_loaded` |
@@ -83,7 +86,8 @@ needs Debian's `rumur`. `.ci/run` installs the Debian packages it uses.
 | `make partition-check` | floorplan and scan rules on the placed partition, and the two bad cases that must fail |
 | `make top-place` | the top on the partition's views under `build/views` once all four exist (its own abstract before that), through global placement |
 | `make partition-stitch`, `partition-cts`, `partition-route`, `partition-final`, `partition-views` | scan chains, clock tree, routing, fill and GDS, and the hand-off views under `build/views` |
-| `make -f flow/top.mk top-stitch`, `top-cts`, `top-route`, `top-final` | the same stages at the top |
+| `make -f flow/top.mk top-stitch`, `top-cts`, `top-route`, `top-eco`, `top-final` | the same stages at the top; `top-eco` repairs on the routed database's extraction (slew, setup and hold in func, hold in shift and capture) and reroutes the nets that changed (`46004e3`, not yet part of a finished run) |
+| `make -f flow/top.mk top-floorplan-check-bad` | the bad case of the floorplan's port-to-grid clearance check: a VSS strap over the west pins must be rejected |
 | `TOP_ROUTE_SETUP_FLOOR_PS=-1000 TOP_ROUTE_REPAIR=0 TOP_ROUTE_HOLD_REPAIR=0 TOP_ROUTE_ALLOW_CONGESTION=1 TOP_ROUTE_ITERATIONS=1 TOP_ROUTE_ALLOW_DRC=1` | first-pass switches of the top's global and detailed route, which carry a top that misses timing or routing on to GDS; run t15 used `TOP_THREADS=10` in every stage, `TOP_ROUTE_REPAIR_MODE=reroute TOP_ROUTE_SETUP_FLOOR_PS=-1000 TOP_ROUTE_HOLD_REPAIR=0` at global route and `TOP_ROUTE_ALLOW_DRC=1` with the full iteration count at detailed route |
 | `make partition-views PARTITION_BUILD=$PWD/build/partition_p13 PARTITION_VIEWS=$PWD/build/views_p13` | a trial build of the partition beside the main one (runs p9 to p13; p12 and p13 were copies of p11's folder with the stage stamps' paths rewritten, so that only the final stage ran) |
 | `make -f flow/top.mk top-place TOP_BUILD=build/top_t16 TOP_PARTITION_BUILD=build/partition_p13 TOP_PARTITION_VIEWS=build/views_p13` | a trial build of the top on such a partition |
@@ -142,33 +146,34 @@ its suspected cause. In short:
 - The partition's loaded release rate is 450 of 490 cells per 1,000 cycles (417 before the bench's
   register accesses moved to a process of their own, which reorders its random draws); the six-cell
   FIFO's eleven-cycle loop is stretched by tap writes.
-- No whole `signoff run` of the top has finished. The one on t13 (`runs/top_signoff.rst`) passed
-  17 checks and failed lvs, drc, electrical, slack and ir before it was stopped at landing after 3
-  hours 35 minutes; its misses stand in `signoff/pending` under t13's name. t15 has had only a
-  grouped run of the layout and electrical checks in this stop (`runs/top_signoff.rst`); its whole
-  run, the top's item for this milestone, is the next step, with the machine to itself (the t13 run
-  held 27 GB in its main process).
-- The top's timing (t15, `runs/top_route.rst`). The tree's hold repair used the global-route
-  estimate, on which the core root's latency is 741 to 1,110 ps at SS; extracted, it is 370 to 603
-  ps. So the routed top meets setup in functional mode in the flow (+188.7 ps), though flat timing
-  finds -72.1 ps on a shared-buffer output, and it misses hold by up to 92 ps in the flow and 201
-  ps in flat timing, where 2,480 of the 2,835 misses are inside the partitions. The next tree needs the clock
-  estimate that extraction confirms, and hold repair after the route. The core root's own skew is
-  still 232.7 ps extracted (364.7 on the estimate; t13 374.5): `cts_skew.txt` pairs
-  `config_wdata[18]` with `partition_cfg_wdata[242]`, so the configuration data again sets setup
-  at the tree (-141.5 ps). The scan and register-port inputs miss by up to 427 ps of hold and 1,395
-  ps of setup in shift and capture, where one budget cannot carry the wire from the west edge.
-- Clock slew at TT on the top is 287.1 ps (limit 60), 1,061 of 13,781 clock pins over, the worst
-  on one branch of twelve leaves under partition 1's clock mux.
+- The top's whole `signoff run` on t15 (`runs/top_signoff.rst`) ends in `SIGNOFF FAIL` with every
+  failing item in `signoff/pending`. Layout: LVS finds 2 shorts (VSS and VDD each joined to three
+  side pins), routing 430 shorts (VSS to the west edge's M4 pins) and DRC five rules at the die's
+  edges: ports touch the core grid, since pdngen does not treat a port as an obstruction and the
+  first VSS strap's via stack crosses the west pins. `a13a454` moves the M5 pattern clear of both
+  edges, keeps every strap off the ports while pdngen runs, and checks the clearance after the
+  grid (t15's floorplan fails that check; a trial floorplan passes it); no routed top has it yet.
+- The top's timing. The flow's routed timing had read the extraction without loading it into the
+  timer, so every wire counted as zero (+188.7 ps and -92.2 ps in t15's first record); read
+  through a SPEF (`99f10ba`) it equals sign-off: functional setup -51.1 ps on the shared-buffer
+  outputs (flat timing -72.1 ps) and hold -200.9 ps at SS on scan inputs into the chains (flat
+  -201.0 ps, 2,480 of its 2,835 misses inside the partitions). Repair ended at global route and
+  the tree's hold repair stopped short, so `46004e3` adds a repair stage on the routed database's
+  extraction. In shift and capture the port delays count from the scan clock's edge while
+  sign-off reads them against the mean arrival (the four sdc items); that leaves 4,992 port
+  inputs, 4,096 of them the partitions' taps, missing hold by up to 961.8 ps, and `scan_out[357]`
+  1,965.4 ps of output setup from the far east of the die. The crossings entry for the end of the
+  reg_clk chain names t13's chain end and matches nothing in t15.
+- Clock slew at TT on the top is 287.1 ps in the own check at every tree pin and 244.5 ps at the registers in sign-off (limit 60), 1,061 of 13,781 clock pins over, the worst
+  on one branch of twelve leaves under partition 1's clock mux; the tree has no slew target. Port
+  skew at SS is 164.4 ps in functional mode (the register port's returned-data registers) and
+  280.7 ps against 250 in the test modes.
 - Shift-mode IR drop of the top on t15 is 2.179% on VDD and 2.475% on VSS against 2.0% (with the
-  partition's own, 2.987% against 3.0% passes), and the static drop in sign-off was 4.55% on t13:
-  both analyses put each partition's current on one node at its centre.
-- Sign-off's grouped run on t15 (placement, grid, macros pass): every port now has its buffer
-  and FF slew passes, but slew at SS is over 320 ps on 741 pins (worst 471.8 ps at a link-data
-  register's input) and at TT on 2, after a last slew repair on the global-route estimate; and
-  routing finds 430 shorts at the west edge, where the core grid's first VSS strap on M5 (x 0.24
-  to 0.36 um) drops its via stack through the side pins' M4 shapes (0.4 um from the edge). No net
-  is open and no other routing rule fails. A strap offset clear of the side pins is the fix.
+  partition's own, 2.987% against 3.0% passes), and the static drop in sign-off is 4.34% on t15
+  (4.55% on t13): both analyses put each partition's current on one node at its centre.
+- Slew at SS is over 320 ps on 741 pins (worst 471.8 ps at a link-data register's input) and at TT
+  on 2, after a last slew repair on the global-route estimate (whole run on t15); the repair stage
+  of `46004e3` repairs slew on the routed extraction.
 - The top's 40 chains cannot all stay within the 280 aimed for: phase 0 needs 20 chains and each
   other phase 7, so six chains on `scan_clk3` hold 293 or 294 flops (limit 300).
 - Mutant survivors. Partition: `u_tracker.release_push` stuck at 1 in the release queue's tail
