@@ -131,19 +131,25 @@ if {$mode eq "func"} {
 
   # Functional ports on the tester
   # Each partition's tap and verdict are timed on its own phase, the rest of the top
-  # runs on phase 0.
+  # runs on phase 0. As the functional budgets do, the tester's times count from each
+  # scan clock's mean arrival at the registers once the tree is built: counted from the
+  # clock's edge at its pin (t15), every input reached its registers 0.5 to 0.9 ns early
+  # for hold and sign-off read the budgets 0.6 ns short.
   set tester_budget [expr {0.4 * $scan_period}]
+  foreach clock {scan_clk0 scan_clk1 scan_clk2 scan_clk3} {
+    set tester_reference($clock) [at_mean_arrival $clock]
+  }
   for {set partition 0} {$partition < 8} {incr partition} {
     set clock scan_clk[lindex $partition_phase $partition]
-    set_input_delay -clock $clock -max $tester_budget [partition_ports $partition]
-    set_input_delay -clock $clock -min 0 [partition_ports $partition]
+    set_input_delay {*}$tester_reference($clock) -max $tester_budget [partition_ports $partition]
+    set_input_delay {*}$tester_reference($clock) -min 0 [partition_ports $partition]
   }
   set top_inputs [concat $buffer_inputs $register_inputs]
   set top_outputs [concat $buffer_outputs $register_outputs]
-  set_input_delay -clock scan_clk0 -max $tester_budget $top_inputs
-  set_input_delay -clock scan_clk0 -min 0 $top_inputs
-  set_output_delay -clock scan_clk0 -max $tester_budget $top_outputs
-  set_output_delay -clock scan_clk0 -min 0 $top_outputs
+  set_input_delay {*}$tester_reference(scan_clk0) -max $tester_budget $top_inputs
+  set_input_delay {*}$tester_reference(scan_clk0) -min 0 $top_inputs
+  set_output_delay {*}$tester_reference(scan_clk0) -max $tester_budget $top_outputs
+  set_output_delay {*}$tester_reference(scan_clk0) -min 0 $top_outputs
 
   # Scan chains
   # Bits 40p+39 to 40p belong to partition p and shift on its phase, the top's own
@@ -152,15 +158,15 @@ if {$mode eq "func"} {
     set clock scan_clk[lindex $partition_phase $partition]
     set first [expr {40 * $partition}]
     set last [expr {$first + 39}]
-    set_input_delay -clock $clock -max $tester_budget [scan_ports in $first $last]
-    set_input_delay -clock $clock -min 0 [scan_ports in $first $last]
-    set_output_delay -clock $clock -max $tester_budget [scan_ports out $first $last]
-    set_output_delay -clock $clock -min 0 [scan_ports out $first $last]
+    set_input_delay {*}$tester_reference($clock) -max $tester_budget [scan_ports in $first $last]
+    set_input_delay {*}$tester_reference($clock) -min 0 [scan_ports in $first $last]
+    set_output_delay {*}$tester_reference($clock) -max $tester_budget [scan_ports out $first $last]
+    set_output_delay {*}$tester_reference($clock) -min 0 [scan_ports out $first $last]
   }
-  set_input_delay -clock scan_clk0 -max $tester_budget [scan_ports in 320 359]
-  set_input_delay -clock scan_clk0 -min 0 [scan_ports in 320 359]
-  set_output_delay -clock scan_clk0 -max $tester_budget [scan_ports out 320 359]
-  set_output_delay -clock scan_clk0 -min 0 [scan_ports out 320 359]
+  set_input_delay {*}$tester_reference(scan_clk0) -max $tester_budget [scan_ports in 320 359]
+  set_input_delay {*}$tester_reference(scan_clk0) -min 0 [scan_ports in 320 359]
+  set_output_delay {*}$tester_reference(scan_clk0) -max $tester_budget [scan_ports out 320 359]
+  set_output_delay {*}$tester_reference(scan_clk0) -min 0 [scan_ports out 320 359]
 
   # Resets
   set_input_delay 0 -clock scan_clk0 [get_ports {rst_n reg_rst_n}]
