@@ -143,9 +143,20 @@ $(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/stamps/eco | $(TOP_BUILD)/reports/route_f
 $(eval $(call top_modes,eco,5_3_eco.odb))
 
 # Fill, netlist and GDS with the partition's layout merged in
-$(eval $(call top_stamp,final,$(TOP_BUILD)/5_3_eco.odb $(TOP_SETTINGS) flow/top/final.tcl flow/top/gds.py flow/top/checks.tcl $(wildcard $(TOP_PARTITION_BUILD)/final.gds)))
-$(TOP_BUILD)/final.gds: $(TOP_BUILD)/stamps/final | $(TOP_BUILD)/reports/eco_func_summary.txt
-	$(call top_run,final,$(TOP_OPENROAD) flow/top/final.tcl)
+# TOP_ECO=1 puts the ECO stage between route and final. Its incremental route is not yet
+# proven: on t15 the detailed router took up every net again (276,031 violations a
+# tenth of the way through its first pass), so by default final reads the route.
+TOP_ECO ?= 0
+ifeq ($(TOP_ECO),1)
+TOP_FINAL_INPUT := 5_3_eco.odb
+TOP_FINAL_TIMING := $(TOP_BUILD)/reports/eco_func_summary.txt
+else
+TOP_FINAL_INPUT := 5_route.odb
+TOP_FINAL_TIMING := $(TOP_BUILD)/reports/route_func_summary.txt
+endif
+$(eval $(call top_stamp,final,$(TOP_BUILD)/$(TOP_FINAL_INPUT) $(TOP_SETTINGS) flow/top/final.tcl flow/top/gds.py flow/top/checks.tcl $(wildcard $(TOP_PARTITION_BUILD)/final.gds)))
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/stamps/final | $(TOP_FINAL_TIMING)
+	$(call top_run,final,TOP_FINAL_INPUT=$(TOP_FINAL_INPUT) $(TOP_OPENROAD) flow/top/final.tcl)
 	$(call top_run,final_image,TOP_IMAGE_DB=$(TOP_BUILD)/final.odb TOP_IMAGE=$(TOP_BUILD)/reports/final.png QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_splash flow/top/image.tcl)
 
 $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.v: $(TOP_BUILD)/final.gds

@@ -10,8 +10,8 @@ foreach library [cell_libraries SS] {
   read_liberty $library
 }
 read_liberty [partition_library SS]
-# The routed database after the ECO stage's repair and reroute
-read_db $build/5_3_eco.odb
+# The routed database, or the ECO stage's with TOP_ECO=1 (flow/top.mk)
+read_db $build/$::env(TOP_FINAL_INPUT)
 
 # Each threshold flavour has its own implant layer, so each needs fillers of its own flavour.
 set filler_cells {}
