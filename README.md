@@ -86,7 +86,7 @@ needs Debian's `rumur`. `.ci/run` installs the Debian packages it uses.
 | `make partition-check` | floorplan and scan rules on the placed partition, and the two bad cases that must fail |
 | `make top-place` | the top on the partition's views under `build/views` once all four exist (its own abstract before that), through global placement |
 | `make partition-stitch`, `partition-cts`, `partition-route`, `partition-final`, `partition-views` | scan chains, clock tree, routing, fill and GDS, and the hand-off views under `build/views` |
-X
+| `make -f flow/top.mk top-stitch`, `top-cts`, `top-route`, `top-final` | the same stages at the top; with `TOP_ECO=1` a repair stage on the routed database's extraction (slew, setup and hold in func, hold in shift and capture, `flow/top/eco_repair.tcl`) and a reroute of the nets that changed (`eco_route.tcl`) come between route and final. Its repair ran on t15; its reroute did not finish there (the detailed router took up every net again), so it is off by default |
 | `make -f flow/top.mk top-floorplan-check-bad` | the bad case of the floorplan's port-to-grid clearance check: a VSS strap over the west pins must be rejected |
 | `TOP_ROUTE_SETUP_FLOOR_PS=-1000 TOP_ROUTE_REPAIR=0 TOP_ROUTE_HOLD_REPAIR=0 TOP_ROUTE_ALLOW_CONGESTION=1 TOP_ROUTE_ITERATIONS=1 TOP_ROUTE_ALLOW_DRC=1` | first-pass switches of the top's global and detailed route, which carry a top that misses timing or routing on to GDS; run t15 used `TOP_THREADS=10` in every stage, `TOP_ROUTE_REPAIR_MODE=reroute TOP_ROUTE_SETUP_FLOOR_PS=-1000 TOP_ROUTE_HOLD_REPAIR=0` at global route and `TOP_ROUTE_ALLOW_DRC=1` with the full iteration count at detailed route |
 | `make partition-views PARTITION_BUILD=$PWD/build/partition_p13 PARTITION_VIEWS=$PWD/build/views_p13` | a trial build of the partition beside the main one (runs p9 to p13; p12 and p13 were copies of p11's folder with the stage stamps' paths rewritten, so that only the final stage ran) |
