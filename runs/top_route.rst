@@ -195,6 +195,28 @@ west edge) and the worst hold the scan and register-port inputs (``scan_in[359]`
 which the tree stage's test-mode hold repair leaves out. Hold repair on the routed database's
 extraction (the ECO stage of ``46004e3``) is the planned fix for the functional misses.
 
+ECO trial on t15 (``46004e3``, direct sessions in ``build/top_eco`` on a copy of ``5_route.odb``,
+6 threads, beside the partition's route p14). Repair on the routed database's extraction, unchanged
+cells locked:
+
+=========  ============================================  =====================================
+session    repair                                        after (the repair's own estimate)
+=========  ============================================  =====================================
+func       281 slew-violating nets, 427 buffers and 46   setup -39.2 ps at SS (TNS -222.8 ps,
+           resized; setup on 123 endpoints (RSZ-0062);   was -51.1 and -1,898.0); hold -154.4
+           1,562 hold buffers, RSZ-0064 left some        ps at FF (TNS -4,807.2 ps, was -160.2
+                                                         and -10,569.7); 73,139 cells
+shift      64 hold buffers on 42 endpoints               hold +10.0 ps (port inputs left out)
+capture    hold                                          hold +10.0 ps (port inputs left out)
+=========  ============================================  =====================================
+
+The reroute (``eco_route.tcl``) found 4,127 of 78,692 nets changed, destroyed their wires and
+reconnected their pins inside the incremental global route, but the detailed router then took up
+the whole design again: its first pass stood at 276,031 violations a tenth of the way through,
+after 3 minutes at 17 GB, and the session was then killed by the kernel for memory (20.5 GB)
+beside the partition's route. The stage is therefore off by default (``TOP_ECO=1``, ``4c327ce``);
+its reroute needs another way of keeping the unchanged nets' wires before it can be used.
+
 The final stage (fill of each Vt, netlist and GDS with p11's layout merged, 3 minutes) wrote
 ``build/top/final.gds``; the layout picture is ``runs/top_final.png``, the placement
 ``runs/top_place_t15.png``.
