@@ -207,7 +207,7 @@ func       281 slew-violating nets, 427 buffers and 46   setup -39.2 ps at SS (T
            1,562 hold buffers, RSZ-0064 left some        ps at FF (TNS -4,807.2 ps, was -160.2
                                                          and -10,569.7); 73,139 cells
 shift      64 hold buffers on 42 endpoints               hold +10.0 ps (port inputs left out)
-capture    hold                                          hold +10.0 ps (port inputs left out)
+capture    none needed (RSZ-0033)                        hold +10.0 ps (port inputs left out)
 =========  ============================================  =====================================
 
 The reroute (``eco_route.tcl``) found 4,127 of 78,692 nets changed, destroyed their wires and
