@@ -19,6 +19,9 @@ caa0d6f    19 min 41 s partition function 364, early top 644, top function 884, 
 5a36804    16 min 50 s partition function 396, early top 481, floorplan 869, top function 928,
                        early partition 1,005; at ``nice -n 10`` beside the top's detailed route
                        (t15) at 10 threads, on a new machine
+cf757b7    10 min 29 s partition function 202, early top 254, floorplan 433, early partition 557,
+                       top function 626; at ``nice -n 10`` beside the partition's route (p14) at 8
+                       threads and a sign-off timing audit of t15
 =========  ==========  ============================================================================
 
 The partition's function checks were the longest part at 8f04aa5: its bench compiled for 19

@@ -64,7 +64,7 @@ function checks and from CI on the RTL of `7183a24`.
 | partition release rate, a third of beats kept | 490 (locked goal) | 450 (open) | `partition:release_loaded` |
 | bench coverage | 90% lines and branches | passed on both levels | `signoff --only coverage` |
 | mutants | 85% of 30 and 70% of 20 | both levels pass, with survivors (below) | `signoff --only mutants` |
-| CI time | about 20 minutes | 16 min 50 s in a clean clone of `5a36804` beside the top's detailed route | `runs/ci.rst` |
+| CI time | about 20 minutes | 10 min 29 s in a clean clone of `cf757b7` beside the partition's route (16 min 50 s at `5a36804`) | `runs/ci.rst` |
 | scan chains | at most 300 flops (280 aimed) | partition 40 chains of 261 or 262; top 40 chains, longest 294 | p11, t15 |
 | scan shift simulation | every chain, no error | partition final netlist: 40 chains, 6,757 bits compared, no error; top: all 360 chains on the four phases, 71,705 bits compared, no error, on t15's final netlist with the partition's final netlist (494 s) | p11 and t15, `check-scan-partition`, `check-scan-top` |
 | four-state reset simulation | no unknown control output | RTL of both levels, the partition's final netlist (1,204 checks) and the top's final netlist with it (1,030 checks) pass; p8's and t13's final netlists had left 25 of 40 and 222 of 360 `scan_out` bits unknown | `scripts/sim_checks.mk`, p11 and t15 |
