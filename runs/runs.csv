@@ -43,3 +43,5 @@ t15,1ef130f,mirror_top,clock tree,-141.5,-5701.8,-230.4,not run,not run,10858,ba
 t15,1ef130f,mirror_top,global route,-183.2,-8452.3,-185.6,0,not run,11299,repair on the placement estimate then a full reroute; no hold repair; M2 43.8%
 t15,1ef130f,mirror_top,detailed route,-51.1,-1898.0,-160.2,0,0,11299,converged in 36 iterations (89 min); timing in func on the extraction read through a SPEF (99f10ba; 1ef130f's reading without wires gave +188.7 and -92.2); core latency 656 to 996 ps at SS
 t15,1ef130f,mirror_top,final,-51.1,-1898.0,-160.2,0,0,11299,fill of each Vt; GDS with p11's layout merged; timing of the routed database
+p14,f1c1ffd,mirror_partition,global route,46.8,0.0,13.9,0,not run,8135.3,clean synthesis with the small macros' own M5 straps (1ddd869); equal to p11 to the tree; the first two routes were killed for memory beside the top's runs
+p14,f1c1ffd,mirror_partition,detailed route,70.8,0.0,-5.7,0,1,8135.3,one short on M4 at u_stage2.u_macro (net4346) left after 64 iterations and two reroute rounds of the net; stage stopped; no final database

@@ -136,7 +136,7 @@ its suspected cause. In short:
   (`runs/partition_signoff.rst`, map `runs/partition_ir_vdd.png`). The M5 straps at 2.7 um (p9)
   took it from 2.14%. Those macros now have M5 straps of their own at 0.9 um (`1ddd869`: 9
   straps a net and 162 M4-to-M5 vias on VDD over the sampler macro instead of 3 and 54), tried to
-  the floorplan, the floorplan rules and the early sign-off only; run p14 is to measure the drop. Clock slew at TT (77.9 ps in p8), the `scan_out` bits unknown after reset (p8's final
+  the floorplan, the floorplan rules and the early sign-off. Run p14 (clean synthesis with them, equal to p11 up to the tree) ended its detailed route with one short on M4 at `u_stage2`'s macro (net4346), which two rounds of rerouting the net (`f1c1ffd`) did not clear, so it has no final database and the drop with the new straps is unmeasured; its first two routes were killed by the kernel for memory beside the top's runs. Clock slew at TT (77.9 ps in p8), the `scan_out` bits unknown after reset (p8's final
   netlist), hold on two scan inputs and the port-register skew (p11) are closed.
 - p11's final stage had swapped seven clock buffers to RVT, the root among them, while it added
   hold margin by threshold swaps; that cost 30 ps of hold on two scan inputs and put ten tap
