@@ -11,7 +11,7 @@ links and hosts the register port. `doc/specification.rst` explains the design a
 
 ![mirror_top routed, run t15](runs/top_final.png)
 
-The design is **not signed off**. Both levels were rebuilt from a clean checkout in this stop. The
+The design is **not signed off**. Both levels were built from a clean checkout (p11 and t15). The
 partition (run p11, final stage rerun as p13) has GDS and views per corner, and its whole `signoff
 run` ends in `SIGNOFF OPEN`: 26 checks pass, and the static IR drop at four small macros (0.94%
 against 0.8%) and the loaded release rate stay open (`runs/partition_signoff.rst`). The top (run
