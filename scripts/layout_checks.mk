@@ -40,10 +40,10 @@ LAYOUT_OPENROAD := openroad -no_init -exit
 LAYOUT_STA := sta -no_init -no_splash -threads $(LAYOUT_THREADS) -exit
 
 .PHONY: check-layout check-cells-partition check-cells-top check-clock-partition check-clock-top \
-        check-flat-timing check-ir-shift-partition check-ir-shift-top check-layout-bad
+        check-flat-timing check-ir-shift-partition check-ir-shift-top check-shift-hold check-layout-bad
 
 check-layout: check-cells-partition check-cells-top check-clock-partition check-clock-top \
-              check-flat-timing check-ir-shift-partition check-ir-shift-top
+              check-flat-timing check-ir-shift-partition check-ir-shift-top check-shift-hold
 
 # Runner
 # Every check runs afresh and leaves its log, so a stale report can never pass.
@@ -196,6 +196,20 @@ check-ir-shift-top: $(LAYOUT_OUT)/partition/shift_ir.txt $(TOP_SPEF_RULE)
 	  CHECK_SOURCES=$(LAYOUT_TOP_SOURCES) CHECK_PARTITION_IR=$(LAYOUT_OUT)/partition/shift_ir.txt \
 	  CHECK_REPORT=$(LAYOUT_OUT)/top/shift_ir.txt $(LAYOUT_OPENROAD) $(LAYOUT_SCRIPTS)/shift_ir.tcl)
 
+# Hold between scan phases
+# Shift and capture at SS and FF, one corner a session. All four run before the verdict.
+SHIFT_HOLD_RUNS := shift_SS shift_FF capture_SS capture_FF
+SHIFT_HOLD_ENV = $(LAYOUT_ENV) CHECK_DB=$(LAYOUT_TOP_DB) CHECK_SPEF=$(LAYOUT_TOP_SPEF) CHECK_BLOCK_VIEWS=$(LAYOUT_BLOCK_VIEWS)
+
+$(LAYOUT_OUT)/shift_hold/%.txt: FORCE $(TOP_SPEF_RULE)
+	$(call layout_report,check-shift-hold-$*,$(LAYOUT_OUT)/shift_hold/$*.log,$@,$(SHIFT_HOLD_ENV) \
+	  CHECK_MODE=$(word 1,$(subst _, ,$*)) CHECK_CORNER=$(word 2,$(subst _, ,$*)) CHECK_REPORT=$@ \
+	  $(LAYOUT_OPENROAD) $(LAYOUT_SCRIPTS)/shift_hold.tcl)
+
+check-shift-hold: $(foreach run,$(SHIFT_HOLD_RUNS),$(LAYOUT_OUT)/shift_hold/$(run).txt)
+	@cat $^
+	@if grep -q ': FAIL' $^; then echo "$@ failed, reports in $(LAYOUT_OUT)/shift_hold"; exit 1; else echo "$@ passed"; fi
+
 # Bad cases
 # Each check is shown to fail once: two databases edited in a scratch session and three
 # sets of limits tighter than the specification's.
@@ -218,5 +232,8 @@ check-layout-bad: $(PARTITION_SPEF_RULE) $(TOP_SPEF_RULE)
 	$(call layout_bad,ir_drop,$(BAD_OUT)/ir_drop.log,drops,CHECK_LIMITS=$(CASES)/layout_ir_drop.tcl \
 	  CHECK_THREADS=$(LAYOUT_THREADS) CHECK_LEVEL=partition CHECK_DB=$(LAYOUT_PARTITION_DB) CHECK_SPEF=$(LAYOUT_PARTITION_SPEF) \
 	  CHECK_REPORT=$(BAD_OUT)/ir_drop.txt $(LAYOUT_OPENROAD) $(LAYOUT_SCRIPTS)/shift_ir.tcl)
+	$(call layout_bad,shift_hold,$(BAD_OUT)/shift_hold.log,under 1000,$(SHIFT_HOLD_ENV) \
+	  CHECK_LIMITS=$(CASES)/layout_shift_hold.tcl CHECK_MODE=shift CHECK_CORNER=FF CHECK_REPORT=$(BAD_OUT)/shift_hold.txt \
+	  $(LAYOUT_OPENROAD) $(LAYOUT_SCRIPTS)/shift_hold.tcl)
 	$(call layout_bad,flat_slack,$(BAD_OUT)/flat_slack.log,setup slack,$(FLAT_ENV) \
 	  CHECK_LIMITS=$(CASES)/layout_flat_slack.tcl CHECK_CORNER=SS CHECK_REPORT=$(BAD_OUT)/flat_slack.txt $(LAYOUT_STA) $(LAYOUT_SCRIPTS)/flat_timing.tcl)

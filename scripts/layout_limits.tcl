@@ -42,3 +42,6 @@ set supply_volts 0.7
 set ir_limit_pct(partition) 1.0
 set ir_limit_pct(top) 2.0
 set ir_total_limit_pct 3.0
+
+# Hold between scan phases
+set shift_hold_limit_ps 0
