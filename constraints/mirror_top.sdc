@@ -126,6 +126,11 @@ if {$mode eq "func"} {
   # Its delays stay for the ports' load and transition.
   set_output_delay {*}$core_reference -max 50 [scan_ports out 0 359]
   set_output_delay {*}$core_reference -min 0 [scan_ports out 0 359]
+  # A partition's gate sits behind its timing model, which keeps the clock-to-scan_out
+  # arc whatever scan_en is, so the top cannot see that constant. Setup to the partitions'
+  # scan outputs is false here and their hold check stays. The shift simulation checks
+  # that every scan_out bit of the final netlists is 0 while scan_en is 0.
+  set_false_path -setup -to [scan_ports out 0 319]
 
   # Crossings between clk and reg_clk
   # The register port hands over through two-flop synchronizers, and its address and

@@ -2,6 +2,7 @@
 """Scan shift check: trace every chain of a scan netlist, then shift patterns through it in Verilator."""
 
 import argparse
+import hashlib
 import re
 import subprocess
 import sys
@@ -13,6 +14,7 @@ ROOT = Path(__file__).resolve().parent.parent
 SHIFT_PERIOD_NS = 5.0
 SAMPLE_NS = 4.4
 PEEK_PERIODS = 16
+GATE_PERIODS = 4
 CHAIN_LIMIT = 300
 CHAIN_TARGET = 280
 
@@ -341,7 +343,7 @@ def read_chains(path):
         for split in range(3, len(fields)):
             if re.fullmatch(r"\d+", fields[split]) and len(fields) - split - 1 == int(fields[split]):
                 chains.append({"index": int(fields[0]), "scan_in": fields[1], "scan_out": fields[2],
-                               "declared": int(fields[split]), "inversions": None,
+                               "group": fields[3:split], "declared": int(fields[split]), "inversions": None,
                                "flops": [name.replace("\\", "") for name in fields[split + 1:]], "line": number})
                 break
         else:
@@ -354,6 +356,93 @@ def read_chains(path):
         if chain["declared"] != len(chain["flops"]):
             raise CheckError(f"{path}:{chain['line']}: chain {chain['index']} declares {chain['declared']} flops and lists {len(chain['flops'])}")
     return chains
+
+
+# Definition files of scripts/chain_definitions.py
+# A record a line: keyword, name, then pairs of field and value. A chain record is followed by its
+# flops, scan_in side first, one a line up to 'end'. Flops inside a block are named BLOCK/FLOP.
+def read_definitions(path):
+    definitions = {"design": None, "sources": {}, "modes": {}, "clocks": {}, "partitions": {}, "chains": []}
+    current = None
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        text = line.split("#", 1)[0].strip()
+        if not text:
+            continue
+        fields = text.split()
+        if current is not None:
+            if fields == ["end"]:
+                definitions["chains"].append(current)
+                current = None
+            elif len(fields) == 1:
+                current["flops"].append(fields[0])
+            else:
+                raise CheckError(f"{path}:{number}: expected a flop name or 'end'")
+            continue
+        if len(fields) < 2 or len(fields) % 2:
+            raise CheckError(f"{path}:{number}: cannot read '{text[:60]}'")
+        keyword, name = fields[:2]
+        values = dict(zip(fields[2::2], fields[3::2]))
+        try:
+            if keyword == "design":
+                definitions["design"] = name
+            elif keyword == "source":
+                definitions["sources"][name] = values
+            elif keyword == "mode":
+                definitions["modes"][name] = {control: int(value) for control, value in values.items()}
+            elif keyword == "clock":
+                definitions["clocks"][name] = {"phase": int(values["phase"]), "period": float(values["period"]),
+                                               "rise": float(values["rise"])}
+            elif keyword == "partition":
+                definitions["partitions"][name] = values
+            elif keyword == "chain":
+                current = {"index": int(name), "scan_in": values["scan_in"], "scan_out": values["scan_out"],
+                           "clock": values["clock"], "phase": int(values["phase"]), "declared": int(values["length"]),
+                           "inversions": int(values["inversions"]), "flops": [], "line": number}
+                if "block" in values:
+                    current["block_ref"] = (values["block"], values["block_scan_in"])
+            else:
+                raise CheckError(f"{path}:{number}: unknown record '{keyword}'")
+        except (KeyError, ValueError) as error:
+            raise CheckError(f"{path}:{number}: {keyword} record without a readable {error}")
+    if current is not None:
+        raise CheckError(f"{path}: chain {current['index']} has no 'end'")
+    if definitions["design"] is None or not definitions["chains"]:
+        raise CheckError(f"{path} names no design or defines no chain")
+    for chain in definitions["chains"]:
+        if chain["declared"] != len(chain["flops"]):
+            raise CheckError(f"{path}:{chain['line']}: chain {chain['index']} declares {chain['declared']} flops and lists {len(chain['flops'])}")
+        clock = definitions["clocks"].get(chain["clock"])
+        if clock is None or clock["phase"] != chain["phase"]:
+            raise CheckError(f"{path}:{chain['line']}: chain {chain['index']} is on {chain['clock']} phase {chain['phase']}, "
+                             f"which no clock record gives")
+    return definitions
+
+
+def is_definitions(path):
+    for line in Path(path).read_text().splitlines():
+        text = line.split("#", 1)[0].strip()
+        if text:
+            return text.split()[0] == "design"
+    return False
+
+
+def load_chains(path):
+    # Chains of a stitch's list or of a definition file, and the definitions if it is one
+    if is_definitions(path):
+        definitions = read_definitions(path)
+        return definitions["chains"], definitions
+    return read_chains(path), None
+
+
+def file_digest(path):
+    return hashlib.sha256(Path(path).read_bytes()).hexdigest()
+
+
+def note_source(definitions, netlist):
+    # A file written from another netlist is only noted, because the trace and the simulation judge it anyway.
+    written = definitions["sources"].get("netlist", {}).get("sha256")
+    if written and written != file_digest(netlist):
+        print(f"scan_shift: note the {definitions['design']} definitions were written from another netlist than {netlist}")
 
 
 # Structural trace
@@ -480,7 +569,7 @@ def defined_chain(design, chain):
     return {"length": len(steps), "parity": parity, "steps": steps, "peek": peek}
 
 
-def check_level(design, chains, blocks, problems):
+def check_level(design, chains, blocks, problems, listed_in="the definitions"):
     # Trace each chain and hold it against its definition
     entries = []
     for chain in chains:
@@ -497,13 +586,23 @@ def check_level(design, chains, blocks, problems):
         if any("block" in step for step in steps):
             if len(steps) != 1:
                 problems.append(f"chain {chain['index']}: mixes a block chain with other flops")
+            elif "block" in chain and (steps[0]["block"], steps[0]["inner"]["scan_in"]) != \
+                    (chain["block"][0], chain["block"][1]["scan_in"]):
+                problems.append(f"chain {chain['index']}: passes {steps[0]['name']}, defined through "
+                                f"{chain['block'][0]}.{chain['block'][1]['scan_in']}")
+                entry.update(defined_chain(design, chain))
+                continue
+            elif "block" not in chain and chain["flops"]:
+                problems.append(f"chain {chain['index']}: passes {steps[0]['name']}, defined with flops of its own")
+                entry.update(defined_chain(design, chain))
+                continue
         elif flops != chain["flops"]:
             position = next((index for index, (net, listed) in enumerate(zip(flops, chain["flops"])) if net != listed),
                             min(len(flops), len(chain["flops"])))
             netlist_name = flops[position] if position < len(flops) else "the end of the chain"
             listed_name = chain["flops"][position] if position < len(chain["flops"]) else "the end of the chain"
             problems.append(f"chain {chain['index']}: position {position} is {netlist_name} in the netlist "
-                            f"and {listed_name} in the definitions ({len(flops)} flops against {len(chain['flops'])})")
+                            f"and {listed_name} in {listed_in} ({len(flops)} flops against {len(chain['flops'])})")
             entry.update(defined_chain(design, chain))
             continue
         # Without a count in the definitions only the polarity is known: one inversion a flop.
@@ -542,13 +641,119 @@ def clock_sources(design, net, memo, depth=0):
     return sources
 
 
-def phase_of(sources, phases):
-    hits = [phases[source] for source in sources if source in phases]
+def shift_clock(sources, clocks):
+    hits = [source for source in sources if source in clocks]
     return hits[0] if len(hits) == 1 else None
 
 
+def read_block(name, netlist, chains_path, library, problems, listed_in="the definitions"):
+    # A hardened block's chains, traced in its own netlist. Its module joins the library.
+    modules = read_modules(netlist)
+    if name not in modules:
+        raise CheckError(f"{netlist} has no module {name}")
+    block_problems = []
+    listed, definitions = load_chains(chains_path)
+    traced = check_level(Design(modules[name], library), listed, {}, block_problems, listed_in)
+    problems += [f"{name}: {problem}" for problem in block_problems]
+    library[name] = modules[name]
+    clock_pin = "clk"
+    if definitions:
+        block_clocks = {chain["clock"] for chain in definitions["chains"]}
+        if len(block_clocks) != 1:
+            raise CheckError(f"{chains_path}: {name} shifts on {sorted(block_clocks)}, not one clock port")
+        clock_pin = block_clocks.pop()
+    scan_flops = [instance for instance, (cell, _) in modules[name].instances.items() if is_scan_flop(cell)]
+    return {"by_in": {chain["scan_in"]: chain for chain in traced}, "flops": len(scan_flops), "netlist": netlist,
+            "clock_pin": clock_pin, "definitions": definitions, "chains_path": chains_path}
+
+
+def block_chains(design, blocks, chains, problems):
+    # Block chains that the level's own definitions leave out, at the ports that feed them
+    defined_ports = {chain["scan_in"] for chain in chains}
+    for instance, (cell, connections) in design.module.instances.items():
+        if cell not in blocks:
+            continue
+        for pin in blocks[cell]["by_in"]:
+            net = design.pin_net.get((instance, pin))
+            drivers = []
+            pending = [net]
+            seen = set()
+            while pending:
+                current = pending.pop()
+                if current is None or current in seen:
+                    continue
+                seen.add(current)
+                for driver, driver_pin in design.drivers[current]:
+                    if driver == "port":
+                        drivers.append(driver_pin)
+                    elif buffer_kind(design.cell(driver)) is not None:
+                        _, driver_connections = design.module.instances[driver]
+                        pending += [design.find(bit) for bit in driver_connections.get("A", [])]
+            if len(drivers) != 1:
+                problems.append(f"{instance}.{pin} is not fed from one scan_in port")
+                continue
+            port = drivers[0]
+            if port in defined_ports:
+                continue
+            inner = blocks[cell]["by_in"][pin]
+            scan_out = port.replace("scan_in", "scan_out")
+            chains.append({"index": f"{instance}:{inner['index']}", "scan_in": port, "scan_out": scan_out,
+                           "declared": None, "inversions": None, "flops": [], "line": 0,
+                           "block": (instance, inner)})
+            defined_ports.add(port)
+    return defined_ports
+
+
+def coverage_problems(design, entries, problems):
+    # Every scan flop on one chain, and no other flop
+    on_chain = set()
+    for chain in entries:
+        for step in chain["steps"]:
+            if "block" not in step:
+                if step["name"] in on_chain:
+                    problems.append(f"{step['name']} is on two chains")
+                on_chain.add(step["name"])
+    own_flops = [name for name, (cell, _) in design.module.instances.items() if is_scan_flop(cell)]
+    missed = [name for name in own_flops if name not in on_chain]
+    if missed:
+        problems.append(f"{len(missed)} scan flops are on no chain, {', '.join(missed[:3])}")
+    plain = [f"{name} ({cell})" for name, (cell, _) in design.module.instances.items()
+             if is_flop(cell) and not is_scan_flop(cell) and not cell.startswith("ICG")]
+    if plain:
+        problems.append(f"{len(plain)} flops or latches without scan, {', '.join(plain[:3])}")
+
+
+def chain_clocks(design, entries, clocks, blocks, problems):
+    # The shift clock port of each chain, traced from every flop's clock pin, and flops per port
+    memo = {}
+    flops_per_clock = defaultdict(int)
+    chain_clock = {}
+    for chain in entries:
+        seen_clocks = set()
+        for step in chain["steps"]:
+            if "block" not in step and step["name"] not in design.module.instances:
+                continue
+            if "block" in step:
+                pin = blocks[design.cell(step["block"])].get("clock_pin", "clk")
+                net = design.pin_net.get((step["block"], pin))
+                count = step["length"]
+            else:
+                net = design.pin_net.get((step["name"], "CLK"))
+                count = 1
+            clock = shift_clock(clock_sources(design, net, memo), clocks) if net else None
+            if clock is None:
+                problems.append(f"chain {chain['index']}: {step['name']} has no single shift clock")
+                break
+            seen_clocks.add(clock)
+            flops_per_clock[clock] += count
+        if len(seen_clocks) > 1:
+            problems.append(f"chain {chain['index']}: crosses clocks {sorted(seen_clocks)}")
+        chain_clock[chain["index"]] = min(seen_clocks) if seen_clocks else None
+    return chain_clock, flops_per_clock
+
+
 # Shift simulation
-def bench_text(top, design, chains, clock_offsets, peek_blocks):
+def bench_text(top, design, chains, clock_offsets, controls, peek_blocks, gate_check=False):
     module = design.module
     width = len(bit_names("scan_in", module.ranges))
     periods = max(chain["length"] for chain in chains) + 168
@@ -589,8 +794,8 @@ def bench_text(top, design, chains, clock_offsets, peek_blocks):
     add("")
     add("  // Test mode and shift")
     add("  initial begin")
-    add("    test_mode = 1'b1;")
-    add("    scan_en = 1'b1;")
+    for control in ("test_mode", "scan_en"):
+        add(f"    {control} = 1'b{controls[control]};")
     add("  end")
     add("")
 
@@ -714,6 +919,24 @@ def bench_text(top, design, chains, clock_offsets, peek_blocks):
     add(f"      offset = change_time[chain_port[chain]] - {SHIFT_PERIOD_NS} * $floor(change_time[chain_port[chain]] / {SHIFT_PERIOD_NS});")
     add("      $display(\"PHASE chain %0d edge %0.3f\", chain, offset);")
     add("    end")
+    if gate_check:
+        add("    // Gate check: with scan_en at 0 every scan_out must read 0, whatever the chains hold.")
+        add("    // The top's SDC leaves setup to the partitions' scan outputs out of functional timing on it.")
+        add("    scan_en = 1'b0;")
+        add(f"    for (int period = 0; period < {GATE_PERIODS}; period++) begin")
+        add(f"      #{SHIFT_PERIOD_NS};")
+        add("      for (int chain = 0; chain < CHAINS; chain++) begin")
+        add("        compared++;")
+        add("        if (scan_out[chain_port[chain]] !== 1'b0) begin")
+        add("          errors++;")
+        add("          if (reported[chain] < 3) begin")
+        add("            reported[chain]++;")
+        add("            $display(\"GATE MISMATCH chain %0d period %0d scan_out %b with scan_en 0\", chain, period,")
+        add("                     scan_out[chain_port[chain]]);")
+        add("          end")
+        add("        end")
+        add("      end")
+        add("    end")
     add("    $display(\"SHIFT DONE periods %0d compared %0d errors %0d\", PERIODS, compared, errors);")
     add("    $finish;")
     add("  end")
@@ -730,9 +953,10 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True, help="scan netlist of the level")
     parser.add_argument("--top", required=True)
-    parser.add_argument("--chains", required=True, help="chain definitions of the level")
+    parser.add_argument("--chains", help="chain list of the level, as the stitch writes it")
+    parser.add_argument("--definitions", help="chain definition file of the level, in place of --chains and --clock")
     parser.add_argument("--block", nargs=3, action="append", default=[], metavar=("MODULE", "NETLIST", "CHAINS"),
-                        help="hardened block with its own netlist and chain definitions")
+                        help="hardened block with its own netlist and chain list or definition file")
     parser.add_argument("--cells", required=True, help="cell models written from Liberty")
     parser.add_argument("--clock", action="append", default=[], metavar="PORT:PHASE",
                         help="shift clock and its phase, 0 to 3, a quarter period apart")
@@ -740,9 +964,15 @@ def main():
     parser.add_argument("--threads", type=int, default=3)
     parser.add_argument("--timeout", type=int, default=3600)
     parser.add_argument("--trace-only", action="store_true", help="skip the simulation")
+    parser.add_argument("--gate-check", action="store_true",
+                        help="after the shift, drop scan_en and require every scan_out to read 0")
     parser.add_argument("--peek-blocks", action="store_true",
                         help="also read every block flop in the load check, which makes the build slow")
     args = parser.parse_args()
+    if bool(args.chains) == bool(args.definitions):
+        parser.error("give either --chains or --definitions")
+    if args.definitions and args.clock:
+        parser.error("--definitions gives the clocks, so --clock goes without it")
 
     started = time.time()
     work = Path(args.out)
@@ -751,7 +981,8 @@ def main():
 
     try:
         # Inputs
-        for path in [args.netlist, args.chains, args.cells] + [path for block in args.block for path in block[1:]]:
+        level_chains = args.chains or args.definitions
+        for path in [args.netlist, level_chains, args.cells] + [path for block in args.block for path in block[1:]]:
             if not Path(path).is_file():
                 raise CheckError(f"{path} is missing")
         library = read_modules(args.cells, structural=False)
@@ -760,79 +991,52 @@ def main():
 
         # Blocks first, so that the level sees each block's chains as whole segments
         blocks = {}
-        for block_name, block_netlist, block_chains in args.block:
-            modules = read_modules(block_netlist)
-            if block_name not in modules:
-                raise CheckError(f"{block_netlist} has no module {block_name}")
-            block_design = Design(modules[block_name], library)
-            block_problems = []
-            traced = check_level(block_design, read_chains(block_chains), {}, block_problems)
-            problems += [f"{block_name}: {problem}" for problem in block_problems]
-            library[block_name] = modules[block_name]
-            scan_flops = [name for name, (cell, _) in modules[block_name].instances.items() if is_scan_flop(cell)]
-            blocks[block_name] = {"by_in": {chain["scan_in"]: chain for chain in traced},
-                                  "flops": len(scan_flops), "netlist": block_netlist}
-            print(f"scan_shift: {block_name} from {block_netlist}: {len(traced)} chains, {len(scan_flops)} scan flops")
+        for block_name, block_netlist, block_chains_path in args.block:
+            blocks[block_name] = read_block(block_name, block_netlist, block_chains_path, library, problems)
+            if blocks[block_name]["definitions"]:
+                note_source(blocks[block_name]["definitions"], block_netlist)
+            print(f"scan_shift: {block_name} from {block_netlist}: {len(blocks[block_name]['by_in'])} chains, "
+                  f"{blocks[block_name]['flops']} scan flops")
 
         modules = read_modules(args.netlist)
         if args.top not in modules:
             raise CheckError(f"{args.netlist} has no module {args.top}")
         design = Design(modules[args.top], library)
-        chains = read_chains(args.chains)
-        defined_ports = {chain["scan_in"] for chain in chains}
 
-        # Block chains that the level's own definitions leave out, at the ports that feed them
-        for instance, (cell, connections) in design.module.instances.items():
-            if cell not in blocks:
-                continue
-            for pin in blocks[cell]["by_in"]:
-                net = design.pin_net.get((instance, pin))
-                drivers = []
-                pending = [net]
-                seen = set()
-                while pending:
-                    current = pending.pop()
-                    if current is None or current in seen:
-                        continue
-                    seen.add(current)
-                    for driver, driver_pin in design.drivers[current]:
-                        if driver == "port":
-                            drivers.append(driver_pin)
-                        elif buffer_kind(design.cell(driver)) is not None:
-                            _, driver_connections = design.module.instances[driver]
-                            pending += [design.find(bit) for bit in driver_connections.get("A", [])]
-                if len(drivers) != 1:
-                    problems.append(f"{instance}.{pin} is not fed from one scan_in port")
-                    continue
-                port = drivers[0]
-                if port in defined_ports:
-                    continue
-                inner = blocks[cell]["by_in"][pin]
-                scan_out = port.replace("scan_in", "scan_out")
-                chains.append({"index": f"{instance}:{inner['index']}", "scan_in": port, "scan_out": scan_out,
-                               "declared": None, "inversions": None, "flops": [], "line": 0,
-                               "block": (instance, inner)})
-                defined_ports.add(port)
+        # Level chains
+        # A definition file names the block chain that each pass-through chain takes, with
+        # that chain's flops, so both are held against the block's own trace.
+        definitions = None
+        if args.definitions:
+            definitions = read_definitions(args.definitions)
+            if definitions["design"] != args.top:
+                raise CheckError(f"{args.definitions} defines {definitions['design']}, not {args.top}")
+            note_source(definitions, args.netlist)
+            chains = []
+            for chain in definitions["chains"]:
+                if "block_ref" in chain:
+                    instance, pin = chain["block_ref"]
+                    cell = design.module.instances.get(instance, (None, None))[0]
+                    if cell not in blocks or pin not in blocks[cell]["by_in"]:
+                        raise CheckError(f"chain {chain['index']}: {instance}.{pin} starts no chain of a given block")
+                    inner = blocks[cell]["by_in"][pin]
+                    inner_flops = [f"{instance}/{name}" for name in flop_names(inner)]
+                    if chain["flops"] != inner_flops:
+                        position = next((index for index, (defined, traced) in enumerate(zip(chain["flops"], inner_flops))
+                                         if defined != traced), min(len(chain["flops"]), len(inner_flops)))
+                        problems.append(f"chain {chain['index']}: position {position} differs from {instance}'s own chain at {pin}")
+                    if (chain["declared"], chain["inversions"]) != (inner["length"], inner["parity"]):
+                        problems.append(f"chain {chain['index']}: {chain['declared']} flops and {chain['inversions']} inversions defined, "
+                                        f"{inner['length']} and {inner['parity']} in {instance}'s own chain at {pin}")
+                    chain = dict(chain, block=(instance, inner), flops=[])
+                chains.append(chain)
+        else:
+            chains = read_chains(args.chains)
+        defined_ports = block_chains(design, blocks, chains, problems)
 
         chains.sort(key=lambda chain: int(re.search(r"\[(\d+)\]", chain["scan_in"]).group(1)))
         entries = check_level(design, chains, blocks, problems)
-
-        # Every scan flop on one chain, and no other flop
-        on_chain = set()
-        for chain in entries:
-            for step in chain["steps"]:
-                if "block" not in step:
-                    if step["name"] in on_chain:
-                        problems.append(f"{step['name']} is on two chains")
-                    on_chain.add(step["name"])
-        own_flops = [name for name, (cell, _) in design.module.instances.items() if is_scan_flop(cell)]
-        missed = [name for name in own_flops if name not in on_chain]
-        if missed:
-            problems.append(f"{len(missed)} scan flops are on no chain, {', '.join(missed[:3])}")
-        plain = [f"{name} ({cell})" for name, (cell, _) in design.module.instances.items()
-                 if is_flop(cell) and not is_scan_flop(cell) and not cell.startswith("ICG")]
-        if plain:
-            problems.append(f"{len(plain)} flops or latches without scan, {', '.join(plain[:3])}")
+        coverage_problems(design, entries, problems)
         for port in bit_names("scan_in", design.module.ranges):
             if port not in defined_ports:
                 problems.append(f"{port} starts no defined chain")
@@ -840,35 +1044,32 @@ def main():
         # Phases
         phases = {}
         clock_offsets = {}
+        controls = {"test_mode": 1, "scan_en": 1}
+        if definitions:
+            for port, clock in definitions["clocks"].items():
+                if clock["period"] != SHIFT_PERIOD_NS * 1000:
+                    raise CheckError(f"{port} has a period of {clock['period']:g} ps, and the bench shifts at {SHIFT_PERIOD_NS * 1000:g} ps")
+                phases[port] = clock["phase"]
+                clock_offsets[port] = clock["rise"] / 1000
+            if "shift" not in definitions["modes"]:
+                raise CheckError(f"{args.definitions} gives no shift mode")
+            controls = definitions["modes"]["shift"]
         for item in args.clock:
             port, _, phase = item.partition(":")
             phases[port] = int(phase)
             clock_offsets[port] = int(phase) * SHIFT_PERIOD_NS / 4
         if not phases:
             raise CheckError("no shift clock given")
-        memo = {}
+        chain_clock, flops_per_clock = chain_clocks(design, entries, phases, blocks, problems)
+        chain_phase = {index: phases.get(port) for index, port in chain_clock.items()}
         flops_per_phase = defaultdict(int)
-        chain_phase = {}
-        for chain in entries:
-            seen_phases = set()
-            for step in chain["steps"]:
-                if "block" not in step and step["name"] not in design.module.instances:
-                    continue
-                if "block" in step:
-                    net = design.pin_net.get((step["block"], "clk"))
-                    count = step["length"]
-                else:
-                    net = design.pin_net.get((step["name"], "CLK"))
-                    count = 1
-                phase = phase_of(clock_sources(design, net, memo), phases) if net else None
-                if phase is None:
-                    problems.append(f"chain {chain['index']}: {step['name']} has no single shift clock")
-                    break
-                seen_phases.add(phase)
-                flops_per_phase[phase] += count
-            if len(seen_phases) > 1:
-                problems.append(f"chain {chain['index']}: crosses phases {sorted(seen_phases)}")
-            chain_phase[chain["index"]] = min(seen_phases) if seen_phases else None
+        for port, count in flops_per_clock.items():
+            flops_per_phase[phases[port]] += count
+        if definitions:
+            for chain in chains:
+                traced_clock = chain_clock.get(chain["index"])
+                if "clock" in chain and traced_clock is not None and traced_clock != chain["clock"]:
+                    problems.append(f"chain {chain['index']} shifts on {traced_clock} but is defined on {chain['clock']}")
 
         # Report of the structure
         lengths = [chain["length"] for chain in entries]
@@ -900,7 +1101,8 @@ def main():
             return
 
         # Bench
-        text, periods = bench_text(args.top, design, entries, clock_offsets, args.peek_blocks)
+        text, periods = bench_text(args.top, design, entries, clock_offsets, controls, args.peek_blocks,
+                                      args.gate_check)
         bench = work / "scan_shift_tb.sv"
         bench.write_text(text)
         known = set(library) | set(modules)
@@ -950,7 +1152,7 @@ def main():
             raise CheckError(f"the simulation stopped early, see {work / 'run.log'}")
 
         for line in output.splitlines():
-            match = re.match(r"(SHIFT|LOAD) MISMATCH chain (\d+) (.*)", line)
+            match = re.match(r"(SHIFT|LOAD|GATE) MISMATCH chain (\d+) (.*)", line)
             if match:
                 chain = entries[int(match.group(2))]
                 detail = match.group(3)
@@ -964,7 +1166,8 @@ def main():
             measured = round(float(match.group(2)) / (SHIFT_PERIOD_NS / 4)) % 4
             if chain_phase.get(chain["index"]) is not None and measured != chain_phase[chain["index"]]:
                 problems.append(f"chain {chain['index']}: scan_out moves on phase {measured}, its flops are on phase {chain_phase[chain['index']]}")
-        print(f"scan_shift: {done.group(2)} scan_out bits compared, {done.group(3)} mismatches")
+        print(f"scan_shift: {done.group(2)} scan_out bits compared, {done.group(3)} mismatches"
+              + (f", the last {GATE_PERIODS} periods with scan_en at 0" if args.gate_check else ""))
         if len(problems) > structure_problems:
             raise CheckError("the shift simulation failed")
         if problems:

@@ -14,7 +14,7 @@ CASES := $(SIM_ROOT)/tests/cases
 
 .PHONY: check-reset-partition check-reset-top check-reset-netlist check-reset-final \
         check-reset-top-synth check-reset-top-netlist check-scan-partition check-scan-top \
-        check-sim-bad check-sim-cells
+        check-sim-bad check-sim-cells chain-definitions
 
 # Cell models
 # The kit's Verilog covers RVT only, and the netlists use LVT and SLVT as well, so every
@@ -73,20 +73,49 @@ SCAN_PARTITION_NETLIST ?= $(firstword $(wildcard $(PARTITION_NETLISTS)/final.v) 
 SCAN_TOP_NETLIST ?= $(firstword $(wildcard $(TOP_NETLISTS)/final.v) $(TOP_NETLISTS)/scan.v)
 SCAN_PHASES := --clock scan_clk0:0 --clock scan_clk1:1 --clock scan_clk2:2 --clock scan_clk3:3
 
-check-scan-partition: $(SIM_CELLS)
+# Chain definitions
+# One file a level, written from its final netlist, the stitch's chain list and its SDC. The
+# top's file is written after the partition's, because each chain through a partition takes
+# the flops and clock pin from the partition's file.
+CHAIN_DEFINITIONS ?= $(SIM_OUT)/chain_definitions
+CHAIN_GENERATOR := python3 $(SIM_ROOT)/scripts/chain_definitions.py
+PARTITION_DEFINITIONS := $(CHAIN_DEFINITIONS)/mirror_partition.chains
+TOP_DEFINITIONS := $(CHAIN_DEFINITIONS)/mirror_top.chains
+CHAIN_SCRIPTS := $(SIM_ROOT)/scripts/chain_definitions.py $(SIM_ROOT)/scripts/scan_shift.py
+
+chain-definitions: $(PARTITION_DEFINITIONS) $(TOP_DEFINITIONS)
+
+$(PARTITION_DEFINITIONS): $(SCAN_PARTITION_NETLIST) $(PARTITION_NETLISTS)/scan_chains.txt \
+    $(SIM_ROOT)/constraints/mirror_partition.sdc $(CHAIN_SCRIPTS) $(SIM_CELLS)
+	$(CHAIN_GENERATOR) --netlist $(SCAN_PARTITION_NETLIST) --top mirror_partition \
+	  --chains $(PARTITION_NETLISTS)/scan_chains.txt --sdc $(SIM_ROOT)/constraints/mirror_partition.sdc \
+	  --cells $(SIM_CELLS) --out $@
+
+$(TOP_DEFINITIONS): $(SCAN_TOP_NETLIST) $(TOP_NETLISTS)/scan_chains.txt $(SIM_ROOT)/constraints/mirror_top.sdc \
+    $(PARTITION_DEFINITIONS) $(CHAIN_SCRIPTS) $(SIM_CELLS)
+	$(CHAIN_GENERATOR) --netlist $(SCAN_TOP_NETLIST) --top mirror_top \
+	  --chains $(TOP_NETLISTS)/scan_chains.txt --sdc $(SIM_ROOT)/constraints/mirror_top.sdc \
+	  --block mirror_partition $(SCAN_PARTITION_NETLIST) $(PARTITION_DEFINITIONS) \
+	  --cells $(SIM_CELLS) --out $@
+
+# Scan shift from the definition files
+# Clocks, phases and the shift-mode values of test_mode and scan_en come from the files.
+# After the shift, scan_en drops to 0 and every scan_out must read 0, which the top's
+# functional SDC relies on for the partitions' scan outputs.
+check-scan-partition: $(PARTITION_DEFINITIONS)
 	$(SCAN_SHIFT) --netlist $(SCAN_PARTITION_NETLIST) --top mirror_partition \
-	  --chains $(PARTITION_NETLISTS)/scan_chains.txt --cells $(SIM_CELLS) --clock clk:0 \
+	  --definitions $(PARTITION_DEFINITIONS) --cells $(SIM_CELLS) --gate-check \
 	  --threads $(SIM_THREADS) --out $(SIM_OUT)/scan_partition
 
-check-scan-top: $(SIM_CELLS)
-	$(SCAN_SHIFT) --netlist $(SCAN_TOP_NETLIST) --top mirror_top \
-	  --chains $(TOP_NETLISTS)/scan_chains.txt \
-	  --block mirror_partition $(SCAN_PARTITION_NETLIST) $(PARTITION_NETLISTS)/scan_chains.txt \
-	  --cells $(SIM_CELLS) $(SCAN_PHASES) --threads $(SIM_THREADS) --out $(SIM_OUT)/scan_top
+check-scan-top: $(TOP_DEFINITIONS)
+	$(SCAN_SHIFT) --netlist $(SCAN_TOP_NETLIST) --top mirror_top --definitions $(TOP_DEFINITIONS) \
+	  --block mirror_partition $(SCAN_PARTITION_NETLIST) $(PARTITION_DEFINITIONS) \
+	  --cells $(SIM_CELLS) --gate-check --threads $(SIM_THREADS) --out $(SIM_OUT)/scan_top
 
 # Bad cases
 # Each must fail on the named signal or flop. The two small scan netlists that are
-# not bad must pass, so that a check which rejects everything is caught too.
+# not bad must pass, so that a check which rejects everything is caught too. The bad
+# definition files are edited from the good ones that the cases before them write.
 define expect_failure
 	@mkdir -p $(SIM_OUT)/cases
 	@log=$(SIM_OUT)/cases/$(1).log; \
@@ -103,6 +132,9 @@ define expect_pass
 endef
 
 SCAN_SMALL := $(SCAN_SHIFT) --top scan_small --cells $(SIM_CELLS) --clock clk:0 --threads $(SIM_THREADS)
+CHAINS_SMALL := $(CHAIN_GENERATOR) --top scan_small --sdc $(CASES)/chains_small.sdc --cells $(SIM_CELLS)
+SMALL_DEFINITIONS := $(SIM_OUT)/cases/scan_small.chains
+SMALL_TOP_DEFINITIONS := $(SIM_OUT)/cases/scan_small_top.chains
 
 check-sim-bad: $(SIM_CELLS)
 	$(call expect_failure,reset_release_count_unreset,RESET X lnk_req,\
@@ -123,3 +155,50 @@ check-sim-bad: $(SIM_CELLS)
 	$(call expect_failure,scan_small_broken,shift chain 2,\
 	  $(SCAN_SMALL) --netlist $(CASES)/scan_small_broken.v --chains $(CASES)/scan_small_chains.txt \
 	  --out $(SIM_OUT)/cases/scan_small_broken)
+	$(call expect_failure,scan_small_ungated,gate chain,\
+	  $(SCAN_SMALL) --netlist $(CASES)/scan_small.v --chains $(CASES)/scan_small_chains.txt --gate-check \
+	  --out $(SIM_OUT)/cases/scan_small_ungated)
+	$(call expect_pass,chains_small,\
+	  $(CHAINS_SMALL) --netlist $(CASES)/scan_small.v --chains $(CASES)/scan_small_chains.txt \
+	  --out $(SMALL_DEFINITIONS))
+	$(call expect_pass,chains_small_top,\
+	  $(CHAIN_GENERATOR) --netlist $(CASES)/scan_small_top.v --top scan_small_top \
+	  --chains $(CASES)/scan_small_top_chains.txt --sdc $(CASES)/chains_small_top.sdc \
+	  --block scan_small $(CASES)/scan_small.v $(SMALL_DEFINITIONS) --cells $(SIM_CELLS) \
+	  --out $(SMALL_TOP_DEFINITIONS))
+	$(call expect_pass,scan_small_definitions,\
+	  $(SCAN_SHIFT) --netlist $(CASES)/scan_small.v --top scan_small --definitions $(SMALL_DEFINITIONS) \
+	  --cells $(SIM_CELLS) --threads $(SIM_THREADS) --out $(SIM_OUT)/cases/scan_small_definitions)
+	$(call expect_pass,scan_small_top_definitions,\
+	  $(SCAN_SHIFT) --netlist $(CASES)/scan_small_top.v --top scan_small_top \
+	  --definitions $(SMALL_TOP_DEFINITIONS) --block scan_small $(CASES)/scan_small.v $(SMALL_DEFINITIONS) \
+	  --cells $(SIM_CELLS) --threads $(SIM_THREADS) --out $(SIM_OUT)/cases/scan_small_top_definitions)
+	$(call expect_failure,chains_small_order,position 1 is f1_b in the netlist and f1_c in the chain list,\
+	  $(CHAINS_SMALL) --netlist $(CASES)/scan_small.v --chains $(CASES)/chains_small_order.txt \
+	  --out $(SIM_OUT)/cases/chains_small_order.chains)
+	$(call expect_failure,chains_small_broken,chain 2: broken after f2_a,\
+	  $(CHAINS_SMALL) --netlist $(CASES)/scan_small_broken.v --chains $(CASES)/scan_small_chains.txt \
+	  --out $(SIM_OUT)/cases/chains_small_broken.chains)
+	$(call expect_failure,chains_small_limit,chain 1 has 4 flops,\
+	  $(CHAINS_SMALL) --netlist $(CASES)/scan_small.v --chains $(CASES)/scan_small_chains.txt --limit 3 \
+	  --out $(SIM_OUT)/cases/chains_small_limit.chains)
+	$(call expect_failure,scan_small_broken_definitions,shift chain 2,\
+	  $(SCAN_SHIFT) --netlist $(CASES)/scan_small_broken.v --top scan_small --definitions $(SMALL_DEFINITIONS) \
+	  --cells $(SIM_CELLS) --threads $(SIM_THREADS) --out $(SIM_OUT)/cases/scan_small_broken_definitions)
+	@sed -e '/^  f1_b$$/{h;d}' -e '/^  f1_c$$/G' $(SMALL_DEFINITIONS) > $(SIM_OUT)/cases/scan_small_order.chains
+	$(call expect_failure,scan_small_definitions_order,load chain 1,\
+	  $(SCAN_SHIFT) --netlist $(CASES)/scan_small.v --top scan_small \
+	  --definitions $(SIM_OUT)/cases/scan_small_order.chains \
+	  --cells $(SIM_CELLS) --threads $(SIM_THREADS) --out $(SIM_OUT)/cases/scan_small_definitions_order)
+	@sed -e 's/^\(chain 7 .*\) clock scan_clk2 phase 2 /\1 clock scan_clk1 phase 1 /' $(SMALL_TOP_DEFINITIONS) \
+	  > $(SIM_OUT)/cases/scan_small_top_phase.chains
+	$(call expect_failure,scan_small_top_phase,chain 7 shifts on scan_clk2 but is defined on scan_clk1,\
+	  $(SCAN_SHIFT) --netlist $(CASES)/scan_small_top.v --top scan_small_top \
+	  --definitions $(SIM_OUT)/cases/scan_small_top_phase.chains --block scan_small $(CASES)/scan_small.v $(SMALL_DEFINITIONS) \
+	  --cells $(SIM_CELLS) --threads $(SIM_THREADS) --out $(SIM_OUT)/cases/scan_small_top_phase)
+	@sed -e '/^  u_block0\/f1_b$$/{h;d}' -e '/^  u_block0\/f1_c$$/G' $(SMALL_TOP_DEFINITIONS) \
+	  > $(SIM_OUT)/cases/scan_small_top_block.chains
+	$(call expect_failure,scan_small_top_block,chain 1: position 1 differs from u_block0,\
+	  $(SCAN_SHIFT) --netlist $(CASES)/scan_small_top.v --top scan_small_top \
+	  --definitions $(SIM_OUT)/cases/scan_small_top_block.chains --block scan_small $(CASES)/scan_small.v $(SMALL_DEFINITIONS) \
+	  --cells $(SIM_CELLS) --threads $(SIM_THREADS) --out $(SIM_OUT)/cases/scan_small_top_block)
