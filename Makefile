@@ -15,6 +15,7 @@ THREADS ?= 8
 -include tb/top.mk
 -include murphi/model.mk
 -include scripts/top_ir.mk
+-include flow/handoff.mk
 
 .PHONY: help ci ci-function ci-function-partition ci-function-top ci-flow ci-early ci-early-partition ci-early-top ci-floorplan \
   signoff signoff-partition signoff-top signoff-checks
@@ -22,7 +23,8 @@ THREADS ?= 8
 help:
 	@echo "make ci          checks run by CI (function, flow to global placement, early sign-off, floorplan rules)"
 	@echo "make model       Murphi models of the link and the cell pipeline (outside CI)"
-	@echo "make signoff     every level from a clean checkout to GDS, then signoff and the own scripts"
+	@echo "make signoff     every level from a clean checkout to GDS, then signoff, the own scripts and the hand-off views"
+	@echo "make handoff     hand-off views of both levels from their final databases (handoff-check reads them back)"
 
 # CI runs the function checks of both levels, the partition flow to global placement, the early
 # sign-off of both levels and the floorplan rules; make -j runs the independent parts side by side.
@@ -75,7 +77,7 @@ ci-floorplan: partition-check
 SIGNOFF_OUT := build/signoff
 SIGNOFF_FULL_JOBS ?= 6
 
-signoff: signoff-partition signoff-top signoff-checks
+signoff: signoff-partition signoff-top signoff-checks handoff-check
 
 signoff-partition: partition-final partition-views
 	signoff run signoff/mirror_partition.toml --out $(SIGNOFF_OUT)/mirror_partition -j $(SIGNOFF_FULL_JOBS)
@@ -87,4 +89,6 @@ signoff-checks: partition-final top-final
 	$(MAKE) -f scripts/sim_checks.mk check-reset-partition check-reset-top check-reset-final check-reset-top-netlist \
 	  check-scan-partition check-scan-top check-sim-bad
 	$(MAKE) -f scripts/layout_checks.mk check-layout check-layout-bad
+	$(MAKE) check-top-ir check-top-ir-bad
+	$(MAKE) handoff-check-bad
 

@@ -320,7 +320,7 @@ file                                contents
 ``_ff``
 ``<level>_func.sdc``, ``_shift``,   constraints for each mode
 ``_capture``
-``<level>_chains.json``             scan chain definitions of the netlist
+``<level>.chains``                  scan chain definitions of the netlist
 ==================================  ========================================================
 
 Each Liberty model is written in a session of its own, because with several corners loaded every
