@@ -269,3 +269,39 @@ proc repair_design_static_too {} {
     set_case_analysis $value $port
   }
 }
+
+# pdngen runs the vertical M9 mesh straps and their pin shapes 9 nm past the die's
+# north and south edges (t16: 275 straps and both supply pins), so the GDS was larger
+# than the abstract. Every supply shape is cut back to the die.
+proc clip_supply_to_die {} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set clipped 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} continue
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia]} continue
+        if {[$box xMin] >= [$die xMin] && [$box yMin] >= [$die yMin] && [$box xMax] <= [$die xMax] && [$box yMax] <= [$die yMax]} continue
+        odb::dbSBox_create $swire [$box getTechLayer] [expr {max([$box xMin], [$die xMin])}] \
+          [expr {max([$box yMin], [$die yMin])}] [expr {min([$box xMax], [$die xMax])}] \
+          [expr {min([$box yMax], [$die yMax])}] [$box getWireShapeType] [$box getDirection]
+        odb::dbSBox_destroy $box
+        incr clipped
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+          if {[$box xMin] >= [$die xMin] && [$box yMin] >= [$die yMin] && [$box xMax] <= [$die xMax] && [$box yMax] <= [$die yMax]} continue
+          odb::dbBox_create $bpin [$box getTechLayer] [expr {max([$box xMin], [$die xMin])}] \
+            [expr {max([$box yMin], [$die yMin])}] [expr {min([$box xMax], [$die xMax])}] \
+            [expr {min([$box yMax], [$die yMax])}]
+          odb::dbBox_destroy $box
+          incr clipped
+        }
+      }
+    }
+  }
+  return $clipped
+}

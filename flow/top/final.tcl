@@ -22,6 +22,8 @@ filler_placement $filler_cells
 global_connect
 check_placement -verbose
 check_supply_pins
+# Databases floorplanned before the clip (t16) still carry the straps' 9 nm overhang.
+puts "Supply shapes cut back to the die: [clip_supply_to_die]"
 
 write_db $build/final.odb
 write_def $build/final.def

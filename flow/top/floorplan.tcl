@@ -532,6 +532,7 @@ pdngen
 foreach obstruction $pin_keepouts {
   odb::dbObstruction_destroy $obstruction
 }
+puts "Supply shapes cut back to the die: [clip_supply_to_die]"
 
 # Bumps
 # Each net has a bump every 50 um, VSS offset by half a pitch in both directions.
