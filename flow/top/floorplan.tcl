@@ -437,11 +437,15 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-# Reserved M6 bands over the partitions
-# The partitions leave their bands open for the chip's buses, so the top blocks them
-# too. They are the gaps in each partition's M6 obstruction.
+# Reserved M6 bands
+# The partitions leave their bands open for the chip's buses, which cross each row from
+# edge to edge, so the top blocks them across the whole die width, channels and margins
+# too. t16 blocked them over the partitions only, and its own M6 straps ran through the
+# channels at the bands' heights. They are the gaps in each partition's M6 obstruction.
 set m6 [$tech findLayer M6]
 set band_count 0
+set band_spans {}
+set die_width_dbu [[$block getDieArea] xMax]
 foreach entry $partitions {
   set inst [lindex $entry 1]
   set spans {}
@@ -463,11 +467,14 @@ foreach entry $partitions {
       set y0 [expr {[$box yMax] - $top}]
       set y1 [expr {[$box yMax] - $bottom}]
     }
-    odb::dbObstruction_create $block $m6 [$box xMin] $y0 [$box xMax] $y1
-    incr band_count
+    if {[list $y0 $y1] ni $band_spans} {
+      lappend band_spans [list $y0 $y1]
+      odb::dbObstruction_create $block $m6 0 $y0 $die_width_dbu $y1
+      incr band_count
+    }
   }
 }
-puts "Reserved M6 bands blocked: $band_count"
+puts "Reserved M6 bands blocked across the die: $band_count"
 
 # Power grid
 add_global_connection -net VDD -pin_pattern {^VDD$} -power

@@ -27,4 +27,5 @@ if {$placed} {
 set die [[ord::get_db_block] getDieArea]
 set unit [[ord::get_db_block] getDbUnitsPerMicron]
 set area [list 0 0 [expr {[$die xMax] / double($unit)}] [expr {[$die yMax] / double($unit)}]]
-save_image -area $area -width 1200 $::env(TOP_IMAGE)
+set width [expr {[info exists ::env(TOP_IMAGE_WIDTH)] ? $::env(TOP_IMAGE_WIDTH) : 1200}]
+save_image -area $area -width $width $::env(TOP_IMAGE)
