@@ -132,21 +132,23 @@ $(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/stamps/route
 # Repair on the routed database's extraction: slew, setup and hold in functional mode,
 # then hold in shift and capture, each mode a session, then the changed nets routed again
 TOP_ECO_SIGNATURE = $(TOP_BUILD)/eco_signature.txt
-$(eval $(call top_stamp,eco,$(TOP_BUILD)/5_route.odb $(TOP_SDC) $(TOP_SETTINGS) flow/top/eco_repair.tcl flow/top/eco_route.tcl flow/top/eco_common.tcl flow/top/summary.tcl flow/top/checks.tcl))
+$(eval $(call top_stamp,eco,$(TOP_BUILD)/5_route.odb $(TOP_SDC) $(TOP_SETTINGS) flow/top/eco_repair.tcl flow/top/eco_route.py flow/top/eco_common.tcl flow/top/summary.tcl flow/top/checks.tcl))
 $(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/stamps/eco | $(TOP_BUILD)/reports/route_func_summary.txt
 	rm -f $(TOP_ECO_SIGNATURE)
 	$(call top_run,eco_func,SIGNOFF_MODE=func TOP_INPUT=5_route.odb TOP_OUTPUT=5_2_eco_func.odb TOP_ECO_SIGNATURE=$(TOP_ECO_SIGNATURE) $(TOP_OPENROAD) flow/top/eco_repair.tcl)
 	$(call top_run,eco_shift,SIGNOFF_MODE=shift TOP_INPUT=5_2_eco_func.odb TOP_OUTPUT=5_2_eco_shift.odb TOP_ECO_SIGNATURE=$(TOP_ECO_SIGNATURE) $(TOP_OPENROAD) flow/top/eco_repair.tcl)
 	$(call top_run,eco_capture,SIGNOFF_MODE=capture TOP_INPUT=5_2_eco_shift.odb TOP_OUTPUT=5_2_eco_capture.odb TOP_ECO_SIGNATURE=$(TOP_ECO_SIGNATURE) $(TOP_OPENROAD) flow/top/eco_repair.tcl)
-	$(call top_run,eco_route,TOP_INPUT=5_2_eco_capture.odb TOP_OUTPUT=5_3_eco.odb TOP_ECO_SIGNATURE=$(TOP_ECO_SIGNATURE) $(TOP_OPENROAD) flow/top/eco_route.tcl)
+	$(call top_run,eco_route,TOP_INPUT=5_2_eco_capture.odb TOP_OUTPUT=5_3_eco.odb TOP_ECO_SIGNATURE=$(TOP_ECO_SIGNATURE) openroad -python -exit -no_splash flow/top/eco_route.py)
 	@cat $(TOP_BUILD)/reports/eco_route_summary.txt
 $(eval $(call top_modes,eco,5_3_eco.odb))
 
 # Fill, netlist and GDS with the partition's layout merged in
-# TOP_ECO=1 puts the ECO stage between route and final. Its incremental route is not yet
-# proven: on t15 the detailed router took up every net again (276,031 violations a
-# tenth of the way through its first pass), so by default final reads the route.
-TOP_ECO ?= 0
+# The ECO stage comes between route and final unless TOP_ECO=0. Its reroute holds every
+# wire that it keeps as a special wire (flow/top/eco_route.py). On t16e it routed 8,506
+# nets and left 7 markers against kept wires; a second run on the markers' nets
+# (TOP_ECO_REPORT) cleared them. The in-session rounds that now follow a first route
+# with markers have not run yet.
+TOP_ECO ?= 1
 ifeq ($(TOP_ECO),1)
 TOP_FINAL_INPUT := 5_3_eco.odb
 TOP_FINAL_TIMING := $(TOP_BUILD)/reports/eco_func_summary.txt

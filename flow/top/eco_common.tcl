@@ -87,3 +87,50 @@ proc unlock_cells {cells} {
     $inst setPlacementStatus PLACED
   }
 }
+
+proc changed_net_names {path} {
+  set before [read_net_signature $path]
+  set names {}
+  foreach net [signal_nets [ord::get_db_block]] {
+    set name [$net getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [net_signature $net]} {
+      lappend names $name
+    }
+  }
+  return $names
+}
+
+# Instances that the repair added, resized or moved, from the pins that the signature lists.
+# A pin reads "instance/pin master {x y} orient"; names keep their backslashes, so the
+# line is cut as a string, not as a list.
+proc changed_instance_names {path} {
+  set before [dict create]
+  dict for {name pins} [read_net_signature $path] {
+    foreach pin $pins {
+      if {[string match "port *" $pin]} continue
+      set space [string first " " $pin]
+      set terminal [string range $pin 0 [expr {$space - 1}]]
+      set instance [string range $terminal 0 [expr {[string last / $terminal] - 1}]]
+      dict set before $instance [string range $pin [expr {$space + 1}] end]
+    }
+  }
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    # Taps and other cells without a signal pin are in no net's signature.
+    set signal 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        set signal 1
+        break
+      }
+    }
+    if {!$signal} continue
+    set name [$inst getName]
+    set now "[[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
+    if {![dict exists $before $name] || [dict get $before $name] ne $now} {
+      lappend names $name
+    }
+  }
+  return $names
+}

@@ -1,0 +1,291 @@
+# mirror_top: the changed nets of the routed database routed again, every other wire kept
+#
+# Run as openroad -python after eco_repair.tcl. A fresh session's detailed_route takes
+# every net with a guide, and the routed database keeps the guides of its first route, so
+# on t15 it routed the whole top again. Here each kept net becomes a special net for the
+# router, its shapes copied into special wires and its own wire detached. The router then
+# routes only the changed nets, and the kept nets get their wires back unchanged.
+
+import os
+import re
+import time
+
+import odb
+import openroad
+from openroad import Design, Tech
+
+tech = Tech()
+design = Design(tech)
+
+
+# evalTclString reports a Tcl error but does not raise it, so every command is caught here.
+def tcl(command):
+    design.evalTclString(f"set ::eco_status [catch {{{command}}} ::eco_result]")
+    result = design.evalTclString("set ::eco_result")
+    if design.evalTclString("set ::eco_status") != "0":
+        raise SystemExit(f"eco_route: {command.split()[0]} failed: {result}")
+    return result
+
+
+build = os.environ["TOP_BUILD"]
+reports = f"{build}/reports"
+
+tcl("source $::env(TOP_SETTINGS)")
+tcl("set_thread_count $thread_count")
+tcl("foreach library [cell_libraries SS] { read_liberty $library }")
+tcl("read_liberty [partition_library SS]")
+tcl(f"read_db {build}/{os.environ['TOP_INPUT']}")
+tcl("source $platform_dir/setRC.tcl")
+tcl("set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer")
+tcl("foreach {layer adjustment} $layer_adjustments { set_global_routing_layer_adjustment $layer $adjustment }")
+block = openroad.get_db().getChip().getBlock()
+
+
+def signal_nets():
+    return [net for net in block.getNets()
+            if net.getSigType() not in ("POWER", "GROUND") and not net.isSpecial()]
+
+
+def wire_signature(net):
+    wire = net.getWire()
+    return None if wire is None else (wire.getLength(), wire.length(), wire.count())
+
+
+# Changed nets
+# By default the nets whose pins differ from the signature, and the kept nets over the
+# cells that changed. TOP_ECO_REPORT names a router report instead, whose nets alone
+# are routed again, for a database that an earlier ECO route left with markers.
+tcl("source [file dirname $::env(TOP_SETTINGS)]/eco_common.tcl")
+
+
+def report_nets(report):
+    with open(report) as handle:
+        text = handle.read()
+    return sorted({name for name in re.findall(r"net:(\S+)", text)})
+
+
+if os.environ.get("TOP_ECO_REPORT"):
+    changed = [block.findNet(name) for name in report_nets(os.environ["TOP_ECO_REPORT"])]
+    changed = [net for net in changed if net is not None and net.getSigType() not in ("POWER", "GROUND")]
+    print(f"ECO: {len(changed)} nets named in {os.environ['TOP_ECO_REPORT']}")
+    if not changed:
+        raise SystemExit("the report names no signal net")
+else:
+    before_count = int(tcl("dict size [read_net_signature $::env(TOP_ECO_SIGNATURE)]"))
+    names = tcl("join [changed_net_names $::env(TOP_ECO_SIGNATURE)] \\n").split("\n")
+    changed = [block.findNet(name) for name in names if name]
+    print(f"ECO: {len(changed)} of {before_count} nets changed")
+    if not changed:
+        raise SystemExit("no net changed; the ECO stage has nothing to route")
+
+    # Nets over the changed cells
+    # A kept wire on M1 or M2 over a new, resized or moved cell can block or short its pins,
+    # and the router cannot move a kept wire. Such nets are routed again too.
+    names = tcl("join [changed_instance_names $::env(TOP_ECO_SIGNATURE)] \\n").split("\n")
+    bin_size = 5000
+    bloat = 200
+    cell_bins = {}
+    for name in names:
+        if not name:
+            continue
+        box = block.findInst(name).getBBox()
+        area = (box.xMin() - bloat, box.yMin() - bloat, box.xMax() + bloat, box.yMax() + bloat)
+        for column in range(area[0] // bin_size, area[2] // bin_size + 1):
+            for row in range(area[1] // bin_size, area[3] // bin_size + 1):
+                cell_bins.setdefault((column, row), []).append(area)
+    low_layers = {"M1", "M2"}
+
+
+    def over_changed_cell(shape):
+        if shape.isVia():
+            via = shape.getTechVia() if shape.getTechVia() is not None else shape.getVia()
+            if via.getBottomLayer().getName() not in low_layers:
+                return False
+        elif shape.getTechLayer().getName() not in low_layers:
+            return False
+        x1, y1, x2, y2 = shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()
+        for column in range(x1 // bin_size, x2 // bin_size + 1):
+            for row in range(y1 // bin_size, y2 // bin_size + 1):
+                for ax1, ay1, ax2, ay2 in cell_bins.get((column, row), ()):
+                    if x1 < ax2 and ax1 < x2 and y1 < ay2 and ay1 < y2:
+                        return True
+        return False
+
+
+    changed_set = {net.getName() for net in changed}
+    released = []
+    for net in signal_nets():
+        if net.getName() in changed_set or net.getWire() is None:
+            continue
+        shapes = odb.dbWirePathItr()
+        shapes.begin(net.getWire())
+        path = odb.dbWirePath()
+        path_shape = odb.dbWirePathShape()
+        hit = False
+        while not hit and shapes.getNextPath(path):
+            while shapes.getNextShape(path_shape):
+                if over_changed_cell(path_shape.shape):
+                    hit = True
+                    break
+        if hit:
+            released.append(net)
+    changed += released
+    print(f"ECO: {len([n for n in names if n])} cells added, resized or moved; "
+          f"{len(released)} kept nets over them routed again")
+
+# Global route
+# In a fresh session the incremental global route keeps the guides that the database
+# holds and routes none of the nets made by eco_repair.tcl, so the whole design is
+# routed globally here and only the changed nets keep their new guides below.
+changed_names = {net.getName() for net in changed}
+for net in changed:
+    if net.getWire() is not None:
+        odb.dbWire_destroy(net.getWire())
+tcl(f"global_route -congestion_iterations $global_route_iterations "
+    f"-congestion_report_file {reports}/eco_global_route_congestion.rpt")
+unguided = [net.getName() for net in changed
+            if not net.getGuides() and net.getITermCount() + net.getBTermCount() > 1]
+if unguided:
+    raise SystemExit(f"{len(unguided)} changed nets have no guide, first {unguided[:5]}")
+
+# Pin access
+# swapMaster leaves a resized cell without a pin-access index among indexed ones, and the
+# router's writer crashes on that mix after routing, so every index and stored access
+# point is cleared and the router finds them all again.
+instances = list(block.getInsts())
+top_index = max(inst.getPinAccessIdx() for inst in instances)
+masters = {}
+for inst in instances:
+    masters[inst.getMaster().getName()] = inst.getMaster()
+    inst.setPinAccessIdx(-1)
+for master in masters.values():
+    for mterm in master.getMTerms():
+        for mpin in mterm.getMPins():
+            for index in range(top_index + 1):
+                mpin.clearPinAccess(index)
+for access_point in list(block.getAccessPoints()):
+    odb.dbAccessPoint_destroy(access_point)
+
+# Kept nets held as special wires
+started = time.time()
+kept = []
+path = odb.dbWirePath()
+path_shape = odb.dbWirePathShape()
+for net in signal_nets():
+    if net.getName() in changed_names:
+        continue
+    net.clearGuides()
+    wire = net.getWire()
+    if wire is None:
+        continue
+    swire = odb.dbSWire_create(net, "ROUTED")
+    shapes = odb.dbWirePathItr()
+    shapes.begin(wire)
+    while shapes.getNextPath(path):
+        while shapes.getNextShape(path_shape):
+            shape = path_shape.shape
+            if shape.isVia():
+                x, y = shape.getViaXY()
+                via = shape.getTechVia() if shape.getTechVia() is not None else shape.getVia()
+                odb.dbSBox_create(swire, via, x, y, "NONE")
+            else:
+                odb.dbSBox_create(swire, shape.getTechLayer(), shape.xMin(), shape.yMin(),
+                                  shape.xMax(), shape.yMax(), "NONE")
+    kept.append((net, wire, wire_signature(net)))
+    net.setSpecial()
+    wire.detach()
+print(f"ECO: {len(kept)} routed nets held as special wires in {time.time() - started:.0f} s")
+
+# Detailed route
+drc_report = f"{reports}/eco_route_drc.rpt"
+if os.path.exists(drc_report):
+    os.remove(drc_report)
+tcl(f"detailed_route -output_drc {drc_report} -droute_end_iter $detailed_route_iterations -verbose 1")
+
+
+def violation_nets(report):
+    if not os.path.exists(report):
+        return 0, set()
+    with open(report) as handle:
+        text = handle.read()
+    count = len(re.findall(r"^\s*violation type", text, re.MULTILINE))
+    sources = re.findall(r"^\s*srcs:(.*)$", text, re.MULTILINE)
+    if len(sources) != count:
+        raise SystemExit(f"{report} has a violation without its sources")
+    return count, {name for line in sources for name in re.findall(r"net:(\S+)", line)}
+
+
+# Violations left against kept wires
+# On t16e the router left 7 markers beside kept wires that it could not move. The nets
+# that they name, kept ones too, lose their wires and are routed again in this session,
+# up to two rounds while at most 50 markers are left; the global router still holds its
+# routes from above, so its incremental mode serves here.
+kept_by_name = {net.getName(): (net, wire, signature) for net, wire, signature in kept}
+count, names = violation_nets(drc_report)
+repair_round = 0
+rerouted_kept = []
+while count and count <= 50 and repair_round < 2:
+    repair_round += 1
+    nets = []
+    for name in sorted(names):
+        net = block.findNet(name)
+        if net is None or net.getSigType() in ("POWER", "GROUND"):
+            continue
+        if name in kept_by_name:
+            held, wire, signature = kept_by_name.pop(name)
+            held.destroySWires()
+            held.clearSpecial()
+            odb.dbWire_destroy(wire)
+            rerouted_kept.append(name)
+        elif net.getWire() is not None:
+            odb.dbWire_destroy(net.getWire())
+        nets.append(net)
+    if not nets:
+        break
+    print(f"ECO: repair round {repair_round}, {count} violations, {len(nets)} nets routed again")
+    tcl("global_route -start_incremental")
+    for net in nets:
+        for iterm in net.getITerms():
+            iterm.disconnect()
+            iterm.connect(net)
+    tcl("global_route -end_incremental")
+    for held, wire, signature in kept_by_name.values():
+        held.clearGuides()
+    os.replace(drc_report, f"{reports}/eco_route_drc_{repair_round}.rpt")
+    tcl(f"detailed_route -output_drc {drc_report} -droute_end_iter $detailed_route_iterations -verbose 1")
+    count, names = violation_nets(drc_report)
+    changed += [net for net in nets if net.getName() not in changed_names]
+    changed_names |= {net.getName() for net in nets}
+kept = list(kept_by_name.values())
+
+# Kept wires restored
+moved = []
+for net, wire, signature in kept:
+    net.destroySWires()
+    net.clearSpecial()
+    if net.getWire() is not None:
+        moved.append(net.getName())
+        odb.dbWire_destroy(net.getWire())
+    wire.attach(net)
+    if wire_signature(net) != signature:
+        moved.append(net.getName())
+if moved:
+    raise SystemExit(f"{len(moved)} kept nets lost their wires, first {moved[:5]}")
+
+drc_count = count
+open_nets = [net.getName() for net in changed
+             if net.getWire() is None and net.getITermCount() + net.getBTermCount() > 1]
+
+tcl("global_connect")
+tcl(f"write_db {build}/{os.environ['TOP_OUTPUT']}")
+with open(f"{reports}/eco_route_summary.txt", "w") as handle:
+    handle.write(f"changed_nets {len(changed)}\n")
+    handle.write(f"kept_nets {len(kept)}\n")
+    handle.write(f"kept_nets_routed_again {len(rerouted_kept)}\n")
+    handle.write(f"repair_rounds {repair_round}\n")
+    handle.write(f"drc_count {drc_count}\n")
+    handle.write(f"changed_nets_without_wire {len(open_nets)}\n")
+if open_nets:
+    raise SystemExit(f"{len(open_nets)} changed nets have no wire, first {open_nets[:5]}")
+if drc_count and os.environ.get("TOP_ROUTE_ALLOW_DRC") != "1":
+    raise SystemExit(f"{drc_count} violations after the ECO's detailed route, listed in {drc_report}")
