@@ -43,16 +43,19 @@ say [format "%-10s %-10s %9s %9s  %-20s %s" launch capture slack_ps missed bound
 set pairs 0
 foreach launch $clocks {
   foreach capture $clocks {
+    # A new search frees the path ends of the last one, so the worst path is read first.
     set worst [lindex [find_timing_paths -path_delay min -from [get_clocks $launch] -to [get_clocks $capture]] 0]
     if {$worst eq ""} continue
     incr pairs
+    set start [get_full_name [get_property $worst startpoint]]
+    set end [get_full_name [get_property $worst endpoint]]
+    set start_side [side [get_property $worst startpoint]]
+    set end_side [side [get_property $worst endpoint]]
+    set slack [get_property $worst slack]
     set missed [llength [find_timing_paths -path_delay min -from [get_clocks $launch] -to [get_clocks $capture] \
       -group_path_count 100000 -endpoint_path_count 1 -slack_max $shift_hold_limit_ps]]
-    set start [get_property $worst startpoint]
-    set end [get_property $worst endpoint]
-    set slack [get_property $worst slack]
     set line [format "%-10s %-10s %9s %9d  %-20s %s to %s" $launch $capture [ps $slack] $missed \
-      "[side $start] to [side $end]" [get_full_name $start] [get_full_name $end]]
+      "$start_side to $end_side" $start $end]
     if {$slack < $shift_hold_limit_ps} {
       fail "$line, under [ps $shift_hold_limit_ps] ps"
     } else {

@@ -66,7 +66,7 @@ def report_nets(report):
 
 if os.environ.get("TOP_ECO_REPORT"):
     changed = [block.findNet(name) for name in report_nets(os.environ["TOP_ECO_REPORT"])]
-    changed = [net for net in changed if net is not None and net.getSigType() not in ("POWER", "GROUND")]
+    changed = [net for net in changed if net is not None and net.getSigType() not in ("POWER", "GROUND", "CLOCK")]
     print(f"ECO: {len(changed)} nets named in {os.environ['TOP_ECO_REPORT']}")
     if not changed:
         raise SystemExit("the report names no signal net")
@@ -114,8 +114,10 @@ else:
 
     changed_set = {net.getName() for net in changed}
     released = []
+    # Clock nets stay as they are: on t16e the tree's wires over new cells were routed
+    # again, and the core skew rose from 87.3 to 103.6 ps at SS.
     for net in signal_nets():
-        if net.getName() in changed_set or net.getWire() is None:
+        if net.getName() in changed_set or net.getWire() is None or net.getSigType() == "CLOCK":
             continue
         shapes = odb.dbWirePathItr()
         shapes.begin(net.getWire())
