@@ -182,8 +182,10 @@ these findings. Each row gives the fix and the run or test that covers it.
      - ``runs/top_clock_tree.rst`` (trial on t15's placement); t16
    * - T2
      - The routed-database ECO routes every net again.
-     - Open: first what the tree of T1 removes.
-     - ``flow/top/eco_route.tcl`` trial on t15 (``runs/top_route.rst``)
+     - A routed database keeps its first guides, and a fresh session's router routes every guided
+       net. ``eco_route.py`` holds every kept net as special wires and routes only the changed
+       nets, those over changed cells and, in a second pass, the nets of any marker left.
+     - p17 test (30 nets, every kept wire unchanged); t16e and t16f (``runs/top_eco.rst``)
    * - T3
      - Functional hold misses come from the scan inputs' 50 ps budget.
      - The interface states that the chip holds ``scan_in`` at 0 while ``test_mode`` is 0, and the SDC
@@ -213,3 +215,26 @@ these findings. Each row gives the fix and the run or test that covers it.
      - A stale crossing entry names t13's chain end.
      - Removed.
      - the next whole run's crossings
+   * - T9
+     - The top's own M6 straps run through the channels at the reserved bands' heights, so a chip
+       bus cannot cross a whole row in M6 (140 segments in t16).
+     - The bands are blocked across the whole die width before the grid is built.
+     - floorplan trial ``build/top_fp17`` (no top M6 supply shape in a band, no M6 port in one);
+       the next top build
+   * - T10
+     - The M9 mesh straps and supply pins overhang the die by 9 nm at the north and south edges, so
+       the GDS is taller than the LEF.
+     - Supply shapes are cut back to the die after pdngen and at the final stage.
+     - ``handoff-check`` (failed on t16), t16e's final stage (550 shapes cut)
+   * - T11
+     - The partitions' ``scan_out`` bits miss the 50 ps functional output budget (t16: -50.2 ps),
+       though each is gated to 0 by ``scan_en`` inside its partition, which the timing model cannot
+       show.
+     - Functional setup to ``scan_out[319:0]`` is false, hold stays.
+     - the shift simulation's gate check on both levels and its bad case ``scan_small_ungated``
+   * - T12
+     - After the ECO the worst functional paths run from the write port's select registers to the
+       shared-buffer output registers, whose clocks arrive about 110 ps earlier at SS, and hold
+       misses between shared-buffer registers whose clocks spread by about 90 ps at FF.
+     - Open: the top tree's skew at the write port.
+     - t16e and t16f, ``timing.tcl``

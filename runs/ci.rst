@@ -29,6 +29,9 @@ cf757b7    10 min 29 s partition function 202, early top 254, floorplan 433, ear
 e8fc754    10 min 43 s partition function 183, early top 221, floorplan 395, early partition 504,
                        top function 641; at ``nice -n 10`` beside the top's detailed route (t16) at 10
                        threads
+a7b47a5    15 min 17 s partition function 300, early top 387, floorplan 752, top function 910,
+                       early partition 914; at ``nice -n 10`` beside the top's ECO route (t16f) at 8
+                       threads and the hand-off views of t16e at 2
 =========  ==========  ============================================================================
 
 The partition's function checks were the longest part at 8f04aa5: its bench compiled for 19

@@ -1,0 +1,146 @@
+Hand-off note
+=============
+
+The mirror is handed over as two levels. ``mirror_partition`` is one egress pipe's mirror and
+sampler, and ``mirror_top`` holds eight placed and routed copies of it with the merge logic, the two
+shared-buffer write ports and the register port. ``make handoff`` writes the views of both levels
+from their final databases (``doc/integration.rst``, Hand-off views), and ``make handoff-check``
+reads each one back. The partition is signed off at run p17. The top is not. Its best routed
+database is t16e, the repair stage on t16's routed database, and the figures below come from it
+unless a row names another run.
+
+Static IR drop
+--------------
+
+Each level is analysed on its own, at TT, from the sources that it will have in the chip. The
+partition is fed at its M6 straps, which the top's M7 straps meet, and the top from the bumps at a
+50 um pitch on M9. The budget is 3% of 0.7 V on each net for both levels together, at 1.25 times the
+power of the workload, and the specification splits it 1.0% to the partition and 2.0% to the top.
+
+=========  =======  ===========================================  =======  =======  ==============================
+level      mode     power analysed                               VDD      VSS      run
+=========  =======  ===========================================  =======  =======  ==============================
+partition  func     71.40 mW, the workload's, scaled by 1.25      0.69%    0.82%    p17, whole sign-off run
+partition  shift    30.53 mW, 1.25 times an alternating shift    0.393%   0.460%   p17, ``check-ir-shift-partition``
+top        func     767.6 mW, 1.25 times the workload's          2.420%   2.522%   t15, ``check-top-ir``
+top        func     the same, mesh reaching the south edge       1.075%   1.571%   copy of t15 with ``828daa2``
+top        shift    289.1 mW, 1.25 times an alternating shift    0.816%   0.848%   t15, ``check-top-ir-shift``
+both       func     t15's grid                                   3.11%    3.34%    over the 3% budget
+both       func     mesh reaching the south edge                 1.77%    2.39%    within it
+both       shift                                                 1.21%    1.31%    within it
+=========  =======  ===========================================  =======  =======  ==============================
+
+The mesh fix is built into t16 and later, but ``check-top-ir`` has not run on them yet, because its
+functional run reads the power of a top sign-off run and none has been made since t15. So the top's
+figures and maps are still t15's, and the combined functional figure with the fix comes from a
+scratch copy of t15, not from a build.
+
+The partition's functional figures come from its whole sign-off run, which analyses the workload's
+own power (71.40 mW), so they are scaled by 1.25 here. Its shift figures come from
+``check-ir-shift-partition`` at 1.25 times an alternating shift (24.42 mW, so 30.53 mW analysed).
+The top's come from ``check-top-ir``, which spreads each partition's current along its supply
+straps, because sign-off's own analysis puts a partition's whole current on one node.
+
+.. figure:: ../runs/ir_partition_func_vss.png
+
+   Partition, functional mode, VSS (p17, whole sign-off run). Red is the worst drop, 4.59 mV.
+
+.. figure:: ../runs/ir_partition_shift_vss.png
+
+   Partition, shift, VSS (p17, ``check-ir-shift-partition``). Red is 3.22 mV.
+
+The top's maps of t15 (``runs/top_ir.rst``) drew each partition as one node, before
+``check-top-ir`` spread its current, and are not repeated here. Maps of the top with the current
+spread wait for its next run.
+
+Hold between scan phases
+------------------------
+
+The four scan clocks have one period and rise 1.25 ns apart. Data crosses between phases where a
+partition's link slice in the spine (on the partition's phase) feeds the merge logic (phase 0), and
+where the top's own chains meet the ports. ``check-shift-hold`` reports the worst hold of every
+ordered pair of scan clocks in shift and capture at SS and FF, from t16e's extraction.
+
+The worst hold of each ordered pair of scan clocks that share a path, in ps (t16e, the same in
+shift and capture, because the two modes differ only in ``scan_en``):
+
+======  =======  ==========  ==========  ======================  ======================================
+launch  capture  SS          FF          boundary at FF          worst endpoint at FF
+======  =======  ==========  ==========  ======================  ======================================
+0       0        -1.6        -10.5 (2)   merge to merge          ``sbuf1_data[506]`` scan input
+0       1        +3,924.7    +3,833.0    slice to slice          ``u_link_slice7.credit_1``
+0       2        +2,589.1    +2,544.4    merge to merge          ``partition_cfg_wdata[159]``
+0       3        +1,423.1    +1,320.5    slice to merge          ``partition_cfg_wdata[160]``
+1       0        +1,234.4    +1,225.4    merge to merge          ``u_merge_scheduler.link_queue[7]``
+1       1        +19.7       +4.9        merge to merge          ``cell_data[745]``
+2       0        +2,457.0    +2,464.3    merge to merge          ``config_rdata_returned[158]``
+2       2        +24.6       +3.5        slice to merge          ``cell_data[1494]``
+3       0        +3,727.9    +3,718.8    merge to merge          ``u_merge_scheduler.link_queue[3]``
+3       3        +28.6       -14.0 (7)   merge to merge          ``cell_data[2771]``
+======  =======  ==========  ==========  ======================  ======================================
+
+A number in parentheses is the count of endpoints under 0. Pairs of different phases have more than
+1.2 ns to spare, because their edges lie a quarter period or more apart. The misses are within one
+phase, inside the top's own registers on phases 0 and 3, and come from the skew of the top's tree
+there, as in functional mode. The partitions' own test-mode hold is signed off in their run (p17).
+
+Hold buffers for the test modes
+-------------------------------
+
+The flows repair hold in shift and capture after the functional repair, with the test modes' port
+inputs left out (their tester budgets count from each clock's mean arrival).
+
+=================  ================================  ======  =======
+level              stage                             shift   capture
+=================  ================================  ======  =======
+partition (p17)    clock tree, capture repair        0       4
+top (t16)          clock tree                        922     673
+top (t16e)         repair on the routed database     254     17
+=================  ================================  ======  =======
+
+The functional repairs added 4,442 and 4,570 hold buffers in the partition (tree and global route)
+and 10,158, 4,069 and 423 in the top (tree, global route and the routed database).
+
+Scan chains
+-----------
+
+Each level's chain-definition file (``<level>.chains``) lists every chain's ports, clock, phase,
+length and flops in shift order, with ``test_mode`` and ``scan_en`` for each mode. The shift
+simulation reads these files and passes through every chain on all four phases, on the final
+netlists of p17 and of t16 with p17 (73,081 scan-out bits compared, none wrong, including four
+periods with ``scan_en`` at 0 in which every ``scan_out`` must read 0).
+
+=====  ===========  ======  ======  ==========  ===========================  ================
+phase  clock        chains  flops   partitions  top's own chains             lengths
+=====  ===========  ======  ======  ==========  ===========================  ================
+0      scan_clk0    101     26,687  0, 6        21 (one on ``reg_clk``)      94 to 285
+1      scan_clk1    87      22,664  1, 7        7                            251 to 262
+2      scan_clk2    86      22,664  2, 4        6                            261 to 294
+3      scan_clk3    86      22,664  3, 5        6                            261 to 294
+=====  ===========  ======  ======  ==========  ===========================  ================
+
+Every partition chain holds 261 or 262 flops. 32 of the top's 40 chains hold more than the 280
+aimed for, and none more than the limit of 300.
+
+Status
+------
+
+``mirror_partition`` is signed off: its whole ``signoff run`` on p17 (a clean build of ``8decbf7``,
+run at ``e4cba0d``) ends in ``SIGNOFF PASS`` with 28 checks, and its views from ``make handoff``
+read back clean in ``handoff-check``.
+
+``mirror_top`` is not signed off, so these views are not a release. Open, and why:
+
+* No whole sign-off run has judged the top since t15, because the ECO stage that t16e and its
+  successors need was finished only now. The sign-off rows in ``signoff/pending`` still carry t15's
+  figures where no later run has measured them.
+* Timing on the ECO database's extraction still misses in functional mode at the write port and in
+  the test modes within phases 0 and 3, from the top tree's skew there (figures in ``README.md``).
+* The static IR drop of the top: sign-off puts each partition's current on one node ('tool:' rows),
+  and the own check has not yet run on a build with the mesh fix.
+* The reserved M6 bands are open across the whole die only from the next top build on. t16 and its
+  ECO databases still have top M6 straps at the bands' heights in the channels.
+
+Figures name their run above. The repository's state for each run is in ``runs/runs.csv``, and the
+views and checks of this note were made with the repository at ``a7b47a5`` or later on the same
+databases.

@@ -1,0 +1,97 @@
+Top repair on the routed database (run t16e)
+============================================
+
+t16 was routed clean, but the flow read -81.5 ps of functional setup on its extraction, at the
+shared-buffer output registers (``sbuf1_data[255]``), and -25.0 ps of hold. The ECO stage repairs on
+the routed database's extraction and routes only what it changed. On t15 it could not finish: its
+reroute took up every net again (276,031 violations a tenth of the way into the first pass) and was
+killed for memory. t16e is the ECO stage on a copy of t16's ``5_route.odb``, with p17's views and
+8 threads (``TOP_THREADS=8``), repository at ``2d7582b`` plus the scripts of this record.
+
+Repair
+------
+
+``eco_repair.tcl`` runs one session a mode. Each reads the extraction of the routed wires, so the
+nets that an earlier session changed carry estimates until the reroute. Functional mode repairs
+slew, capacitance and setup, then hold, and the test modes repair hold with port inputs left out.
+
+========  ==========================  =============================  ======  ============
+session   setup ps, before and after  hold ps, before and after      time    peak memory
+========  ==========================  =============================  ======  ============
+func      -81.5 to -36.4              -25.0 to -12.3                 163 s   3.4 GB
+shift     +279.2                      -10.2 to +4.7                  108 s   3.4 GB
+capture   +279.2                      +3.5 to +10.0                  119 s   3.4 GB
+========  ==========================  =============================  ======  ============
+
+The functional session fixed 260 slew-violating nets with 395 buffers and 39 resized cells. Setup
+repair then resized 187 cells, 171 of them by threshold flavour only, which took the shared-buffer
+outputs from -74.5 ps (at the repair's own first reading) to under the margin::
+
+       0* |  0 |   0 | 0 | 0 | 0 | +0.0% | -74.530 | -1051.8 | -2392.1 | 234 | sbuf1_data\[252\]$_DFF_P_/D
+    final |  0 | 187 | 0 | 0 | 0 | +0.0% | -36.400 |     0.0 |  -145.1 |  12 | scan_out[152]
+
+The 12 endpoints left are all ``scan_out`` bits of the partitions, against the 50 ps functional
+output budget. In functional mode those ports are a constant 0 behind each partition's scan_out gate,
+which the partition's timing model cannot show. The top's SDC now leaves their setup out in
+functional mode and keeps their hold, and the shift simulation checks that every ``scan_out`` reads 0
+once ``scan_en`` falls (``6252eab``). Hold repair added 423 buffers in functional mode, 254 in
+shift and 17 in capture. Functional hold stopped at -12.3 ps on ``sbuf0_data[302]``'s scan input (RSZ-0064).
+
+Reroute
+-------
+
+The cause of t15's full reroute is in the database: a routed database keeps the guides of its first
+global route, and a fresh session's detailed router routes every net that has a guide. In-session
+the router remembers what it routed, which is why the route stage's own repair rounds work.
+``eco_route.py`` (``openroad -python``) therefore hides every net that it keeps from the router:
+
+* It finds the changed nets by their pins (the signature that the first repair session wrote),
+  and the cells that the repair added, resized or moved. A kept net with an M1 or M2 shape over
+  such a cell, within 0.2 um, is routed again as well, because the router cannot move a kept wire
+  that blocks a new pin.
+* A full global route gives the changed nets their guides. The incremental global route of a fresh
+  session had kept the old guides and given the repair's new nets none (1,089 of 2,542).
+* Every kept net becomes a special net for the router: its shapes are copied into special wires, its
+  own wire is detached and its guides cleared. The pin-access indices and access points of every
+  cell are cleared, because ``swapMaster`` leaves a resized cell without an index among indexed
+  ones, and the router's writer crashed on that mix after routing on a test of p17.
+* After the route each kept net gets its own wire back, and the stage fails if any kept wire
+  differs in length or shape count from before.
+
+On p17's routed database, with 15 buffers swapped to a larger size (30 nets), the router took 57 s
+and 3.9 GB, ended with no violation, and every one of the 60,028 kept wires came back unchanged. A
+first attempt that left the kept nets as ordinary nets without guides grew to 18 GB at a fifth of
+the first pass on the same test and was stopped.
+
+On t16e, 1,304 cells were added, resized or moved, 2,542 nets changed and 5,964 kept nets lay over
+the changed cells, so 8,506 nets were routed again and 75,255 held. The first pass took 17 minutes
+and 18.9 GB at 8 threads and left 11,276 violations (t16's full route: 23,018).
+
+The first pass's 64 iterations ended with 7 markers, all beside kept wires that the router could not
+move: six end-of-line keep-outs on M2 between two pairs of nets, and one M4 short between a partition
+clock mux's tap net and a balance net. A second run with ``TOP_ECO_REPORT`` on that report routed the
+6 signal nets again, with every other net held, in 168 s (8.2 GB), and ended with no violation.
+
+Timing of t16e
+--------------
+
+``timing.tcl`` on the extraction of the routed ECO database, before fill:
+
+=========  ===========  ==========  =========  ==============================================
+mode       setup SS ps  hold FF ps  cells      note
+=========  ===========  ==========  =========  ==============================================
+func, t16  -81.5        -25.0       75,419     core skew 87.3 ps at SS, 62.2 ps at FF
+func       -58.5        -25.0       76,508     core skew 103.6 ps at SS, 93.4 ps at FF
+shift      +267.2       -14.0       .          t16: +279.2 and -27.6 ps
+capture    +267.2       -14.0       .          .
+=========  ===========  ==========  =========  ==============================================
+
+Setup lost 22 ps against the repair's own estimate, and the clock tree's skew rose by 16 ps at SS
+and 31 ps at FF. The reroute had taken up 250 clock nets that lay over changed cells, so the tree's
+wires changed. Clock nets are now never taken up unless their own pins changed (``a7b47a5``), and t16f
+is the same reroute with that rule.
+
+The worst setup path runs from ``u_write_port.write_port[1].select[7]``, clocked at 725.3 ps, through
+an INVx1 and two BUFx2 that each take 105 to 163 ps under their fanout, to ``sbuf1_data[66]``,
+clocked at 614.4 ps. The worst hold path is a scan input between two shared-buffer registers whose
+clocks arrive at 389.4 and 477.6 ps at FF. Both come from the tree's skew at the write port.
