@@ -231,7 +231,7 @@ while count and count <= 50 and repair_round < 2:
     nets = []
     for name in sorted(names):
         net = block.findNet(name)
-        if net is None or net.getSigType() in ("POWER", "GROUND"):
+        if net is None or net.getSigType() in ("POWER", "GROUND", "CLOCK"):
             continue
         if name in kept_by_name:
             held, wire, signature = kept_by_name.pop(name)
