@@ -63,3 +63,6 @@ t16,8ffae5c,mirror_top,clock tree,-3.3,-3.3,-8.9,not run,not run,11486,trunk and
 t16,c45923e,mirror_top,global route,-137.6,-3674.2,-14.5,0,not run,11783,4069 hold buffers; worst path register_core_reset_n across the spine; no overflow
 t16,c45923e,mirror_top,detailed route,-81.5,-2697.3,-25.0,0,0,11783,converged in 101 min at 10 threads beside p17's route (23018 then 4570 then 258 violations); func on the extraction; shift and capture +279.2 and -27.6 ps
 t16,c45923e,mirror_top,final,-81.5,-2697.3,-25.0,0,0,11783,fill of each Vt; GDS merged with p15's layout by make then with p17's by final.tcl alone (TOP_PARTITION_GDS)
+t16e,2d7582b,mirror_top,eco repair,-36.4,-145.1,-12.3,not run,not run,11843,on t16's routed extraction with p17's views; func 395 slew buffers 187 resized (171 by Vt) 423 hold buffers; shift 254 and capture 17 hold buffers; left scan_out[152] (50 ps budget)
+t16e,1f6b576,mirror_top,eco route,-58.5,-1073.9,-25.0,0,0,11863,8506 nets routed and 75255 kept as special wires; 7 markers after 64 iterations cleared by a second pass on their 6 nets; 250 clock nets routed again so core skew 103.6 ps at SS; shift and capture +267.2 and -14.0 ps
+t16e,cc9d016,mirror_top,final,-58.5,-1073.9,-25.0,0,0,11863,fill of each Vt; GDS merged with p17; 550 supply shapes cut back to the die; handoff-check passes on it

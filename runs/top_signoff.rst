@@ -328,3 +328,14 @@ t16: routing, LVS and grid
 t15's 2 LVS shorts and 430 routing shorts, all where ports touched the core grid, are gone, and
 both rows have left ``signoff/pending``. DRC was not run: it is most of a whole run at the top, and
 t15's five rules at the die's edges wait for the next whole run.
+
+Whole run on t16, stopped
+-------------------------
+
+``signoff run signoff/mirror_top.toml -D build=build/top_t16 -D partition_build=build/partition_p17
+-D partition_views=build/views_p17 -j 10`` (repository at ``1adadb9``) was killed by the kernel's
+out-of-memory handler 20 minutes in, after its checks up to placement and mutants had passed. The
+run's own process held 16.6 GB at that moment, its tools about 9 GB, and a keep-wires trial of the
+ECO route beside it had grown to 18 GB (``runs/top_eco.rst``). A whole top run takes up to about 44
+GB at its peaks (t15), so it must run alone. It was not started again in that round, because the
+ECO stage had to finish first.
