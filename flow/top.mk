@@ -138,16 +138,19 @@ $(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/stamps/eco | $(TOP_BUILD)/reports/route_f
 	$(call top_run,eco_func,SIGNOFF_MODE=func TOP_INPUT=5_route.odb TOP_OUTPUT=5_2_eco_func.odb TOP_ECO_SIGNATURE=$(TOP_ECO_SIGNATURE) $(TOP_OPENROAD) flow/top/eco_repair.tcl)
 	$(call top_run,eco_shift,SIGNOFF_MODE=shift TOP_INPUT=5_2_eco_func.odb TOP_OUTPUT=5_2_eco_shift.odb TOP_ECO_SIGNATURE=$(TOP_ECO_SIGNATURE) $(TOP_OPENROAD) flow/top/eco_repair.tcl)
 	$(call top_run,eco_capture,SIGNOFF_MODE=capture TOP_INPUT=5_2_eco_shift.odb TOP_OUTPUT=5_2_eco_capture.odb TOP_ECO_SIGNATURE=$(TOP_ECO_SIGNATURE) $(TOP_OPENROAD) flow/top/eco_repair.tcl)
-	$(call top_run,eco_route,TOP_INPUT=5_2_eco_capture.odb TOP_OUTPUT=5_3_eco.odb TOP_ECO_SIGNATURE=$(TOP_ECO_SIGNATURE) openroad -python -exit -no_splash flow/top/eco_route.py)
+	$(call top_run,eco_route,TOP_ROUTE_ALLOW_DRC=1 TOP_ECO_DRC=eco_route_drc_first.rpt TOP_ECO_SUMMARY=eco_route_first_summary.txt \
+	  TOP_INPUT=5_2_eco_capture.odb TOP_OUTPUT=5_3_eco_first.odb TOP_ECO_SIGNATURE=$(TOP_ECO_SIGNATURE) openroad -python -exit -no_splash flow/top/eco_route.py)
+	$(call top_run,eco_route_markers,TOP_ECO_REPORT=$(TOP_BUILD)/reports/eco_route_drc_first.rpt \
+	  TOP_INPUT=5_3_eco_first.odb TOP_OUTPUT=5_3_eco.odb TOP_ECO_SIGNATURE=$(TOP_ECO_SIGNATURE) openroad -python -exit -no_splash flow/top/eco_route.py)
 	@cat $(TOP_BUILD)/reports/eco_route_summary.txt
 $(eval $(call top_modes,eco,5_3_eco.odb))
 
 # Fill, netlist and GDS with the partition's layout merged in
 # The ECO stage comes between route and final unless TOP_ECO=0. Its reroute holds every
 # wire that it keeps as a special wire (flow/top/eco_route.py). On t16e it routed 8,506
-# nets and left 7 markers against kept wires; a second run on the markers' nets
-# (TOP_ECO_REPORT) cleared them. The in-session rounds that now follow a first route
-# with markers have not run yet.
+# nets and left 7 markers against kept wires, and a second run on the markers' nets
+# cleared them in 168 s. A second route in the same session walked the whole die again
+# (t16f: 3 markers became 18), so markers always go to a run of their own.
 TOP_ECO ?= 1
 ifeq ($(TOP_ECO),1)
 TOP_FINAL_INPUT := 5_3_eco.odb

@@ -4,7 +4,9 @@
 # every net with a guide, and the routed database keeps the guides of its first route, so
 # on t15 it routed the whole top again. Here each kept net becomes a special net for the
 # router, its shapes copied into special wires and its own wire detached. The router then
-# routes only the changed nets, and the kept nets get their wires back unchanged.
+# routes only the changed nets, and the kept nets get their wires back unchanged. Markers
+# left against kept wires are cleared by a second run on the nets that the report names
+# (TOP_ECO_REPORT), with every other net held again.
 
 import os
 import re
@@ -65,11 +67,19 @@ def report_nets(report):
 
 
 if os.environ.get("TOP_ECO_REPORT"):
-    changed = [block.findNet(name) for name in report_nets(os.environ["TOP_ECO_REPORT"])]
+    report = os.environ["TOP_ECO_REPORT"]
+    if not os.path.exists(report):
+        raise SystemExit(f"{report} does not exist")
+    changed = [block.findNet(name) for name in report_nets(report)]
     changed = [net for net in changed if net is not None and net.getSigType() not in ("POWER", "GROUND", "CLOCK")]
-    print(f"ECO: {len(changed)} nets named in {os.environ['TOP_ECO_REPORT']}")
+    print(f"ECO: {len(changed)} nets named in {report}")
     if not changed:
-        raise SystemExit("the report names no signal net")
+        if re.search(r"violation type", open(report).read()):
+            raise SystemExit(f"{report} names markers but no signal net outside the clock tree")
+        tcl(f"write_db {build}/{os.environ['TOP_OUTPUT']}")
+        with open(f"{reports}/{os.environ.get('TOP_ECO_SUMMARY', 'eco_route_summary.txt')}", "w") as handle:
+            handle.write("changed_nets 0\ndrc_count 0\n")
+        raise SystemExit(0)
 else:
     before_count = int(tcl("dict size [read_net_signature $::env(TOP_ECO_SIGNATURE)]"))
     names = tcl("join [changed_net_names $::env(TOP_ECO_SIGNATURE)] \\n").split("\n")
@@ -199,10 +209,12 @@ for net in signal_nets():
 print(f"ECO: {len(kept)} routed nets held as special wires in {time.time() - started:.0f} s")
 
 # Detailed route
-drc_report = f"{reports}/eco_route_drc.rpt"
+drc_report = f"{reports}/{os.environ.get('TOP_ECO_DRC', 'eco_route_drc.rpt')}"
 if os.path.exists(drc_report):
     os.remove(drc_report)
 tcl(f"detailed_route -output_drc {drc_report} -droute_end_iter $detailed_route_iterations -verbose 1")
+# A clean route may leave no report, and the markers' run reads one.
+open(drc_report, "a").close()
 
 
 def violation_nets(report):
@@ -217,48 +229,7 @@ def violation_nets(report):
     return count, {name for line in sources for name in re.findall(r"net:(\S+)", line)}
 
 
-# Violations left against kept wires
-# On t16e the router left 7 markers beside kept wires that it could not move. The nets
-# that they name, kept ones too, lose their wires and are routed again in this session,
-# up to two rounds while at most 50 markers are left; the global router still holds its
-# routes from above, so its incremental mode serves here.
-kept_by_name = {net.getName(): (net, wire, signature) for net, wire, signature in kept}
-count, names = violation_nets(drc_report)
-repair_round = 0
-rerouted_kept = []
-while count and count <= 50 and repair_round < 2:
-    repair_round += 1
-    nets = []
-    for name in sorted(names):
-        net = block.findNet(name)
-        if net is None or net.getSigType() in ("POWER", "GROUND", "CLOCK"):
-            continue
-        if name in kept_by_name:
-            held, wire, signature = kept_by_name.pop(name)
-            held.destroySWires()
-            held.clearSpecial()
-            odb.dbWire_destroy(wire)
-            rerouted_kept.append(name)
-        elif net.getWire() is not None:
-            odb.dbWire_destroy(net.getWire())
-        nets.append(net)
-    if not nets:
-        break
-    print(f"ECO: repair round {repair_round}, {count} violations, {len(nets)} nets routed again")
-    tcl("global_route -start_incremental")
-    for net in nets:
-        for iterm in net.getITerms():
-            iterm.disconnect()
-            iterm.connect(net)
-    tcl("global_route -end_incremental")
-    for held, wire, signature in kept_by_name.values():
-        held.clearGuides()
-    os.replace(drc_report, f"{reports}/eco_route_drc_{repair_round}.rpt")
-    tcl(f"detailed_route -output_drc {drc_report} -droute_end_iter $detailed_route_iterations -verbose 1")
-    count, names = violation_nets(drc_report)
-    changed += [net for net in nets if net.getName() not in changed_names]
-    changed_names |= {net.getName() for net in nets}
-kept = list(kept_by_name.values())
+drc_count, _ = violation_nets(drc_report)
 
 # Kept wires restored
 moved = []
@@ -274,17 +245,14 @@ for net, wire, signature in kept:
 if moved:
     raise SystemExit(f"{len(moved)} kept nets lost their wires, first {moved[:5]}")
 
-drc_count = count
 open_nets = [net.getName() for net in changed
              if net.getWire() is None and net.getITermCount() + net.getBTermCount() > 1]
 
 tcl("global_connect")
 tcl(f"write_db {build}/{os.environ['TOP_OUTPUT']}")
-with open(f"{reports}/eco_route_summary.txt", "w") as handle:
+with open(f"{reports}/{os.environ.get('TOP_ECO_SUMMARY', 'eco_route_summary.txt')}", "w") as handle:
     handle.write(f"changed_nets {len(changed)}\n")
     handle.write(f"kept_nets {len(kept)}\n")
-    handle.write(f"kept_nets_routed_again {len(rerouted_kept)}\n")
-    handle.write(f"repair_rounds {repair_round}\n")
     handle.write(f"drc_count {drc_count}\n")
     handle.write(f"changed_nets_without_wire {len(open_nets)}\n")
 if open_nets:
