@@ -25,15 +25,17 @@ partition  shift    30.53 mW, 1.25 times an alternating shift    0.393%   0.460%
 top        func     767.6 mW, 1.25 times the workload's          2.420%   2.522%   t15, ``check-top-ir``
 top        func     the same, mesh reaching the south edge       1.075%   1.571%   copy of t15 with ``828daa2``
 top        shift    289.1 mW, 1.25 times an alternating shift    0.816%   0.848%   t15, ``check-top-ir-shift``
+top        shift    288.6 mW, the same on the ECO database       0.386%   0.491%   t16e, ``check-top-ir-shift``
 both       func     t15's grid                                   3.11%    3.34%    over the 3% budget
 both       func     mesh reaching the south edge                 1.77%    2.39%    within it
-both       shift                                                 1.21%    1.31%    within it
+both       shift    t15's grid                                   1.21%    1.31%    within it
+both       shift    t16e, with the mesh fix                      0.78%    0.95%    within it
 =========  =======  ===========================================  =======  =======  ==============================
 
-The mesh fix is built into t16 and later, but ``check-top-ir`` has not run on them yet, because its
-functional run reads the power of a top sign-off run and none has been made since t15. So the top's
-figures and maps are still t15's, and the combined functional figure with the fix comes from a
-scratch copy of t15, not from a build.
+The mesh fix is built into t16 and later. The shift run on t16e shows it (0.49% against t15's
+0.85%), but the functional run has not been made on it, because it reads the power of a top sign-off
+run and none has been made since t15. So the top's functional figures are still t15's, and the
+combined functional figure with the fix comes from a scratch copy of t15, not from a build.
 
 The partition's functional figures come from its whole sign-off run, which analyses the workload's
 own power (71.40 mW), so they are scaled by 1.25 here. Its shift figures come from
@@ -49,9 +51,13 @@ straps, because sign-off's own analysis puts a partition's whole current on one 
 
    Partition, shift, VSS (p17, ``check-ir-shift-partition``). Red is 3.22 mV.
 
-The top's maps of t15 (``runs/top_ir.rst``) drew each partition as one node, before
-``check-top-ir`` spread its current, and are not repeated here. Maps of the top with the current
-spread wait for its next run.
+.. figure:: ../runs/ir_top_shift_vss_t16e.png
+
+   Top, shift, VSS, each partition's current spread along its straps (t16e, ``check-top-ir-shift``).
+   Red is the worst drop, 3.44 mV.
+
+The top's functional map waits for its functional run. The maps of t15 (``runs/top_ir.rst``) drew
+each partition as one node and are not repeated here.
 
 Hold between scan phases
 ------------------------

@@ -36,8 +36,8 @@ repository at `8e2a196` and the runs that each row names (`runs/runs.csv` gives 
 | top routing, LVS, grid in sign-off | clean | no short, grid passes; DRC not run since t15 | t16, `signoff --only routing,lvs,grid` |
 | top size | die at most 360,000 um2 | 359,342 um2 | t15 |
 | top static IR drop | 1.6% at the workload's power | sign-off hangs each partition's current on one node ('tool:' rows); `check-top-ir` 2.420% VDD and 2.522% VSS on t15 at 1.25 times, 1.075% and 1.571% on a copy of t15 with the mesh fix | t15 |
-| top shift IR drop | 2.0% at 1.25 times an alternating shift | VDD 0.816%, VSS 0.848% | t15 `check-top-ir-shift` |
-| combined IR drop, both levels | 3% at 1.25 times | func VDD 3.11% and VSS 3.34% on t15's grid, 1.77% and 2.39% with the mesh fix; shift 1.21% and 1.31% | p17 (functional figures times 1.25) and t15 |
+| top shift IR drop | 2.0% at 1.25 times an alternating shift | VDD 0.386%, VSS 0.491% with the mesh fix (t15: 0.816% and 0.848%) | t16e `check-top-ir-shift` |
+| combined IR drop, both levels | 3% at 1.25 times | func VDD 3.11% and VSS 3.34% on t15's grid, 1.77% and 2.39% on a copy of t15 with the mesh fix; shift 0.78% and 0.95% on t16e | p17 (functional figures times 1.25), t15, t16e |
 | flat timing, top with partitions | slack >= 0 | setup -72.1 ps, hold -201.0 ps (2,480 misses in the partitions) | t15 `check-flat-timing` |
 | scan chains | at most 300 flops (280 aimed) | partition 40 of 261 or 262; top 40, longest 294 | p17, t16 |
 | scan shift simulation | every chain, all four phases | 360 chains, 73,081 bits compared, none wrong, every `scan_out` 0 once `scan_en` falls | p17, t16 `check-scan-top` |
@@ -103,8 +103,8 @@ Every miss of a sign-off check stands in `signoff/pending` with its figure, run 
   -25.0 ps between shared-buffer registers whose clocks spread by about 90 ps at FF. Both are the
   top clock tree's skew at the write port (103.6 ps at SS), which is where the next tree work goes.
 - The top's static IR drop: sign-off puts each partition's whole current on one node ('tool:' rows).
-  `check-top-ir` stands in, and has not yet run on t16 or later, because it reads the power of a top
-  sign-off run. The combined drop of both levels in functional mode was 3.34% on t15's grid against
+  `check-top-ir` stands in. Its shift run on t16e reads 0.386% and 0.491%; its functional run has
+  not been made on t16 or later, because it reads the power of a top sign-off run. The combined drop of both levels in functional mode was 3.34% on t15's grid against
   3%, and 2.39% on a copy of t15 with the mesh fix.
 - Flat timing (t15): the 2,480 hold misses inside the partitions come from the derates over the top's
   tree at the tap and verdict registers (`runs/top_flat_timing.rst`).
