@@ -34,7 +34,7 @@ repository at `8e2a196` and the runs that each row names (`runs/runs.csv` gives 
 | top clock tree | port registers within 50 ps, slew 60 ps at TT | core latency 634.0 to 737.5 ps at SS, skew 103.6 ps (t15: 340.4 ps, port skew 164.4 ps, slew 244.5 ps in sign-off) | t16e `timing.tcl` |
 | top detailed route | no violation | none, after the ECO route's second pass on the 6 nets that 7 markers named | t16e |
 | top routing, LVS, grid in sign-off | clean | no short, grid passes; DRC not run since t15 | t16, `signoff --only routing,lvs,grid` |
-| top size | die at most 360,000 um2 | 359,342 um2 | t15 |
+| top size | die at most 360,000 um2 | 359,184 um2 (983.232 x 365.310 um) | t16 |
 | top static IR drop | 1.6% at the workload's power | sign-off hangs each partition's current on one node ('tool:' rows); `check-top-ir` 2.420% VDD and 2.522% VSS on t15 at 1.25 times, 1.075% and 1.571% on a copy of t15 with the mesh fix | t15 |
 | top shift IR drop | 2.0% at 1.25 times an alternating shift | VDD 0.386%, VSS 0.491% with the mesh fix (t15: 0.816% and 0.848%) | t16e `check-top-ir-shift` |
 | combined IR drop, both levels | 3% at 1.25 times | func VDD 3.11% and VSS 3.34% on t15's grid, 1.77% and 2.39% on a copy of t15 with the mesh fix; shift 0.78% and 0.95% on t16e | p17 (functional figures times 1.25), t15, t16e |
