@@ -66,3 +66,4 @@ t16,c45923e,mirror_top,final,-81.5,-2697.3,-25.0,0,0,11783,fill of each Vt; GDS 
 t16e,2d7582b,mirror_top,eco repair,-36.4,-145.1,-12.3,not run,not run,11843,on t16's routed extraction with p17's views; func 395 slew buffers 187 resized (171 by Vt) 423 hold buffers; shift 254 and capture 17 hold buffers; left scan_out[152] (50 ps budget)
 t16e,1f6b576,mirror_top,eco route,-58.5,-1073.9,-25.0,0,0,11863,8506 nets routed and 75255 kept as special wires; 7 markers after 64 iterations cleared by a second pass on their 6 nets; 250 clock nets routed again so core skew 103.6 ps at SS; shift and capture +267.2 and -14.0 ps
 t16e,cc9d016,mirror_top,final,-58.5,-1073.9,-25.0,0,0,11863,fill of each Vt; GDS merged with p17; 550 supply shapes cut back to the die; handoff-check passes on it
+t16f,a7b47a5,mirror_top,eco route,not run,not run,not run,0,3,,t16e's repair with clock nets kept; 5714 kept nets over changed cells routed again; 3 markers after 64 iterations; in-session rounds walked the whole die (19 markers in round 2) and the run was stopped with no database

@@ -95,3 +95,24 @@ The worst setup path runs from ``u_write_port.write_port[1].select[7]``, clocked
 an INVx1 and two BUFx2 that each take 105 to 163 ps under their fanout, to ``sbuf1_data[66]``,
 clocked at 614.4 ps. The worst hold path is a scan input between two shared-buffer registers whose
 clocks arrive at 389.4 and 477.6 ps at FF. Both come from the tree's skew at the write port.
+
+t16f: the same reroute with the clock nets kept
+------------------------------------------------
+
+t16f ran ``eco_route.py`` again on t16e's repaired database (``5_2_eco_capture.odb``) with clock
+nets never taken up. 5,714 kept nets lay over changed cells (250 fewer than t16e, the clock nets),
+and the first pass went from 11,042 violations after its first iteration to 3 markers at the end of
+its 64. That script then tried in-session rounds on the markers' nets. Each round's detailed route
+walked the whole die again for about 16 minutes: round 1 ended with the same 3 markers, and round 2
+had 19 after its first pass. The run was stopped there, with no database written, because the round
+would not end within the session. The stage now sends the markers to a second run of its own, as
+t16e's 168 s repair did (``b37df68``), and the next ECO run is to show it whole.
+
+What failed or went unchecked
+-----------------------------
+
+* t16e's clock tree was partly routed again, which cost 16 ps of skew at SS. t16f, which keeps the
+  tree, did not finish, so the gain from keeping it is not measured.
+* The second pass on markers is proven on t16e only, by hand with ``TOP_ECO_REPORT``. The make rule
+  that runs both passes has not run end to end.
+* No sign-off check has read t16e. Its figures are the flow's, on its own extraction.

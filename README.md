@@ -13,7 +13,7 @@ the chip team.
 The partition is signed off: its whole `signoff run` on p17 ends in `SIGNOFF PASS`. The top is
 **not signed off**, so release 1.0 is not declared. Its best routed database is t16e, the repair
 stage on t16's routed database, which has had no whole sign-off run. The figures below come from the
-repository at `8e2a196` and the runs that each row names (`runs/runs.csv` gives each run's commit).
+repository at `ae178a0` and the runs that each row names (`runs/runs.csv` gives each run's commit).
 
 ## Targets and results
 
@@ -96,8 +96,8 @@ Every miss of a sign-off check stands in `signoff/pending` with its figure, run 
 - The top has had no whole sign-off run since t15, because one takes about four hours alone and the
   ECO stage was finished in this round. A first whole run on t16 was killed by the kernel 20 minutes
   in, when an ECO trial beside it grew to 18 GB. The first job of the next round is a whole run on
-  the ECO database, t16e or t16f (the same reroute with the clock nets kept, whose route was still
-  running when this round ended).
+  t16e. t16f, the same reroute with the clock nets kept, was stopped in its marker rounds
+  (`runs/top_eco.rst`), and the make rule that runs the ECO's two route passes has not run end to end.
 - Top timing on t16e's extraction: functional setup -58.5 ps at the shared-buffer outputs, whose
   select registers sit on a leaf about 110 ps later than the output registers, and functional hold
   -25.0 ps between shared-buffer registers whose clocks spread by about 90 ps at FF. Both are the
