@@ -209,8 +209,9 @@ these findings. Each row gives the fix and the run or test that covers it.
    * - T7
      - Flat timing misses hold on 2,480 partition endpoints.
      - Explained: the derates over the top's tree at the tap and verdict registers. A 50 ps margin in
-       the partition cost 21.9 ps of setup on the tap inputs and was withdrawn; open.
-     - ``runs/top_flat_timing.rst``
+       the partition cost 21.9 ps of setup on the tap inputs and was withdrawn. On t16e, with the
+       trunk tree of T1, no flat miss is left inside the partitions.
+     - ``runs/top_flat_timing.rst``; ``check-flat-timing`` on t16e (25 hold misses, all in the top)
    * - T8
      - A stale crossing entry names t13's chain end.
      - Removed.

@@ -172,3 +172,19 @@ Not run or not checked
 - The top's 328 misses in the rerun (configuration returns, credit addresses, write-port data)
   are outside this record. The rerun's top figures follow the SDC of ``f76579c`` and differ from
   the check on t15.
+
+t16e
+----
+
+``check-flat-timing`` on t16e's final database with p17 inside (546,524 instances, ``sta`` with both
+netlists and their extractions, one corner a session)::
+
+    setup SS wns_ps -58.5 tns_ps -829.9 violating_endpoints 36
+      36 violating endpoints in top
+    hold FF wns_ps -25.0 tns_ps -172.2 violating_endpoints 25
+      25 violating endpoints in top
+
+No miss is left inside the partitions (t15: 2,480 hold misses at the tap and verdict registers).
+t16 delivers the clock through one trunk along the spine with a balanced tap per partition (T1), so
+the early and late derates over the top's tree no longer cost the partitions' input registers their
+hold. The misses left are the top's own, at the write port, and match the flow's figures exactly.

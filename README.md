@@ -31,14 +31,14 @@ repository at `ae178a0` and the runs that each row names (`runs/runs.csv` gives 
 | top functional hold | >= 0 | -25.0 ps at FF, on scan inputs between shared-buffer registers (t16 -25.0 ps, t15 -200.9 ps in sign-off) | t16e `timing.tcl` |
 | top shift and capture | slack >= 0 | setup +267.2 ps, hold -14.0 ps (t15 -1,965.4 and -961.8 ps in sign-off) | t16e `timing.tcl` |
 | hold between scan phases | >= 0 | between phases +1,225 ps or more; within one phase -10.5 ps (phase 0) and -14.0 ps (phase 3) at FF, at the top's own registers | t16e `check-shift-hold` |
-| top clock tree | port registers within 50 ps, slew 60 ps at TT | core latency 634.0 to 737.5 ps at SS, skew 103.6 ps (t15: 340.4 ps, port skew 164.4 ps, slew 244.5 ps in sign-off) | t16e `timing.tcl` |
+| top clock tree | port registers within 50 ps, slew 60 ps at TT | core latency 634.0 to 737.5 ps at SS, skew 103.6 ps; clock slew 173.0 ps at TT at the input of a branch buffer under partition 5's mux copy, 267 of 15,427 clock pins over 60 ps in func (t15: skew 340.4 ps, port skew 164.4 ps, slew 287.1 ps on 1,061 pins) | t16e `timing.tcl`, `check-clock-top` |
 | top detailed route | no violation | none, after the ECO route's second pass on the 6 nets that 7 markers named | t16e |
 | top routing, LVS, grid in sign-off | clean | no short, grid passes; DRC not run since t15 | t16, `signoff --only routing,lvs,grid` |
 | top size | die at most 360,000 um2 | 359,184 um2 (983.232 x 365.310 um) | t16 |
 | top static IR drop | 1.6% at the workload's power | sign-off hangs each partition's current on one node ('tool:' rows); `check-top-ir` 2.420% VDD and 2.522% VSS on t15 at 1.25 times, 1.075% and 1.571% on a copy of t15 with the mesh fix | t15 |
 | top shift IR drop | 2.0% at 1.25 times an alternating shift | VDD 0.386%, VSS 0.491% with the mesh fix (t15: 0.816% and 0.848%) | t16e `check-top-ir-shift` |
 | combined IR drop, both levels | 3% at 1.25 times | func VDD 3.11% and VSS 3.34% on t15's grid, 1.77% and 2.39% on a copy of t15 with the mesh fix; shift 0.78% and 0.95% on t16e | p17 (functional figures times 1.25), t15, t16e |
-| flat timing, top with partitions | slack >= 0 | setup -72.1 ps, hold -201.0 ps (2,480 misses in the partitions) | t15 `check-flat-timing` |
+| flat timing, top with partitions | slack >= 0 | setup -58.5 ps (36 endpoints), hold -25.0 ps at FF (25 endpoints), every miss in the top's own registers and none inside the partitions (t15: -72.1 and -201.0 ps, 2,480 hold misses inside the partitions) | t16e `check-flat-timing` |
 | scan chains | at most 300 flops (280 aimed) | partition 40 of 261 or 262; top 40, longest 294 | p17, t16 |
 | scan shift simulation | every chain, all four phases | 360 chains, 73,081 bits compared, none wrong, every `scan_out` 0 once `scan_en` falls | p17, t16 `check-scan-top` |
 | four-state reset simulation | no unknown control output | both levels' RTL and final netlists pass | p17, t15 |
@@ -106,8 +106,10 @@ Every miss of a sign-off check stands in `signoff/pending` with its figure, run 
   `check-top-ir` stands in. Its shift run on t16e reads 0.386% and 0.491%; its functional run has
   not been made on t16 or later, because it reads the power of a top sign-off run. The combined drop of both levels in functional mode was 3.34% on t15's grid against
   3%, and 2.39% on a copy of t15 with the mesh fix.
-- Flat timing (t15): the 2,480 hold misses inside the partitions come from the derates over the top's
-  tree at the tap and verdict registers (`runs/top_flat_timing.rst`).
+- Flat timing: t15's 2,480 hold misses inside the partitions, from the derates over the top's tree
+  at the tap and verdict registers (`runs/top_flat_timing.rst`), are gone on t16e, whose trunk tree
+  delivers the clock to the partitions balanced. Its 36 setup and 25 hold misses are all in the top's
+  own registers, the write port's skew above.
 - The reserved M6 bands: t16 and its ECO databases still carry the top's M6 straps at the bands'
   heights in the channels. The floorplan fix needs a new top build.
 - The top's 40 chains: 32 hold more than the 280 aimed for (limit 300).
