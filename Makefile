@@ -91,4 +91,5 @@ signoff-checks: partition-final top-final
 	$(MAKE) -f scripts/layout_checks.mk check-layout check-layout-bad
 	$(MAKE) check-top-ir check-top-ir-bad
 	$(MAKE) handoff-check-bad
+	$(MAKE) top-floorplan-check-bad top-floorplan-rails-bad top-eco-patches-bad
 

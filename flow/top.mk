@@ -86,6 +86,13 @@ top-floorplan-check-bad: $(TOP_BUILD)/2_floorplan.odb
 	$(call top_run,floorplan_check_bad,CASE_DB=$< $(TOP_OPENROAD) tests/cases/top_pin_clearance.tcl)
 	@grep -m1 'rejects' $(TOP_BUILD)/logs/floorplan_check_bad.log
 
+# check_rail_stacks, which the floorplan runs after the grid, must reject a floorplan whose
+# lowest row's rails lose their vias over 30 um, as t16g's edge rows had (tests/cases/top_rail_stacks.tcl).
+.PHONY: top-floorplan-rails-bad
+top-floorplan-rails-bad: $(TOP_BUILD)/2_floorplan.odb
+	$(call top_run,floorplan_rails_bad,CASE_DB=$< $(TOP_OPENROAD) tests/cases/top_rail_stacks.tcl)
+	@grep -m1 'rejects' $(TOP_BUILD)/logs/floorplan_rails_bad.log
+
 # Global placement and timing at SS
 $(eval $(call top_stamp,place,$(TOP_BUILD)/2_floorplan.odb $(TOP_SDC) $(TOP_SETTINGS) flow/top/place.tcl flow/top/checks.tcl))
 $(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/stamps/place

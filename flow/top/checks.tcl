@@ -219,6 +219,91 @@ proc check_pin_clearance {nets rail_layer stack_layer clearance} {
   puts "Pin clearance: [llength $pins] port shapes clear of $count grid shapes by $clearance um"
 }
 
+# Via stacks along every row's rails
+# Each rail of each row must reach the straps by a via from the rail layer at least once
+# in every max_gap um of its length, counted from both ends of the row. check_power_grid
+# passes a rail that is fed only along itself from far away: in t16g the rows on the die's
+# south and north edges lacked a stack wherever a tap port stood in a strap's column (the
+# strap stops short of the port's keep-out), 49 of 182 columns, and the top's worst VSS
+# drop (1.879%) lay on such a row.
+proc check_rail_stacks {nets rail_layer max_gap} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set dbu_um [$tech getDbUnitsPerMicron]
+  set limit [expr {round($max_gap * $dbu_um)}]
+  set rail_level [[$tech findLayer $rail_layer] getRoutingLevel]
+  # Vias whose bottom layer is the rail layer, by net and rail centre line
+  set stacks [dict create]
+  set count 0
+  foreach name $nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "check_rail_stacks: no net $name"
+    }
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia]} continue
+        set via [$box getTechVia]
+        if {$via eq "NULL"} {
+          set via [$box getBlockVia]
+        }
+        if {[[$via getBottomLayer] getRoutingLevel] != $rail_level} continue
+        dict lappend stacks $name,[expr {([$box yMin] + [$box yMax]) / 2}] [expr {([$box xMin] + [$box xMax]) / 2}]
+        incr count
+      }
+    }
+  }
+  if {!$count} {
+    error "check_rail_stacks: no via on $rail_layer for [join $nets {, }]"
+  }
+  # Each row's two rails, on its bottom and top edges, with the net of each rail read from
+  # the rail shapes themselves
+  set rails [dict create]
+  foreach name $nets {
+    foreach swire [[$block findNet $name] getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [[$box getTechLayer] getRoutingLevel] != $rail_level} continue
+        dict set rails [expr {([$box yMin] + [$box yMax]) / 2}] $name
+      }
+    }
+  }
+  set faults {}
+  set rows 0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    incr rows
+    foreach y [list [$box yMin] [$box yMax]] {
+      if {![dict exists $rails $y]} {
+        lappend faults "[$row getName] has no rail at [format %.3f [expr {double($y) / $dbu_um}]]"
+        continue
+      }
+      set name [dict get $rails $y]
+      set xs {}
+      if {[dict exists $stacks $name,$y]} {
+        foreach x [dict get $stacks $name,$y] {
+          if {$x >= [$box xMin] && $x <= [$box xMax]} {
+            lappend xs $x
+          }
+        }
+      }
+      set previous [$box xMin]
+      foreach x [concat [lsort -integer $xs] [$box xMax]] {
+        if {$x - $previous > $limit} {
+          lappend faults [format "%s %s rail at %.3f um: %.3f um without a stack from x %.3f" [$row getName] \
+            $name [expr {double($y) / $dbu_um}] [expr {double($x - $previous) / $dbu_um}] [expr {double($previous) / $dbu_um}]]
+          break
+        }
+        set previous $x
+      }
+    }
+  }
+  set ::rail_stack_faults $faults
+  if {[llength $faults]} {
+    error "[llength $faults] rails with a stretch over $max_gap um without a via stack, first: [join [lrange $faults 0 4] {; }]"
+  }
+  puts "Rail stacks: every rail of $rows rows reaches a strap within $max_gap um ($count vias on $rail_layer)"
+}
+
 # check_power_grid stops with an error on a floating shape or instance.
 proc check_grid {nets} {
   foreach net $nets {

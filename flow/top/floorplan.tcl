@@ -114,13 +114,18 @@ set spine_top [dbu $upper_y]
 
 # Rows and taps
 # Rows stop short of the partitions. The thin strips along the north and south edges
-# keep the rows outside the halo, but not the row on the die's edge, to hold the buffer
-# of each tap and verdict port beside its pin (sign-off's port-buffer rule).
+# keep the rows outside the halo, to hold the buffer of each tap and verdict port beside
+# its pin (sign-off's port-buffer rule). They also stop short of the ports themselves:
+# an M5 strap ends at a port's keep-out, which reaches side_pin_length plus the clearance
+# into the die, so a rail that close to the edge had no via stack wherever a port stood
+# in the strap's column (t16g: the rows at 0.27 and 0.54 um and their mirror at the north
+# edge, with the top's worst VSS drop). check_rail_stacks below holds every rail to it.
 set macro_halo 1.08
+set edge_row_clearance [expr {$side_pin_length + $pin_grid_clearance + 0.1}]
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[$box yMin] < [dbu $row_height] || [$box yMax] > [dbu [expr {$die_height - $row_height}]]} {
+  if {[$box yMin] < [dbu $edge_row_clearance] || [$box yMax] > [dbu [expr {$die_height - $edge_row_clearance}]]} {
     odb::dbRow_destroy $row
   }
 }
@@ -578,6 +583,7 @@ close $handle
 # cells on their rails. It takes about five minutes a net here.
 check_supply_pins
 check_pin_clearance {VDD VSS} $rail_layer $rail_stack_layer $pin_grid_clearance
+check_rail_stacks {VDD VSS} $rail_layer $rail_stack_max_gap
 read_constraints $::env(TOP_SDC)
 report_design_area
 

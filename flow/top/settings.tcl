@@ -154,6 +154,9 @@ set m8_m9_cut_pitch 0.114
 set rail_layer M2
 set rail_stack_layer M5
 set pin_grid_clearance 0.1
+# A rail may run at most this far without a via stack to the straps: one M5 strap pitch
+# and a margin (check_rail_stacks).
+set rail_stack_max_gap 6.0
 # The platform leaves M8 and M9 without resistance, values from the extraction rules
 set m8_resistance 8.4e-3
 set m9_resistance 8.9e-3
