@@ -136,8 +136,9 @@ $(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/stamps/route
 	$(call top_run,route,$(TOP_OPENROAD) flow/top/route.tcl)
 	@cat $(TOP_BUILD)/reports/route_summary.txt
 
-# Repair on the routed database's extraction: slew, setup and hold in functional mode,
-# then hold in shift and capture, each mode a session, then the changed nets routed again.
+# Repair on the routed database's extraction: the clock nets with a pin over the ECO's clock
+# slew target split (eco_clock.tcl), slew, setup and hold in functional mode, then hold in
+# shift and capture, each a session, then the changed nets routed again.
 # Each repair session reads the SPEF of a session that extracts and writes nothing, since
 # an extraction drops the router's patches (flow/top/eco_extract.tcl), and the stage ends
 # with a check that every kept net still has its patches (flow/top/eco_patches.py).
@@ -148,10 +149,15 @@ define top_eco_repair
 	  TOP_ECO_SIGNATURE=$(TOP_ECO_SIGNATURE) $(TOP_OPENROAD) flow/top/eco_repair.tcl)
 	@rm -f $(TOP_BUILD)/eco_$(1).spef
 endef
-$(eval $(call top_stamp,eco,$(TOP_BUILD)/5_route.odb $(TOP_SDC) $(TOP_SETTINGS) flow/top/eco_extract.tcl flow/top/eco_repair.tcl flow/top/eco_route.py flow/top/eco_patches.py flow/top/eco_common.tcl flow/top/summary.tcl flow/top/checks.tcl))
+$(eval $(call top_stamp,eco,$(TOP_BUILD)/5_route.odb $(TOP_SDC) $(TOP_SETTINGS) flow/top/eco_extract.tcl flow/top/eco_clock.tcl flow/top/eco_repair.tcl flow/top/eco_route.py flow/top/eco_patches.py flow/top/eco_common.tcl flow/top/summary.tcl flow/top/checks.tcl))
 $(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/stamps/eco | $(TOP_BUILD)/reports/route_func_summary.txt
 	rm -f $(TOP_ECO_SIGNATURE)
-	$(call top_eco_repair,func,5_route.odb,5_2_eco_func.odb)
+	$(call top_run,eco_extract_clock,TOP_INPUT=5_route.odb TOP_ECO_SPEF=$(TOP_BUILD)/eco_clock.spef $(TOP_OPENROAD) flow/top/eco_extract.tcl)
+	$(call top_run,eco_clock,TOP_INPUT=5_route.odb TOP_OUTPUT=5_2_eco_clock.odb TOP_ECO_SPEF=$(TOP_BUILD)/eco_clock.spef \
+	  TOP_ECO_SIGNATURE=$(TOP_ECO_SIGNATURE) $(TOP_OPENROAD) flow/top/eco_clock.tcl)
+	@rm -f $(TOP_BUILD)/eco_clock.spef
+	@cat $(TOP_BUILD)/reports/eco_clock.txt | grep -v '^left'
+	$(call top_eco_repair,func,5_2_eco_clock.odb,5_2_eco_func.odb)
 	$(call top_eco_repair,shift,5_2_eco_func.odb,5_2_eco_shift.odb)
 	$(call top_eco_repair,capture,5_2_eco_shift.odb,5_2_eco_capture.odb)
 	$(call top_run,eco_route,TOP_ROUTE_ALLOW_DRC=1 TOP_ECO_DRC=eco_route_drc_first.rpt TOP_ECO_SUMMARY=eco_route_first_summary.txt \

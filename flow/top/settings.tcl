@@ -246,6 +246,15 @@ set eco_setup_margin_ps 35
 # The same for slew: t16g's routed slews ran up to 19% over the limit on nets that its
 # repair had passed, so the routed-database repair aims 20% under it.
 set eco_slew_margin_pct 20
+# Clock nets with a pin over this slew at TT on the routed extraction are split in the
+# ECO stage (eco_clock.tcl): sign-off's limit is 60 ps at every clock pin, and the reroute
+# of the split nets differs from their estimate.
+set eco_clock_slew_ps 50
+# A split's copy stands this fraction of the way from the driver to its loads' centre. On
+# t16's routed placement, with the placement estimate at 36.7 ohm/um, clock pins over 60 ps
+# at TT fell from 481 to 311 at 0 (the copy's own net stays long), 221 at 0.5 and 218 at 1
+# (the net above lengthens: 168 ps on a copy's input).
+set eco_clock_copy_reach 0.5
 # Hold repair may use the platform's delay cells, which the general list bars.
 set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set repair_passes 100

@@ -1,0 +1,193 @@
+# mirror_top clock nets split on the routed database's extraction, from TOP_INPUT to TOP_OUTPUT
+#
+# Sign-off holds every clock pin to 60 ps of slew at TT. The tree stage sizes its nets on
+# an estimate of the clock wire, and the routed wire differs from it net by net: t16g's
+# sign-off found 22 register clock pins at up to 128.2 ps, and the own check on t16e 267
+# tree pins over 60 ps, each at the far end of a long leaf or H-tree net. This session
+# reads the extraction at TT (eco_extract.tcl's SPEF, since an extraction here would drop
+# the router's patches) and splits each clock net that has a pin over the target: the
+# net's loads are cut in two along the net's longer side, and the far half goes to a copy
+# of the net's driver, driven from the same input and placed at that half's centre. Both
+# halves keep the driver's level of the tree, so the split leaves latency nearly as it was.
+# Nets driven by anything but a buffer or an inverter are reported and left alone.
+# eco_route.py then routes the changed nets again, with TOP_ECO_SIGNATURE as in eco_repair.tcl.
+
+source $::env(TOP_SETTINGS)
+source [file dirname [info script]]/checks.tcl
+source [file dirname [info script]]/eco_common.tcl
+set build $::env(TOP_BUILD)
+set reports $build/reports
+set_thread_count $thread_count
+
+source $platform_dir/liberty_suppressions.tcl
+define_corners TT
+foreach library [cell_libraries TT] {
+  read_liberty -corner TT $library
+}
+read_liberty -corner TT [partition_library TT]
+read_db $build/$::env(TOP_INPUT)
+set ::clock_tree_built 1
+read_constraints $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+
+set signature $::env(TOP_ECO_SIGNATURE)
+if {![file exists $signature]} {
+  write_net_signature $signature
+}
+read_spef -corner TT $::env(TOP_ECO_SPEF)
+
+set block [ord::get_db_block]
+set target [expr {$eco_clock_slew_ps * 1e-12}]
+
+# Clock pins over the target, by the net that feeds them
+proc slow_clock_nets {target} {
+  set nets [dict create]
+  set pins 0
+  set worst 0.0
+  foreach pin [get_pins -hierarchical *] {
+    if {![sta::is_clock $pin] || [get_property $pin direction] ne "input"} continue
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew <= $target * 1e12} continue
+    incr pins
+    set worst [expr {max($worst, $slew)}]
+    set net [get_nets -of_objects $pin]
+    if {$net eq ""} continue
+    set name [get_full_name $net]
+    if {![dict exists $nets $name] || [dict get $nets $name] < $slew} {
+      dict set nets $name $slew
+    }
+  }
+  return [list $pins $worst $nets]
+}
+
+lassign [slow_clock_nets $target] pins worst nets
+set handle [open $reports/eco_clock.txt w]
+puts $handle "clock_pins_over_target_before $pins"
+puts $handle "clock_slew_worst_before_ps [format %.1f $worst]"
+puts $handle "clock_nets_over_target [dict size $nets]"
+puts "Clock pins over $eco_clock_slew_ps ps at TT: $pins on [dict size $nets] nets, worst [format %.1f $worst] ps"
+
+set masters [cell_masters $block]
+set split 0
+set skipped {}
+set marked {}
+dict for {name slew} $nets {
+  set net [$block findNet $name]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    lappend skipped "$name (no cell drives it, [format %.1f $slew] ps)"
+    continue
+  }
+  set inst [$driver getInst]
+  set master [$inst getMaster]
+  set input ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      if {$input ne ""} {
+        set input ""
+        break
+      }
+      set input $iterm
+    }
+  }
+  if {$input eq "" || ![string match {BUF*} [$master getName]] && ![string match {*INV*} [$master getName]]} {
+    lappend skipped "$name (driven by [$master getName], [format %.1f $slew] ps)"
+    continue
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] ok x y
+      if {!$ok} {
+        lassign [[$iterm getInst] getLocation] x y
+      }
+      lappend loads [list $iterm $x $y]
+    }
+  }
+  if {[llength $loads] < 2 || [llength [$net getBTerms]]} {
+    lappend skipped "$name ([llength $loads] loads, [format %.1f $slew] ps)"
+    continue
+  }
+  # Cut along the longer side, at the median, the half farther from the driver moving
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >= ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 1 : 2}]
+  set loads [lsort -integer -index $axis $loads]
+  set half [expr {[llength $loads] / 2}]
+  set low [lrange $loads 0 [expr {$half - 1}]]
+  set high [lrange $loads $half end]
+  lassign [$inst getLocation] driver_x driver_y
+  set driver_position [expr {$axis == 1 ? $driver_x : $driver_y}]
+  set low_middle [lindex $low [expr {[llength $low] / 2}] $axis]
+  set high_middle [lindex $high [expr {[llength $high] / 2}] $axis]
+  set moving [expr {abs($high_middle - $driver_position) >= abs($low_middle - $driver_position) ? $high : $low}]
+  set sum_x 0
+  set sum_y 0
+  foreach load $moving {
+    set sum_x [expr {$sum_x + [lindex $load 1]}]
+    set sum_y [expr {$sum_y + [lindex $load 2]}]
+  }
+  # The copy stands part of the way from the driver to the moving half's centre: at the
+  # centre its input lengthens the net above, at the driver its own net stays long.
+  set centre_x [expr {$driver_x + $eco_clock_copy_reach * ($sum_x / [llength $moving] - $driver_x)}]
+  set centre_y [expr {$driver_y + $eco_clock_copy_reach * ($sum_y / [llength $moving] - $driver_y)}]
+
+  # The trunk's cells and nets are dont_touch (clock_trunk.tcl), which bars any connection
+  # change: the mark is lifted for the split, from the loads that move too, and given to
+  # the copy as well.
+  set kept {}
+  foreach object [concat [list $net [$input getNet] $inst] [lmap load $moving {[lindex $load 0] getInst}]] {
+    if {[$object isDoNotTouch]} {
+      $object setDoNotTouch 0
+      lappend kept $object
+    }
+  }
+  set copy_name "[$inst getName]_split"
+  set copy [odb::dbInst_create $block $master $copy_name]
+  if {$copy eq "NULL"} {
+    error "eco_clock: cannot create $copy_name"
+  }
+  $copy setLocation [expr {int($centre_x)}] [expr {int($centre_y)}]
+  $copy setPlacementStatus PLACED
+  set copy_net [odb::dbNet_create $block "${name}_split"]
+  $copy_net setSigType CLOCK
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $copy_net setNonDefaultRule [$net getNonDefaultRule]
+  }
+  [$copy findITerm [[$input getMTerm] getName]] connect [$input getNet]
+  [$copy findITerm [[$driver getMTerm] getName]] connect $copy_net
+  foreach load $moving {
+    set iterm [lindex $load 0]
+    $iterm disconnect
+    $iterm connect $copy_net
+  }
+  foreach object $kept {
+    $object setDoNotTouch 1
+  }
+  if {[llength $kept]} {
+    lappend marked $copy $copy_net
+  }
+  incr split
+  puts [format "Split %s (%.1f ps, %d loads): %d loads to %s at (%.1f, %.1f) um" $name $slew \
+    [llength $loads] [llength $moving] $copy_name [expr {$centre_x / 1000.0}] [expr {$centre_y / 1000.0}]]
+}
+puts $handle "clock_nets_split $split"
+puts $handle "clock_nets_left [llength $skipped]"
+foreach line $skipped {
+  puts $handle "left $line"
+}
+close $handle
+puts "Clock nets split: $split; left alone: [llength $skipped] [lrange $skipped 0 9]"
+
+# Only the copies move into legal places.
+set locked [lock_unchanged_cells $block $masters]
+detailed_placement
+unlock_cells $locked
+# global_connect skips dont_touch cells, so the copies of trunk cells get their mark after it.
+global_connect
+foreach object $marked {
+  $object setDoNotTouch 1
+}
+check_placement -verbose
+check_supply_pins
+write_db $build/$::env(TOP_OUTPUT)
