@@ -165,6 +165,7 @@ $(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/stamps/eco | $(TOP_BUILD)/reports/route_f
 	$(call top_run,eco_route_markers,TOP_ECO_REPORT=$(TOP_BUILD)/reports/eco_route_drc_first.rpt \
 	  TOP_INPUT=5_3_eco_first.odb TOP_OUTPUT=5_3_eco.odb TOP_ECO_SIGNATURE=$(TOP_ECO_SIGNATURE) openroad -python -exit -no_splash flow/top/eco_route.py)
 	$(call top_run,eco_patches,TOP_PATCH_BEFORE=$(TOP_BUILD)/5_route.odb TOP_PATCH_AFTER=$(TOP_BUILD)/5_3_eco.odb \
+	  TOP_PATCH_HELD="$(TOP_BUILD)/reports/eco_route_first_held.txt $(TOP_BUILD)/reports/eco_route_held.txt" \
 	  openroad -python -exit -no_splash flow/top/eco_patches.py)
 	@grep '^eco_patches' $(TOP_BUILD)/logs/eco_patches.log
 	@cat $(TOP_BUILD)/reports/eco_route_summary.txt

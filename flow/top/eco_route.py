@@ -70,14 +70,19 @@ if os.environ.get("TOP_ECO_REPORT"):
     report = os.environ["TOP_ECO_REPORT"]
     if not os.path.exists(report):
         raise SystemExit(f"{report} does not exist")
+    # A clock net that a marker names is routed again too: t16h's second run held the clock
+    # leaves and rerouted only the signal net between them, which then shorted another leaf.
     changed = [block.findNet(name) for name in report_nets(report)]
-    changed = [net for net in changed if net is not None and net.getSigType() not in ("POWER", "GROUND", "CLOCK")]
+    changed = [net for net in changed if net is not None and net.getSigType() not in ("POWER", "GROUND")]
     print(f"ECO: {len(changed)} nets named in {report}")
     if not changed:
         if re.search(r"violation type", open(report).read()):
-            raise SystemExit(f"{report} names markers but no signal net outside the clock tree")
+            raise SystemExit(f"{report} names markers but no signal or clock net")
         tcl(f"write_db {build}/{os.environ['TOP_OUTPUT']}")
-        with open(f"{reports}/{os.environ.get('TOP_ECO_SUMMARY', 'eco_route_summary.txt')}", "w") as handle:
+        summary = os.environ.get('TOP_ECO_SUMMARY', 'eco_route_summary.txt')
+        with open(f"{reports}/{summary.replace('summary', 'held')}", "w") as handle:
+            handle.write("".join(f"{net.getName()}\n" for net in signal_nets() if net.getWire() is not None))
+        with open(f"{reports}/{summary}", "w") as handle:
             handle.write("changed_nets 0\ndrc_count 0\n")
         raise SystemExit(0)
 else:
@@ -250,7 +255,12 @@ open_nets = [net.getName() for net in changed
 
 tcl("global_connect")
 tcl(f"write_db {build}/{os.environ['TOP_OUTPUT']}")
-with open(f"{reports}/{os.environ.get('TOP_ECO_SUMMARY', 'eco_route_summary.txt')}", "w") as handle:
+# The held nets' names, for eco_patches.py: a routed net may come back with the same paths
+# and fewer patches, which the router decides, so only a held net must keep every patch.
+summary = os.environ.get('TOP_ECO_SUMMARY', 'eco_route_summary.txt')
+with open(f"{reports}/{summary.replace('summary', 'held')}", "w") as handle:
+    handle.write("".join(f"{net.getName()}\n" for net, _, _ in kept))
+with open(f"{reports}/{summary}", "w") as handle:
     handle.write(f"changed_nets {len(changed)}\n")
     handle.write(f"kept_nets {len(kept)}\n")
     handle.write(f"drc_count {drc_count}\n")
