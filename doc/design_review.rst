@@ -269,4 +269,35 @@ these findings. Each row gives the fix and the run or test that covers it.
        that writes no database (``eco_extract.tcl``), and the stage ends with
        ``eco_patches.py``, which fails when a kept net has lost a patch.
      - ``eco_patches.py`` on t16h's repair (116,440 kept) and on t16e (43,662 kept nets lost
-       theirs); ``make -f flow/top.mk top-eco-patches-bad``; t16h's DRC in the next whole run
+       theirs); ``make -f flow/top.mk top-eco-patches-bad``; sign-off of t16h: V1.M2.EN.2,
+       V1.S.3, M2.S.2 and both gds/wires items pass (t16g: 42,305 markers, 7 shapes). On t16h's
+       route the check failed on 3 nets with one patch fewer, among the 341 that the route had
+       routed again on their old paths; it now reads only the nets that the route held
+   * - T15
+     - The top's worst functional VSS drop (1.879% on t16g, limit 1.6%) lies on the row at the die's
+       south edge, and VDD's worst (1.489%) on its mirror at the north edge.
+     - An M5 strap ends at a port's keep-out, which reaches 0.5 um into the die, so the rails at
+       0.27 and 0.54 um (and at the north edge) had no via stack wherever a tap port stood in the
+       strap's column: 49 of 182 columns. Rows now keep clear of that reach, and
+       ``check_rail_stacks`` holds every rail of every row to a stack within 6 um.
+     - ``check_rail_stacks`` fails on t16g's final database and on ``top-floorplan-rails-bad``;
+       the trial floorplan ``top_fp18`` and t17's floorplan pass (182 stacks on every edge rail);
+       ``check-top-ir`` on the next routed top
+   * - T16
+     - The tree stage sizes clock nets on an estimate, and the routed wire differs net by net:
+       on t16's routed extraction 496 clock pins on 59 nets are over 50 ps at TT.
+     - The ECO stage splits each such net on its extraction (``eco_clock.tcl``): the far half of
+       its loads goes to a copy of its driver, half way to them, so both halves keep their level.
+     - t16's routed database: 59 nets split, the placement estimate at 36.7 ohm/um falls from 481
+       to 221 pins over 60 ps; sign-off's clock slew on t17, the first top routed with it
+   * - T17
+     - The ECO route leaves spacing markers against the wires that it holds: sign-off's DRC of t16h
+       reads 320 M2 and 683 M3 corner-spacing markers, 170 M4 and 4 M5 spacing markers along the
+       spine (most at x 690 to 795 um, where the ECO's buffers are densest), while the router's own
+       report after its passes counts none.
+     - Cause found, fix open: the route holds each kept net as special wires, and the router does
+       not judge corner spacing and end-of-line rules against special wires. ``drt::check_drc`` on
+       t16h's routed database with every wire restored finds 296 markers in 30 by 25 um at
+       (770, 170) um (146 corner spacing, 106 end-of-line keep-out), against 62 on t16's own route
+       there. The second pass has to take its nets from such a check of the restored database.
+     - sign-off DRC of t16h (``runs/top_signoff.rst``); ``check_drc`` probes of t16 and t16h

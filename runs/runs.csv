@@ -71,3 +71,9 @@ t16g,2d95a07,mirror_top,eco repair,35.1,0.0,-5.1,not run,not run,12021,second EC
 t16g,2d95a07,mirror_top,eco route,10.0,0.0,-3.2,0,0,12021,11662 nets routed and 74256 kept as special wires in 77 min and 22.0 GB at 8 threads; 4 markers on 2 nets after 64 iterations cleared by the second run in 110 s; clock nets kept; core skew 110.3 ps at SS; shift and capture +264.4 and +2.0 ps
 t16g,2d95a07,mirror_top,final,10.0,0.0,-3.2,0,0,12021,fill of each Vt; GDS merged with p17; whole sign-off run started on it
 t16h,d4a532e,mirror_top,eco repair,35.0,0.0,-12.2,not run,not run,,one round on t16's routed database with the extraction in sessions of their own: every one of t16's 116440 patches kept (eco_patches.py); func 1271 slew buffers and 352 resized (315 by Vt) and 444 hold buffers; shift stops at -12.6 ps (308 hold buffers); capture +10.0 ps; route not yet run
+t16h,b6ac6f8,mirror_top,eco route,3.0,0.0,-3.1,0,0,11940,14674 nets routed and 70057 held in 69 min and 25.0 GB at 8 threads; 5 markers; second pass on their 4 nets with the clock leaf that one names cleared them; eco_patches failed on 3 nets routed again on their old paths; shift and capture +253.4 and -5.0 ps
+t16h,b6ac6f8,mirror_top,final,3.0,0.0,-3.1,0,0,11940,sign-off (grouped): lost patches gone (V1.M2.EN.2 and gds/wires pass); DRC 320 M2.S.6 683 M3.S.6 170 M4.S.2 4 M5.S.2 against held wires (T17); hold -3.1 func and -5.0 shift at FF; 18 slew pins at SS
+t17,2b70f12,mirror_top,global placement,-1.1,-2.5,7.2,not run,not run,9613,p17's views; no rows within the edge ports' keep-out; every rail of 4899 rows with a via stack within 6 um; 55611 cells; 6 threads
+t17,2b70f12,mirror_top,scan stitch,-38.1,-817.0,not run,not run,not run,,40 chains; longest 294
+t17,2b70f12,mirror_top,clock tree,-10.9,-10.9,-22.0,not run,not run,12377,reworked tree (measured clock wire; branch-point buffers; the builder's own clusters); 1766 tree buffers; core latency 789 to 865 ps and skew 76.4 ps at SS; 10635 + 6725 + 5043 hold buffers in func shift capture (t16: 10158 + 922 + 673): the scan roots balance to 877 ps against t16's 652
+t17,2b70f12,mirror_top,global route,-109.3,-2042.5,-4.2,0,not run,12555,2436 hold buffers; worst setup from rst_n into the partitions; skew 57.5 ps at SS; no overflow (M2 43.6%)

@@ -185,10 +185,48 @@ patches. On t16e it fails (43,662 of 67,297 kept nets lost theirs), ``make -f fl
 top-eco-patches-bad`` shows it rejecting a copy of the routed database written after an extraction
 (47,087 nets), and on t16h's repaired database every one of t16's 116,440 patches is there.
 
-t16h is the ECO stage with this fix on t16's routed database, in one round: repair from -81.5 ps of
-functional setup to +35.0 ps and from -25.0 ps of hold to -12.2 ps on the repair's reading (func,
-161 s), shift hold -11.1 to +4.7 ps, capture +3.5 to +10.0 ps. Its route ran beside t16g's whole
-sign-off run, at 4 threads and with the kernel told to stop it first.
+t16h: the fixed stage on t16's routed database
+----------------------------------------------
+
+t16h is the ECO stage with this fix on t16's routed database, in one round (repository at
+``d4a532e`` for the repair, ``b6ac6f8`` for the second route pass). Its three repair sessions read,
+on their own extractions: functional setup -81.5 to +35.0 ps (1,271 slew buffers in 786 nets, 444
+hold buffers, hold -25.0 to -12.2 ps), shift hold -36.7 to -12.6 ps (308 hold buffers, RSZ-0064 on
+``cell_data[3516]``), capture +10.0 ps (34). Both route passes ran alone at 8 threads from a script
+with the make rule's commands (``build/top_t16h``):
+
+==================  ========  =========  ==========  ========================================
+pass                time      memory     markers     nets
+==================  ========  =========  ==========  ========================================
+first               69 min    25.0 GB    5           14,674 routed, 70,057 held
+second, signal      6 min     8.2 GB     1           3 routed: the one left is a short on M2
+                                                     between ``net36689`` and another clock leaf
+second, with clock  2.5 min   6.8 GB     0           4 routed (``b6ac6f8``: the clock net that a
+                                                     marker names is routed again with it)
+==================  ========  =========  ==========  ========================================
+
+The flow's timing on t16h's routed database, extracted (``eco_*_summary.txt``):
+
+=========  ===========  ==========  ==========================================================
+mode       setup ps     hold ps     worst hold
+=========  ===========  ==========  ==========================================================
+func       +3.0 SS      -3.1 FF     ``u_link_slice2.bytes_1[1]`` to ``data_1[56]``, one endpoint
+shift      +253.4       -5.0 FF     ``sbuf0_data[158]`` to ``sbuf0_data[162]`` (2 endpoints)
+capture    +253.4       -5.0 FF     the same pair
+=========  ===========  ==========  ==========================================================
+
+Core skew is 81.6 ps at SS and 67.1 ps at FF. 18 pins are over the 320 ps slew limit at SS (worst
+354.9 ps at ``sbuf0_data[476]`` D), against 72 on t16g: the repair's 20% margin did not cover
+every net that the reroute lengthened.
+
+``eco_patches.py`` failed t16h: 3 of the 70,396 nets whose wire paths were unchanged have one
+patch fewer (``_11041_`` and ``_20407_`` 3 to 2, ``delay_fields[130]`` 1 to 0), and every other
+patch is there (89,333 before, 89,335 after on those nets). The first route pass held 70,057 nets,
+so 341 of the nets with unchanged paths had been routed again; a held net keeps its very wire
+object, so, by that reasoning, the 3 are among the 341, where the router may set its patches
+anew. Since ``b6ac6f8`` each route pass writes the nets that it held and the check reads only
+those; t16h's first pass ran before that and wrote no list, so its check stays failed, and its
+sign-off DRC is the judge of those 3 nets.
 
 What failed or went unchecked
 -----------------------------

@@ -1,6 +1,60 @@
 Top sign-off
 ============
 
+Grouped run on t16h: the ECO with the router's patches kept
+-----------------------------------------------------------
+
+``signoff run signoff/mirror_top.toml --only drc,lvs,slack,clocks,electrical,levels,parasitics,corners
+-D build=build/top_t16h -D partition_build=build/partition_p17 -D partition_views=build/views_p17 -j 8
+--out build/signoff/t16h_subset`` (repository at ``b6ac6f8``, beside t17's detailed route, so a
+grouped run and no sign-off) read t16h, the fixed ECO stage on t16's routed database
+(``runs/top_eco.rst``)::
+
+    FAIL  lvs          7 of 8 items passed, 3186 s
+            fail pending/gds/wires: nothing fails under the pending row mirror_top:lvs:gds/wires: remove the row
+    PASS  parasitics   3 of 3 items passed, 3528 s
+    OPEN  electrical   16 of 19 items passed, 3529 s
+            fail slew/func/SS: 18 pins over; worst sbuf0_data[476]$_DFF_P_/D 0.3549 ns (at most 0.32)
+            (the same in shift and capture)
+    PASS  corners      14 of 14 items passed, 3530 s
+    FAIL  slack        42 of 45 items passed, 3530 s
+            fail hold/shift/FF: -0.005037 ns, sbuf0_data[158]$_DFF_P_/QN to sbuf0_data[162]$_DFF_P_/SI; 3 of 27370 endpoints
+            fail hold/capture/FF: the same
+            fail hold/func/FF: -0.003128 ns, u_link_slice2.bytes_1[1]$_DFF_P_/QN to u_link_slice2.data_1[56]$_DFF_P_/SI; 1 of 27012
+    FAIL  drc          3 of 11 items passed, 4426 s
+            fail rule/M5.S.2: 4 of 'Min. vertical spacing between M5 : 40nm'
+            fail pending/rule/V1.M2.EN.2, V1.S.3, M2.S.2, gds/wires: nothing fails under the pending row: remove the row
+            fail rule/M2.S.6: 320, rule/M3.S.6: 683, rule/M4.S.2: 170 (corner and edge spacing)
+
+The lost patches of t16g (T14) are gone: V1.M2.EN.2 (42,305 markers on t16g), V1.S.3, M2.S.2 and
+the GDS's missing wires pass in both DRC and LVS, and those rows have left ``signoff/pending``.
+Setup passes in every mode and corner. What is left: hold misses of 3.1 ps (func) and 5.0 ps (shift,
+capture) at FF on scan inputs inside the spine, 18 slew pins at SS, and the spacing markers of
+T17: corner spacing on M2 and M3 and edge spacing on M4 and M5 along the spine, most at x 690 to
+795 um, which the ECO route leaves against the wires that it holds as special wires and its own
+report does not see. t16g read the same two corner rules (742 and 2,835) beside its lost
+patches. ``clocks`` and ``levels`` had not reported when this record was written.
+
+Own checks on t16h (``make -k -f scripts/layout_checks.mk check-clock-top check-shift-hold
+check-flat-timing LAYOUT_OUT=build/checks_layout_t16h`` with t16h's final database and p17's
+partition), beside t17's route and the grouped run:
+
+=====================  ==============================================================================
+check                  result
+=====================  ==============================================================================
+clock tree, func       every register within 300 ps of its clock's mean; slew at TT 134.7 ps at
+                       ``clkbuf_4_0__f_u_clock_partition5.u_mux_tap6_clock/A``, 276 of 15,427 clock
+                       pins over 60 ps (FAIL); at SS 562 over, at FF 194
+clock tree, shift      slew at TT 167.9 ps at ``clock_balance_partition7_tap7A1_030587/A``, 302 of
+                       16,167 over (FAIL)
+shift hold, SS         every pair of phases passes, worst +10.3 ps within phase 2
+shift hold, FF         FAIL: -5.0 ps within phase 0, 3 endpoints, ``sbuf0_data[158]`` to
+                       ``sbuf0_data[162]`` SI; between phases +1,236.5 ps or more
+capture hold, FF       the same as shift at FF
+capture hold, SS       stopped by the kernel's memory handler (the check runs at the lowest priority)
+flat timing            stopped by the kernel's memory handler at SS; not run
+=====================  ==============================================================================
+
 Whole run on t16g (unfinished when this landed)
 -----------------------------------------------
 
