@@ -8,15 +8,18 @@ links and hosts the register port. `doc/specification.rst` explains the design, 
 specifies its ports and registers, and `doc/integration.rst` and `doc/handoff.rst` are the notes for
 the chip team.
 
-![mirror_top with its eight partitions, run t16g](runs/top_final_t16g.png)
+![mirror_top with its eight partitions, run t16h](runs/top_final_t16h.png)
 
 The partition is signed off: its whole `signoff run` on p17 ends in `SIGNOFF PASS`. The top is
-**not signed off**, so release 1.0 is not declared. Its latest whole run is on t16g, the ECO stage's
-second round on t16's routed database: sign-off timing passes in every mode and corner but one
-(functional hold -3.2 ps at FF), and its layout fails DRC because the ECO stage had dropped the
-router's patches, which is fixed in the flow (`ec7ddca`) but not yet routed (t16h). The figures below
-come from the repository at `a0d9064` and the runs that each row names (`runs/runs.csv` gives
-each run's commit).
+**not signed off**, so release 1.0 is not declared. Its best routed database is t16h, the fixed ECO
+stage on t16's route, read by a grouped sign-off run (drc, lvs, slack, clocks, electrical, levels,
+parasitics, corners): the router's patches are kept, so the enclosure rules and the GDS's wires that
+t16g failed now pass, and setup passes in every mode and corner; hold misses by 3.1 ps (func) and
+5.0 ps (shift, capture) at FF, 18 pins are over the slew limit at SS, clock slew is over 60 ps at
+TT, and the ECO route leaves spacing markers against the wires that it holds (T17). t17, a new top
+build with the reworked tree, the edge-row grid fix and the ECO's clock split, was in its route when
+this landed. The figures below come from the repository at `b6ac6f8` and the runs that each row names
+(`runs/runs.csv` gives each run's commit).
 
 ## Targets and results
 
@@ -30,19 +33,19 @@ each run's commit).
 | partition shift IR drop | 1.0% at 1.25 times an alternating shift | VDD 0.39%, VSS 0.46% | p17 `check-ir-shift-partition` |
 | partition release rate, a third of beats kept | 490 cells per 1,000 cycles | 501 | `partition:release_loaded` |
 | top write rate, sustained workload | 1,960 cells per 1,000 cycles | 2,000 | `top:workload` |
-| top functional setup | slack >= 0 at 1.0 ns | +11.1 ps at SS in sign-off, +10.0 ps on the flow's extraction (t16e -58.5 ps, t16 -81.5 ps) | t16g, whole sign-off run |
-| top functional hold | >= 0 | -3.2 ps at FF on one endpoint, a scan input between two shared-buffer registers whose clocks arrive 88 ps apart; +6.6 ps at TT, +11.2 ps at SS (t16e -25.0 ps) | t16g, whole sign-off run |
-| top shift and capture | slack >= 0 | setup +264.4 ps, hold +2.0 ps at FF, in both modes (t15 -1,965.4 and -961.8 ps in sign-off) | t16g, whole sign-off run |
-| top data slew | 320 ps at every corner | 72 pins over at SS, worst 380.3 ps at an AO22 input of the write port's data mux (t15: 741 pins, 471.8 ps) | t16g, whole sign-off run |
-| hold between scan phases | >= 0 | between phases +1,225 ps or more; within one phase -10.5 ps (phase 0) and -14.0 ps (phase 3) at FF, at the top's own registers | t16e `check-shift-hold` |
-| top clock tree | port registers within 50 ps, slew 60 ps at TT | every port register within budget in every mode; clock slew 128.22 ps at TT at a register clock pin, 22 of 11,071 over 60 ps (sign-off); the own check at every tree pin 173.0 ps, 267 of 15,427 over, core skew 103.6 ps at SS on t16e (t15: port skew 164.4 ps, slew 287.1 ps on 1,061 pins) | t16g, whole sign-off run; t16e `check-clock-top` |
-| top detailed route | no violation | none, after the ECO route's second pass on the 2 nets that 4 markers named; but the ECO stage had dropped the router's patches (below) | t16g |
-| top DRC, LVS, grid in sign-off | clean | grid passes; DRC fails 6 rules (42,305 V1 enclosure markers on M2, corner spacing on M2 and M3, in 733 of 3,663 windows) and both DRC and LVS find 7 M2 shapes of the database missing from the GDS, because the ECO stage's repair sessions extracted and then wrote their databases, which drops the router's patches (t16: 116,440, t16g: 16,908); fixed in `ec7ddca`, not yet routed; the edge rules of t15 are gone | t16g, whole sign-off run |
+| top functional setup | slack >= 0 at 1.0 ns | passes at every corner in sign-off; +3.0 ps at SS on the flow's extraction (t16g +11.1 ps, t16 -81.5 ps) | t16h, grouped sign-off run |
+| top functional hold | >= 0 | -3.1 ps at FF on one endpoint, a scan input inside link slice 2 (t16g -3.2 ps, t16e -25.0 ps) | t16h, grouped sign-off run |
+| top shift and capture | slack >= 0 | setup passes; hold -5.0 ps at FF on 3 scan inputs between shared-buffer registers, in both modes (t16g +2.0 ps; t15 -1,965.4 and -961.8 ps) | t16h, grouped sign-off run |
+| top data slew | 320 ps at every corner | 18 pins over at SS, worst 354.9 ps at `sbuf0_data[476]` D (t16g: 72 pins, 380.3 ps; t15: 741 pins) | t16h, grouped sign-off run |
+| hold between scan phases | >= 0 | between phases +1,236.5 ps or more; within phase 0 -5.0 ps at FF on 3 endpoints at the top's own registers; capture at SS not run (stopped for memory) | t16h `check-shift-hold` |
+| top clock tree | port registers within 50 ps, slew 60 ps at TT | every register within 300 ps of its clock's mean in every mode and corner; clock slew at TT 134.7 ps at a leaf buffer's input, 276 of 15,427 tree pins over 60 ps in func, 167.9 ps and 302 of 16,167 in shift (t16g in sign-off: 128.22 ps on 22 register pins; t15: 287.1 ps on 1,061 pins); sign-off's clocks check on t16h had not reported at landing | t16h `check-clock-top`; t16g, whole sign-off run |
+| top detailed route | no violation | the router reports none after the ECO route's second pass on the 4 nets that 5 markers named, but it does not judge the wires that it holds (T17) | t16h |
+| top DRC, LVS, grid in sign-off | clean | LVS passes; DRC fails 4 rules along the spine: 320 M2 and 683 M3 corner-spacing markers, 170 M4 and 4 M5 spacing markers in 733 of 3,663 windows, left by the ECO route against its held wires (T17); the lost patches of t16g (42,305 V1 enclosure markers, 7 GDS shapes) are gone; grid passed on t16g | t16h, grouped sign-off run; t16g |
 | top size | die at most 360,000 um2 | 359,184 um2 (983.232 x 365.310 um) | t16 |
-| top static IR drop | 1.6% at the workload's power | sign-off hangs each partition's current on one node ('tool:' rows, 3.78% and 3.95% on t16g); `check-top-ir` at 1.25 times: VDD 1.489%, VSS 1.879% at the south edge's input buffers | t16g |
+| top static IR drop | 1.6% at the workload's power | sign-off hangs each partition's current on one node ('tool:' rows, 3.78% and 3.95% on t16g); `check-top-ir` at 1.25 times: VDD 1.489%, VSS 1.879% on the rows at the die's edges, whose rails lacked via stacks (T15, fixed from t17's floorplan on, not yet measured on a routed top) | t16g |
 | top shift IR drop | 2.0% at 1.25 times an alternating shift | VDD 0.386%, VSS 0.491% with the mesh fix (t15: 0.816% and 0.848%) | t16e `check-top-ir-shift` |
 | combined IR drop, both levels | 3% at 1.25 times | func VDD 2.18%, VSS 2.70%; shift 0.78% and 0.95% | p17 (functional figures times 1.25) with t16g and t16e |
-| flat timing, top with partitions | slack >= 0 | setup -58.5 ps (36 endpoints), hold -25.0 ps at FF (25 endpoints), every miss in the top's own registers and none inside the partitions (t15: -72.1 and -201.0 ps, 2,480 hold misses inside the partitions) | t16e `check-flat-timing` |
+| flat timing, top with partitions | slack >= 0 | setup -58.5 ps (36 endpoints), hold -25.0 ps at FF (25 endpoints), every miss in the top's own registers and none inside the partitions (t15: -72.1 and -201.0 ps, 2,480 hold misses inside the partitions); on t16h the check was stopped by the kernel's memory handler | t16e `check-flat-timing` |
 | scan chains | at most 300 flops (280 aimed) | partition 40 of 261 or 262; top 40, longest 294 | p17, t16 |
 | scan shift simulation | every chain, all four phases | 360 chains, 73,081 bits compared, none wrong, every `scan_out` 0 once `scan_en` falls | p17, t16 `check-scan-top` |
 | four-state reset simulation | no unknown control output | both levels' RTL and final netlists pass | p17, t15 |
@@ -93,41 +96,45 @@ configurations take `-D build=...` (the top's also `partition_build` and `partit
   item and every port register's skew budget in every mode.
 - Hand-off: `make handoff` writes both levels' views and chain definitions, and reads them back.
 - The top's M9 straps no longer overhang the die (`cc9d016`), and the reserved M6 bands are blocked
-  across the whole die width (`c54748e`, floorplan trial only).
+  across the whole die width (`c54748e`), built into t17.
+- The ECO stage keeps the router's patches (T14): its repair sessions read the SPEF of a session that
+  writes nothing, and t16h's sign-off passes the enclosure rules and the GDS's wires that t16g failed.
+- The rows at the die's north and south edges lacked via stacks wherever a tap port stood in an M5
+  strap's column (T15); rows now keep clear of the ports' keep-out and `check_rail_stacks` holds every
+  rail to a stack within 6 um (fails on t16g, passes on t17's floorplan). Its effect on the IR drop
+  waits for a routed top.
 
 ## Open
 
 Every miss of a sign-off check stands in `signoff/pending` with its figure, run and cause.
 
-- t16g's whole sign-off run had not finished when this landed: after 3 hours 37 minutes routing and
-  levels were still unreported (`runs/top_signoff.rst`), and its levels row in `signoff/pending`
-  keeps its last judged figure.
-- The top's layout after the ECO stage: t16e and t16g lost the router's patches, because each repair
-  session extracted its parasitics and then wrote its database (`runs/top_eco.rst`). The flow now
-  extracts in a session that writes nothing and checks every kept net's patches at the end
-  (`eco_patches.py`, with its bad case). t16h, the fixed ECO on t16's route, has its repair done with
-  every patch kept; its route needs the machine alone (22 GB) and waits for the next round, with a
-  whole run on it.
-- Top data slew: 72 pins over 320 ps at SS on t16g, on nets that the ECO's setup repair loaded after
-  its slew repair. The repair now runs slew again after setup, to a 20% margin (`d4a532e`); t16h's
-  repair added 1,271 buffers for it and stopped at -12.6 ps of shift hold on its own reading.
-- Top hold: -3.2 ps at FF between two shared-buffer registers whose clocks arrive 88 ps apart, the
-  tree's skew at the write port. The tree is reworked for the next top build (`runs/top_clock_tree.rst`):
-  clock wire estimated at the resistance measured on t16e (36.7 ohm/um against M5's 19.3), the
-  partition muxes fed by trunk runs, the builder's own sink clusters. On trials of t15's placement the
-  estimated clock pins over 60 ps at TT fall from 449 to 201 and the skew from 72.4 to 50.1 ps at SS;
-  clock slew on a routed top (173.0 ps at TT on t16e) is still over 60 ps until a build shows
-  otherwise.
+- No whole sign-off run has finished on the top since t15; t16h was read by a grouped run beside
+  t17's route, and its `clocks` and `levels` had not reported at landing (`runs/top_signoff.rst`).
+  The levels row in `signoff/pending` keeps its last judged figure.
+- DRC after the ECO (T17): the ECO route holds each kept net as special wires, and the router does not
+  judge corner spacing and end-of-line rules against them, so t16h reads 1,177 spacing markers along
+  the spine that the router's report does not show. A check of the restored database
+  (`drt::check_drc`) finds them (296 in a 30 by 25 um window against 62 on t16's own route there);
+  the ECO's second pass has to take its nets from such a check. Not yet built.
+- Top hold and slew after the ECO: -3.1 ps (func) and -5.0 ps (shift, capture) at FF on scan inputs
+  in the spine, and 18 slew pins at SS on nets that the reroute lengthened past the repair's
+  estimate; a second ECO round on the routed extraction is the next step.
+- Clock slew at TT: t16's tree reads 134.7 ps at worst on t16h (276 pins over 60 ps). The ECO stage
+  now splits every clock net with a pin over 50 ps at TT on its extraction (`eco_clock.tcl`, T16:
+  59 nets on t16's route). t17 brings it with the reworked tree (`runs/top_clock_tree.rst`); its tree
+  stage reads skew 76.4 ps at SS and core latency about 110 ps longer than t16's, and its test-mode
+  roots balance to 877 ps against t16's 652, which cost 11,768 hold buffers in shift and capture
+  against 1,595 (cause not yet read further).
 - The top's static IR drop: sign-off puts each partition's whole current on one node ('tool:' rows,
   tried again with signoff 1.6d on t16g). `check-top-ir` stands in: on t16g VDD 1.489% meets 1.6%,
-  VSS 1.879% does not, at the south edge's input buffers near the south-west corner; both levels
-  together stay within 3% (2.18% and 2.70%). Shift: 0.386% and 0.491% on t16e.
+  VSS 1.879% does not, on the edge rows that T15 fixes; both levels together stay within 3% (2.18%
+  and 2.70%). Shift: 0.386% and 0.491% on t16e.
 - Flat timing: t15's 2,480 hold misses inside the partitions are gone on t16e, whose trunk tree
-  delivers the clock to the partitions balanced (`runs/top_flat_timing.rst`). Its 36 setup and 25
-  hold misses were all in the top's own registers. The own checks (flat timing, clock tree, hold
-  between phases, shift simulation) have not been run on t16g.
-- The reserved M6 bands: t16 and its ECO databases still carry the top's M6 straps at the bands'
-  heights in the channels. The floorplan fix needs a new top build.
+  delivers the clock to the partitions balanced (`runs/top_flat_timing.rst`); its 36 setup and 25
+  hold misses were all in the top's own registers. On t16h the check was stopped for memory.
+- A clean `make signoff` needs the top's global route to run in the mode that t16 and t17 used
+  (`TOP_ROUTE_REPAIR_MODE=reroute`, a setup floor of -1000 ps, `TOP_ROUTE_ALLOW_DRC=1` on make's
+  command line); these are not yet the defaults, and it has not been run.
 - The top's 40 chains: 32 hold more than the 280 aimed for (limit 300).
 - Mutant survivors. Partition (p17): `u_tracker.release_push` stuck at 1 in the release queue's
   tail store, a slot that nothing reads while it is written. Top (t16 run): `write_valid[1]` stuck
