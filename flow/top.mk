@@ -138,7 +138,10 @@ $(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/stamps/route
 
 # Repair on the routed database's extraction: the clock nets with a pin over the ECO's clock
 # slew target split (eco_clock.tcl), slew, setup and hold in functional mode, then hold in
-# shift and capture, each a session, then the changed nets routed again.
+# shift and capture, each a session, then the changed nets routed again. The router does not
+# judge its new wires against the ones that it holds, so a check of the restored database
+# (eco_drc.py) adds its markers to the second pass, and a last check fails the stage on any
+# marker that touches a net that the ECO routed (t16h: 1,847 after its two passes).
 # Each repair session reads the SPEF of a session that extracts and writes nothing, since
 # an extraction drops the router's patches (flow/top/eco_extract.tcl), and the stage ends
 # with a check that every kept net still has its patches (flow/top/eco_patches.py).
@@ -149,7 +152,7 @@ define top_eco_repair
 	  TOP_ECO_SIGNATURE=$(TOP_ECO_SIGNATURE) $(TOP_OPENROAD) flow/top/eco_repair.tcl)
 	@rm -f $(TOP_BUILD)/eco_$(1).spef
 endef
-$(eval $(call top_stamp,eco,$(TOP_BUILD)/5_route.odb $(TOP_SDC) $(TOP_SETTINGS) flow/top/eco_extract.tcl flow/top/eco_clock.tcl flow/top/eco_repair.tcl flow/top/eco_route.py flow/top/eco_patches.py flow/top/eco_common.tcl flow/top/summary.tcl flow/top/checks.tcl))
+$(eval $(call top_stamp,eco,$(TOP_BUILD)/5_route.odb $(TOP_SDC) $(TOP_SETTINGS) flow/top/eco_extract.tcl flow/top/eco_clock.tcl flow/top/eco_repair.tcl flow/top/eco_route.py flow/top/eco_drc.py flow/top/eco_wires.py flow/top/eco_patches.py flow/top/eco_common.tcl flow/top/summary.tcl flow/top/checks.tcl))
 $(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/stamps/eco | $(TOP_BUILD)/reports/route_func_summary.txt
 	rm -f $(TOP_ECO_SIGNATURE)
 	$(call top_run,eco_extract_clock,TOP_INPUT=5_route.odb TOP_ECO_SPEF=$(TOP_BUILD)/eco_clock.spef $(TOP_OPENROAD) flow/top/eco_extract.tcl)
@@ -162,8 +165,14 @@ $(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/stamps/eco | $(TOP_BUILD)/reports/route_f
 	$(call top_eco_repair,capture,5_2_eco_shift.odb,5_2_eco_capture.odb)
 	$(call top_run,eco_route,TOP_ROUTE_ALLOW_DRC=1 TOP_ECO_DRC=eco_route_drc_first.rpt TOP_ECO_SUMMARY=eco_route_first_summary.txt \
 	  TOP_INPUT=5_2_eco_capture.odb TOP_OUTPUT=5_3_eco_first.odb TOP_ECO_SIGNATURE=$(TOP_ECO_SIGNATURE) openroad -python -exit -no_splash flow/top/eco_route.py)
-	$(call top_run,eco_route_markers,TOP_ECO_REPORT=$(TOP_BUILD)/reports/eco_route_drc_first.rpt \
+	$(call top_run,eco_check_first,TOP_INPUT=5_3_eco_first.odb TOP_ECO_BEFORE=$(TOP_BUILD)/5_route.odb \
+	  TOP_ECO_CHECK_REPORT=$(TOP_BUILD)/reports/eco_check_first.rpt openroad -python -exit -no_splash flow/top/eco_drc.py)
+	cat $(TOP_BUILD)/reports/eco_route_drc_first.rpt $(TOP_BUILD)/reports/eco_check_first.rpt > $(TOP_BUILD)/reports/eco_markers_first.rpt
+	$(call top_run,eco_route_markers,TOP_ECO_REPORT=$(TOP_BUILD)/reports/eco_markers_first.rpt \
 	  TOP_INPUT=5_3_eco_first.odb TOP_OUTPUT=5_3_eco.odb TOP_ECO_SIGNATURE=$(TOP_ECO_SIGNATURE) openroad -python -exit -no_splash flow/top/eco_route.py)
+	$(call top_run,eco_check,TOP_INPUT=5_3_eco.odb TOP_ECO_BEFORE=$(TOP_BUILD)/5_route.odb TOP_ECO_CHECK_STRICT=1 \
+	  TOP_ECO_CHECK_REPORT=$(TOP_BUILD)/reports/eco_check.rpt openroad -python -exit -no_splash flow/top/eco_drc.py)
+	@grep '^eco_drc' $(TOP_BUILD)/logs/eco_check.log
 	$(call top_run,eco_patches,TOP_PATCH_BEFORE=$(TOP_BUILD)/5_route.odb TOP_PATCH_AFTER=$(TOP_BUILD)/5_3_eco.odb \
 	  TOP_PATCH_HELD="$(TOP_BUILD)/reports/eco_route_first_held.txt $(TOP_BUILD)/reports/eco_route_held.txt" \
 	  openroad -python -exit -no_splash flow/top/eco_patches.py)

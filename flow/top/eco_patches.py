@@ -8,50 +8,11 @@
 # Usage: TOP_PATCH_BEFORE=a.odb TOP_PATCH_AFTER=b.odb [TOP_PATCH_HELD="held lists"]
 #        openroad -python -exit flow/top/eco_patches.py
 
-import hashlib
 import os
 import sys
 
-import odb
-
-
-def wires(path):
-    """Per routed signal net: a hash of its wire's shapes, and its number of patches."""
-    db = odb.dbDatabase.create()
-    odb.read_db(db, path)
-    result = {}
-    for net in db.getChip().getBlock().getNets():
-        wire = net.getWire()
-        if wire is None or net.getSigType() not in ("SIGNAL", "CLOCK"):
-            continue
-        # The wire's shapes, in any order: an extraction encodes a wire again
-        shapes = []
-        paths = odb.dbWirePathItr()
-        paths.begin(wire)
-        path = odb.dbWirePath()
-        path_shape = odb.dbWirePathShape()
-        while paths.getNextPath(path):
-            while paths.getNextShape(path_shape):
-                shape = path_shape.shape
-                if shape.isVia():
-                    via = shape.getTechVia() if shape.getTechVia() is not None else shape.getVia()
-                    shapes.append((via.getName(),) + tuple(shape.getViaXY()))
-                else:
-                    shapes.append((shape.getTechLayer().getName(), shape.xMin(), shape.yMin(),
-                                   shape.xMax(), shape.yMax()))
-        digest = hashlib.sha1(repr(sorted(set(shapes))).encode())
-        patches = 0
-        decoder = odb.dbWireDecoder()
-        decoder.begin(wire)
-        while True:
-            code = decoder.next()
-            if code == odb.dbWireDecoder.END_DECODE:
-                break
-            if code == odb.dbWireDecoder.RECT:
-                patches += 1
-        result[net.getName()] = (digest.hexdigest(), patches)
-    odb.dbDatabase.destroy(db)
-    return result
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from eco_wires import wires  # noqa: E402
 
 
 before_path = os.environ["TOP_PATCH_BEFORE"]

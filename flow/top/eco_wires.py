@@ -1,0 +1,51 @@
+# Wire shapes and patches of each routed net of a database, shared by eco_patches.py and
+# eco_drc.py
+
+import hashlib
+
+import odb
+
+
+def wires(path):
+    """Per routed signal net of the database at path: a hash of its wire's shapes, and its patches."""
+    db = odb.dbDatabase.create()
+    odb.read_db(db, path)
+    result = block_wires(db.getChip().getBlock())
+    odb.dbDatabase.destroy(db)
+    return result
+
+
+def block_wires(block):
+    """Per routed signal net of a loaded block: a hash of its wire's shapes, and its patches."""
+    result = {}
+    for net in block.getNets():
+        wire = net.getWire()
+        if wire is None or net.getSigType() not in ("SIGNAL", "CLOCK"):
+            continue
+        # The wire's shapes, in any order: an extraction encodes a wire again
+        shapes = []
+        paths = odb.dbWirePathItr()
+        paths.begin(wire)
+        path = odb.dbWirePath()
+        path_shape = odb.dbWirePathShape()
+        while paths.getNextPath(path):
+            while paths.getNextShape(path_shape):
+                shape = path_shape.shape
+                if shape.isVia():
+                    via = shape.getTechVia() if shape.getTechVia() is not None else shape.getVia()
+                    shapes.append((via.getName(),) + tuple(shape.getViaXY()))
+                else:
+                    shapes.append((shape.getTechLayer().getName(), shape.xMin(), shape.yMin(),
+                                   shape.xMax(), shape.yMax()))
+        digest = hashlib.sha1(repr(sorted(set(shapes))).encode())
+        patches = 0
+        decoder = odb.dbWireDecoder()
+        decoder.begin(wire)
+        while True:
+            code = decoder.next()
+            if code == odb.dbWireDecoder.END_DECODE:
+                break
+            if code == odb.dbWireDecoder.RECT:
+                patches += 1
+        result[net.getName()] = (digest.hexdigest(), patches)
+    return result
