@@ -286,3 +286,42 @@ p17 adds 21 hold cells inside.
 .. image:: top_final_t16.png
 
 t16 routed (``build/top_t16/reports/final.png``).
+
+t17: the reworked tree, the edge rows and the M6 bands on p17's views
+----------------------------------------------------------------------
+
+t17 is a clean build at ``2b70f12`` (``make -f flow/top.mk top-route TOP_BUILD=build/top_t17
+TOP_PARTITION_BUILD=build/partition_p17 TOP_PARTITION_VIEWS=build/views_p17 TOP_THREADS=6
+TOP_ROUTE_REPAIR_MODE=reroute TOP_ROUTE_SETUP_FLOOR_PS=-1000 TOP_ROUTE_ALLOW_DRC=1``) with the tree
+of ``ec7ddca`` (clock wire estimated at 36.7 ohm/um, trunk runs to the partition muxes, branch-point
+buffers, the builder's own sink clusters), the rows clear of the edge ports' keep-out with
+``check_rail_stacks`` (``2b70f12``) and the M6 bands blocked across the die (``c54748e``). It ran
+beside t16h's route and then beside t16h's grouped sign-off run.
+
+==============  ===========  ==========  ===========  =============================================
+stage           setup ps     hold ps     cells        note
+==============  ===========  ==========  ===========  =============================================
+placement       -1.1         +7.2        55,611       10 min; 4,899 rows, every rail with a via
+                                                      stack within 6 um
+scan stitch     -38.1        .           .            40 chains, longest 294
+clock tree      +3.0         -61.3 FF    70,276       1,766 tree buffers; 10,635 hold buffers in
+                                                      func (t16: 736 and 10,158)
+shift, capture  -10.9        -22.0 FF    82,521       6,725 and 5,043 hold buffers (t16: 922 and
+                                                      673), both stopped short (RSZ-0064)
+global route    -109.3       -4.2 FF     84,958       no overflow (M2 43.6%); 2,436 hold buffers;
+                                                      worst setup from ``rst_n`` into the partitions
+detailed route  -72.0        -7.5 FF     84,958       155 min at 6 threads, 21.1 GB; 20,250, 4,370,
+                                                      3,568, 248, 10, 3 violations, then none
+==============  ===========  ==========  ===========  =============================================
+
+The tree stage's clock: core latency 789.0 to 865.4 ps at SS (skew 76.4 ps), about 110 ps longer
+than t16's (649.6 to 725.8), and reg_clk's root at 528.2 ps against 421.0. The scan roots balance
+to the latest root's arrival, which is the register port's mux at 877.2 ps in shift against 652.5
+ps in t16, so each scan root gets a string of 8 to 17 buffers (t16: 3 to 13); at FF those strings
+are faster in proportion than the partitions' own trees and the top's long clock wires, and the
+partitions' registers then clock up to about 100 ps before the link slices' (``u_partition6`` to
+``u_link_slice6.data_1[55]``), hence the test-mode hold buffers. Routed, the core skew is 76.3 ps
+at SS and 58.4 ps at FF, and the placement estimate at the measured resistance reads 221 clock
+pins over 60 ps at TT at the tree stage (t16's route on the same estimate: 481). The ECO stage
+follows in ``runs/top_eco.rst``.
+
