@@ -317,10 +317,11 @@ detailed route  -72.0        -7.5 FF     84,958       155 min at 6 threads, 21.1
 The tree stage's clock: core latency 789.0 to 865.4 ps at SS (skew 76.4 ps), about 110 ps longer
 than t16's (649.6 to 725.8), and reg_clk's root at 528.2 ps against 421.0. The scan roots balance
 to the latest root's arrival, which is the register port's mux at 877.2 ps in shift against 652.5
-ps in t16, so each scan root gets a string of 8 to 17 buffers (t16: 3 to 13); at FF those strings
-are faster in proportion than the partitions' own trees and the top's long clock wires, and the
-partitions' registers then clock up to about 100 ps before the link slices' (``u_partition6`` to
-``u_link_slice6.data_1[55]``), hence the test-mode hold buffers. Routed, the core skew is 76.3 ps
+ps in t16, so each scan root gets a string of 8 to 17 buffers (t16: 3 to 13). The roots are
+balanced at SS, and at FF they part: on a worst shift hold path the clock reaches ``u_partition6``'s
+pin at 418.7 ps and ``u_link_slice6.data_1[55]`` at 629.5 ps. Cell-dominated strings speed up more
+at FF than wire-dominated branches, which would explain it; that reading has not been checked
+further. Routed, the core skew is 76.3 ps
 at SS and 58.4 ps at FF, and the placement estimate at the measured resistance reads 221 clock
 pins over 60 ps at TT at the tree stage (t16's route on the same estimate: 481). The ECO stage
 follows in ``runs/top_eco.rst``.
