@@ -158,8 +158,12 @@ changed_names = {net.getName() for net in changed}
 for net in changed:
     if net.getWire() is not None:
         odb.dbWire_destroy(net.getWire())
+# TOP_ECO_ALLOW_CONGESTION=1 lets the global route end over capacity and leaves it to the
+# detailed route: t17's ECO left 9 gcells over by 1 or 2 tracks beside the tap-0 ports at the
+# north-west edge (GRT-0116).
+congestion = " -allow_congestion" if os.environ.get("TOP_ECO_ALLOW_CONGESTION") == "1" else ""
 tcl(f"global_route -congestion_iterations $global_route_iterations "
-    f"-congestion_report_file {reports}/eco_global_route_congestion.rpt")
+    f"-congestion_report_file {reports}/eco_global_route_congestion.rpt{congestion}")
 unguided = [net.getName() for net in changed
             if not net.getGuides() and net.getITermCount() + net.getBTermCount() > 1]
 if unguided:
