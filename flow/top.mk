@@ -163,7 +163,7 @@ $(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/stamps/eco | $(TOP_BUILD)/reports/route_f
 	$(call top_eco_repair,func,5_2_eco_clock.odb,5_2_eco_func.odb)
 	$(call top_eco_repair,shift,5_2_eco_func.odb,5_2_eco_shift.odb)
 	$(call top_eco_repair,capture,5_2_eco_shift.odb,5_2_eco_capture.odb)
-	$(call top_run,eco_route,TOP_ROUTE_ALLOW_DRC=1 TOP_ECO_DRC=eco_route_drc_first.rpt TOP_ECO_SUMMARY=eco_route_first_summary.txt \
+	$(call top_run,eco_route,TOP_ECO_ALLOW_CONGESTION=1 TOP_ROUTE_ALLOW_DRC=1 TOP_ECO_DRC=eco_route_drc_first.rpt TOP_ECO_SUMMARY=eco_route_first_summary.txt \
 	  TOP_INPUT=5_2_eco_capture.odb TOP_OUTPUT=5_3_eco_first.odb TOP_ECO_SIGNATURE=$(TOP_ECO_SIGNATURE) openroad -python -exit -no_splash flow/top/eco_route.py)
 	$(call top_run,eco_check_first,TOP_INPUT=5_3_eco_first.odb TOP_ECO_BEFORE=$(TOP_BUILD)/5_route.odb \
 	  TOP_ECO_CHECK_REPORT=$(TOP_BUILD)/reports/eco_check_first.rpt openroad -python -exit -no_splash flow/top/eco_drc.py)
