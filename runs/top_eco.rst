@@ -228,6 +228,48 @@ anew. Since ``b6ac6f8`` each route pass writes the nets that it held and the che
 those; t16h's first pass ran before that and wrote no list, so its check stays failed, and its
 sign-off DRC is the judge of those 3 nets.
 
+The ECO's route against the wires that it holds (T17)
+-----------------------------------------------------
+
+Sign-off's DRC of t16h (``runs/top_signoff.rst``) found corner-spacing markers on M2 and M3 and
+edge-spacing markers on M4 and M5 along the spine, where the router's own report after both passes
+had none. ``drt::check_drc`` on t16h's routed database in a window of 30 by 25 um at (770, 170) um
+finds 296 markers (146 corner spacing, 106 end-of-line keep-out), against 62 on t16's own route
+there (24 against 221 with the guides removed): the router does not judge those rules between its
+new wires and the special wires that hold the kept nets. ``eco_drc.py`` now checks the restored
+database over the changed nets' area in strips of 120 um (7 min, 10.4 GB at 4 threads; one box
+over the whole spine grew to 46.8 GB and was stopped by the kernel): on t16h, 1,847 markers touch
+a net that the ECO routed (1,339 corner spacing, 383 end-of-line keep-out, 105 end-of-line
+spacing, 19 spacing, 1 width), and 29 lie between unchanged nets alone. A third pass that routed
+the 2,479 nets that those markers name, with every other net held, had 3,059 violations at 40% of
+its first iteration after 16 minutes and was stopped to give t17's route the machine: rerouting
+those nets against held wires meets the same blindness. The make rule now feeds the check's
+markers to the second pass and fails the stage on any marker left on the ECO's nets; a route that
+sees the kept wires as ordinary wires is still to be found.
+
+t17: the ECO stage with the clock split
+---------------------------------------
+
+t17's routed database (``runs/top_route.rst``) went through the ECO stage's commands from a script,
+at 12 threads (repository at ``a6be2eb`` for the repair). The clock split read 222 clock pins over
+50 ps at TT on 37 nets (worst 88.2 ps, against 496 pins on 59 nets and 123.5 ps on t16's route) and
+split 36 of them; ``register_clock``, driven by the register port's clock mux, was left alone. The
+repair then read, on its own extractions:
+
+=========  ==========================  ==========================  ===========================
+mode       before                      after                       cells
+=========  ==========================  ==========================  ===========================
+func       setup -96.4, hold -43.5     setup +35.0, hold -27.7     1,399 slew buffers, 443
+                                       (RSZ-0064)                  resized, 1,162 hold buffers
+shift      hold -35.4                  hold -3.2                   .
+capture    .                           hold +10.0                  .
+=========  ==========================  ==========================  ===========================
+
+Its first route pass stopped at the global route with GRT-0116: 9 gcells over capacity by 1 or 2
+tracks beside the tap-0 ports at the north-west edge, with 8,207 nets changed and 14,173 kept nets
+over changed cells released. The pass was run again with the global route allowed over capacity
+(``TOP_ECO_ALLOW_CONGESTION=1``, ``4e6f547``).
+
 What failed or went unchecked
 -----------------------------
 
