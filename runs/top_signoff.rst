@@ -33,7 +33,13 @@ capture) at FF on scan inputs inside the spine, 18 slew pins at SS, and the spac
 T17: corner spacing on M2 and M3 and edge spacing on M4 and M5 along the spine, most at x 690 to
 795 um, which the ECO route leaves against the wires that it holds as special wires and its own
 report does not see. t16g read the same two corner rules (742 and 2,835) beside its lost
-patches. ``clocks`` and ``levels`` had not reported when this record was written.
+patches. ``clocks`` had not reported after 2 hours 10 minutes, one SDC audit a mode at about 50
+minutes each, and the run was stopped to give the machine to t17's ECO and to a test of the ECO's
+DRC (T17). ``levels`` ran on its own (``--only levels --out build/signoff/t16h_levels``, 71 s) and
+passes on p17's whole run: its pending row is gone::
+
+    FAIL  levels       1 of 2 items passed, 71 s
+            fail pending/mirror_partition: nothing fails under the pending row mirror_top:levels:mirror_partition: remove the row
 
 Own checks on t16h (``make -k -f scripts/layout_checks.mk check-clock-top check-shift-hold
 check-flat-timing LAYOUT_OUT=build/checks_layout_t16h`` with t16h's final database and p17's

@@ -21,19 +21,11 @@ import openroad
 from openroad import Design, Tech
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from eco_wires import block_wires, wires  # noqa: E402
+from eco_wires import block_wires, tcl_runner, wires  # noqa: E402
 
 tech = Tech()
 design = Design(tech)
-
-
-def tcl(command):
-    design.evalTclString(f"set ::eco_status [catch {{{command}}} ::eco_result]")
-    result = design.evalTclString("set ::eco_result")
-    if design.evalTclString("set ::eco_status") != "0":
-        raise SystemExit(f"eco_drc: {command.split()[0]} failed: {result}")
-    return result
-
+tcl = tcl_runner(design, "eco_drc")
 
 build = os.environ["TOP_BUILD"]
 report = os.environ["TOP_ECO_CHECK_REPORT"]

@@ -10,24 +10,19 @@
 
 import os
 import re
+import sys
 import time
 
 import odb
 import openroad
 from openroad import Design, Tech
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from eco_wires import tcl_runner  # noqa: E402
+
 tech = Tech()
 design = Design(tech)
-
-
-# evalTclString reports a Tcl error but does not raise it, so every command is caught here.
-def tcl(command):
-    design.evalTclString(f"set ::eco_status [catch {{{command}}} ::eco_result]")
-    result = design.evalTclString("set ::eco_result")
-    if design.evalTclString("set ::eco_status") != "0":
-        raise SystemExit(f"eco_route: {command.split()[0]} failed: {result}")
-    return result
-
+tcl = tcl_runner(design, "eco_route")
 
 build = os.environ["TOP_BUILD"]
 reports = f"{build}/reports"

@@ -1,9 +1,23 @@
-# Wire shapes and patches of each routed net of a database, shared by eco_patches.py and
-# eco_drc.py
+# Helpers of the ECO's Python sessions (eco_route.py, eco_drc.py, eco_patches.py): a Tcl
+# runner that stops on an error, and each routed net's wire shapes and patches
 
 import hashlib
 
 import odb
+
+
+def tcl_runner(design, name):
+    """A function that runs one Tcl command in design's session and stops the script on its error.
+
+    evalTclString reports a Tcl error but does not raise it, so every command is caught here.
+    """
+    def tcl(command):
+        design.evalTclString(f"set ::eco_status [catch {{{command}}} ::eco_result]")
+        result = design.evalTclString("set ::eco_result")
+        if design.evalTclString("set ::eco_status") != "0":
+            raise SystemExit(f"{name}: {command.split()[0]} failed: {result}")
+        return result
+    return tcl
 
 
 def wires(path):

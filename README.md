@@ -109,8 +109,8 @@ configurations take `-D build=...` (the top's also `partition_build` and `partit
 Every miss of a sign-off check stands in `signoff/pending` with its figure, run and cause.
 
 - No whole sign-off run has finished on the top since t15; t16h was read by a grouped run beside
-  t17's route, and its `clocks` and `levels` had not reported at landing (`runs/top_signoff.rst`).
-  The levels row in `signoff/pending` keeps its last judged figure.
+  t17's route, whose `clocks` check was stopped after 2 hours 10 minutes in its SDC audits to free
+  the machine (`runs/top_signoff.rst`). `levels` passes on t16h with p17's whole run.
 - DRC after the ECO (T17): the ECO route holds each kept net as special wires, and the router does not
   judge corner spacing and end-of-line rules against them, so t16h reads 1,177 spacing markers along
   the spine that the router's report does not show. A check of the restored database
