@@ -226,6 +226,15 @@ proc check_pin_clearance {nets rail_layer stack_layer clearance} {
 # south and north edges lacked a stack wherever a tap port stood in a strap's column (the
 # strap stops short of the port's keep-out), 49 of 182 columns, and the top's worst VSS
 # drop (1.879%) lay on such a row.
+# Routing level of a via's bottom layer
+proc via_bottom_level {box} {
+  set via [$box getTechVia]
+  if {$via eq "NULL"} {
+    set via [$box getBlockVia]
+  }
+  return [[$via getBottomLayer] getRoutingLevel]
+}
+
 proc check_rail_stacks {nets rail_layer max_gap} {
   set block [ord::get_db_block]
   set tech [ord::get_db_tech]
@@ -242,12 +251,7 @@ proc check_rail_stacks {nets rail_layer max_gap} {
     }
     foreach swire [$net getSWires] {
       foreach box [$swire getWires] {
-        if {![$box isVia]} continue
-        set via [$box getTechVia]
-        if {$via eq "NULL"} {
-          set via [$box getBlockVia]
-        }
-        if {[[$via getBottomLayer] getRoutingLevel] != $rail_level} continue
+        if {![$box isVia] || [via_bottom_level $box] != $rail_level} continue
         dict lappend stacks $name,[expr {([$box yMin] + [$box yMax]) / 2}] [expr {([$box xMin] + [$box xMax]) / 2}]
         incr count
       }

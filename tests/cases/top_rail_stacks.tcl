@@ -25,12 +25,7 @@ set removed 0
 foreach net {VDD VSS} {
   foreach swire [[$block findNet $net] getSWires] {
     foreach box [$swire getWires] {
-      if {![$box isVia]} continue
-      set via [$box getTechVia]
-      if {$via eq "NULL"} {
-        set via [$box getBlockVia]
-      }
-      if {[[$via getBottomLayer] getRoutingLevel] != $rail_level} continue
+      if {![$box isVia] || [via_bottom_level $box] != $rail_level} continue
       set x [expr {([$box xMin] + [$box xMax]) / 2}]
       set y [expr {([$box yMin] + [$box yMax]) / 2}]
       if {abs($y - $lowest) <= 300 && $x > 30 * $unit && $x < 60 * $unit} {
