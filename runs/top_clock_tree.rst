@@ -133,3 +133,16 @@ wire to a subtree's root from the root's mux (108 ps; a BUFx12f string, 17g, gai
 and cost 6.6 ps of skew, so the strings stay BUFx4f). The hold left after repair is on the
 ``credit`` inputs at the merge end, as in the trial of t15's placement above. None of this has
 been routed: the next top build is to show the clock slew on its extraction.
+
+t17: the reworked tree routed
+-----------------------------
+
+t17 is the first top built with 17e's settings (``runs/top_route.rst``). On its routed
+extraction at TT, as the ECO's clock split reads it (``eco_clock.tcl``), 222 clock pins on 37 nets
+are over 50 ps, the worst at 88.2 ps; the same reading of t16's route gave 496 pins on 59 nets and
+123.5 ps (the own check on t16h, after its ECO: 134.7 ps at worst, 276 tree pins over 60 ps).
+The split took 36 of the 37 nets; the one left is ``register_clock``, 54.5 ps, driven by the
+register port's clock mux. The price is latency: the core reads 691.4 to 767.7 ps at SS routed
+(t16: 622 to 709), and the scan roots' balance strings are longer (``runs/top_route.rst``). The
+routed tree after the split is judged by t17's sign-off, not yet run.
+
