@@ -244,8 +244,9 @@ spacing, 19 spacing, 1 width), and 29 lie between unchanged nets alone. A third 
 the 2,479 nets that those markers name, with every other net held, had 3,059 violations at 40% of
 its first iteration after 16 minutes and was stopped to give t17's route the machine: rerouting
 those nets against held wires meets the same blindness. The make rule now feeds the check's
-markers to the second pass and fails the stage on any marker left on the ECO's nets; a route that
-sees the kept wires as ordinary wires is still to be found.
+markers to the second pass and fails the stage on any marker left on the ECO's nets (strict, on
+t16h: ``eco_drc: FAIL 1847 markers on the ECO's nets``); a route that sees the kept wires as
+ordinary wires is still to be found.
 
 t17: the ECO stage with the clock split
 ---------------------------------------
