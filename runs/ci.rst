@@ -35,6 +35,9 @@ a7b47a5    15 min 17 s partition function 300, early top 387, floorplan 752, top
 9a7b3fa    10 min 42 s partition function 171, early top 209, floorplan 388, early partition 502,
                        top function 640; at ``nice -n 10`` beside the top's whole sign-off run (t16g)
                        at 12 jobs in its SDC audits
+6bd2ab9    12 min 52 s partition function 253, early top 332, floorplan 594, early partition 735,
+                       top function 769; at ``nice -n 10`` beside the top's ECO route (t17) at 12
+                       threads
 =========  ==========  ============================================================================
 
 The partition's function checks were the longest part at 8f04aa5: its bench compiled for 19

@@ -269,7 +269,26 @@ capture    .                           hold +10.0                  .
 Its first route pass stopped at the global route with GRT-0116: 9 gcells over capacity by 1 or 2
 tracks beside the tap-0 ports at the north-west edge, with 8,207 nets changed and 14,173 kept nets
 over changed cells released. The pass was run again with the global route allowed over capacity
-(``TOP_ECO_ALLOW_CONGESTION=1``, ``4e6f547``).
+(``TOP_ECO_ALLOW_CONGESTION=1``, ``4e6f547``): 22,380 nets routed and 72,955 held, 63 minutes and
+24.7 GB at 12 threads, 3 markers after its iterations (7 from the 14th, 3 from the 19th), which
+the second pass cleared by routing 2 nets in 110 s. ``eco_patches.py`` passes: the 72,954 nets
+held in both passes keep all 92,505 of their patches (850 nets routed again on their old paths
+are not counted). ``eco_drc.py`` on the result fails as t16h's did: 2,272 markers on the ECO's
+nets, 72 between unchanged nets alone (T17). The flow's timing on the extraction:
+
+=========  ===========  ===========  =========================================================
+mode       setup ps     hold ps      note
+=========  ===========  ===========  =========================================================
+func       +4.5 SS      -16.9 FF     141.1 ps of TNS; worst ``cell_data[2363]`` to
+                                     ``cell_data[2348]``; core skew 98.4 ps at SS (76.3 before
+                                     the ECO); 29 slew pins over 320 ps at SS
+shift      +232.9       -17.9 FF     56.3 ps of TNS
+capture    +232.9       -17.9 FF     the same
+=========  ===========  ===========  =========================================================
+
+The clock split and the reroute of the split nets raised the core skew by 22 ps at SS, and the
+hold misses that the repair left (-27.7 ps on its reading, 686 endpoints before it) remain. t17 has
+had no sign-off run.
 
 What failed or went unchecked
 -----------------------------

@@ -17,8 +17,9 @@ parasitics, corners): the router's patches are kept, so the enclosure rules and 
 t16g failed now pass, and setup passes in every mode and corner; hold misses by 3.1 ps (func) and
 5.0 ps (shift, capture) at FF, 18 pins are over the slew limit at SS, clock slew is over 60 ps at
 TT, and the ECO route leaves spacing markers against the wires that it holds (T17). t17, a new top
-build with the reworked tree, the edge-row grid fix and the ECO's clock split, was in its route when
-this landed. The figures below come from the repository at `b6ac6f8` and the runs that each row names
+build with the reworked tree, the edge-row grid fix and the ECO's clock split, is routed through its
+ECO stage (setup +4.5 ps, hold -16.9 ps at FF on the flow's extraction, 2,272 ECO spacing markers by
+`eco_drc.py`) and has had no sign-off run. The figures below come from the repository at `b6ac6f8` and the runs that each row names
 (`runs/runs.csv` gives each run's commit).
 
 ## Targets and results
@@ -50,7 +51,7 @@ this landed. The figures below come from the repository at `b6ac6f8` and the run
 | scan shift simulation | every chain, all four phases | 360 chains, 73,081 bits compared, none wrong, every `scan_out` 0 once `scan_en` falls | p17, t16 `check-scan-top` |
 | four-state reset simulation | no unknown control output | both levels' RTL and final netlists pass | p17, t15 |
 | bench coverage and mutants | 90% lines and branches; 85% of 30 and 70% of 20 mutants | pass on both levels, with survivors listed below | CI |
-| CI time | about 20 minutes | 10 min 42 s in a clean clone of `9a7b3fa` | `runs/ci.rst` |
+| CI time | about 20 minutes | 12 min 52 s in a clean clone of `6bd2ab9`, beside the top's ECO route | `runs/ci.rst` |
 
 ## Tools
 
@@ -120,11 +121,15 @@ Every miss of a sign-off check stands in `signoff/pending` with its figure, run 
   in the spine, and 18 slew pins at SS on nets that the reroute lengthened past the repair's
   estimate; a second ECO round on the routed extraction is the next step.
 - Clock slew at TT: t16's tree reads 134.7 ps at worst on t16h (276 pins over 60 ps). The ECO stage
-  now splits every clock net with a pin over 50 ps at TT on its extraction (`eco_clock.tcl`, T16:
-  59 nets on t16's route). t17 brings it with the reworked tree (`runs/top_clock_tree.rst`); its tree
-  stage reads skew 76.4 ps at SS and core latency about 110 ps longer than t16's, and its test-mode
-  roots balance to 877 ps against t16's 652, which cost 11,768 hold buffers in shift and capture
-  against 1,595 (cause not yet read further).
+  now splits every clock net with a pin over 50 ps at TT on its extraction (`eco_clock.tcl`, T16).
+  t17's reworked tree routed reads 222 pins over 50 ps on 37 nets at 88.2 ps at worst (t16: 496
+  on 59 at 123.5 ps), and 36 were split; its clock slew after the split is for its sign-off run.
+  The reworked tree costs latency (core about 110 ps longer than t16's at the tree stage), its
+  test-mode roots balance to 877 ps against t16's 652, which cost 11,768 hold buffers in shift and
+  capture against 1,595, and t17's core skew after the ECO is 98.4 ps at SS.
+- t17 after its ECO: setup +4.5 ps, hold -16.9 ps (func) and -17.9 ps (shift, capture) at FF on
+  the flow's extraction, 29 slew pins at SS; the ECO's hold repair stopped at -27.7 ps on its own
+  reading (RSZ-0064).
 - The top's static IR drop: sign-off puts each partition's whole current on one node ('tool:' rows,
   tried again with signoff 1.6d on t16g). `check-top-ir` stands in: on t16g VDD 1.489% meets 1.6%,
   VSS 1.879% does not, on the edge rows that T15 fixes; both levels together stay within 3% (2.18%
