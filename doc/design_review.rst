@@ -223,7 +223,7 @@ these findings. Each row gives the fix and the run or test that covers it.
        bus cannot cross a whole row in M6 (140 segments in t16).
      - The bands are blocked across the whole die width before the grid is built.
      - floorplan trial ``build/top_fp17`` (no top M6 supply shape in a band, no M6 port in one);
-       the next top build
+       t17 is built with it (no sign-off run yet)
    * - T10
      - The M9 mesh straps and supply pins overhang the die by 9 nm at the north and south edges, so
        the GDS is taller than the LEF.
@@ -289,7 +289,8 @@ these findings. Each row gives the fix and the run or test that covers it.
      - The ECO stage splits each such net on its extraction (``eco_clock.tcl``): the far half of
        its loads goes to a copy of its driver, half way to them, so both halves keep their level.
      - t16's routed database: 59 nets split, the placement estimate at 36.7 ohm/um falls from 481
-       to 221 pins over 60 ps; sign-off's clock slew on t17, the first top routed with it
+       to 221 pins over 60 ps; t17's routed extraction: 222 pins over 50 ps on 37 nets, 36 split;
+       sign-off's clock slew on t17 (not yet run)
    * - T17
      - The ECO route leaves spacing markers against the wires that it holds: sign-off's DRC of t16h
        reads 320 M2 and 683 M3 corner-spacing markers, 170 M4 and 4 M5 spacing markers along the
