@@ -80,3 +80,4 @@ t17,2b70f12,mirror_top,global route,-109.3,-2042.5,-4.2,0,not run,12555,2436 hol
 t17,2b70f12,mirror_top,detailed route,-72.0,-2515.6,-7.5,0,0,12555,converged in 155 min at 6 threads beside t16h's grouped sign-off (20250 then 4370 3568 248 10 3 violations then none; 21.1 GB peak); shift and capture +193.9 and -35.4 ps; core skew 76.3 ps at SS
 t17,a6be2eb,mirror_top,eco repair,35.0,0.0,-27.7,not run,not run,,clock split on the extraction: 222 clock pins over 50 ps at TT on 37 nets (worst 88.2 ps; t16's route 496 on 59 at 123.5 ps) and 36 split; func 1399 slew buffers 443 resized and 1162 hold buffers with 686 hold endpoints and RSZ-0064 left at -27.7 ps; shift -3.2 ps; capture +10.0 ps; at 12 threads
 t17,4e6f547,mirror_top,eco route,4.5,0.0,-16.9,0,0,12790,global route allowed over capacity; 22380 nets routed and 72955 held in 63 min and 24.7 GB at 12 threads; 3 markers cleared by the second pass on 2 nets; every held net keeps its patches; eco_drc.py on the restored database: 2272 markers on the ECO's nets (T17); shift and capture +232.9 and -17.9 ps; core skew 98.4 ps at SS; 29 slew pins at SS
+t17,4e6f547,mirror_top,final,4.5,0.0,-16.9,0,0,12790,fill of each Vt; GDS merged with p17 (201 s); no sign-off run yet

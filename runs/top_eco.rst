@@ -287,8 +287,12 @@ capture    +232.9       -17.9 FF     the same
 =========  ===========  ===========  =========================================================
 
 The clock split and the reroute of the split nets raised the core skew by 22 ps at SS, and the
-hold misses that the repair left (-27.7 ps on its reading, 686 endpoints before it) remain. t17 has
-had no sign-off run.
+hold misses that the repair left (-27.7 ps on its reading, 686 endpoints before it) remain. The
+final stage wrote t17's GDS with p17's layout merged (201 s). t17 has had no sign-off run.
+
+.. image:: top_final_t17.png
+
+t17 after its ECO stage (``build/top_t17/reports/final.png``).
 
 What failed or went unchecked
 -----------------------------
