@@ -146,3 +146,12 @@ register port's clock mux. The price is latency: the core reads 691.4 to 767.7 p
 (t16: 622 to 709), and the scan roots' balance strings are longer (``runs/top_route.rst``). The
 routed tree after the split is judged by t17's sign-off, not yet run.
 
+The own check on t17's final database (``make -f scripts/layout_checks.mk check-clock-top-func-TT
+check-clock-top-shift-TT LAYOUT_OUT=build/checks_layout_t17``, repository at ``852be9a``): in func
+5 of 16,537 clock pins are over 60 ps at TT, the worst 85.9 ps at the input of a split trunk copy
+(``clock_trunk_clk_20_split/A``; t16h: 276 pins, 134.7 ps); in shift 28 of 17,415, the worst
+183.2 ps at the balance strings ahead of partition 4's and partition 2's tap-6 muxes
+(``clock_balance_partition4_tap6A1_031088/A``), which carry only the test clocks, so the split,
+which reads the functional mode, never saw them. Both fail the 60 ps limit; the split is to read
+the test modes too.
+

@@ -123,7 +123,9 @@ Every miss of a sign-off check stands in `signoff/pending` with its figure, run 
 - Clock slew at TT: t16's tree reads 134.7 ps at worst on t16h (276 pins over 60 ps). The ECO stage
   now splits every clock net with a pin over 50 ps at TT on its extraction (`eco_clock.tcl`, T16).
   t17's reworked tree routed reads 222 pins over 50 ps on 37 nets at 88.2 ps at worst (t16: 496
-  on 59 at 123.5 ps), and 36 were split; its clock slew after the split is for its sign-off run.
+  on 59 at 123.5 ps), and 36 were split. After the split the own check reads 5 pins over 60 ps at
+  TT in func (85.9 ps at worst) and 28 in shift (183.2 ps, on the balance strings ahead of the
+  partition muxes' test inputs, which the split, reading the functional mode, never saw).
   The reworked tree costs latency (core about 110 ps longer than t16's at the tree stage), its
   test-mode roots balance to 877 ps against t16's 652, which cost 11,768 hold buffers in shift and
   capture against 1,595, and t17's core skew after the ECO is 98.4 ps at SS.
