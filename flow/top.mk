@@ -136,48 +136,29 @@ $(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/stamps/route
 	$(call top_run,route,$(TOP_OPENROAD) flow/top/route.tcl)
 	@cat $(TOP_BUILD)/reports/route_summary.txt
 
-# Repair on the routed database's extraction: the clock nets with a pin over the ECO's clock
-# slew target split (eco_clock.tcl), slew, setup and hold in functional mode, then hold in
-# shift and capture, each a session, then the changed nets routed again. The router does not
-# judge its new wires against the ones that it holds, so a check of the restored database
-# (eco_drc.py) adds its markers to the second pass, and a last check fails the stage on any
-# marker that touches a net that the ECO routed (t16h: 1,847 after its two passes).
-# Each repair session reads the SPEF of a session that extracts and writes nothing, since
-# an extraction drops the router's patches (flow/top/eco_extract.tcl), and the stage ends
-# with a check that every kept net still has its patches (flow/top/eco_patches.py).
-TOP_ECO_SIGNATURE = $(TOP_BUILD)/eco_signature.txt
-define top_eco_repair
-	$(call top_run,eco_extract_$(1),TOP_INPUT=$(2) TOP_ECO_SPEF=$(TOP_BUILD)/eco_$(1).spef $(TOP_OPENROAD) flow/top/eco_extract.tcl)
-	$(call top_run,eco_$(1),SIGNOFF_MODE=$(1) TOP_INPUT=$(2) TOP_OUTPUT=$(3) TOP_ECO_SPEF=$(TOP_BUILD)/eco_$(1).spef \
-	  TOP_ECO_SIGNATURE=$(TOP_ECO_SIGNATURE) $(TOP_OPENROAD) flow/top/eco_repair.tcl)
-	@rm -f $(TOP_BUILD)/eco_$(1).spef
-endef
-$(eval $(call top_stamp,eco,$(TOP_BUILD)/5_route.odb $(TOP_SDC) $(TOP_SETTINGS) flow/top/eco_extract.tcl flow/top/eco_clock.tcl flow/top/eco_repair.tcl flow/top/eco_route.py flow/top/eco_drc.py flow/top/eco_wires.py flow/top/eco_patches.py flow/top/eco_common.tcl flow/top/summary.tcl flow/top/checks.tcl))
+# The routed-database ECO, in TOP_ECO_ROUNDS rounds (flow/top/eco_round.sh): each splits the
+# clock nets over the slew target at TT in func and in shift (eco_clock.tcl), repairs slew,
+# setup and hold in func and hold in shift and capture (eco_repair.tcl), routes the changed
+# nets with every other net held (eco_route.py), and routes the nets of the markers that a
+# check of the restored database finds (eco_drc.py) again until none is left. The router does
+# not judge corner spacing and end-of-line rules against the wires that it holds, so a single
+# pass left 1,847 markers on t16h and 2,272 on t17 (T17). The second round repairs on the
+# extraction of the first round's routed database, whose new nets the first round could only
+# estimate. Each repair session reads the SPEF of a session that extracts and writes nothing,
+# since an extraction drops the router's patches (flow/top/eco_extract.tcl), and the stage ends
+# with a check that every net held in every route run keeps its patches (flow/top/eco_patches.py).
+TOP_ECO_ROUNDS ?= 2
+TOP_ECO_MARKER_PASSES ?= 6
+export TOP_ECO_MARKER_PASSES
+$(eval $(call top_stamp,eco,$(TOP_BUILD)/5_route.odb $(TOP_SDC) $(TOP_SETTINGS) flow/top/eco_round.sh flow/top/eco_extract.tcl flow/top/eco_clock.tcl flow/top/eco_repair.tcl flow/top/hold_mend.tcl flow/top/eco_route.py flow/top/eco_drc.py flow/top/eco_wires.py flow/top/eco_patches.py flow/top/eco_common.tcl flow/top/summary.tcl flow/top/checks.tcl))
 $(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/stamps/eco | $(TOP_BUILD)/reports/route_func_summary.txt
-	rm -f $(TOP_ECO_SIGNATURE)
-	$(call top_run,eco_extract_clock,TOP_INPUT=5_route.odb TOP_ECO_SPEF=$(TOP_BUILD)/eco_clock.spef $(TOP_OPENROAD) flow/top/eco_extract.tcl)
-	$(call top_run,eco_clock,TOP_INPUT=5_route.odb TOP_OUTPUT=5_2_eco_clock.odb TOP_ECO_SPEF=$(TOP_BUILD)/eco_clock.spef \
-	  TOP_ECO_SIGNATURE=$(TOP_ECO_SIGNATURE) $(TOP_OPENROAD) flow/top/eco_clock.tcl)
-	@rm -f $(TOP_BUILD)/eco_clock.spef
-	@cat $(TOP_BUILD)/reports/eco_clock.txt | grep -v '^left'
-	$(call top_eco_repair,func,5_2_eco_clock.odb,5_2_eco_func.odb)
-	$(call top_eco_repair,shift,5_2_eco_func.odb,5_2_eco_shift.odb)
-	$(call top_eco_repair,capture,5_2_eco_shift.odb,5_2_eco_capture.odb)
-	$(call top_run,eco_route,TOP_ECO_ALLOW_CONGESTION=1 TOP_ROUTE_ALLOW_DRC=1 TOP_ECO_DRC=eco_route_drc_first.rpt TOP_ECO_SUMMARY=eco_route_first_summary.txt \
-	  TOP_INPUT=5_2_eco_capture.odb TOP_OUTPUT=5_3_eco_first.odb TOP_ECO_SIGNATURE=$(TOP_ECO_SIGNATURE) openroad -python -exit -no_splash flow/top/eco_route.py)
-	$(call top_run,eco_check_first,TOP_INPUT=5_3_eco_first.odb TOP_ECO_BEFORE=$(TOP_BUILD)/5_route.odb \
-	  TOP_ECO_CHECK_REPORT=$(TOP_BUILD)/reports/eco_check_first.rpt openroad -python -exit -no_splash flow/top/eco_drc.py)
-	cat $(TOP_BUILD)/reports/eco_route_drc_first.rpt $(TOP_BUILD)/reports/eco_check_first.rpt > $(TOP_BUILD)/reports/eco_markers_first.rpt
-	$(call top_run,eco_route_markers,TOP_ECO_REPORT=$(TOP_BUILD)/reports/eco_markers_first.rpt \
-	  TOP_INPUT=5_3_eco_first.odb TOP_OUTPUT=5_3_eco.odb TOP_ECO_SIGNATURE=$(TOP_ECO_SIGNATURE) openroad -python -exit -no_splash flow/top/eco_route.py)
-	$(call top_run,eco_check,TOP_INPUT=5_3_eco.odb TOP_ECO_BEFORE=$(TOP_BUILD)/5_route.odb TOP_ECO_CHECK_STRICT=1 \
-	  TOP_ECO_CHECK_REPORT=$(TOP_BUILD)/reports/eco_check.rpt openroad -python -exit -no_splash flow/top/eco_drc.py)
-	@grep '^eco_drc' $(TOP_BUILD)/logs/eco_check.log
+	@input=5_route.odb; for round in $$(seq 1 $(TOP_ECO_ROUNDS)); do \
+	  flow/top/eco_round.sh r$$round $$input 5_3_eco_r$$round.odb || exit 1; input=5_3_eco_r$$round.odb; \
+	done; cp $(TOP_BUILD)/$$input $(TOP_BUILD)/5_3_eco.odb
 	$(call top_run,eco_patches,TOP_PATCH_BEFORE=$(TOP_BUILD)/5_route.odb TOP_PATCH_AFTER=$(TOP_BUILD)/5_3_eco.odb \
-	  TOP_PATCH_HELD="$(TOP_BUILD)/reports/eco_route_first_held.txt $(TOP_BUILD)/reports/eco_route_held.txt" \
+	  TOP_PATCH_HELD="$$(for round in $$(seq 1 $(TOP_ECO_ROUNDS)); do ls $(TOP_BUILD)/reports/eco_r$${round}_held_*.txt; done)" \
 	  openroad -python -exit -no_splash flow/top/eco_patches.py)
 	@grep '^eco_patches' $(TOP_BUILD)/logs/eco_patches.log
-	@cat $(TOP_BUILD)/reports/eco_route_summary.txt
 
 # eco_patches.py must reject a copy of the routed database whose session extracted before
 # it was written, as t16e's repair sessions did (tests/cases/top_eco_extract_written.tcl).

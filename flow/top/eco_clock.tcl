@@ -11,12 +11,20 @@
 # halves keep the driver's level of the tree, so the split leaves latency nearly as it was.
 # Nets driven by anything but a buffer or an inverter are reported and left alone.
 # eco_route.py then routes the changed nets again, with TOP_ECO_SIGNATURE as in eco_repair.tcl.
+# SIGNOFF_MODE picks the mode whose clocks are read (func when unset). The test clocks reach
+# the partitions' tap muxes through balance strings that carry no functional clock, so a
+# split that reads func alone never sees them: t17's own check after its split read 28 tree
+# pins over 60 ps in shift (183.2 ps at the head of two balance strings, fed by one net of
+# 145 um), against 5 in func. The ECO round therefore splits in func, extracts, and splits
+# in shift; capture's clocks take the same tree as shift's.
 
 source $::env(TOP_SETTINGS)
 source [file dirname [info script]]/checks.tcl
 source [file dirname [info script]]/eco_common.tcl
 set build $::env(TOP_BUILD)
 set reports $build/reports
+set mode [expr {[info exists ::env(SIGNOFF_MODE)] ? $::env(SIGNOFF_MODE) : "func"}]
+set clock_report [expr {[info exists ::env(TOP_ECO_CLOCK_REPORT)] ? $::env(TOP_ECO_CLOCK_REPORT) : "$reports/eco_clock.txt"}]
 set_thread_count $thread_count
 
 source $platform_dir/liberty_suppressions.tcl
@@ -61,11 +69,12 @@ proc slow_clock_nets {target} {
 }
 
 lassign [slow_clock_nets $target] pins worst nets
-set handle [open $reports/eco_clock.txt w]
+set handle [open $clock_report w]
+puts $handle "mode $mode"
 puts $handle "clock_pins_over_target_before $pins"
 puts $handle "clock_slew_worst_before_ps [format %.1f $worst]"
 puts $handle "clock_nets_over_target [dict size $nets]"
-puts "Clock pins over $eco_clock_slew_ps ps at TT: $pins on [dict size $nets] nets, worst [format %.1f $worst] ps"
+puts "Clock pins over $eco_clock_slew_ps ps at TT in $mode: $pins on [dict size $nets] nets, worst [format %.1f $worst] ps"
 
 set masters [cell_masters $block]
 set split 0
@@ -142,14 +151,20 @@ dict for {name slew} $nets {
       lappend kept $object
     }
   }
+  # A later split of the same driver, in another mode or round, takes the next free name.
   set copy_name "[$inst getName]_split"
+  set net_name "${name}_split"
+  for {set index 2} {[$block findInst $copy_name] ne "NULL" || [$block findNet $net_name] ne "NULL"} {incr index} {
+    set copy_name "[$inst getName]_split$index"
+    set net_name "${name}_split$index"
+  }
   set copy [odb::dbInst_create $block $master $copy_name]
   if {$copy eq "NULL"} {
     error "eco_clock: cannot create $copy_name"
   }
   $copy setLocation [expr {int($centre_x)}] [expr {int($centre_y)}]
   $copy setPlacementStatus PLACED
-  set copy_net [odb::dbNet_create $block "${name}_split"]
+  set copy_net [odb::dbNet_create $block $net_name]
   $copy_net setSigType CLOCK
   if {[$net getNonDefaultRule] ne "NULL"} {
     $copy_net setNonDefaultRule [$net getNonDefaultRule]

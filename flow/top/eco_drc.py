@@ -7,9 +7,10 @@
 # TOP_INPUT with every wire back on its net and runs drt::check_drc over the area of the nets
 # whose wires differ from TOP_ECO_BEFORE (the routed database before the ECO). Markers that
 # touch such a net go to TOP_ECO_CHECK_REPORT, in the router's format, whose nets eco_route.py
-# routes again (TOP_ECO_REPORT). Markers between unchanged nets alone were there before the
-# ECO and are counted apart. With TOP_ECO_CHECK_STRICT=1 any marker on a changed net fails.
-# Usage: TOP_INPUT=5_3_eco_first.odb TOP_ECO_BEFORE=build/.../5_route.odb
+# routes again (TOP_ECO_REPORT); eco_round.sh alternates the two until no marker is left.
+# Markers between unchanged nets alone were there before the ECO and are counted apart.
+# With TOP_ECO_CHECK_STRICT=1 any marker on a changed net fails.
+# Usage: TOP_INPUT=5_3_eco_r1_0.odb TOP_ECO_BEFORE=build/.../5_route.odb
 #        TOP_ECO_CHECK_REPORT=report openroad -python -exit flow/top/eco_drc.py
 
 import os

@@ -11,9 +11,12 @@ source $::env(TOP_SETTINGS)
 source [file dirname [info script]]/checks.tcl
 source [file dirname [info script]]/summary.tcl
 source [file dirname [info script]]/eco_common.tcl
+source [file dirname [info script]]/hold_mend.tcl
 set build $::env(TOP_BUILD)
 set reports $build/reports
 set mode $::env(SIGNOFF_MODE)
+# The summaries' name, per ECO round (eco_round.sh)
+set summary_name [expr {[info exists ::env(TOP_ECO_REPAIR_REPORT)] ? $::env(TOP_ECO_REPAIR_REPORT) : "eco_repair_$mode"}]
 set_thread_count $thread_count
 
 source $platform_dir/liberty_suppressions.tcl
@@ -46,7 +49,7 @@ if {![file exists $signature]} {
 foreach corner $timing_corners {
   read_spef -corner $corner $::env(TOP_ECO_SPEF)
 }
-stage_summary $reports/eco_repair_${mode}_before_summary.txt [expr {$mode eq "func"}]
+stage_summary $reports/${summary_name}_before_summary.txt [expr {$mode eq "func"}]
 
 set block [ord::get_db_block]
 set masters [cell_masters $block]
@@ -66,6 +69,11 @@ if {$mode ne "func"} {
 }
 unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $hold_margin_ps -max_passes $repair_passes
+# What the repair leaves under the margin (RSZ-0064, t17: -27.7 ps on scan inputs) gets delay
+# cells ahead of the pins (hold_mend.tcl).
+set tag [expr {[info exists ::env(TOP_ECO_TAG)] ? $::env(TOP_ECO_TAG) : "eco"}]
+puts "Hold delay cells ahead of endpoints under the margin: [mend_hold $hold_margin_ps \
+  [lindex $hold_delay_cells 0] {} $eco_hold_mend_rounds $eco_hold_mend_count hold_mend_${tag}_$mode]"
 set_dont_use $hold_delay_cells
 # Cells that repair neither added nor resized stay where they are routed.
 set locked [lock_unchanged_cells $block $masters]
@@ -75,4 +83,4 @@ global_connect
 check_placement -verbose
 check_supply_pins
 write_db $build/$::env(TOP_OUTPUT)
-stage_summary $reports/eco_repair_${mode}_summary.txt [expr {$mode eq "func"}]
+stage_summary $reports/${summary_name}_summary.txt [expr {$mode eq "func"}]

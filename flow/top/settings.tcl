@@ -258,6 +258,11 @@ set eco_clock_copy_reach 0.5
 # Hold repair may use the platform's delay cells, which the general list bars.
 set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set repair_passes 100
+# The routed-database repair's hold mend (hold_mend.tcl): rounds of up to this many endpoints,
+# one delay cell each per round. t17's repair left 686 endpoints under the margin in func
+# before its hold repair, and the repair stopped at -27.7 ps (RSZ-0064).
+set eco_hold_mend_rounds 3
+set eco_hold_mend_count 1000
 
 # Global route
 # The spine is sparse, so the adjustments mainly keep M2 free around the dense merge
