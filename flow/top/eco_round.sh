@@ -11,11 +11,14 @@
 #   3. the first route of the changed nets, every other net held (eco_route.py);
 #   4. marker passes: drt::check_drc of the restored database (eco_drc.py) names the markers
 #      on the nets that the ECO routed, with the router's own, and their nets are routed
-#      again, every other net held. The router does not judge corner spacing and end-of-line
-#      rules against the held wires (T17), so each pass can leave a few new markers beside
-#      them; the passes go on until the check finds none, at most TOP_ECO_MARKER_PASSES.
+#      again, every other net held. The router sees the held wires as special wires and
+#      judges no rule between two of them, and a held wire's model can differ from the
+#      restored net's merged shape (T17), so the passes go on until the check finds no marker
+#      on the ECO's nets, at most TOP_ECO_MARKER_PASSES.
 # The round fails if markers are left. The last database is copied to <output>, and
 # reports/eco_<tag>_held_*.txt name the nets that each route run held, for eco_patches.py.
+# TOP_ECO_INPUT_MARKERS, when set, names a check report of the input whose nets the first
+# route takes with the changed ones (an input left with markers by an earlier ECO).
 
 set -u -o pipefail
 if [ $# -ne 3 ]; then

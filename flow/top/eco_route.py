@@ -6,7 +6,8 @@
 # router, its shapes copied into special wires and its own wire detached. The router then
 # routes only the changed nets, and the kept nets get their wires back unchanged. Markers
 # left against kept wires are cleared by a second run on the nets that the report names
-# (TOP_ECO_REPORT), with every other net held again.
+# (TOP_ECO_REPORT), with every other net held again. TOP_ECO_INPUT_MARKERS names a check
+# report of the input database (eco_drc.py) whose nets are routed with the changed ones.
 
 import os
 import re
@@ -87,6 +88,15 @@ else:
     print(f"ECO: {len(changed)} of {before_count} nets changed")
     if not changed:
         raise SystemExit("no net changed; the ECO stage has nothing to route")
+    if os.environ.get("TOP_ECO_INPUT_MARKERS"):
+        report = os.environ["TOP_ECO_INPUT_MARKERS"]
+        if not os.path.exists(report):
+            raise SystemExit(f"{report} does not exist")
+        names = {net.getName() for net in changed}
+        marked = [block.findNet(name) for name in report_nets(report) if name not in names]
+        marked = [net for net in marked if net is not None and net.getSigType() not in ("POWER", "GROUND")]
+        changed += marked
+        print(f"ECO: {len(marked)} more nets named by the input's markers in {report}")
 
     # Nets over the changed cells
     # A kept wire on M1 or M2 over a new, resized or moved cell can block or short its pins,
@@ -183,6 +193,12 @@ for access_point in list(block.getAccessPoints()):
     odb.dbAccessPoint_destroy(access_point)
 
 # Kept nets held as special wires
+# Each special box is given a shape type (COREWIRE), since the router reads a box of type
+# NONE as a path with extended ends, half its width past each end of the real shape: its
+# model of a held wire then ends where the metal does not, and corner spacing and end-of-line
+# rules are judged against corners that are not there (T17). In a 30 by 25 um window of
+# t17's first marker pass, drt::check_drc with the unchanged nets held this way finds all
+# 133 corner-spacing markers of the restored database; held as NONE it finds 85.
 started = time.time()
 kept = []
 path = odb.dbWirePath()
@@ -203,10 +219,10 @@ for net in signal_nets():
             if shape.isVia():
                 x, y = shape.getViaXY()
                 via = shape.getTechVia() if shape.getTechVia() is not None else shape.getVia()
-                odb.dbSBox_create(swire, via, x, y, "NONE")
+                odb.dbSBox_create(swire, via, x, y, "COREWIRE")
             else:
                 odb.dbSBox_create(swire, shape.getTechLayer(), shape.xMin(), shape.yMin(),
-                                  shape.xMax(), shape.yMax(), "NONE")
+                                  shape.xMax(), shape.yMax(), "COREWIRE")
     kept.append((net, wire, wire_signature(net)))
     net.setSpecial()
     wire.detach()
