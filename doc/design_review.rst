@@ -296,9 +296,13 @@ these findings. Each row gives the fix and the run or test that covers it.
        reads 320 M2 and 683 M3 corner-spacing markers, 170 M4 and 4 M5 spacing markers along the
        spine (most at x 690 to 795 um, where the ECO's buffers are densest), while the router's own
        report after its passes counts none.
-     - Cause found, fix open: the route holds each kept net as special wires, and the router does
-       not judge corner spacing and end-of-line rules against special wires. ``drt::check_drc`` on
-       t16h's routed database with every wire restored finds 296 markers in 30 by 25 um at
-       (770, 170) um (146 corner spacing, 106 end-of-line keep-out), against 62 on t16's own route
-       there. The second pass has to take its nets from such a check of the restored database.
-     - sign-off DRC of t16h (``runs/top_signoff.rst``); ``check_drc`` probes of t16 and t16h
+     - The route holds each kept net as special boxes, and the router reads a special box of shape
+       type NONE as a path whose ends reach half its width past the box: its model of a held wire
+       is longer than the metal, so corner spacing and end-of-line rules were judged against
+       corners and ends where there is none. ``eco_route.py`` now gives the boxes the shape type
+       COREWIRE, which the router reads as they are. ``eco_drc.py`` checks the restored database
+       and ``eco_round.sh`` routes its markers' nets again until none is left on the ECO's nets.
+     - ``scripts/eco_held_probe.py`` in 30 by 25 um of t17's first marker pass: the restored
+       database has 133 corner-spacing markers, the nets held as NONE show 85, as COREWIRE 133;
+       t17's marker pass with NONE took 1,367 markers from 2,272 (``runs/top_eco.rst``); sign-off
+       DRC of t16h (``runs/top_signoff.rst``); the ECO round r2 on t17 and its sign-off DRC

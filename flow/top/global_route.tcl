@@ -44,9 +44,10 @@ set route_repair [expr {![info exists ::env(TOP_ROUTE_REPAIR)] || $::env(TOP_ROU
 if {!$route_repair} {
   puts "Repair at global route left out (TOP_ROUTE_REPAIR=0)"
 } else {
-  # TOP_ROUTE_REPAIR_MODE=reroute repairs on the placement's wire estimate and then routes
-  # every net again from the start, for when the incremental router stops with GRT-0229.
-  set repair_mode [expr {[info exists ::env(TOP_ROUTE_REPAIR_MODE)] ? $::env(TOP_ROUTE_REPAIR_MODE) : "incremental"}]
+  # The repair runs on the placement's wire estimate and then routes every net again from the
+  # start (reroute, the default since t16 and t17 were built so), since the incremental router
+  # stopped with GRT-0229 on t13; TOP_ROUTE_REPAIR_MODE=incremental gives the other way.
+  set repair_mode [expr {[info exists ::env(TOP_ROUTE_REPAIR_MODE)] ? $::env(TOP_ROUTE_REPAIR_MODE) : "reroute"}]
   if {$repair_mode eq "reroute"} {
     # Clock wires as in the tree stage: with the platform's 51 ohm/um the trunk's arrivals
     # moved so far that hold repair on t16's first try put 17,976 buffers in.

@@ -269,8 +269,11 @@ set eco_hold_mend_count 1000
 # region. Over the partitions the abstract leaves only M7.
 set layer_adjustments {M2 0.3 M3 0.25 M4 0.25 M5 0.2 M6 0.2 M7 0.2}
 set global_route_iterations 50
-# Detailed route starts only when setup at global route is within this of closure.
-set route_setup_floor_ps -30
+# Detailed route starts only when setup at global route is within this of closure. t17 read
+# -109.3 ps there on rst_n into the partitions, on the placement's estimate, which the ECO's
+# repair on the routed extraction closes (t17: +35.0 ps on its reading); t16 and t17 were
+# routed with the floor lowered on make's command line.
+set route_setup_floor_ps -120
 
 # Detailed route
 set detailed_route_iterations 64
