@@ -113,23 +113,36 @@ dict for {name slew} $nets {
       lappend loads [list $iterm $x $y]
     }
   }
-  if {[llength $loads] < 2 || [llength [$net getBTerms]]} {
+  # A net with one load cannot be split: a buffer's copy goes half way along it as a repeater,
+  # fed by the net itself (t17's second round: two balance-string nets of one load read 101.8
+  # and 107.4 ps in shift). An inverter's copy would invert, so such a net is left alone.
+  set repeater [expr {[llength $loads] == 1 && ![llength [$net getBTerms]] && [string match {BUF*} [$master getName]]}]
+  if {!$repeater && ([llength $loads] < 2 || [llength [$net getBTerms]])} {
     lappend skipped "$name ([llength $loads] loads, [format %.1f $slew] ps)"
     continue
   }
-  # Cut along the longer side, at the median, the half farther from the driver moving
-  set xs [lmap load $loads {lindex $load 1}]
-  set ys [lmap load $loads {lindex $load 2}]
-  set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >= ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 1 : 2}]
-  set loads [lsort -integer -index $axis $loads]
-  set half [expr {[llength $loads] / 2}]
-  set low [lrange $loads 0 [expr {$half - 1}]]
-  set high [lrange $loads $half end]
+  if {$repeater} {
+    set moving $loads
+    set reach 0.5
+    set feed $net
+  } else {
+    set reach $eco_clock_copy_reach
+    set feed [$input getNet]
+    # Cut along the longer side, at the median, the half farther from the driver moving
+    set xs [lmap load $loads {lindex $load 1}]
+    set ys [lmap load $loads {lindex $load 2}]
+    set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >= ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 1 : 2}]
+    set loads [lsort -integer -index $axis $loads]
+    set half [expr {[llength $loads] / 2}]
+    set low [lrange $loads 0 [expr {$half - 1}]]
+    set high [lrange $loads $half end]
+    lassign [$inst getLocation] driver_x driver_y
+    set driver_position [expr {$axis == 1 ? $driver_x : $driver_y}]
+    set low_middle [lindex $low [expr {[llength $low] / 2}] $axis]
+    set high_middle [lindex $high [expr {[llength $high] / 2}] $axis]
+    set moving [expr {abs($high_middle - $driver_position) >= abs($low_middle - $driver_position) ? $high : $low}]
+  }
   lassign [$inst getLocation] driver_x driver_y
-  set driver_position [expr {$axis == 1 ? $driver_x : $driver_y}]
-  set low_middle [lindex $low [expr {[llength $low] / 2}] $axis]
-  set high_middle [lindex $high [expr {[llength $high] / 2}] $axis]
-  set moving [expr {abs($high_middle - $driver_position) >= abs($low_middle - $driver_position) ? $high : $low}]
   set sum_x 0
   set sum_y 0
   foreach load $moving {
@@ -138,14 +151,14 @@ dict for {name slew} $nets {
   }
   # The copy stands part of the way from the driver to the moving half's centre: at the
   # centre its input lengthens the net above, at the driver its own net stays long.
-  set centre_x [expr {$driver_x + $eco_clock_copy_reach * ($sum_x / [llength $moving] - $driver_x)}]
-  set centre_y [expr {$driver_y + $eco_clock_copy_reach * ($sum_y / [llength $moving] - $driver_y)}]
+  set centre_x [expr {$driver_x + $reach * ($sum_x / [llength $moving] - $driver_x)}]
+  set centre_y [expr {$driver_y + $reach * ($sum_y / [llength $moving] - $driver_y)}]
 
   # The trunk's cells and nets are dont_touch (clock_trunk.tcl), which bars any connection
   # change: the mark is lifted for the split, from the loads that move too, and given to
   # the copy as well.
   set kept {}
-  foreach object [concat [list $net [$input getNet] $inst] [lmap load $moving {[lindex $load 0] getInst}]] {
+  foreach object [concat [list $net $feed $inst] [lmap load $moving {[lindex $load 0] getInst}]] {
     if {[$object isDoNotTouch]} {
       $object setDoNotTouch 0
       lappend kept $object
@@ -169,7 +182,7 @@ dict for {name slew} $nets {
   if {[$net getNonDefaultRule] ne "NULL"} {
     $copy_net setNonDefaultRule [$net getNonDefaultRule]
   }
-  [$copy findITerm [[$input getMTerm] getName]] connect [$input getNet]
+  [$copy findITerm [[$input getMTerm] getName]] connect $feed
   [$copy findITerm [[$driver getMTerm] getName]] connect $copy_net
   foreach load $moving {
     set iterm [lindex $load 0]
@@ -183,7 +196,8 @@ dict for {name slew} $nets {
     lappend marked $copy $copy_net
   }
   incr split
-  puts [format "Split %s (%.1f ps, %d loads): %d loads to %s at (%.1f, %.1f) um" $name $slew \
+  puts [format "%s %s (%.1f ps, %d loads): %d loads to %s at (%.1f, %.1f) um" \
+    [expr {$repeater ? "Repeater on" : "Split"}] $name $slew \
     [llength $loads] [llength $moving] $copy_name [expr {$centre_x / 1000.0}] [expr {$centre_y / 1000.0}]]
 }
 puts $handle "clock_nets_split $split"

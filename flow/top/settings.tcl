@@ -260,8 +260,9 @@ set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_
 set repair_passes 100
 # The routed-database repair's hold mend (hold_mend.tcl): rounds of up to this many endpoints,
 # one delay cell each per round. t17's repair left 686 endpoints under the margin in func
-# before its hold repair, and the repair stopped at -27.7 ps (RSZ-0064).
-set eco_hold_mend_rounds 3
+# before its hold repair, and the repair stopped at -27.7 ps (RSZ-0064). Three rounds took
+# t17's second round in shift from -45.9 to -17.0 ps with 993 cells, so there are five.
+set eco_hold_mend_rounds 5
 set eco_hold_mend_count 1000
 
 # Global route
