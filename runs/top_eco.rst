@@ -294,6 +294,40 @@ final stage wrote t17's GDS with p17's layout merged (201 s). t17 has had no sig
 
 t17 after its ECO stage (``build/top_t17/reports/final.png``).
 
+T17: the held wires' model, and the ECO in rounds
+-------------------------------------------------
+
+A marker pass on t17 (``eco_route.py`` with ``TOP_ECO_REPORT`` on ``eco_check.rpt``, repository at
+``ba7c621``, 12 threads) routed the 2,965 nets that the 2,272 markers named, with 92,370 held, in
+64 minutes and 24.2 GB, and ended with 2 violations of its own. ``eco_drc.py`` on its result
+(4.5 minutes, 14.3 GB) read 1,367 markers on the ECO's nets: rerouting beside held wires made new
+markers at about half a marker per net, so passes of that kind do not converge.
+
+The cause is in how the router reads a special box. ``eco_route.py`` copied each shape of a held
+wire into a special box of shape type NONE, and the router reads such a box as a path whose ends
+reach half its width past the box (``getSBoxCoords`` and the extend style of the detailed router's
+reader). Its model of every held wire was therefore longer than the metal, and it judged corner
+spacing and end-of-line rules against corners and line ends that lie where there is none, while
+the real ones went unseen. ``scripts/eco_held_probe.py`` runs ``drt::check_drc`` in one window with
+the nets that the ECO did not change held as special boxes, on the marker pass's database, in
+30 by 25 um at (720, 175) um:
+
+==============================  ===============  ================  ===================
+held as                         corner spacing   end-of-line keep  end-of-line spacing
+==============================  ===============  ================  ===================
+not held (every net restored)   133              39                12
+special boxes, NONE             85               24                8
+special boxes, COREWIRE         133              24                8
+==============================  ===============  ================  ===================
+
+A box of any other shape type is read as it is: as COREWIRE the check finds every corner-spacing
+marker of the restored database. The 15 end-of-line and 4 other markers that only the restored
+database shows lie between two nets that the ECO did not change, which the router never judges
+between two special nets (the check counts such markers apart: 67 on the whole die). Since
+``c1085c4`` the held boxes are COREWIRE, and the ECO runs in rounds (``flow/top/eco_round.sh``):
+the clock split in func and then in shift, the repairs with a hold mend, the first route, then
+marker passes until ``eco_drc.py`` finds no marker on the ECO's nets (at most six).
+
 What failed or went unchecked
 -----------------------------
 

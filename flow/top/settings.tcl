@@ -278,6 +278,8 @@ set route_setup_floor_ps -120
 
 # Detailed route
 set detailed_route_iterations 64
+# The ECO's marker passes (eco_route.py with TOP_ECO_REPORT) stop after this many.
+set eco_marker_route_iterations 20
 
 # Fill and stream-out
 set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
