@@ -320,13 +320,18 @@ special boxes, NONE             85               24                8
 special boxes, COREWIRE         133              24                8
 ==============================  ===============  ================  ===================
 
-A box of any other shape type is read as it is: as COREWIRE the check finds every corner-spacing
-marker of the restored database. The 15 end-of-line and 4 other markers that only the restored
-database shows lie between two nets that the ECO did not change, which the router never judges
-between two special nets (the check counts such markers apart: 67 on the whole die). Since
-``c1085c4`` the held boxes are COREWIRE, and the ECO runs in rounds (``flow/top/eco_round.sh``):
-the clock split in func and then in shift, the repairs with a hold mend, the first route, then
-marker passes until ``eco_drc.py`` finds no marker on the ECO's nets (at most six).
+A box of any other shape type is read as it is. As COREWIRE the check finds 133 corner-spacing
+markers, as many as the restored database, though 7 of them differ in place from 7 of the
+restored ones (a held net's boxes merge a little differently from its restored wire). The 26
+markers that only the restored database shows (6 corner spacing, 15 end-of-line keep-out, 4
+end-of-line spacing, 1 spacing) each join one net that the ECO routed to one that it held: the
+router's end-of-line checks ask whether the line end's own net has route shapes there, and a
+held net has none, so the line ends of held wires stay unseen whichever shape type holds them.
+The model with COREWIRE misses 26 of the window's 184 markers on the ECO's nets, against 68 with
+NONE. Since ``c1085c4`` the held boxes are COREWIRE, and the ECO runs in rounds
+(``flow/top/eco_round.sh``): the clock split in func and then in shift, the repairs with a hold
+mend, the first route, then marker passes until ``eco_drc.py`` finds no marker on the ECO's nets
+(at most six), which take up what the router cannot see.
 
 What failed or went unchecked
 -----------------------------
