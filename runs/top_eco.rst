@@ -327,7 +327,7 @@ markers that only the restored database shows (6 corner spacing, 15 end-of-line 
 end-of-line spacing, 1 spacing) each join one net that the ECO routed to one that it held: the
 router's end-of-line checks ask whether the line end's own net has route shapes there, and a
 held net has none, so the line ends of held wires stay unseen whichever shape type holds them.
-The model with COREWIRE misses 26 of the window's 184 markers on the ECO's nets, against 68 with
+The model with COREWIRE misses 26 of the window's 184 markers on the ECO's nets, against 67 with
 NONE. Since ``c1085c4`` the held boxes are COREWIRE, and the ECO runs in rounds
 (``flow/top/eco_round.sh``): the clock split in func and then in shift, the repairs with a hold
 mend, the first route, then marker passes until ``eco_drc.py`` finds no marker on the ECO's nets
