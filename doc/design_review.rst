@@ -300,8 +300,10 @@ these findings. Each row gives the fix and the run or test that covers it.
        type NONE as a path whose ends reach half its width past the box: its model of a held wire
        is longer than the metal, so corner spacing and end-of-line rules were judged against
        corners and ends where there is none. ``eco_route.py`` now gives the boxes the shape type
-       COREWIRE, which the router reads as they are. ``eco_drc.py`` checks the restored database
-       and ``eco_round.sh`` routes its markers' nets again until none is left on the ECO's nets.
+       COREWIRE, which the router reads as they are. It still does not judge end-of-line rules at
+       a held wire's line end (26 of the window's 184 markers on the ECO's nets, against 67 as
+       NONE), so ``eco_drc.py`` checks the restored database and ``eco_round.sh`` routes its
+       markers' nets again until none is left on the ECO's nets.
      - ``scripts/eco_held_probe.py`` in 30 by 25 um of t17's first marker pass: the restored
        database has 133 corner-spacing markers, the nets held as NONE show 85, as COREWIRE 133;
        t17's marker pass with NONE took 1,367 markers from 2,272 (``runs/top_eco.rst``); sign-off
