@@ -232,10 +232,9 @@ print(f"ECO: {len(kept)} routed nets held as special wires in {time.time() - sta
 drc_report = f"{reports}/{os.environ.get('TOP_ECO_DRC', 'eco_route_drc.rpt')}"
 if os.path.exists(drc_report):
     os.remove(drc_report)
-# A marker pass stops sooner: t17's first one sat at its last 2 violations from the 17th to the
-# 64th iteration (20 minutes), and whatever a pass leaves goes to the next (eco_round.sh).
-iterations = "$eco_marker_route_iterations" if os.environ.get("TOP_ECO_REPORT") else "$detailed_route_iterations"
-tcl(f"detailed_route -output_drc {drc_report} -droute_end_iter {iterations} -verbose 1")
+# The route stops sooner than the full route (settings.tcl), and whatever it leaves goes to the
+# next marker pass (eco_round.sh).
+tcl(f"detailed_route -output_drc {drc_report} -droute_end_iter $eco_route_iterations -verbose 1")
 # A clean route may leave no report, and the markers' run reads one.
 open(drc_report, "a").close()
 

@@ -278,8 +278,11 @@ set route_setup_floor_ps -120
 
 # Detailed route
 set detailed_route_iterations 64
-# The ECO's marker passes (eco_route.py with TOP_ECO_REPORT) stop after this many.
-set eco_marker_route_iterations 20
+# The ECO's routes (eco_route.py) stop after this many: t17's first marker pass sat at its last
+# 2 violations from the 17th iteration to the 64th (20 minutes), and its second round's first
+# route at 57 to 96 from the 16th, with iterations of 4 to 5 minutes from the 35th; what a route
+# leaves goes to the next marker pass (eco_round.sh).
+set eco_route_iterations 24
 
 # Fill and stream-out
 set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
