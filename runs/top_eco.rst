@@ -333,6 +333,47 @@ NONE. Since ``c1085c4`` the held boxes are COREWIRE, and the ECO runs in rounds
 mend, the first route, then marker passes until ``eco_drc.py`` finds no marker on the ECO's nets
 (at most six), which take up what the router cannot see.
 
+A route that sees held line ends was tried on p17's routed database with 15 buffers resized
+(30 changed nets): the 400 kept nets with a wire within 2 um of a resized cell left as ordinary
+nets with their wires, and the rest held as COREWIRE boxes. Without guides those nets' wires were
+cut by the router's repair and not joined again (``checkConnectivity break`` on ``tap_data[474]``
+and three more, DRT-0206), and with their guides from the full global route the same
+(``tap_data[507] 1 pin not visited``). Ordinary nets with wires and no route of their own are not
+a way to hold wires in a fresh session of this router.
+
+t17: ECO round r2 (in progress)
+-------------------------------
+
+``flow/top/eco_round.sh r2 5_3_eco_r1.odb 5_3_eco_r2.odb`` on t17 (repository at ``c1085c4``,
+12 threads), with ``TOP_ECO_INPUT_MARKERS`` naming the 1,369 markers of the marker pass above
+(1,367 from the check, 2 from the router), so that the first route takes their nets with the
+round's changes. The round's own figures, each on its session's extraction:
+
+==================  ===========================================================================
+step                result
+==================  ===========================================================================
+clock split, func   27 clock pins over 50 ps at TT on 10 nets (worst 84.6 ps at
+                    ``clock_trunk_clk_19``); 9 split, ``register_clock`` left (its mux)
+clock split, shift  35 pins over 50 ps on 18 nets (worst 183.9 ps, ``net19805``, the 145 um net
+                    ahead of partitions 2 and 4's tap-6 balance strings); 14 split; left:
+                    ``register_clock`` and three nets of one load (61.2, 101.8 and 107.4 ps),
+                    which ``aca5211`` gives a repeater in later rounds
+func repair         setup -16.2 to +29.4 ps, hold -23.0 to +10.0 ps: 282 slew buffers, 33
+                    resized, 660 hold buffers (RSZ-0064), 60 delay cells by the hold mend
+shift repair        hold -46.7 to -17.0 ps (TNS -12,141.5 to -55.3 ps): 1,063 hold buffers
+                    (RSZ-0064), 993 delay cells in the mend's three rounds
+capture repair      hold -17.0 to +10.0 ps: 133 hold buffers
+first route         8,117 changed nets, 1,732 named by the input's markers and 13,911 kept nets
+                    over changed cells routed, the rest held; 21,939 violations after the first
+                    iteration, 497 after the fourth, then 57 to 96 from the 16th iteration on,
+                    each iteration 4 to 5 minutes from the 35th (64 allowed)
+==================  ===========================================================================
+
+The core's clock skew read 111.8 ps at SS on the func session's extraction before its repair
+(t17's route: 76.4 ps; after the first ECO 98.4 ps): each split moves half of a net's loads
+behind a copy, and the repair closes the hold that this costs. The first route was still running
+when this record was written; the marker passes, the final stage and sign-off follow.
+
 What failed or went unchecked
 -----------------------------
 
