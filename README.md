@@ -16,11 +16,13 @@ stage on t16's route, read by a grouped sign-off run (drc, lvs, slack, clocks, e
 parasitics, corners): the router's patches are kept, so the enclosure rules and the GDS's wires that
 t16g failed now pass, and setup passes in every mode and corner; hold misses by 3.1 ps (func) and
 5.0 ps (shift, capture) at FF, 18 pins are over the slew limit at SS, clock slew is over 60 ps at
-TT, and the ECO route leaves spacing markers against the wires that it holds (T17). t17, a new top
-build with the reworked tree, the edge-row grid fix and the ECO's clock split, is routed through its
-ECO stage (setup +4.5 ps, hold -16.9 ps at FF on the flow's extraction, 2,272 ECO spacing markers by
-`eco_drc.py`) and has had no sign-off run. The figures below come from the repository at `b6ac6f8` and the runs that each row names
-(`runs/runs.csv` gives each run's commit).
+TT, and the ECO route leaves spacing markers against the wires that it holds (T17). T17's cause is
+found: the router read each held wire as longer than its metal (`runs/top_eco.rst`), and the ECO now
+runs in rounds whose marker passes route the markers' nets again until none is left. t17, a new top
+build with the reworked tree, the edge-row grid fix and the ECO's clock split, is in its second
+ECO round (first route running at this commit) and has had no sign-off run. The figures below come
+from the repository at `b6ac6f8` and the runs that each row names (`runs/runs.csv` gives each
+run's commit).
 
 ## Targets and results
 
@@ -112,11 +114,16 @@ Every miss of a sign-off check stands in `signoff/pending` with its figure, run 
 - No whole sign-off run has finished on the top since t15; t16h was read by a grouped run beside
   t17's route, whose `clocks` check was stopped after 2 hours 10 minutes in its SDC audits to free
   the machine (`runs/top_signoff.rst`). `levels` passes on t16h with p17's whole run.
-- DRC after the ECO (T17): the ECO route holds each kept net as special wires, and the router does not
-  judge corner spacing and end-of-line rules against them, so t16h reads 1,177 spacing markers along
-  the spine that the router's report does not show. A check of the restored database
-  (`drt::check_drc`) finds them (296 in a 30 by 25 um window against 62 on t16's own route there);
-  the ECO's second pass has to take its nets from such a check. Not yet built.
+- DRC after the ECO (T17): t16h reads 1,177 spacing markers along the spine that the ECO route's own
+  report does not show. The route holds each kept net as special boxes, and the router read a box of
+  shape type NONE as a path reaching half its width past each end, so it judged corner spacing and
+  end-of-line rules against a model of each held wire that was longer than its metal
+  (`scripts/eco_held_probe.py`: 85 of 133 corner-spacing markers seen in a window, 133 with the
+  boxes as COREWIRE, `c1085c4`). The router still misses end-of-line rules at held line ends (26 of
+  184 markers in that window), so the ECO now runs in rounds (`flow/top/eco_round.sh`) whose marker
+  passes route the nets of `eco_drc.py`'s markers again until none is left on the ECO's nets. A
+  pass with the old boxes took t17's 2,272 markers to 1,367 and does not converge; t17's second
+  round, with the new boxes, was in its first route at this commit. No ECO'd top has passed DRC.
 - Top hold and slew after the ECO: -3.1 ps (func) and -5.0 ps (shift, capture) at FF on scan inputs
   in the spine, and 18 slew pins at SS on nets that the reroute lengthened past the repair's
   estimate; a second ECO round on the routed extraction is the next step.
@@ -125,7 +132,9 @@ Every miss of a sign-off check stands in `signoff/pending` with its figure, run 
   t17's reworked tree routed reads 222 pins over 50 ps on 37 nets at 88.2 ps at worst (t16: 496
   on 59 at 123.5 ps), and 36 were split. After the split the own check reads 5 pins over 60 ps at
   TT in func (85.9 ps at worst) and 28 in shift (183.2 ps, on the balance strings ahead of the
-  partition muxes' test inputs, which the split, reading the functional mode, never saw).
+  partition muxes' test inputs, which the split, reading the functional mode, never saw). Each
+  ECO round now splits in func and then in shift: t17's second round split 14 of 18 nets over 50 ps
+  in shift (183.9 ps at worst); nets of one load get a repeater from `aca5211` on.
   The reworked tree costs latency (core about 110 ps longer than t16's at the tree stage), its
   test-mode roots balance to 877 ps against t16's 652, which cost 11,768 hold buffers in shift and
   capture against 1,595, and t17's core skew after the ECO is 98.4 ps at SS.
@@ -139,9 +148,9 @@ Every miss of a sign-off check stands in `signoff/pending` with its figure, run 
 - Flat timing: t15's 2,480 hold misses inside the partitions are gone on t16e, whose trunk tree
   delivers the clock to the partitions balanced (`runs/top_flat_timing.rst`); its 36 setup and 25
   hold misses were all in the top's own registers. On t16h the check was stopped for memory.
-- A clean `make signoff` needs the top's global route to run in the mode that t16 and t17 used
-  (`TOP_ROUTE_REPAIR_MODE=reroute`, a setup floor of -1000 ps, `TOP_ROUTE_ALLOW_DRC=1` on make's
-  command line); these are not yet the defaults, and it has not been run.
+- `make signoff` has not been run from a clean checkout. The top's global route now repairs in
+  the reroute mode that t16 and t17 used, with a route floor of -120 ps (t17: -109.3 ps on `rst_n`,
+  closed by the ECO), by default (`b96cc54`); t17's route needed no `TOP_ROUTE_ALLOW_DRC`.
 - The top's 40 chains: 32 hold more than the 280 aimed for (limit 300).
 - Mutant survivors. Partition (p17): `u_tracker.release_push` stuck at 1 in the release queue's
   tail store, a slot that nothing reads while it is written. Top (t16 run): `write_valid[1]` stuck
