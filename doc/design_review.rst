@@ -290,7 +290,10 @@ these findings. Each row gives the fix and the run or test that covers it.
        its loads goes to a copy of its driver, half way to them, so both halves keep their level.
      - t16's routed database: 59 nets split, the placement estimate at 36.7 ohm/um falls from 481
        to 221 pins over 60 ps; t17's routed extraction: 222 pins over 50 ps on 37 nets, 36 split;
-       sign-off's clock slew on t17 (not yet run)
+       the own check after it still read 28 pins over 60 ps in shift, on balance strings that the
+       functional split never read, so each ECO round splits in func and then in shift
+       (``eco_round.sh``; t17's second round: 14 of 18 nets in shift); sign-off's clock slew on
+       t17 (not yet run)
    * - T17
      - The ECO route leaves spacing markers against the wires that it holds: sign-off's DRC of t16h
        reads 320 M2 and 683 M3 corner-spacing markers, 170 M4 and 4 M5 spacing markers along the
