@@ -81,5 +81,5 @@ t17,2b70f12,mirror_top,detailed route,-72.0,-2515.6,-7.5,0,0,12555,converged in 
 t17,a6be2eb,mirror_top,eco repair,35.0,0.0,-27.7,not run,not run,,clock split on the extraction: 222 clock pins over 50 ps at TT on 37 nets (worst 88.2 ps; t16's route 496 on 59 at 123.5 ps) and 36 split; func 1399 slew buffers 443 resized and 1162 hold buffers with 686 hold endpoints and RSZ-0064 left at -27.7 ps; shift -3.2 ps; capture +10.0 ps; at 12 threads
 t17,4e6f547,mirror_top,eco route,4.5,0.0,-16.9,0,0,12790,global route allowed over capacity; 22380 nets routed and 72955 held in 63 min and 24.7 GB at 12 threads; 3 markers cleared by the second pass on 2 nets; every held net keeps its patches; eco_drc.py on the restored database: 2272 markers on the ECO's nets (T17); shift and capture +232.9 and -17.9 ps; core skew 98.4 ps at SS; 29 slew pins at SS
 t17,4e6f547,mirror_top,final,4.5,0.0,-16.9,0,0,12790,fill of each Vt; GDS merged with p17 (201 s); no sign-off run yet
-t17,ba7c621,mirror_top,eco marker pass,4.5,0.0,-16.9,0,1367,,held wires as NONE boxes: 2965 nets named by eco_drc.py's 2272 markers routed again and 92370 held in 64 min and 24.2 GB at 12 threads; 2 router violations left; eco_drc.py: 1367 markers on the ECO's nets (4.5 min 14.3 GB); timing not read (nets unchanged in pins)
+t17,ba7c621,mirror_top,eco marker pass,not run,not run,not run,0,1367,,held wires as NONE boxes: 2965 nets named by eco_drc.py's 2272 markers routed again and 92370 held in 64 min and 24.2 GB at 12 threads; 2 router violations left; eco_drc.py: 1367 markers on the ECO's nets (4.5 min 14.3 GB); timing not read
 t17,c1085c4,mirror_top,eco round r2 repair,29.4,0.0,10.0,not run,not run,12873,clock split func 9 of 10 nets (84.6 ps) and shift 14 of 18 (183.9 ps); func setup -16.2 to +29.4 and hold -23.0 to +10.0 ps (660 hold buffers and 60 mend cells); shift hold -46.7 to -17.0 ps (1063 hold buffers and 993 mend cells); capture -17.0 to +10.0 ps; figures on each session's extraction; core skew 111.8 ps at SS before the repair
