@@ -366,13 +366,17 @@ capture repair      hold -17.0 to +10.0 ps: 133 hold buffers
 first route         8,117 changed nets, 1,732 named by the input's markers and 13,911 kept nets
                     over changed cells routed, the rest held; 21,939 violations after the first
                     iteration, 497 after the fourth, then 57 to 96 from the 16th iteration on,
-                    each iteration 4 to 5 minutes from the 35th (64 allowed)
+                    each iteration 4 to 5 minutes from the 35th (64 allowed); stopped in the 49th
+                    iteration after 2 h 55 min, one worker having held it at 80% for over 25
+                    minutes (log kept as ``eco_r2_route_0_stopped.log``)
 ==================  ===========================================================================
 
 The core's clock skew read 111.8 ps at SS on the func session's extraction before its repair
 (t17's route: 76.4 ps; after the first ECO 98.4 ps): each split moves half of a net's loads
-behind a copy, and the repair closes the hold that this costs. The first route was still running
-when this record was written; the marker passes, the final stage and sign-off follow.
+behind a copy, and the repair closes the hold that this costs. The round was started again at
+``74f30e8``, whose routes stop after 24 iterations (what is left goes to the marker passes), whose
+split gives nets of one load a repeater and whose hold mend has five rounds. It was running when
+this record was written; the marker passes, the final stage and sign-off follow.
 
 What failed or went unchecked
 -----------------------------
