@@ -45,9 +45,9 @@ run's commit).
 | top detailed route | no violation | the router reports none after the ECO route's second pass on the 4 nets that 5 markers named, but it does not judge the wires that it holds (T17) | t16h |
 | top DRC, LVS, grid in sign-off | clean | LVS passes; DRC fails 4 rules along the spine: 320 M2 and 683 M3 corner-spacing markers, 170 M4 and 4 M5 spacing markers in 733 of 3,663 windows, left by the ECO route against its held wires (T17); the lost patches of t16g (42,305 V1 enclosure markers, 7 GDS shapes) are gone; grid passed on t16g | t16h, grouped sign-off run; t16g |
 | top size | die at most 360,000 um2 | 359,184 um2 (983.232 x 365.310 um) | t16 |
-| top static IR drop | 1.6% at the workload's power | sign-off hangs each partition's current on one node ('tool:' rows, 3.78% and 3.95% on t16g); `check-top-ir` at 1.25 times: VDD 1.489%, VSS 1.879% on the rows at the die's edges, whose rails lacked via stacks (T15, fixed from t17's floorplan on, not yet measured on a routed top) | t16g |
+| top static IR drop | 1.6% at the workload's power | sign-off hangs each partition's current on one node ('tool:' rows, 3.78% and 3.95% on t16g and again on t17); `check-top-ir` at 1.25 times: VDD 0.969%, VSS 1.435% (t16g: 1.489% and 1.879% on the edge rows whose rails lacked via stacks, T15) | t17's first ECO database, `--only power,ir` and `check-top-ir-func` (`74f30e8`) |
 | top shift IR drop | 2.0% at 1.25 times an alternating shift | VDD 0.386%, VSS 0.491% with the mesh fix (t15: 0.816% and 0.848%) | t16e `check-top-ir-shift` |
-| combined IR drop, both levels | 3% at 1.25 times | func VDD 2.18%, VSS 2.70%; shift 0.78% and 0.95% | p17 (functional figures times 1.25) with t16g and t16e |
+| combined IR drop, both levels | 3% at 1.25 times | func VDD 1.66%, VSS 2.25%; shift 0.78% and 0.95% | p17 (functional figures times 1.25) with t17 (func) and t16e (shift) |
 | flat timing, top with partitions | slack >= 0 | setup -58.5 ps (36 endpoints), hold -25.0 ps at FF (25 endpoints), every miss in the top's own registers and none inside the partitions (t15: -72.1 and -201.0 ps, 2,480 hold misses inside the partitions); on t16h the check was stopped by the kernel's memory handler | t16e `check-flat-timing` |
 | scan chains | at most 300 flops (280 aimed) | partition 40 of 261 or 262; top 40, longest 294 | p17, t16 |
 | scan shift simulation | every chain, all four phases | 360 chains, 73,081 bits compared, none wrong, every `scan_out` 0 once `scan_en` falls | p17, t16 `check-scan-top` |
@@ -104,8 +104,9 @@ configurations take `-D build=...` (the top's also `partition_build` and `partit
   writes nothing, and t16h's sign-off passes the enclosure rules and the GDS's wires that t16g failed.
 - The rows at the die's north and south edges lacked via stacks wherever a tap port stood in an M5
   strap's column (T15); rows now keep clear of the ports' keep-out and `check_rail_stacks` holds every
-  rail to a stack within 6 um (fails on t16g, passes on t17's floorplan). Its effect on the IR drop
-  waits for a routed top.
+  rail to a stack within 6 um (fails on t16g, passes on t17's floorplan). On t17's first ECO
+  database `check-top-ir-func` reads VDD 0.969% and VSS 1.435% against 1.6% (t16g: 1.489% and
+  1.879%).
 
 ## Open
 
@@ -142,9 +143,9 @@ Every miss of a sign-off check stands in `signoff/pending` with its figure, run 
   the flow's extraction, 29 slew pins at SS; the ECO's hold repair stopped at -27.7 ps on its own
   reading (RSZ-0064).
 - The top's static IR drop: sign-off puts each partition's whole current on one node ('tool:' rows,
-  tried again with signoff 1.6d on t16g). `check-top-ir` stands in: on t16g VDD 1.489% meets 1.6%,
-  VSS 1.879% does not, on the edge rows that T15 fixes; both levels together stay within 3% (2.18%
-  and 2.70%). Shift: 0.386% and 0.491% on t16e.
+  tried again with signoff 1.6d on t16g and on t17's first ECO database, with the same figures).
+  `check-top-ir` stands in and passes on t17 (VDD 0.969%, VSS 1.435%); both levels together stay
+  within 3% (1.66% and 2.25%). Shift: 0.386% and 0.491% on t16e, not yet run on t17.
 - Flat timing: t15's 2,480 hold misses inside the partitions are gone on t16e, whose trunk tree
   delivers the clock to the partitions balanced (`runs/top_flat_timing.rst`); its 36 setup and 25
   hold misses were all in the top's own registers. On t16h the check was stopped for memory.
