@@ -26,11 +26,13 @@ partition  shift    30.53 mW, 1.25 times an alternating shift    0.393%   0.460%
 top        func     767.6 mW, 1.25 times the workload's          2.420%   2.522%   t15, ``check-top-ir``
 top        func     the same, mesh reaching the south edge       1.075%   1.571%   copy of t15 with ``828daa2``
 top        func     769.6 mW, 1.25 times the workload's          1.489%   1.879%   t16g, ``check-top-ir``
+top        func     775.3 mW, 1.25 times, edge rows' stacks      0.969%   1.435%   t17 (first ECO), ``check-top-ir``
 top        shift    289.1 mW, 1.25 times an alternating shift    0.816%   0.848%   t15, ``check-top-ir-shift``
 top        shift    288.6 mW, the same on the ECO database       0.386%   0.491%   t16e, ``check-top-ir-shift``
 both       func     t15's grid                                   3.11%    3.34%    over the 3% budget
 both       func     mesh reaching the south edge                 1.77%    2.39%    within it
 both       func     t16g                                         2.18%    2.70%    within it
+both       func     t17, with the edge rows' stacks (T15)        1.66%    2.25%    within it
 both       shift    t15's grid                                   1.21%    1.31%    within it
 both       shift    t16e, with the mesh fix                      0.78%    0.95%    within it
 =========  =======  ===========================================  =======  =======  ==============================
@@ -41,7 +43,9 @@ own cells 44.5 mW, each partition 71.4 mW) at 1.25 times: VDD 1.489% meets the t
 1.879% does not. The worst VSS drop lies at the top's input buffers on the south edge near the
 south-west corner (``input2925`` at 43.8, 0.5 um), and the partitions of the south row read 1.31% to
 1.43% at their south edge, against 0.51% to 0.76% in the north row. Both levels together stay
-within the 3% (2.18% and 2.70%).
+within the 3% (2.18% and 2.70%). On t17, whose edge rows have their via stacks (T15), the same
+check on its first ECO database at 1.25 times its sign-off power (620.2 mW) reads VDD 0.969% and
+VSS 1.435%, both within 1.6%, and both levels together 1.66% and 2.25% (``runs/top_ir.rst``).
 
 The partition's functional figures come from its whole sign-off run, which analyses the workload's
 own power (71.40 mW), so they are scaled by 1.25 here. Its shift figures come from
@@ -62,10 +66,11 @@ straps, because sign-off's own analysis puts a partition's whole current on one 
    Top, shift, VSS, each partition's current spread along its straps (t16e, ``check-top-ir-shift``).
    Red is the worst drop, 3.44 mV.
 
-.. figure:: ../runs/ir_top_func_vss_t16g.png
+.. figure:: ../runs/ir_top_func_vss_t17.png
 
-   Top, functional mode, VSS, each partition's current spread along its straps (t16g,
-   ``check-top-ir`` at 1.25 times the power of t16g's sign-off run). Red is the worst drop, 13.15 mV.
+   Top, functional mode, VSS, each partition's current spread along its straps (t17's first ECO
+   database, ``check-top-ir`` at 1.25 times the 620.2 mW of its sign-off power run). Red is the
+   worst drop, 10.04 mV (1.435%; t16g: 13.15 mV before the edge rows' via stacks).
 
 The maps of t15 (``runs/top_ir.rst``) drew each partition as one node and are not repeated here.
 

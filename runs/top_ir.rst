@@ -135,6 +135,35 @@ at the die's edge, so that the bumps keep their straps::
 which gives 2.771 um for M8 and M9 alike, and adds the three lowest M8 straps and the three
 westernmost M9 straps of each net.
 
+t17: the edge rows with via stacks (T15)
+----------------------------------------
+
+t16g's worst drops sat on the rows at the die's north and south edges, whose rails had no via
+stack wherever a tap port stood in an M5 strap's column. t17's floorplan keeps its rows clear of
+the ports' keep-out (``check_rail_stacks``). On t17's first ECO database (``final_v1.odb``, the
+layout of ``runs/top_eco.rst``'s first ECO), sign-off's power (``signoff run
+signoff/mirror_top.toml --only power,ir -D build=build/top_t17 ... --out
+build/signoff/t17v1_power -j 3``, repository at ``74f30e8``, 11.5 minutes for power) read
+620.2 mW, and its ``ir`` items read 3.7783% and 3.9541% at the same partition nodes as on t16g
+(the 'tool:' rows). ``make -f scripts/top_ir.mk check-top-ir-func TOP_IR_DB=build/top_t17/final_v1.odb
+TOP_IR_SIGNOFF=build/signoff/t17v1_power ...`` (3 threads, 22 minutes) at 1.25 times that power:
+
+=====  ==========  =================================================  ================
+net    worst       where                                              t16g
+=====  ==========  =================================================  ================
+VDD    0.969%      a hold buffer at (105.9, 364.2) um, north edge     1.489%
+VSS    1.435%      partition 4's strap tap at (28.9, 7.9) um          1.879%
+=====  ==========  =================================================  ================
+
+Both pass 1.6%. With p17's own drops at 1.25 times (VDD 0.69%, VSS 0.82%), both levels add up to
+1.66% and 2.25% against 3%. The worst VSS drop is still along the south edge, west of x = 105 um,
+where the partitions' straps meet the edge rows:
+
+.. image:: ir_top_func_vss_t17.png
+
+Functional VSS drop on t17 (``scripts/ir_map.py --supply 0.7 --ground``, red at 10.04 mV).
+The shift mode was not run on t17.
+
 What was not run
 ----------------
 
