@@ -356,13 +356,15 @@ clock split, func   27 clock pins over 50 ps at TT on 10 nets (worst 84.6 ps at
                     ``clock_trunk_clk_19``); 9 split, ``register_clock`` left (its mux)
 clock split, shift  35 pins over 50 ps on 18 nets (worst 183.9 ps, ``net19805``, the 145 um net
                     ahead of partitions 2 and 4's tap-6 balance strings); 14 split; left:
-                    ``register_clock`` and three nets of one load (61.2, 101.8 and 107.4 ps),
-                    which ``aca5211`` gives a repeater in later rounds
+                    ``register_clock`` and three nets of one load (61.2, 101.8 and 107.4 ps);
+                    on the restart (``74f30e8``) those three got a repeater, 17 of 18
 func repair         setup -16.2 to +29.4 ps, hold -23.0 to +10.0 ps: 282 slew buffers, 33
                     resized, 660 hold buffers (RSZ-0064), 60 delay cells by the hold mend
 shift repair        hold -46.7 to -17.0 ps (TNS -12,141.5 to -55.3 ps): 1,063 hold buffers
-                    (RSZ-0064), 993 delay cells in the mend's three rounds
-capture repair      hold -17.0 to +10.0 ps: 133 hold buffers
+                    (RSZ-0064), 993 delay cells in the mend's three rounds; on the restart,
+                    five rounds: -46.7 to +1.6 ps with 1,133 delay cells
+capture repair      hold -17.0 to +10.0 ps: 133 hold buffers; on the restart -10.6 to +10.0 ps
+                    with 2
 first route         8,117 changed nets, 1,732 named by the input's markers and 13,911 kept nets
                     over changed cells routed, the rest held; 21,939 violations after the first
                     iteration, 497 after the fourth, then 57 to 96 from the 16th iteration on,
