@@ -29,12 +29,14 @@ top        func     769.6 mW, 1.25 times the workload's          1.489%   1.879%
 top        func     775.3 mW, 1.25 times, edge rows' stacks      0.969%   1.435%   t17 (first ECO), ``check-top-ir``
 top        shift    289.1 mW, 1.25 times an alternating shift    0.816%   0.848%   t15, ``check-top-ir-shift``
 top        shift    288.6 mW, the same on the ECO database       0.386%   0.491%   t16e, ``check-top-ir-shift``
+top        shift    289.3 mW, 1.25 times, edge rows' stacks      0.372%   0.485%   t17 (first ECO), ``check-top-ir-shift``
 both       func     t15's grid                                   3.11%    3.34%    over the 3% budget
 both       func     mesh reaching the south edge                 1.77%    2.39%    within it
 both       func     t16g                                         2.18%    2.70%    within it
 both       func     t17, with the edge rows' stacks (T15)        1.66%    2.25%    within it
 both       shift    t15's grid                                   1.21%    1.31%    within it
 both       shift    t16e, with the mesh fix                      0.78%    0.95%    within it
+both       shift    t17, with the edge rows' stacks              0.77%    0.95%    within it
 =========  =======  ===========================================  =======  =======  ==============================
 
 The mesh fix is built into t16 and later. The shift run on t16e shows it (0.49% against t15's

@@ -162,7 +162,11 @@ where the partitions' straps meet the edge rows:
 .. image:: ir_top_func_vss_t17.png
 
 Functional VSS drop on t17 (``scripts/ir_map.py --supply 0.7 --ground``, red at 10.04 mV).
-The shift mode was not run on t17.
+
+``check-top-ir-shift`` on the same database, with the extraction of the clock check
+(``build/checks_layout_t17/top/extract.spef``) and p17's shift check, at 1.25 times 231.4 mW
+(the top's cells 36.0 mW, each partition 24.4 mW): VDD 0.372% and VSS 0.485% against 2.0%
+(t16e: 0.386% and 0.491%); with p17's shift drops both levels add up to 0.77% and 0.95%.
 
 What was not run
 ----------------

@@ -46,8 +46,8 @@ run's commit).
 | top DRC, LVS, grid in sign-off | clean | LVS passes; DRC fails 4 rules along the spine: 320 M2 and 683 M3 corner-spacing markers, 170 M4 and 4 M5 spacing markers in 733 of 3,663 windows, left by the ECO route against its held wires (T17); the lost patches of t16g (42,305 V1 enclosure markers, 7 GDS shapes) are gone; grid passed on t16g | t16h, grouped sign-off run; t16g |
 | top size | die at most 360,000 um2 | 359,184 um2 (983.232 x 365.310 um) | t16 |
 | top static IR drop | 1.6% at the workload's power | sign-off hangs each partition's current on one node ('tool:' rows, 3.78% and 3.95% on t16g and again on t17); `check-top-ir` at 1.25 times: VDD 0.969%, VSS 1.435% (t16g: 1.489% and 1.879% on the edge rows whose rails lacked via stacks, T15) | t17's first ECO database, `--only power,ir` and `check-top-ir-func` (`74f30e8`) |
-| top shift IR drop | 2.0% at 1.25 times an alternating shift | VDD 0.386%, VSS 0.491% with the mesh fix (t15: 0.816% and 0.848%) | t16e `check-top-ir-shift` |
-| combined IR drop, both levels | 3% at 1.25 times | func VDD 1.66%, VSS 2.25%; shift 0.78% and 0.95% | p17 (functional figures times 1.25) with t17 (func) and t16e (shift) |
+| top shift IR drop | 2.0% at 1.25 times an alternating shift | VDD 0.372%, VSS 0.485% (t16e: 0.386% and 0.491%; t15: 0.816% and 0.848%) | t17's first ECO database, `check-top-ir-shift` |
+| combined IR drop, both levels | 3% at 1.25 times | func VDD 1.66%, VSS 2.25%; shift 0.77% and 0.95% | p17 (functional figures times 1.25) with t17's first ECO database |
 | flat timing, top with partitions | slack >= 0 | setup -58.5 ps (36 endpoints), hold -25.0 ps at FF (25 endpoints), every miss in the top's own registers and none inside the partitions (t15: -72.1 and -201.0 ps, 2,480 hold misses inside the partitions); on t16h the check was stopped by the kernel's memory handler | t16e `check-flat-timing` |
 | scan chains | at most 300 flops (280 aimed) | partition 40 of 261 or 262; top 40, longest 294 | p17, t16 |
 | scan shift simulation | every chain, all four phases | 360 chains, 73,081 bits compared, none wrong, every `scan_out` 0 once `scan_en` falls | p17, t16 `check-scan-top` |
@@ -145,7 +145,7 @@ Every miss of a sign-off check stands in `signoff/pending` with its figure, run 
 - The top's static IR drop: sign-off puts each partition's whole current on one node ('tool:' rows,
   tried again with signoff 1.6d on t16g and on t17's first ECO database, with the same figures).
   `check-top-ir` stands in and passes on t17 (VDD 0.969%, VSS 1.435%); both levels together stay
-  within 3% (1.66% and 2.25%). Shift: 0.386% and 0.491% on t16e, not yet run on t17.
+  within 3% (1.66% and 2.25%). Shift on t17: 0.372% and 0.485% against 2.0%.
 - Flat timing: t15's 2,480 hold misses inside the partitions are gone on t16e, whose trunk tree
   delivers the clock to the partitions balanced (`runs/top_flat_timing.rst`); its 36 setup and 25
   hold misses were all in the top's own registers. On t16h the check was stopped for memory.
