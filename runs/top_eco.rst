@@ -377,8 +377,28 @@ The core's clock skew read 111.8 ps at SS on the func session's extraction befor
 (t17's route: 76.4 ps; after the first ECO 98.4 ps): each split moves half of a net's loads
 behind a copy, and the repair closes the hold that this costs. The round was started again at
 ``74f30e8``, whose routes stop after 24 iterations (what is left goes to the marker passes), whose
-split gives nets of one load a repeater and whose hold mend has five rounds. It was running when
-this record was written; the marker passes, the final stage and sign-off follow.
+split gives nets of one load a repeater and whose hold mend has five rounds. Its first route
+routed 23,750 nets with 75,175 held in 63 minutes (24 iterations), ending with 97 violations of
+its own. ``eco_drc.py`` on it (305 s) read 1,137 markers on the ECO's nets and 41 between unchanged
+nets alone:
+
+=======================  ============================  ==========================================
+rule                     t17's first ECO (NONE boxes)  round r2's first route (COREWIRE boxes)
+=======================  ============================  ==========================================
+corner spacing           1,564                         296
+end-of-line keep-out     537                           520
+end-of-line spacing      149                           143
+spacing, short, width    22                            178 (138 shorts, most the route's own 97)
+nets routed              22,380                        23,750
+=======================  ============================  ==========================================
+
+The corner-spacing markers fell by four fifths with the true model of the held wires; the
+end-of-line markers, judged at held line ends that the router cannot see, did not. The marker
+passes were running when this record was written; the final stage and sign-off follow. t16h's
+sign-off DRC failed only corner spacing (M2.S.6, M3.S.6) and spacing (M4.S.2, M5.S.2) and no other
+rule, while ``eco_drc.py`` read 383 end-of-line keep-out markers on it; whether the deck judges
+what the router calls an end-of-line keep-out has not been compared marker by marker, so the
+marker passes take them all.
 
 What failed or went unchecked
 -----------------------------
