@@ -20,7 +20,7 @@ TT, and the ECO route leaves spacing markers against the wires that it holds (T1
 found: the router read each held wire as longer than its metal (`runs/top_eco.rst`), and the ECO now
 runs in rounds whose marker passes route the markers' nets again until none is left. t17, a new top
 build with the reworked tree, the edge-row grid fix and the ECO's clock split, is in its second
-ECO round (first route running at this commit) and has had no sign-off run. The figures below come
+ECO round (marker passes running at this commit) and has had no sign-off run. The figures below come
 from the repository at `b6ac6f8` and the runs that each row names (`runs/runs.csv` gives each
 run's commit).
 
@@ -123,8 +123,10 @@ Every miss of a sign-off check stands in `signoff/pending` with its figure, run 
   boxes as COREWIRE, `c1085c4`). The router still misses end-of-line rules at held line ends (26 of
   184 markers in that window), so the ECO now runs in rounds (`flow/top/eco_round.sh`) whose marker
   passes route the nets of `eco_drc.py`'s markers again until none is left on the ECO's nets. A
-  pass with the old boxes took t17's 2,272 markers to 1,367 and does not converge; t17's second
-  round, with the new boxes, was in its first route at this commit. No ECO'd top has passed DRC.
+  pass with the old boxes took t17's 2,272 markers to 1,367 and does not converge. t17's second
+  round's first route, with the new boxes, left 1,137 markers on the ECO's nets (296 corner spacing
+  against 1,564 with the old boxes; the 663 end-of-line markers are at held line ends); its marker
+  passes were running at this commit. No ECO'd top has passed DRC.
 - Top hold and slew after the ECO: -3.1 ps (func) and -5.0 ps (shift, capture) at FF on scan inputs
   in the spine, and 18 slew pins at SS on nets that the reroute lengthened past the repair's
   estimate; a second ECO round on the routed extraction is the next step.
