@@ -84,3 +84,4 @@ t17,4e6f547,mirror_top,final,4.5,0.0,-16.9,0,0,12790,fill of each Vt; GDS merged
 t17,ba7c621,mirror_top,eco marker pass,not run,not run,not run,0,1367,,held wires as NONE boxes: 2965 nets named by eco_drc.py's 2272 markers routed again and 92370 held in 64 min and 24.2 GB at 12 threads; 2 router violations left; eco_drc.py: 1367 markers on the ECO's nets (4.5 min 14.3 GB); timing not read
 t17,c1085c4,mirror_top,eco round r2 repair,29.4,0.0,10.0,not run,not run,12873,clock split func 9 of 10 nets (84.6 ps) and shift 14 of 18 (183.9 ps); func setup -16.2 to +29.4 and hold -23.0 to +10.0 ps (660 hold buffers and 60 mend cells); shift hold -46.7 to -17.0 ps (1063 hold buffers and 993 mend cells); capture -17.0 to +10.0 ps; figures on each session's extraction; core skew 111.8 ps at SS before the repair
 t17,74f30e8,mirror_top,eco round r2 first route,not run,not run,not run,0,1137,,held wires as COREWIRE boxes: 23750 nets routed (8117 changed and 1732 named by the input's markers and kept nets over changed cells) and 75175 held in 63 min at 12 threads with 24 iterations; 97 router violations left; eco_drc.py: 1137 markers on the ECO's nets (296 corner spacing against 1564 with NONE boxes; 520 end-of-line keep-out; 143 end-of-line spacing; 138 shorts) and 41 between unchanged nets; repairs at restart: shift hold -46.7 to +1.6 ps with 1133 mend cells; capture -10.6 to +10.0 ps; 17 of 18 shift clock nets split or given a repeater
+t17,74f30e8,mirror_top,eco round r2 marker pass 1,not run,not run,not run,0,300,,885 nets named by 1137 check markers and 97 router violations routed again and 98040 held in 45 min at 12 threads with 24 iterations; 57 router violations left; eco_drc.py: 300 markers on the ECO's nets (47 corner spacing; 159 end-of-line keep-out; 42 end-of-line spacing; 36 shorts; 15 spacing; 1 cut short)

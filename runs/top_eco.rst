@@ -393,8 +393,12 @@ nets routed              22,380                        23,750
 =======================  ============================  ==========================================
 
 The corner-spacing markers fell by four fifths with the true model of the held wires; the
-end-of-line markers, judged at held line ends that the router cannot see, did not. The marker
-passes were running when this record was written; the final stage and sign-off follow. t16h's
+end-of-line markers, judged at held line ends that the router cannot see, did not. The first
+marker pass routed the 885 nets that the 1,137 markers and the route's 97 violations named, with
+98,040 held, in 45 minutes, and left 57 violations of its own; ``eco_drc.py`` then read 300
+markers on the ECO's nets (47 corner spacing, 159 end-of-line keep-out, 42 end-of-line spacing,
+36 shorts, 15 spacing, 1 cut short), about a quarter of the pass's input. The second pass was
+running when this record was written; the final stage and sign-off follow. t16h's
 sign-off DRC failed only corner spacing (M2.S.6, M3.S.6) and spacing (M4.S.2, M5.S.2) and no other
 rule, while ``eco_drc.py`` read 383 end-of-line keep-out markers on it; whether the deck judges
 what the router calls an end-of-line keep-out has not been compared marker by marker, so the

@@ -125,8 +125,9 @@ Every miss of a sign-off check stands in `signoff/pending` with its figure, run 
   passes route the nets of `eco_drc.py`'s markers again until none is left on the ECO's nets. A
   pass with the old boxes took t17's 2,272 markers to 1,367 and does not converge. t17's second
   round's first route, with the new boxes, left 1,137 markers on the ECO's nets (296 corner spacing
-  against 1,564 with the old boxes; the 663 end-of-line markers are at held line ends); its marker
-  passes were running at this commit. No ECO'd top has passed DRC.
+  against 1,564 with the old boxes; the 663 end-of-line markers are at held line ends); its first
+  marker pass (885 nets) left 300, and the second was running at this commit. No ECO'd top has
+  passed DRC.
 - Top hold and slew after the ECO: -3.1 ps (func) and -5.0 ps (shift, capture) at FF on scan inputs
   in the spine, and 18 slew pins at SS on nets that the reroute lengthened past the repair's
   estimate; a second ECO round on the routed extraction is the next step.
