@@ -188,3 +188,27 @@ No miss is left inside the partitions (t15: 2,480 hold misses at the tap and ver
 t16 delivers the clock through one trunk along the spine with a balanced tap per partition (T1), so
 the early and late derates over the top's tree no longer cost the partitions' input registers their
 hold. The misses left are the top's own, at the write port, and match the flow's figures exactly.
+
+t17, first ECO database
+-----------------------
+
+``check-flat-timing`` on t17's first ECO database (``build/top_t17/final_v1.odb``, its extraction
+from ``check-clock-top``) with p17 inside, 557,998 instances, 3 threads, 6 minutes and 6.9 GB a
+corner, repository at ``3dcc5a1``::
+
+    setup SS wns_ps -7.4 tns_ps -11.1 violating_endpoints 3
+      3 violating endpoints in top
+    hold FF wns_ps -23.4 tns_ps -305.3 violating_endpoints 35
+      35 violating endpoints in top
+
+No miss is inside the partitions with t17's reworked tree either. The setup misses are three
+shared-buffer outputs (``sbuf0_data[327]`` -7.4 ps). The worst hold misses are link-slice input
+registers fed from the partitions' ``lnk_data`` outputs (partition 5 from -23.4 ps, partition 1
+from -11.0 ps) and write-port scan inputs (``cell_data[2363]`` to ``cell_data[2348]``, -16.9 ps,
+the flow's worst on its own extraction too). The flow, timing the partitions by their views, read
+-16.9 ps at worst on this database, so flat timing reads the ``lnk_data`` paths at least 6.5 ps
+worse than the views do. That is about the early derate on the partition's own tree and
+launch path, which the FF view's fixed clock-to-output arc does not carry; whether
+``write_timing_model`` applies derates is still not checked. The ECO's second round (r2) repairs
+hold to a margin of 10 ps on the views' reading, which covers that gap; its final database is to be
+read by the same check.
