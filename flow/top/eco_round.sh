@@ -11,7 +11,8 @@
 #   3. the first route of the changed nets, every other net held (eco_route.py);
 #   4. marker passes: drt::check_drc of the restored database (eco_drc.py) names the markers
 #      on the nets that the ECO routed, with the router's own, and their nets are routed
-#      again, every other net held. The router sees the held wires as special wires and
+#      again with every net that has a wire within TOP_ECO_RELEASE_MARGIN (3 um) of a marker,
+#      every other net held. The router sees the held wires as special wires and
 #      judges no rule between two of them, and a held wire's model can differ from the
 #      restored net's merged shape (T17), so the passes go on until the check finds no marker
 #      on the ECO's nets, at most TOP_ECO_MARKER_PASSES.
@@ -32,6 +33,8 @@ B=$TOP_BUILD
 R=$B/reports
 L=$B/logs
 passes=${TOP_ECO_MARKER_PASSES:-6}
+# Nets with wires this close to a marker (um) are routed again in the marker passes (eco_route.py)
+margin=${TOP_ECO_RELEASE_MARGIN:-3}
 OR="openroad -exit -no_splash"
 PY="openroad -python -exit -no_splash"
 mkdir -p $R $L
@@ -99,7 +102,7 @@ for pass in $(seq 1 $passes); do
     break
   fi
   next=5_3_eco_${tag}_$pass.odb
-  run eco_${tag}_route_$pass TOP_ECO_ALLOW_CONGESTION=1 TOP_ROUTE_ALLOW_DRC=1 \
+  run eco_${tag}_route_$pass TOP_ECO_ALLOW_CONGESTION=1 TOP_ROUTE_ALLOW_DRC=1 TOP_ECO_RELEASE_MARGIN=$margin \
     TOP_ECO_REPORT=$R/eco_${tag}_markers_$pass.rpt TOP_ECO_DRC=eco_${tag}_route_drc_$pass.rpt \
     TOP_ECO_SUMMARY=eco_${tag}_summary_$pass.txt TOP_INPUT=$current TOP_OUTPUT=$next $PY flow/top/eco_route.py
   cat $R/eco_${tag}_summary_$pass.txt

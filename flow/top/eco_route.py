@@ -49,6 +49,42 @@ def wire_signature(net):
     return None if wire is None else (wire.getLength(), wire.length(), wire.count())
 
 
+BIN_SIZE = 5000
+
+
+def box_bins(boxes):
+    """Boxes filed by the BIN_SIZE bins that they touch."""
+    bins = {}
+    for box in boxes:
+        for column in range(box[0] // BIN_SIZE, box[2] // BIN_SIZE + 1):
+            for row in range(box[1] // BIN_SIZE, box[3] // BIN_SIZE + 1):
+                bins.setdefault((column, row), []).append(box)
+    return bins
+
+
+def overlaps_bins(shape, bins):
+    x1, y1, x2, y2 = shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()
+    for column in range(x1 // BIN_SIZE, x2 // BIN_SIZE + 1):
+        for row in range(y1 // BIN_SIZE, y2 // BIN_SIZE + 1):
+            for ax1, ay1, ax2, ay2 in bins.get((column, row), ()):
+                if x1 < ax2 and ax1 < x2 and y1 < ay2 and ay1 < y2:
+                    return True
+    return False
+
+
+def any_shape(net, test):
+    """True if test holds for one shape of the net's wire."""
+    shapes = odb.dbWirePathItr()
+    shapes.begin(net.getWire())
+    path = odb.dbWirePath()
+    path_shape = odb.dbWirePathShape()
+    while shapes.getNextPath(path):
+        while shapes.getNextShape(path_shape):
+            if test(path_shape.shape):
+                return True
+    return False
+
+
 # Changed nets
 # By default the nets whose pins differ from the signature, and the kept nets over the
 # cells that changed. TOP_ECO_REPORT names a router report instead, whose nets alone
@@ -71,6 +107,26 @@ if os.environ.get("TOP_ECO_REPORT"):
     changed = [block.findNet(name) for name in report_nets(report)]
     changed = [net for net in changed if net is not None and net.getSigType() not in ("POWER", "GROUND")]
     print(f"ECO: {len(changed)} nets named in {report}")
+    # TOP_ECO_RELEASE_MARGIN (um) routes again every signal net with a wire within that
+    # distance of a marker. On t17 the markers of the second round's passes stayed where held
+    # wires fill the space: 54 of 135 in the 5 um channel between partition 0 and the north
+    # edge, which holds about 1,060 buffers, where the router put tap-0 nets on M6 over the
+    # partition. There the router needs the neighbours' tracks, not only the marker's nets.
+    margin = float(os.environ.get("TOP_ECO_RELEASE_MARGIN", "0"))
+    if margin > 0:
+        dbu = block.getDbUnitsPerMicron()
+        boxes = []
+        for match in re.finditer(r"bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)", open(report).read()):
+            x1, y1, x2, y2 = (float(value) for value in match.groups())
+            boxes.append((int((x1 - margin) * dbu), int((y1 - margin) * dbu),
+                          int((x2 + margin) * dbu), int((y2 + margin) * dbu)))
+        marker_bins = box_bins(boxes)
+        named = {net.getName() for net in changed}
+        near = [net for net in signal_nets()
+                if net.getName() not in named and net.getSigType() != "CLOCK" and net.getWire() is not None
+                and any_shape(net, lambda shape: overlaps_bins(shape, marker_bins))]
+        changed += near
+        print(f"ECO: {len(boxes)} markers; {len(near)} more nets with wires within {margin} um of one")
     if not changed:
         if re.search(r"violation type", open(report).read()):
             raise SystemExit(f"{report} names markers but no signal or clock net")
@@ -102,17 +158,14 @@ else:
     # A kept wire on M1 or M2 over a new, resized or moved cell can block or short its pins,
     # and the router cannot move a kept wire. Such nets are routed again too.
     names = tcl("join [changed_instance_names $::env(TOP_ECO_SIGNATURE)] \\n").split("\n")
-    bin_size = 5000
     bloat = 200
-    cell_bins = {}
+    cell_boxes = []
     for name in names:
         if not name:
             continue
         box = block.findInst(name).getBBox()
-        area = (box.xMin() - bloat, box.yMin() - bloat, box.xMax() + bloat, box.yMax() + bloat)
-        for column in range(area[0] // bin_size, area[2] // bin_size + 1):
-            for row in range(area[1] // bin_size, area[3] // bin_size + 1):
-                cell_bins.setdefault((column, row), []).append(area)
+        cell_boxes.append((box.xMin() - bloat, box.yMin() - bloat, box.xMax() + bloat, box.yMax() + bloat))
+    cell_bins = box_bins(cell_boxes)
     low_layers = {"M1", "M2"}
 
 
@@ -123,34 +176,15 @@ else:
                 return False
         elif shape.getTechLayer().getName() not in low_layers:
             return False
-        x1, y1, x2, y2 = shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()
-        for column in range(x1 // bin_size, x2 // bin_size + 1):
-            for row in range(y1 // bin_size, y2 // bin_size + 1):
-                for ax1, ay1, ax2, ay2 in cell_bins.get((column, row), ()):
-                    if x1 < ax2 and ax1 < x2 and y1 < ay2 and ay1 < y2:
-                        return True
-        return False
+        return overlaps_bins(shape, cell_bins)
 
 
     changed_set = {net.getName() for net in changed}
-    released = []
     # Clock nets stay as they are: on t16e the tree's wires over new cells were routed
     # again, and the core skew rose from 87.3 to 103.6 ps at SS.
-    for net in signal_nets():
-        if net.getName() in changed_set or net.getWire() is None or net.getSigType() == "CLOCK":
-            continue
-        shapes = odb.dbWirePathItr()
-        shapes.begin(net.getWire())
-        path = odb.dbWirePath()
-        path_shape = odb.dbWirePathShape()
-        hit = False
-        while not hit and shapes.getNextPath(path):
-            while shapes.getNextShape(path_shape):
-                if over_changed_cell(path_shape.shape):
-                    hit = True
-                    break
-        if hit:
-            released.append(net)
+    released = [net for net in signal_nets()
+                if net.getName() not in changed_set and net.getWire() is not None
+                and net.getSigType() != "CLOCK" and any_shape(net, over_changed_cell)]
     changed += released
     print(f"ECO: {len([n for n in names if n])} cells added, resized or moved; "
           f"{len(released)} kept nets over them routed again")
