@@ -398,7 +398,30 @@ marker pass routed the 885 nets that the 1,137 markers and the route's 97 violat
 98,040 held, in 45 minutes, and left 57 violations of its own; ``eco_drc.py`` then read 300
 markers on the ECO's nets (47 corner spacing, 159 end-of-line keep-out, 42 end-of-line spacing,
 36 shorts, 15 spacing, 1 cut short), about a quarter of the pass's input. The second pass was
-running when this record was written; the final stage and sign-off follow. t16h's
+stopped by the session's end in its 7th iteration and run again from the first pass's database
+(``74f30e8``, the same inputs): 244 nets named by 357 markers, 47 minutes, 17.5 GB, 60 violations
+of its own; ``eco_drc.py`` then read 135 markers on the ECO's nets.
+
+The markers do not converge by their own nets alone. Filed by place (25 um squares), the router's
+own violations after passes 1 and 2 and the check's markers stay in two spots:
+
+=====================  =========  =========  =========  =========
+square (um)            check 2    route 1    route 2    check 3
+=====================  =========  =========  =========  =========
+x 175 to 200, y 350+   39         30         36         54
+x 775 to 800, y 175    33         27         19         17
+x 700 to 750, y 175    63         0          1          27
+=====================  =========  =========  =========  =========
+
+The first lies in the 5.1 um channel between partition 0's north edge (y 360.18 um) and the die's
+(365.31 um) at x 180 to 210 um: it holds 1,053 buffers on the tap-0 inputs from t17's route
+(1,064 after the ECO, 52% of the channel's area), and there the router put tap-0 nets on M6 over
+the partition, shorting its straps and its obstruction, because the held wires of the channel's
+other nets leave it no track. t17's own route, which routed every net there together, was clean.
+The spine's square is where the ECO's buffers are densest. So since ``f5be555`` a marker pass also
+routes again every signal net with a wire within ``TOP_ECO_RELEASE_MARGIN`` (3 um by default) of
+a marker, clock nets excepted. The third pass (repository at ``f5be555``) took 102 named nets and
+7,804 more within 3 um of the 195 markers. t16h's
 sign-off DRC failed only corner spacing (M2.S.6, M3.S.6) and spacing (M4.S.2, M5.S.2) and no other
 rule, while ``eco_drc.py`` read 383 end-of-line keep-out markers on it; whether the deck judges
 what the router calls an end-of-line keep-out has not been compared marker by marker, so the
