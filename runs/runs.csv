@@ -86,3 +86,4 @@ t17,c1085c4,mirror_top,eco round r2 repair,29.4,0.0,10.0,not run,not run,12873,c
 t17,74f30e8,mirror_top,eco round r2 first route,not run,not run,not run,0,1137,,held wires as COREWIRE boxes: 23750 nets routed (8117 changed and 1732 named by the input's markers and kept nets over changed cells) and 75175 held in 63 min at 12 threads with 24 iterations; 97 router violations left; eco_drc.py: 1137 markers on the ECO's nets (296 corner spacing against 1564 with NONE boxes; 520 end-of-line keep-out; 143 end-of-line spacing; 138 shorts) and 41 between unchanged nets; repairs at restart: shift hold -46.7 to +1.6 ps with 1133 mend cells; capture -10.6 to +10.0 ps; 17 of 18 shift clock nets split or given a repeater
 t17,74f30e8,mirror_top,eco round r2 marker pass 1,not run,not run,not run,0,300,,885 nets named by 1137 check markers and 97 router violations routed again and 98040 held in 45 min at 12 threads with 24 iterations; 57 router violations left; eco_drc.py: 300 markers on the ECO's nets (47 corner spacing; 159 end-of-line keep-out; 42 end-of-line spacing; 36 shorts; 15 spacing; 1 cut short)
 t17,3dcc5a1,mirror_top,flat timing (first ECO database),-7.4,-11.1,-23.4,not run,not run,,check-flat-timing with p17 inside: 3 setup misses at SS (sbuf outputs) and 35 hold misses at FF; all in the top; worst hold at link-slice inputs from partition 5 lnk_data; 6 min and 6.9 GB a corner at 3 threads
+t17,74f30e8,mirror_top,eco round r2 marker pass 2,not run,not run,not run,0,135,,244 nets named by 300 check markers and 57 router violations routed again (restarted from pass 1 after the session stop) in 47 min and 17.5 GB at 12 threads; 60 router violations left; eco_drc.py: 135 markers on the ECO's nets (54 in the channel over partition 0 at the north edge); 42 between unchanged nets
