@@ -206,9 +206,24 @@ shared-buffer outputs (``sbuf0_data[327]`` -7.4 ps). The worst hold misses are l
 registers fed from the partitions' ``lnk_data`` outputs (partition 5 from -23.4 ps, partition 1
 from -11.0 ps) and write-port scan inputs (``cell_data[2363]`` to ``cell_data[2348]``, -16.9 ps,
 the flow's worst on its own extraction too). The flow, timing the partitions by their views, read
--16.9 ps at worst on this database, so flat timing reads the ``lnk_data`` paths at least 6.5 ps
-worse than the views do. That is about the early derate on the partition's own tree and
-launch path, which the FF view's fixed clock-to-output arc does not carry; whether
-``write_timing_model`` applies derates is still not checked. The ECO's second round (r2) repairs
+-16.9 ps at worst on this database, so flat timing reads the ``lnk_data`` paths worse than the
+views do. A session of the top on the views at FF alone (the same database and extraction, the
+top's SDC) reads the 16 partition-launched endpoints of the flat list 8.0 to 8.7 ps better than
+flat timing does (``lnk_data[214]``: -15.1 against -23.4 ps). On that path the view's arc from
+``u_partition5/clk`` to ``lnk_data[214]`` is 174.1 ps; the flat path from the same pin to the
+output is 165.0 ps (114.1 ps of the partition's tree, then the flop, an inverter and the output
+buffer). The top's early derate does reach the view's arc: with ``set_timing_derate -early
+-cell_delay 0.5`` the arc reads 91.6 ps, so its own value is 183.2 ps, against 173.7 ps for the
+flat path before its 0.95. The FF view's clock-to-output is thus about 9.5 ps longer than the
+partition's own path, about 5% of it. The model SDC (``flow/top/partition_model.sdc``) sets no
+derate. A session of p17 alone at FF with that SDC (FF loaded alone, its extraction, an output
+delay of 0 on the port) reads the path to ``lnk_data[214]`` at 177.3 ps as a late path (126.9 ps
+of tree, QN rising) and at 166.8 ps as an early one (119.9 ps of tree, QN falling), both at the
+port's own load. The view's arc, 183.2 ps at the top's 6.6 fF, matches the late path with the
+load's cost of the output buffer, so ``write_timing_model`` writes each clock-to-output arc from
+the late analysis and the top reads hold with that arc. At the top this is about 10 ps of hold
+that the views hide on every partition-launched path, in every copy. Until the views carry an
+early arc, the top must repair hold on those paths with at least 10 ps of margin on the views'
+reading, or read them flat. The ECO's second round (r2) repairs
 hold to a margin of 10 ps on the views' reading, which covers that gap; its final database is to be
 read by the same check.
