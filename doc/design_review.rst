@@ -311,3 +311,13 @@ these findings. Each row gives the fix and the run or test that covers it.
        database has 133 corner-spacing markers, the nets held as NONE show 85, as COREWIRE 133;
        t17's marker pass with NONE took 1,367 markers from 2,272 (``runs/top_eco.rst``); sign-off
        DRC of t16h (``runs/top_signoff.rst``); the ECO round r2 on t17 and its sign-off DRC
+   * - T18
+     - Flat timing of t17's first ECO database reads hold at the link-slice inputs fed by the
+       partitions' ``lnk_data`` 8.0 to 8.7 ps worse than the top's timing on the partition views
+       (-23.4 against -15.1 ps at ``lnk_data[214]``).
+     - ``write_timing_model`` writes each clock-to-output arc from the partition's late analysis:
+       p17 alone at FF reads the path to ``lnk_data[214]`` at 177.3 ps late and 166.8 ps early,
+       and the view's arc matches the late one. The top reads hold with it, about 10 ps too long
+       on every partition-launched path. The ECO repairs hold with 10 ps of margin on the views'
+       reading, and flat timing judges the result.
+     - ``runs/top_flat_timing.rst`` (t17); ``check-flat-timing`` on t17's round r2 final database
