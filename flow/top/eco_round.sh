@@ -11,7 +11,7 @@
 #   3. the first route of the changed nets, every other net held (eco_route.py);
 #   4. marker passes: drt::check_drc of the restored database (eco_drc.py) names the markers
 #      on the nets that the ECO routed, with the router's own, and their nets are routed
-#      again with every net that has a wire within TOP_ECO_RELEASE_MARGIN (3 um) of a marker,
+#      again (with TOP_ECO_RELEASE_MARGIN, also every net with a wire that close to a marker),
 #      every other net held. The router sees the held wires as special wires and
 #      judges no rule between two of them, and a held wire's model can differ from the
 #      restored net's merged shape (T17), so the passes go on until the check finds no marker
@@ -33,8 +33,9 @@ B=$TOP_BUILD
 R=$B/reports
 L=$B/logs
 passes=${TOP_ECO_MARKER_PASSES:-6}
-# Nets with wires this close to a marker (um) are routed again in the marker passes (eco_route.py)
-margin=${TOP_ECO_RELEASE_MARGIN:-3}
+# Nets with wires this close to a marker (um) are routed again in the marker passes (eco_route.py).
+# Off by default: on t17 a margin of 3 um routed 7,906 nets and left 624 markers against 135.
+margin=${TOP_ECO_RELEASE_MARGIN:-0}
 OR="openroad -exit -no_splash"
 PY="openroad -python -exit -no_splash"
 mkdir -p $R $L

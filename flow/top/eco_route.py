@@ -112,6 +112,10 @@ if os.environ.get("TOP_ECO_REPORT"):
     # wires fill the space: 54 of 135 in the 5 um channel between partition 0 and the north
     # edge, which holds about 1,060 buffers, where the router put tap-0 nets on M6 over the
     # partition. There the router needs the neighbours' tracks, not only the marker's nets.
+    # Tried on t17's third pass at 3 um: 7,906 nets routed, 46 violations of the router's own
+    # (30 still in that channel) and 624 markers on the ECO's nets against 135, most of them
+    # end-of-line rules at held line ends beside the nets routed again, so eco_round.sh
+    # leaves it off.
     margin = float(os.environ.get("TOP_ECO_RELEASE_MARGIN", "0"))
     if margin > 0:
         dbu = block.getDbUnitsPerMicron()
