@@ -341,8 +341,8 @@ and three more, DRT-0206), and with their guides from the full global route the 
 (``tap_data[507] 1 pin not visited``). Ordinary nets with wires and no route of their own are not
 a way to hold wires in a fresh session of this router.
 
-t17: ECO round r2 (in progress)
--------------------------------
+t17: ECO round r2
+-----------------
 
 ``flow/top/eco_round.sh r2 5_3_eco_r1.odb 5_3_eco_r2.odb`` on t17 (repository at ``c1085c4``,
 12 threads), with ``TOP_ECO_INPUT_MARKERS`` naming the 1,369 markers of the marker pass above
@@ -421,7 +421,21 @@ other nets leave it no track. t17's own route, which routed every net there toge
 The spine's square is where the ECO's buffers are densest. So since ``f5be555`` a marker pass also
 routes again every signal net with a wire within ``TOP_ECO_RELEASE_MARGIN`` (3 um by default) of
 a marker, clock nets excepted. The third pass (repository at ``f5be555``) took 102 named nets and
-7,804 more within 3 um of the 195 markers. t16h's
+7,804 more within 3 um of the 195 markers: 7,906 nets routed in 59 minutes (22.4 GB), 46
+violations of the router's own, 30 of them still in the channel, and ``eco_drc.py`` then read 624
+markers on the ECO's nets (303 end-of-line keep-out, 160 corner spacing, 74 end-of-line spacing,
+67 shorts), most in the spine beside the nets that the pass had routed again. Each net routed
+beside a held line end can meet the end-of-line rules that the router does not see there, so
+routing more nets adds markers; the margin was withdrawn (off by default, ``TOP_ECO_RELEASE_MARGIN``)
+and the fourth pass stopped at its start. The channel's markers have a cause of their own: the
+round's functional repair, which repairs setup to a margin (-16.2 to +29.4 ps), made the first
+hold buffer on ``tap0_data[186]`` a BUFx12f, and legalising it moved its neighbours in the
+channel (``hold33653`` by 7.5 um, ``input540`` by 8.5 um, ``hold29164`` by 4.9 um), all of whose
+nets then had to be routed again through the held ones. The channel is full from t17's own route
+on, so the ECO's repair should leave its cells where they are when their paths meet timing; that
+is the next change. t17's round r2 was closed at its second pass (``5_3_eco_r2_2.odb``, 135
+markers on the ECO's nets, 60 of the router's own) and taken to the final stage and sign-off as it
+stands. t16h's
 sign-off DRC failed only corner spacing (M2.S.6, M3.S.6) and spacing (M4.S.2, M5.S.2) and no other
 rule, while ``eco_drc.py`` read 383 end-of-line keep-out markers on it; whether the deck judges
 what the router calls an end-of-line keep-out has not been compared marker by marker, so the
