@@ -122,3 +122,39 @@ proc changed_instance_names {path} {
   }
   return $names
 }
+
+# Cells in the channels between a partition and the die's north or south edge, where that
+# channel is narrower than the limit (um). From t17's route on these channels are full: 1,053
+# buffers on the tap-0 inputs in the 5.1 um over partition 0.
+proc edge_channel_cells {block limit} {
+  set dbu [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set reach [expr {round($limit * $dbu)}]
+  set regions {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {[$die yMax] - [$box yMax] < $reach} {
+      lappend regions [list [$box xMin] [$box yMax] [$box xMax] [$die yMax]]
+    }
+    if {[$box yMin] - [$die yMin] < $reach} {
+      lappend regions [list [$box xMin] [$die yMin] [$box xMax] [$box yMin]]
+    }
+  }
+  set cells {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isFiller] || [$inst getPlacementStatus] ni {PLACED LOCKED}} continue
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    foreach region $regions {
+      lassign $region x1 y1 x2 y2
+      if {$x >= $x1 && $x < $x2 && $y >= $y1 && $y < $y2} {
+        lappend cells $inst
+        break
+      }
+    }
+  }
+  return $cells
+}

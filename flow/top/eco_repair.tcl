@@ -53,6 +53,15 @@ stage_summary $reports/${summary_name}_before_summary.txt [expr {$mode eq "func"
 
 set block [ord::get_db_block]
 set masters [cell_masters $block]
+# Cells in the narrow channels between the partitions and the die's edges stay as routed: the
+# channels are full, and on t17's round r2 the setup repair's margin made a hold buffer on
+# tap0_data[186] a BUFx12f, whose legalisation moved three neighbours by 5 to 9 um; the round's
+# routes then left 30 to 62 violations there, with tap-0 nets on M6 over partition 0.
+set channel_cells [edge_channel_cells $block $eco_channel_limit_um]
+foreach inst $channel_cells {
+  $inst setDoNotTouch 1
+}
+puts "Channel cells left as routed: [llength $channel_cells]"
 # Slew is repaired again after setup, whose larger and faster cells load their drivers
 # more, and to a margin, since nets that the session adds have no wire yet: t16g's repair
 # had slew once, before setup, and its routed database read 72 pins over 320 ps at SS
@@ -79,6 +88,9 @@ set_dont_use $hold_delay_cells
 set locked [lock_unchanged_cells $block $masters]
 detailed_placement
 unlock_cells $locked
+foreach inst $channel_cells {
+  $inst setDoNotTouch 0
+}
 global_connect
 check_placement -verbose
 check_supply_pins

@@ -98,7 +98,13 @@ def report_nets(report):
     return sorted({name for name in re.findall(r"net:(\S+)", text)})
 
 
-if os.environ.get("TOP_ECO_REPORT"):
+full_route = os.environ.get("TOP_ECO_FULL_ROUTE") == "1"
+if full_route:
+    # TOP_ECO_FULL_ROUTE=1 routes every net again, none held, with the route stage's iterations:
+    # a trial of a full route after the repairs, against the held-wire rounds (t17 r2).
+    changed = signal_nets()
+    print(f"ECO: full route, {len(changed)} nets")
+elif os.environ.get("TOP_ECO_REPORT"):
     report = os.environ["TOP_ECO_REPORT"]
     if not os.path.exists(report):
         raise SystemExit(f"{report} does not exist")
@@ -272,7 +278,8 @@ if os.path.exists(drc_report):
     os.remove(drc_report)
 # The route stops sooner than the full route (settings.tcl), and whatever it leaves goes to the
 # next marker pass (eco_round.sh).
-tcl(f"detailed_route -output_drc {drc_report} -droute_end_iter $eco_route_iterations -verbose 1")
+iterations = "$detailed_route_iterations" if full_route else "$eco_route_iterations"
+tcl(f"detailed_route -output_drc {drc_report} -droute_end_iter {iterations} -verbose 1")
 # A clean route may leave no report, and the markers' run reads one.
 open(drc_report, "a").close()
 

@@ -246,6 +246,9 @@ set eco_setup_margin_ps 35
 # The same for slew: t16g's routed slews ran up to 19% over the limit on nets that its
 # repair had passed, so the routed-database repair aims 20% under it.
 set eco_slew_margin_pct 20
+# The ECO leaves the cells in channels narrower than this between a partition and the die's
+# north or south edge as they are routed (eco_common.tcl edge_channel_cells).
+set eco_channel_limit_um 10.0
 # Clock nets with a pin over this slew at TT on the routed extraction are split in the
 # ECO stage (eco_clock.tcl): sign-off's limit is 60 ps at every clock pin, and the reroute
 # of the split nets differs from their estimate.
