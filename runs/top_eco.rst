@@ -441,6 +441,47 @@ rule, while ``eco_drc.py`` read 383 end-of-line keep-out markers on it; whether 
 what the router calls an end-of-line keep-out has not been compared marker by marker, so the
 marker passes take them all.
 
+t17: round r2's result
+----------------------
+
+The second pass's database (``5_3_eco_r2_2.odb``) went through ``eco_patches.py`` (62,530 nets held
+in every route run keep all 76,199 patches), the flow's timing on its extraction and the final
+stage (repository at ``f5be555``):
+
+==========================  ==================  ====================  ==================
+figure                      first ECO (v1)      round r2's repairs    round r2 routed
+==========================  ==================  ====================  ==================
+func setup, SS              +4.5 ps             +29.4 ps              -34.1 ps, 22 ends
+func hold, FF               -16.9 ps            +10.0 ps              -1.7 ps
+shift and capture hold, FF  -17.9 ps            +1.6 / +10.0 ps       -18.6 ps, 17 ends
+slew over 320 ps at SS      29 pins             (repaired 20% under)  40 pins, 505.8 ps
+core skew, SS               98.4 ps             111.8 ps (before)     118.5 ps
+==========================  ==================  ====================  ==================
+
+The round lost what its repairs gained. The setup misses are the shared-buffer output registers
+(``sbuf1_data[276]``: launched by ``u_write_port.write_port[1].select[7]`` at 768.3 ps and
+captured at 670.6 ps, so the split-widened skew costs 98 ps there) and three tap inputs of
+partition 0. The slew misses are nets that the round's routes took round held wires: of the
+16,024 nets whose pins the round left alone but whose wires it routed again, 145 more than doubled
+in length and 273 grew by half or more (``_15189_``, which drives ten loads from a BUFx2 at x 730 to
+785 um in the spine, from 105.5 to 240.2 um: 505.8 ps at ``_37197_/B1``), against 2.2% more wire
+over all of them. Its clock pins read 81.0 ps at worst at TT in func (5 of 16,555 over 60 ps, the
+split copy ``clock_trunk_clk_19_split``) and 110.7 ps in shift (23 of 17,465, at the split copies of
+the balance strings, whose inputs now carry the long half of each string), against 85.9 and
+183.2 ps after the first ECO (``check-clock-top-func-TT`` and ``shift-TT``, repository at
+``8d0b6d0``). Each split moves half a net's loads behind a copy, and the core skew rose from 76.3
+ps at the route to 98.4 and then 118.5 ps: the ECO rounds do not converge on this top. The grouped
+sign-off of this database (drc, lvs, slack, electrical, parasitics, corners) is in
+``runs/top_signoff.rst``.
+
+Two changes follow from this round. The repairs leave the cells of the channels between the
+partitions and the die's north and south edges as routed (``edge_channel_cells``, channels under
+10 um: 26,355 cells on t17): a trial of r2's functional repair on its clock-split database with
+them kept reads setup +12.6 ps and hold +10.0 ps (against +29.4 and +10.0) and leaves the channel
+over partition 0 as it was (1,057 cells, none resized or moved). And a full route of every net
+after the repairs (``TOP_ECO_FULL_ROUTE=1``, none held) is being tried on r2's repaired database
+against the held-wire rounds.
+
 What failed or went unchecked
 -----------------------------
 
