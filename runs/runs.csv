@@ -89,3 +89,4 @@ t17,3dcc5a1,mirror_top,flat timing (first ECO database),-7.4,-11.1,-23.4,not run
 t17,74f30e8,mirror_top,eco round r2 marker pass 2,not run,not run,not run,0,135,,244 nets named by 300 check markers and 57 router violations routed again (restarted from pass 1 after the session stop) in 47 min and 17.5 GB at 12 threads; 60 router violations left; eco_drc.py: 135 markers on the ECO's nets (54 in the channel over partition 0 at the north edge); 42 between unchanged nets
 t17,f5be555,mirror_top,eco round r2 marker pass 3,not run,not run,not run,0,624,,release margin 3 um: 102 nets named by 195 markers and 7804 more with wires within 3 um routed again in 59 min and 22.4 GB at 12 threads; 46 router violations left (30 in the channel over partition 0); eco_drc.py: 624 markers on the ECO's nets (303 end-of-line keep-out; 160 corner spacing); margin withdrawn and pass 3 discarded
 t17,f5be555,mirror_top,eco round r2 final,-34.1,-298.8,-1.7,0,195,13044,second pass's database (135 check markers and 60 router violations); shift and capture hold -18.6 ps (17 endpoints); 40 slew pins at SS (505.8 ps; 145 rerouted nets more than doubled in length); core skew 118.5 ps at SS; clock own check at TT: func 81.0 ps (5 pins over 60) and shift 110.7 ps (23 pins)
+t17,a3deaad,mirror_top,grouped sign-off (round r2),-34.1,-276.6,-18.6,0,21,13044,signoff --only drc lvs slack electrical parasitics corners (68 min at -j 8 beside a 7-thread route): DRC 21 markers in 733 of 3663 windows (M2.S.6 2; M3.S.6 1; M4.S.2 12; M5.S.2 4; M6.AUX.3 2; t16h 1177); LVS 7 shorts; setup -34.1 ps on 19 endpoints; hold -18.6 ps at FF in shift and capture; 40 slew pins at SS; parasitics and corners pass

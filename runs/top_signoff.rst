@@ -1,6 +1,48 @@
 Top sign-off
 ============
 
+Grouped run on t17's round r2
+-----------------------------
+
+``signoff run signoff/mirror_top.toml -D build=build/top_t17 -D partition_build=build/partition_p17
+-D partition_views=build/views_p17 --only drc,lvs,slack,electrical,parasitics,corners --out
+build/signoff/t17_subset -j 8`` (repository at ``a3deaad``, 68 minutes, beside a trial route at 7
+threads) read t17's final database after ECO round r2, closed at its second marker pass with 135
+check markers and 60 of the router's own on the ECO's nets (``runs/top_eco.rst``)::
+
+    FAIL  lvs          6 of 7 items passed, 3011 s
+            fail shorts: 7 shorts: VDD to VSS to net27550 to net28578, net516 to tap0_data[213] to
+            tap0_data[223], _08816_ to clknet_1_1_1_u_clock_partition1.u_mux_tap5_clock, ...
+    PASS  parasitics   3 of 3 items passed, 3606 s
+    FAIL  electrical   10 of 19 items passed, 3607 s
+            fail slew/func/SS: 40 pins over; worst _37197_/B1 0.5058 ns (at most 0.32)
+            fail slew/func/TT: 5 pins over; fail slew/func/FF: 4 pins over (the same in shift and capture)
+    FAIL  slack        38 of 45 items passed, 3609 s
+            fail setup/func/SS: -0.034085 ns, u_write_port.write_port[1].select[7]$_SDFF_PN0_/QN to
+            sbuf1_data[276]$_DFF_P_/D; 19 of 27032 endpoints miss
+            fail output_setup/func/SS: -0.00349 ns, sbuf0_data[327]
+            fail hold/shift/FF and hold/capture/FF: -0.018635 ns, cell_data[2661] to cell_data[2665] SI; 36 endpoints
+            fail hold/shift/TT and hold/capture/TT: -0.006401 ns; fail hold/func/FF: -0.001718 ns
+    PASS  corners      14 of 14 items passed, 3609 s
+    FAIL  drc          3 of 8 items passed, 4060 s
+            fail rule/M6.AUX.3: 2 of 'M6 may not bend' at (191.54, 357.60), (194.09, 357.60)
+            fail rule/M2.S.6: 2; rule/M3.S.6: 1; rule/M4.S.2: 12; rule/M5.S.2: 4
+            note: the deck ran on 733 of the die's 3663 windows
+
+In the deck's windows the ECO's spacing markers fell from 1,177 on t16h (320 M2.S.6, 683 M3.S.6,
+170 M4.S.2, 4 M5.S.2) to 19, and two M6.AUX.3 markers are new: the marker passes against the
+restored database (T17) take what the router cannot see. What is left lies where the passes had
+not finished: the spine at x 700 to 790 um, and the channel over partition 0 at the north edge,
+where tap-0 nets run on M6 over the partition (the M6 bends and the LVS shorts to VDD and VSS).
+The round's timing lost what its repairs gained: setup -34.1 ps on the shared-buffer outputs, from
+the skew that two rounds of clock splits widened (core 118.5 ps at SS) and from nets that the
+round's routes took round held wires, and slew over the limit at every corner on the same kind of
+net (``_15189_``, 105.5 to 240.2 um). The flow's timing on its extraction reads the same figures
+(setup -34.1, hold -18.6 ps). ``clocks`` was not run; the own check reads 81.0 ps at TT in func and
+110.7 ps in shift (``runs/top_eco.rst``). Flat timing, the hold between phases and the shift
+simulation were not run on this database: their run was stopped after the two clock checks to give
+the machine to the trial route.
+
 Grouped run on t16h: the ECO with the router's patches kept
 -----------------------------------------------------------
 
