@@ -11,18 +11,19 @@ the chip team.
 ![mirror_top with its eight partitions, run t16h](runs/top_final_t16h.png)
 
 The partition is signed off: its whole `signoff run` on p17 ends in `SIGNOFF PASS`. The top is
-**not signed off**, so release 1.0 is not declared. Its best routed database is t16h, the fixed ECO
-stage on t16's route, read by a grouped sign-off run (drc, lvs, slack, clocks, electrical, levels,
-parasitics, corners): the router's patches are kept, so the enclosure rules and the GDS's wires that
-t16g failed now pass, and setup passes in every mode and corner; hold misses by 3.1 ps (func) and
-5.0 ps (shift, capture) at FF, 18 pins are over the slew limit at SS, clock slew is over 60 ps at
-TT, and the ECO route leaves spacing markers against the wires that it holds (T17). T17's cause is
-found: the router read each held wire as longer than its metal (`runs/top_eco.rst`), and the ECO now
-runs in rounds whose marker passes route the markers' nets again until none is left. t17, a new top
-build with the reworked tree, the edge-row grid fix and the ECO's clock split, is in its second
-ECO round (marker passes running at this commit) and has had no sign-off run. The figures below come
-from the repository at `b6ac6f8` and the runs that each row names (`runs/runs.csv` gives each
-run's commit).
+**not signed off**, so release 1.0 is not declared. Its best timing comes from t16h, the ECO stage
+on t16's route, read by a grouped sign-off run (drc, lvs, slack, clocks, electrical, levels,
+parasitics, corners): setup passes in every mode and corner, hold misses by 3.1 ps (func) and 5.0
+ps (shift, capture) at FF, 18 pins are over the slew limit at SS, and DRC fails on 1,177 spacing
+markers that the ECO route left against the wires that it held (T17). t17, a new build with the
+reworked tree, the edge-row grid fix and the ECO's clock split, went through two ECO rounds, the
+second with marker passes against the restored database: its grouped sign-off run reads 21 DRC
+markers in the deck's windows (19 spacing, 2 M6 bends), but setup -34.1 ps, hold -18.6 ps in the
+test modes, 40 slew pins and 7 LVS shorts, from the skew that the rounds' clock splits widened,
+from nets that the routes took round held wires, and from a full channel over partition 0 in which
+the repair moved cells (`runs/top_eco.rst`, `runs/top_signoff.rst`). The figures below come from
+the repository at `b6ac6f8` (t16h) and `a3deaad` (t17) and the runs that each row names
+(`runs/runs.csv` gives each run's commit).
 
 ## Targets and results
 
@@ -36,19 +37,19 @@ run's commit).
 | partition shift IR drop | 1.0% at 1.25 times an alternating shift | VDD 0.39%, VSS 0.46% | p17 `check-ir-shift-partition` |
 | partition release rate, a third of beats kept | 490 cells per 1,000 cycles | 501 | `partition:release_loaded` |
 | top write rate, sustained workload | 1,960 cells per 1,000 cycles | 2,000 | `top:workload` |
-| top functional setup | slack >= 0 at 1.0 ns | passes at every corner in sign-off; +3.0 ps at SS on the flow's extraction (t16g +11.1 ps, t16 -81.5 ps) | t16h, grouped sign-off run |
-| top functional hold | >= 0 | -3.1 ps at FF on one endpoint, a scan input inside link slice 2 (t16g -3.2 ps, t16e -25.0 ps) | t16h, grouped sign-off run |
-| top shift and capture | slack >= 0 | setup passes; hold -5.0 ps at FF on 3 scan inputs between shared-buffer registers, in both modes (t16g +2.0 ps; t15 -1,965.4 and -961.8 ps) | t16h, grouped sign-off run |
-| top data slew | 320 ps at every corner | 18 pins over at SS, worst 354.9 ps at `sbuf0_data[476]` D (t16g: 72 pins, 380.3 ps; t15: 741 pins) | t16h, grouped sign-off run |
+| top functional setup | slack >= 0 at 1.0 ns | passes at every corner in sign-off; +3.0 ps at SS on the flow's extraction (t17 round r2: -34.1 ps on 19 endpoints; t16 -81.5 ps) | t16h, grouped sign-off run; t17 grouped run |
+| top functional hold | >= 0 | -3.1 ps at FF on one endpoint, a scan input inside link slice 2 (t17 round r2: -1.7 ps; t16e -25.0 ps) | t16h, grouped sign-off run |
+| top shift and capture | slack >= 0 | setup passes; hold -5.0 ps at FF on 3 scan inputs between shared-buffer registers, in both modes (t17 round r2: -18.6 ps on 36; t15 -1,965.4 and -961.8 ps) | t16h, grouped sign-off run |
+| top data slew | 320 ps at every corner | 18 pins over at SS, worst 354.9 ps at `sbuf0_data[476]` D (t17 round r2: 40 pins, 505.8 ps, and 5 at TT; t15: 741 pins) | t16h, grouped sign-off run |
 | hold between scan phases | >= 0 | between phases +1,236.5 ps or more; within phase 0 -5.0 ps at FF on 3 endpoints at the top's own registers; capture at SS not run (stopped for memory) | t16h `check-shift-hold` |
-| top clock tree | port registers within 50 ps, slew 60 ps at TT | every register within 300 ps of its clock's mean in every mode and corner; clock slew at TT 134.7 ps at a leaf buffer's input, 276 of 15,427 tree pins over 60 ps in func, 167.9 ps and 302 of 16,167 in shift (t16g in sign-off: 128.22 ps on 22 register pins; t15: 287.1 ps on 1,061 pins); sign-off's clocks check on t16h had not reported at landing | t16h `check-clock-top`; t16g, whole sign-off run |
-| top detailed route | no violation | the router reports none after the ECO route's second pass on the 4 nets that 5 markers named, but it does not judge the wires that it holds (T17) | t16h |
-| top DRC, LVS, grid in sign-off | clean | LVS passes; DRC fails 4 rules along the spine: 320 M2 and 683 M3 corner-spacing markers, 170 M4 and 4 M5 spacing markers in 733 of 3,663 windows, left by the ECO route against its held wires (T17); the lost patches of t16g (42,305 V1 enclosure markers, 7 GDS shapes) are gone; grid passed on t16g | t16h, grouped sign-off run; t16g |
+| top clock tree | port registers within 50 ps, slew 60 ps at TT | every register within 300 ps of its clock's mean in every mode and corner (t16h); clock slew at TT on t17 round r2 81.0 ps, 5 of 16,555 tree pins over 60 ps in func, 110.7 ps and 23 of 17,465 in shift (t16h: 134.7 ps and 276 pins, 167.9 ps and 302; t16g in sign-off: 128.22 ps on 22 register pins) | t17 and t16h `check-clock-top`; t16g, whole sign-off run |
+| top detailed route | no violation | t17 round r2: 60 of the router's own after two marker passes, and 135 markers on the ECO's nets by `eco_drc.py`, which checks the restored database (the router does not judge held line ends, T17) | t17 |
+| top DRC, LVS, grid in sign-off | clean | t17 round r2: DRC 21 markers in 733 of 3,663 windows (2 M2.S.6, 1 M3.S.6, 12 M4.S.2, 4 M5.S.2, 2 M6.AUX.3), LVS 7 shorts in the channel over partition 0 and the spine; t16h: 1,177 spacing markers, LVS passes; grid passed on t16g | t17 and t16h grouped sign-off runs; t16g |
 | top size | die at most 360,000 um2 | 359,184 um2 (983.232 x 365.310 um) | t16 |
 | top static IR drop | 1.6% at the workload's power | sign-off hangs each partition's current on one node ('tool:' rows, 3.78% and 3.95% on t16g and again on t17); `check-top-ir` at 1.25 times: VDD 0.969%, VSS 1.435% (t16g: 1.489% and 1.879% on the edge rows whose rails lacked via stacks, T15) | t17's first ECO database, `--only power,ir` and `check-top-ir-func` (`74f30e8`) |
 | top shift IR drop | 2.0% at 1.25 times an alternating shift | VDD 0.372%, VSS 0.485% (t16e: 0.386% and 0.491%; t15: 0.816% and 0.848%) | t17's first ECO database, `check-top-ir-shift` |
 | combined IR drop, both levels | 3% at 1.25 times | func VDD 1.66%, VSS 2.25%; shift 0.77% and 0.95% | p17 (functional figures times 1.25) with t17's first ECO database |
-| flat timing, top with partitions | slack >= 0 | setup -58.5 ps (36 endpoints), hold -25.0 ps at FF (25 endpoints), every miss in the top's own registers and none inside the partitions (t15: -72.1 and -201.0 ps, 2,480 hold misses inside the partitions); on t16h the check was stopped by the kernel's memory handler | t16e `check-flat-timing` |
+| flat timing, top with partitions | slack >= 0 | t17's first ECO: setup -7.4 ps (3 endpoints), hold -23.4 ps at FF (35), every miss in the top's own registers and none inside the partitions; the views read partition-launched hold about 8.5 ps better (T18) (t15: -72.1 and -201.0 ps, 2,480 hold misses inside the partitions) | t17 `check-flat-timing` (`3dcc5a1`) |
 | scan chains | at most 300 flops (280 aimed) | partition 40 of 261 or 262; top 40, longest 294 | p17, t16 |
 | scan shift simulation | every chain, all four phases | 360 chains, 73,081 bits compared, none wrong, every `scan_out` 0 once `scan_en` falls | p17, t16 `check-scan-top` |
 | four-state reset simulation | no unknown control output | both levels' RTL and final netlists pass | p17, t15 |
@@ -112,46 +113,49 @@ configurations take `-D build=...` (the top's also `partition_build` and `partit
 
 Every miss of a sign-off check stands in `signoff/pending` with its figure, run and cause.
 
-- No whole sign-off run has finished on the top since t15; t16h was read by a grouped run beside
-  t17's route, whose `clocks` check was stopped after 2 hours 10 minutes in its SDC audits to free
-  the machine (`runs/top_signoff.rst`). `levels` passes on t16h with p17's whole run.
-- DRC after the ECO (T17): t16h reads 1,177 spacing markers along the spine that the ECO route's own
-  report does not show. The route holds each kept net as special boxes, and the router read a box of
-  shape type NONE as a path reaching half its width past each end, so it judged corner spacing and
-  end-of-line rules against a model of each held wire that was longer than its metal
-  (`scripts/eco_held_probe.py`: 85 of 133 corner-spacing markers seen in a window, 133 with the
-  boxes as COREWIRE, `c1085c4`). The router still misses end-of-line rules at held line ends (26 of
-  184 markers in that window), so the ECO now runs in rounds (`flow/top/eco_round.sh`) whose marker
-  passes route the nets of `eco_drc.py`'s markers again until none is left on the ECO's nets. A
-  pass with the old boxes took t17's 2,272 markers to 1,367 and does not converge. t17's second
-  round's first route, with the new boxes, left 1,137 markers on the ECO's nets (296 corner spacing
-  against 1,564 with the old boxes; the 663 end-of-line markers are at held line ends); its first
-  marker pass (885 nets) left 300, and the second was running at this commit. No ECO'd top has
-  passed DRC.
-- Top hold and slew after the ECO: -3.1 ps (func) and -5.0 ps (shift, capture) at FF on scan inputs
-  in the spine, and 18 slew pins at SS on nets that the reroute lengthened past the repair's
-  estimate; a second ECO round on the routed extraction is the next step.
-- Clock slew at TT: t16's tree reads 134.7 ps at worst on t16h (276 pins over 60 ps). The ECO stage
-  now splits every clock net with a pin over 50 ps at TT on its extraction (`eco_clock.tcl`, T16).
-  t17's reworked tree routed reads 222 pins over 50 ps on 37 nets at 88.2 ps at worst (t16: 496
-  on 59 at 123.5 ps), and 36 were split. After the split the own check reads 5 pins over 60 ps at
-  TT in func (85.9 ps at worst) and 28 in shift (183.2 ps, on the balance strings ahead of the
-  partition muxes' test inputs, which the split, reading the functional mode, never saw). Each
-  ECO round now splits in func and then in shift: t17's second round split 14 of 18 nets over 50 ps
-  in shift (183.9 ps at worst); nets of one load get a repeater from `aca5211` on.
-  The reworked tree costs latency (core about 110 ps longer than t16's at the tree stage), its
-  test-mode roots balance to 877 ps against t16's 652, which cost 11,768 hold buffers in shift and
-  capture against 1,595, and t17's core skew after the ECO is 98.4 ps at SS.
-- t17 after its ECO: setup +4.5 ps, hold -16.9 ps (func) and -17.9 ps (shift, capture) at FF on
-  the flow's extraction, 29 slew pins at SS; the ECO's hold repair stopped at -27.7 ps on its own
-  reading (RSZ-0064).
+- No whole sign-off run has finished on the top since t15; t16h and t17's second round were read
+  by grouped runs (`runs/top_signoff.rst`), and `clocks` has not reported on either (t16h's was
+  stopped after 2 hours 10 minutes in its SDC audits). `levels` passes on t16h with p17's whole run.
+- DRC after the ECO (T17): the router read each held wire (a special box of shape type NONE) as
+  longer than its metal and does not judge end-of-line rules at a held line end, so the ECO runs
+  in rounds (`flow/top/eco_round.sh`) whose marker passes route the nets of `eco_drc.py`'s markers
+  on the restored database again. On t17's second round they took the markers on the ECO's nets
+  from 1,137 to 300 and 135 in two passes; sign-off's deck then reads 21 markers in its windows
+  against t16h's 1,177. A third pass that also routed every net within 3 um of a marker made 624
+  and was withdrawn. What is left sits in the spine and in the channel over partition 0, where the
+  round's setup repair resized a hold buffer to BUFx12f and moved its neighbours in a channel that
+  t17's route had left full; the router then ran tap-0 nets on M6 over the partition (2 M6.AUX.3
+  markers, 7 LVS shorts). The repairs now leave the cells of those edge channels as routed
+  (`edge_channel_cells`, `8d0b6d0`; a trial of the round's repair keeps the channel unchanged and
+  reads setup +12.6 ps). No ECO'd top has passed DRC.
+- The ECO rounds do not converge on the top's timing. t17's first ECO read setup +4.5 ps and hold
+  -16.9 ps (func) and -17.9 ps (test modes); its second round repaired to +29.4 and +10.0 ps and
+  routed to setup -34.1 ps, hold -18.6 ps in the test modes and 40 slew pins at SS (505.8 ps). Each
+  clock split moves half a net's loads behind a copy, and the core skew rose from 76.3 ps at the
+  route to 98.4 and 118.5 ps, which costs the write port's select-to-shared-buffer paths 98 ps of
+  skew; and of 16,024 nets that the round routed again with unchanged pins, 145 more than doubled
+  in length round held wires. The next build is to meet clock slew at the tree stage on the routed
+  wire, so that no split is needed, and to keep the ECO to one round. A full route of every net
+  after the repairs (`TOP_ECO_FULL_ROUTE=1`) was tried on round r2's repaired database: its first
+  attempt was stopped by the kernel's memory handler beside the sign-off run.
+- Clock slew at TT: after t17's second round the own check reads 81.0 ps in func (5 of 16,555
+  pins over 60 ps) and 110.7 ps in shift (23 of 17,465, at the split copies of the balance
+  strings' repeaters), against 85.9 ps and 183.2 ps after its first ECO and 134.7 ps and 167.9 ps
+  on t16h. The reworked tree costs latency (core about 110 ps longer than t16's at the tree stage),
+  its test-mode roots balance to 877 ps against t16's 652, which cost 11,768 hold buffers in shift
+  and capture against 1,595.
+- The partition views hide about 10 ps of hold at the top (T18): `write_timing_model` writes each
+  clock-to-output arc from the partition's late analysis (p17 at FF: 177.3 ps late, 166.8 ps early
+  to `lnk_data[214]`), and the top's timing on the views reads partition-launched hold 8.0 to 8.7
+  ps better than flat timing. The ECO repairs hold with 10 ps of margin on the views' reading;
+  flat timing judges the result.
 - The top's static IR drop: sign-off puts each partition's whole current on one node ('tool:' rows,
   tried again with signoff 1.6d on t16g and on t17's first ECO database, with the same figures).
   `check-top-ir` stands in and passes on t17 (VDD 0.969%, VSS 1.435%); both levels together stay
   within 3% (1.66% and 2.25%). Shift on t17: 0.372% and 0.485% against 2.0%.
-- Flat timing: t15's 2,480 hold misses inside the partitions are gone on t16e, whose trunk tree
-  delivers the clock to the partitions balanced (`runs/top_flat_timing.rst`); its 36 setup and 25
-  hold misses were all in the top's own registers. On t16h the check was stopped for memory.
+- Flat timing: t15's 2,480 hold misses inside the partitions are gone on t16e and on t17's first
+  ECO database (setup -7.4 ps on 3 endpoints, hold -23.4 ps on 35, all in the top's own registers,
+  `runs/top_flat_timing.rst`). It was not run on t17's second round.
 - `make signoff` has not been run from a clean checkout. The top's global route now repairs in
   the reroute mode that t16 and t17 used, with a route floor of -120 ps (t17: -109.3 ps on `rst_n`,
   closed by the ECO), by default (`b96cc54`); t17's route needed no `TOP_ROUTE_ALLOW_DRC`.
