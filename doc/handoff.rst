@@ -156,19 +156,26 @@ read back clean in ``handoff-check``.
 
 ``mirror_top`` is not signed off, so these views are not a release. Open, and why:
 
-* The whole sign-off run on t16g passes timing in every mode and corner but functional hold at FF
-  (-3.2 ps, one scan input between shared-buffer registers, from the top tree's skew at the write
-  port). It fails DRC and LVS's wire check because the ECO stage had dropped the router's patches
-  (fixed in the flow, ``ec7ddca``, not yet rebuilt), and data slew at SS on 72 pins. The sign-off
-  rows in ``signoff/pending`` carry t16g's figures.
+* The best timing is t16h's (grouped sign-off run, ``b6ac6f8``): setup passes in every mode and
+  corner, hold misses by 3.1 ps (func) and 5.0 ps (shift, capture) at FF on scan inputs in the
+  spine, 18 pins are over the data slew limit at SS, and DRC fails on 1,177 spacing markers that
+  the ECO route left against the wires that it held.
+* t17 (the reworked tree, the edge-row grid fix, the reserved M6 bands open across the die) after
+  two ECO rounds (grouped sign-off run, ``a3deaad``): DRC reads 21 markers in the deck's windows,
+  but setup misses by 34.1 ps on the shared-buffer outputs, hold by 18.6 ps in the test modes, 40
+  pins are over the slew limit at SS and LVS finds 7 shorts, from the skew that the rounds' clock
+  splits widened, from nets routed round held wires and from a full channel over partition 0. The
+  rows in ``signoff/pending`` carry t17's figures, with t16h's beside them.
 * The static IR drop of the top: sign-off puts each partition's current on one node ('tool:' rows).
-  The own check on t16g reads VSS 1.879% against the top's 1.6%, at the south edge; both levels
-  together are within 3%.
-* Clock slew on the routed top is over 60 ps at TT (173.0 ps on t16e); the reworked tree is in the
-  flow for the next build.
-* The reserved M6 bands are open across the whole die only from the next top build on. t16 and its
-  ECO databases still have top M6 straps at the bands' heights in the channels.
-* The views were last written from t16e (``build/handoff_t16e``); t16g's have not been written.
+  The own check on t17's first ECO database passes (VDD 0.969%, VSS 1.435% against 1.6%); both
+  levels together are within 3%.
+* Clock slew on the routed top is over 60 ps at TT: 81.0 ps in func and 110.7 ps in shift on t17
+  after its second round, at split copies.
+* Partition-launched hold at the top is about 10 ps worse than the partition views show, because
+  the views' clock-to-output arcs are late arcs (``runs/top_flat_timing.rst``): a top that
+  integrates these views must repair those paths with that margin, or time them flat.
+* The views were last written from t16e (``build/handoff_t16e``); t16h's and t17's have not been
+  written.
 
 Figures name their run above. The repository's state for each run is in ``runs/runs.csv``, and the
 views and checks of this note were made with the repository at ``a7b47a5`` or later on the same
