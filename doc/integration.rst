@@ -327,3 +327,9 @@ Each Liberty model is written in a session of its own, because with several corn
 model took the slow corner's clock-to-output. The partition's models carry its clock-tree path on
 the clock pin (``min_clock_tree_path`` and ``max_clock_tree_path``). ASAP7 has one set of extraction
 rules, so the three SPEF files of a level hold the same extraction.
+
+Each clock-to-output arc of a model is its level's late path at that corner: the writer has one
+table for an arc and fills it from the late analysis. On p17 at FF the path to ``lnk_data[214]``
+is 177.3 ps late and 166.8 ps early, so hold read through the FF model is about 10 ps better than
+the layout has. Give paths launched inside a partition that margin at the top, or time them flat
+with the partition's netlist and SPEF.
