@@ -34,6 +34,12 @@ In the deck's windows the ECO's spacing markers fell from 1,177 on t16h (320 M2.
 restored database (T17) take what the router cannot see. What is left lies where the passes had
 not finished: the spine at x 700 to 790 um, and the channel over partition 0 at the north edge,
 where tap-0 nets run on M6 over the partition (the M6 bends and the LVS shorts to VDD and VSS).
+Of the 11 deck markers that the log names by place, 9 lie within 0.02 um of a marker of
+``eco_drc.py``'s last check (``eco_r2_check_3.rpt``): the deck's M4.S.2 and M5.S.2 are the router's
+end-of-line spacing, its M2.S.6 at (784.61, 198.08) the router's corner spacing, and the M6 bends
+the router's M6 shorts. Two corner-spacing markers, M2.S.6 at (960.40, 204.29) and M3.S.6 at
+(721.03, 196.88), have no marker of the check within 11 um, so the router's check does not see
+every corner that the deck judges; the deck decides.
 The round's timing lost what its repairs gained: setup -34.1 ps on the shared-buffer outputs, from
 the skew that two rounds of clock splits widened (core 118.5 ps at SS) and from nets that the
 round's routes took round held wires, and slew over the limit at every corner on the same kind of
