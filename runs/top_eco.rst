@@ -479,8 +479,17 @@ partitions and the die's north and south edges as routed (``edge_channel_cells``
 10 um: 26,355 cells on t17): a trial of r2's functional repair on its clock-split database with
 them kept reads setup +12.6 ps and hold +10.0 ps (against +29.4 and +10.0) and leaves the channel
 over partition 0 as it was (1,057 cells, none resized or moved). And a full route of every net
-after the repairs (``TOP_ECO_FULL_ROUTE=1``, none held) is being tried on r2's repaired database
-against the held-wire rounds.
+after the repairs (``TOP_ECO_FULL_ROUTE=1``, none held, the route stage's 64 iterations) was tried
+on r2's repaired database (``5_2_eco_r2_capture.odb``, repository at ``8d0b6d0``). Its first
+attempt, at 7 threads beside the sign-off run, was stopped by the kernel's memory handler 55
+minutes in (23.0 GB). Run alone at 14 threads, its global route ended over capacity (GRT-0115,
+903 gcells, all at x 150 to 250 um and y 300 to 365 um, the tap-0 ports and the channel over
+partition 0, which t17's own global route had passed without overflow), and its detailed route
+went from 30,692 violations to 515 in four iterations (76 minutes) and then stayed between 81 and
+230 up to the 26th iteration, where t17's own route had reached none in seven. Where those
+violations lie is written only at the route's end, which had not come when this was written; the
+global route's overflow was at the channel alone, so a full route after such a repair does not
+escape the channel either, and the repairs now leave its cells as routed.
 
 What failed or went unchecked
 -----------------------------

@@ -136,8 +136,10 @@ Every miss of a sign-off check stands in `signoff/pending` with its figure, run 
   skew; and of 16,024 nets that the round routed again with unchanged pins, 145 more than doubled
   in length round held wires. The next build is to meet clock slew at the tree stage on the routed
   wire, so that no split is needed, and to keep the ECO to one round. A full route of every net
-  after the repairs (`TOP_ECO_FULL_ROUTE=1`) was tried on round r2's repaired database: its first
-  attempt was stopped by the kernel's memory handler beside the sign-off run.
+  after the repairs (`TOP_ECO_FULL_ROUTE=1`) on round r2's repaired database overflowed the global
+  route at the channel over partition 0 only, and its detailed route stayed at 81 to 230
+  violations from its fifth to its 26th iteration (where they lie is read from the router's report
+  only when it ends; it had not ended at this commit).
 - Clock slew at TT: after t17's second round the own check reads 81.0 ps in func (5 of 16,555
   pins over 60 ps) and 110.7 ps in shift (23 of 17,465, at the split copies of the balance
   strings' repeaters), against 85.9 ps and 183.2 ps after its first ECO and 134.7 ps and 167.9 ps
