@@ -486,8 +486,9 @@ minutes in (23.0 GB). Run alone at 14 threads, its global route ended over capac
 903 gcells, all at x 150 to 250 um and y 300 to 365 um, the tap-0 ports and the channel over
 partition 0, which t17's own global route had passed without overflow), and its detailed route
 went from 30,692 violations to 515 in four iterations (76 minutes) and then stayed between 81 and
-230 up to the 26th iteration, where t17's own route had reached none in seven. Where those
-violations lie is written only at the route's end, which had not come when this was written; the
+230 up to the 26th iteration, where t17's own route had reached none in seven. The 27th iteration
+held at 80% with 76 violations for over ten minutes, and the route was stopped there (2 h 47 min
+in), so where its violations lie and its timing were not read; the
 global route's overflow was at the channel alone, so a full route after such a repair does not
 escape the channel either, and the repairs now leave its cells as routed.
 

@@ -138,8 +138,8 @@ Every miss of a sign-off check stands in `signoff/pending` with its figure, run 
   wire, so that no split is needed, and to keep the ECO to one round. A full route of every net
   after the repairs (`TOP_ECO_FULL_ROUTE=1`) on round r2's repaired database overflowed the global
   route at the channel over partition 0 only, and its detailed route stayed at 81 to 230
-  violations from its fifth to its 26th iteration (where they lie is read from the router's report
-  only when it ends; it had not ended at this commit).
+  violations from its fifth to its 26th iteration (stopped in its 27th iteration at 76, so where they
+  lie and its timing were not read).
 - Clock slew at TT: after t17's second round the own check reads 81.0 ps in func (5 of 16,555
   pins over 60 ps) and 110.7 ps in shift (23 of 17,465, at the split copies of the balance
   strings' repeaters), against 85.9 ps and 183.2 ps after its first ECO and 134.7 ps and 167.9 ps
