@@ -458,7 +458,7 @@ slew over 320 ps at SS      29 pins             (repaired 20% under)  40 pins, 5
 core skew, SS               98.4 ps             111.8 ps (before)     118.5 ps
 ==========================  ==================  ====================  ==================
 
-The round lost what its repairs gained. The setup misses are the shared-buffer output registers
+The final layout is ``runs/top_final_t17r2.png``. The round lost what its repairs gained. The setup misses are the shared-buffer output registers
 (``sbuf1_data[276]``: launched by ``u_write_port.write_port[1].select[7]`` at 768.3 ps and
 captured at 670.6 ps, so the split-widened skew costs 98 ps there) and three tap inputs of
 partition 0. The slew misses are nets that the round's routes took round held wires: of the
