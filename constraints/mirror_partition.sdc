@@ -74,10 +74,10 @@ set_output_delay {*}$outside -max $scan_budget [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 
 # Reset
-# In func, rst_n reaches only the first stage of the reset synchronizer, which samples it asynchronously.
-# Its budget is replaced by a bound of one functional period, with no hold check. The test modes bypass
-# the synchronizer, so there rst_n keeps its clocked budget as the tester drives it.
+# In func, rst_n reaches only the first stage of the reset synchronizer and keeps the spine's input
+# budget, so that the top's check of one period from its pin holds through the timing model. It is
+# asserted asynchronously, so it has no hold check. The test modes bypass the synchronizer, and there
+# the tester drives rst_n on the clock with the same budget.
 if {$mode eq "func"} {
-  set_max_delay -ignore_clock_latency 1000 -from [get_ports rst_n]
   set_false_path -hold -from [get_ports rst_n]
 }

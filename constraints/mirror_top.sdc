@@ -142,13 +142,13 @@ if {$mode eq "func"} {
   set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 
   # Resets
+  # Both resets enter two-flop synchronizers, here and in every partition and link slice.
+  # They keep the ordinary setup check of one period from the pin to each first stage, so
+  # every synchronizer samples a reset at the first or second edge after it reaches the
+  # pin and the reset acts two to three cycles after that. A reset is asserted
+  # asynchronously, so there is no hold relation to the outside clock.
   set_input_delay 0 -clock clk [get_ports rst_n]
   set_input_delay 0 -clock reg_clk [get_ports reg_rst_n]
-  # Both resets are asserted asynchronously and enter two-flop synchronizers, here and
-  # in every partition across the die. The bound of two core periods keeps every
-  # synchronizer within a cycle of the others, and there is no hold relation to an
-  # outside clock.
-  set_max_delay [expr {2 * $core_period}] -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
   set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 
 } else {

@@ -62,6 +62,10 @@ foreach inst $channel_cells {
   $inst setDoNotTouch 1
 }
 puts "Channel cells left as routed: [llength $channel_cells]"
+# As in the tree stage, only the nets into the partitions are kept from repair, since
+# their ports stand over the partition pins where there are no rows. Every other input,
+# the scan inputs among them, gets hold repair in each mode.
+puts "Port nets kept from repair: [keep_partition_port_nets]"
 # Slew is repaired again after setup, whose larger and faster cells load their drivers
 # more, and to a margin, since nets that the session adds have no wire yet: t16g's repair
 # had slew once, before setup, and its routed database read 72 pins over 320 ps at SS
@@ -70,11 +74,6 @@ if {$mode eq "func"} {
   repair_design -slew_margin $eco_slew_margin_pct
   repair_timing -setup -setup_margin $eco_setup_margin_ps -max_passes $repair_passes
   repair_design -slew_margin $eco_slew_margin_pct
-}
-# As in the tree stage, port inputs are left out of test-mode hold repair: their
-# test-mode delays count from the scan clock's edge at the pin.
-if {$mode ne "func"} {
-  set_false_path -hold -from [all_inputs]
 }
 unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $hold_margin_ps -max_passes $repair_passes
