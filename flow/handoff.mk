@@ -76,7 +76,8 @@ $(eval $(call handoff_stamp,partition_views,$(HANDOFF_STAMPS)/partition_database
   $(HANDOFF_FLOW)/partition_views.tcl))
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_stamp,partition_model_$(corner),$(HANDOFF_STAMPS)/partition_database \
   $(HANDOFF_PARTITION_SCRIPTS) $(HANDOFF_PARTITION_MODEL_SDC) $(HANDOFF_FLOW)/partition_model.tcl \
-  $(HANDOFF_FLOW)/partition_checks.tcl $(HANDOFF_FLOW)/partition_timing.tcl)))
+  $(HANDOFF_FLOW)/partition_checks.tcl $(HANDOFF_FLOW)/partition_timing.tcl $(HANDOFF_ROOT)/constraints/mirror_partition.sdc \
+  $(HANDOFF_FLOW)/model_ocv.tcl $(HANDOFF_FLOW)/model_ocv.py)))
 $(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_stamp,partition_sdc_$(mode),$(HANDOFF_STAMPS)/partition_database \
   $(HANDOFF_FLOW)/partition_settings.tcl $(HANDOFF_ROOT)/constraints/mirror_partition.sdc \
   $(HANDOFF_FLOW)/handoff/mode_sdc.tcl $(HANDOFF_ROOT)/scripts/layout_common.tcl)))
@@ -97,7 +98,8 @@ $(filter-out %.lef,$(HANDOFF_PARTITION_VIEWS_OUT)): $(HANDOFF_PARTITION_OUT)/mir
 $(HANDOFF_PARTITION_OUT)/mirror_partition_%.lib: $(HANDOFF_STAMPS)/partition_model_%
 	@mkdir -p $(@D)
 	$(call handoff_run,partition_model_$*,$(HANDOFF_PARTITION_ENV) PARTITION_MODEL_SDC=$(HANDOFF_PARTITION_MODEL_SDC) \
-	  MODEL_CORNER=$* $(HANDOFF_OPENROAD) $(HANDOFF_FLOW)/partition_model.tcl)
+	  PARTITION_SDC=$(HANDOFF_ROOT)/constraints/mirror_partition.sdc MODEL_CORNER=$* $(HANDOFF_OPENROAD) \
+	  $(HANDOFF_FLOW)/partition_model.tcl)
 
 # One session a mode
 $(HANDOFF_PARTITION_OUT)/mirror_partition_%.sdc: $(HANDOFF_STAMPS)/partition_sdc_%
@@ -174,7 +176,8 @@ $(eval $(call handoff_stamp,top_extract,$(HANDOFF_STAMPS)/top_database $(HANDOFF
   $(HANDOFF_ROOT)/scripts/extract_parasitics.tcl $(HANDOFF_ROOT)/scripts/layout_common.tcl $(HANDOFF_FLOW)/partition_settings.tcl))
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_stamp,top_model_$(corner),$(HANDOFF_STAMPS)/top_database \
   $(HANDOFF_TOP_OUT)/mirror_top_$(corner).spef $(HANDOFF_PARTITION_VIEWS)/mirror_partition_$(corner).lib $(HANDOFF_TOP_SCRIPTS) \
-  $(HANDOFF_FLOW)/handoff/top_model.tcl $(HANDOFF_FLOW)/handoff/top_model.sdc)))
+  $(HANDOFF_FLOW)/handoff/top_model.tcl $(HANDOFF_FLOW)/handoff/top_model.sdc $(HANDOFF_ROOT)/constraints/mirror_top.sdc \
+  $(HANDOFF_FLOW)/model_ocv.tcl $(HANDOFF_FLOW)/model_ocv.py)))
 $(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_stamp,top_sdc_$(mode),$(HANDOFF_STAMPS)/top_database \
   $(HANDOFF_TOP_OUT)/mirror_top_ss.spef $(HANDOFF_PARTITION_VIEWS)/mirror_partition_ss.lib $(HANDOFF_FLOW)/partition_settings.tcl \
   $(HANDOFF_ROOT)/constraints/mirror_top.sdc $(HANDOFF_FLOW)/handoff/mode_sdc.tcl $(HANDOFF_ROOT)/scripts/layout_common.tcl)))
@@ -202,7 +205,8 @@ $(HANDOFF_TOP_OUT)/mirror_top_tt.spef $(HANDOFF_TOP_OUT)/mirror_top_ff.spef: $(H
 $(HANDOFF_TOP_OUT)/mirror_top_%.lib: $(HANDOFF_STAMPS)/top_model_%
 	$(call handoff_run,top_model_$*,$(HANDOFF_TOP_ENV) HANDOFF_CORNER=$* HANDOFF_OUTPUT=$@ \
 	  HANDOFF_BLOCK_LIB=$(HANDOFF_PARTITION_VIEWS)/mirror_partition_$*.lib HANDOFF_SPEF=$(HANDOFF_TOP_OUT)/mirror_top_$*.spef \
-	  HANDOFF_MODEL_SDC=$(HANDOFF_FLOW)/handoff/top_model.sdc $(HANDOFF_TOP_SESSION) $(HANDOFF_OPENROAD) \
+	  HANDOFF_MODEL_SDC=$(HANDOFF_FLOW)/handoff/top_model.sdc HANDOFF_TOP_SDC=$(HANDOFF_ROOT)/constraints/mirror_top.sdc \
+	  $(HANDOFF_TOP_SESSION) $(HANDOFF_OPENROAD) \
 	  $(HANDOFF_FLOW)/handoff/top_model.tcl)
 
 # One session a mode

@@ -110,7 +110,8 @@ PARTITION_ROUTE_INPUTS = $(PARTITION_BUILD)/cts.odb $(PARTITION_STAGE_COMMON) $(
 PARTITION_FINAL_INPUTS = $(PARTITION_BUILD)/route.odb $(PARTITION_STAGE_COMMON) $(PARTITION_FLOW)/partition_final.tcl \
   $(PARTITION_FLOW)/partition_gds.py $(PARTITION_FLOW)/partition_modes.tcl
 PARTITION_VIEWS_INPUTS = $(PARTITION_BUILD)/final.odb $(PARTITION_BUILD)/final.v $(PARTITION_SETTINGS) $(PARTITION_MODEL_SDC) \
-  $(PARTITION_FLOW)/partition_checks.tcl $(PARTITION_FLOW)/partition_timing.tcl $(PARTITION_FLOW)/partition_views.tcl $(PARTITION_FLOW)/partition_model.tcl
+  $(PARTITION_FLOW)/partition_checks.tcl $(PARTITION_FLOW)/partition_timing.tcl $(PARTITION_FLOW)/partition_views.tcl $(PARTITION_FLOW)/partition_model.tcl \
+  $(PARTITION_SDC) $(PARTITION_FLOW)/model_ocv.tcl $(PARTITION_FLOW)/model_ocv.py
 
 PARTITION_MODES_RUN = $(PARTITION_ENV) openroad -no_init -exit $(PARTITION_FLOW)/partition_modes.tcl
 

@@ -21,4 +21,5 @@ read_constraints $::env(PARTITION_MODEL_SDC)
 set_propagated_clock [all_clocks]
 read_spef -corner $corner $build/final_$name.spef
 
-write_timing_model -library_name ${design_top}_$name -cell_name $design_top $views/${design_top}_$name.lib
+source $flow_dir/model_ocv.tcl
+write_model_with_ocv ${design_top}_$name $design_top $views/${design_top}_$name.lib $::env(PARTITION_SDC)

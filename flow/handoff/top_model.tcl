@@ -21,5 +21,6 @@ set_propagated_clock [all_clocks]
 read_spef $::env(HANDOFF_SPEF)
 
 file mkdir [file dirname $output]
-write_timing_model -library_name ${design_top}_$name -cell_name $design_top $output.new
+source [file dirname [file dirname [file normalize [info script]]]]/model_ocv.tcl
+write_model_with_ocv ${design_top}_$name $design_top $output.new $::env(HANDOFF_TOP_SDC)
 file rename -force $output.new $output
