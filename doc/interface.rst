@@ -48,41 +48,41 @@ port                dir    width  function
 Top ports
 ---------
 
-==========================  =====  =====  ==============  =============================================
-port                        dir    width  clock           function
-==========================  =====  =====  ==============  =============================================
-``clk``                     in     1      .               core clock
-``reg_clk``                 in     1      .               register-port clock, 100 MHz, asynchronous
-``scan_clk0`` .. ``3``      in     1      .               scan clocks, 200 MHz, edges 1.25 ns apart
-``rst_n``                   in     1      async           core reset, active low
-``reg_rst_n``               in     1      async           register-port reset, active low
-``test_mode``               in     1      static          selects the scan clocks
-``scan_en``                 in     1      scan            shift enable
-``scan_in``, ``scan_out``   in/out 360    scan            chains; bits 40p+39:40p are partition p's
-``tapP_valid``              in     1      ``clk``         tap of pipe P = 0..7, as ``tap_valid``
-``tapP_data``               in     512    ``clk``         as ``tap_data``
-``tapP_sideband``           in     64     ``clk``         as ``tap_sideband``
-``verdictP_valid``          in     1      ``clk``         verdict of pipe P
-``verdictP_tag``            in     16     ``clk``         .
-``verdictP_good``           in     1      ``clk``         .
-``sbufK_valid``             out    1      ``clk``         write on shared-buffer port K = 0, 1
-``sbufK_addr``              out    16     ``clk``         address of the cell
-``sbufK_data``              out    512    ``clk``         cell data
-``sbufK_next``              out    16     ``clk``         address of the copy's next cell, 0 on the last
-``sbufK_last``              out    1      ``clk``         the cell is its copy's last
-``sbufK_bytes``             out    7      ``clk``         valid bytes of the cell, 1 to 64
-``sbufK_bad``               out    1      ``clk``         the cell is marked bad
-``sbufK_queue``             out    5      ``clk``         the copy's analyzer queue
-``sbufK_head``              out    16     ``clk``         address of the copy's first cell
-``creditK_valid``           in     1      ``clk``         credit on port K
-``creditK_addr``            in     16     ``clk``         a free shared-buffer address
-``csr_req``                 in     1      ``reg_clk``     register request
-``csr_write``               in     1      ``reg_clk``     1 for a write
-``csr_addr``                in     16     ``reg_clk``     register address
-``csr_wdata``               in     32     ``reg_clk``     write data
-``csr_ack``                 out    1      ``reg_clk``     register acknowledge
-``csr_rdata``               out    32     ``reg_clk``     read data, valid while ``csr_ack`` is 1
-==========================  =====  =====  ==============  =============================================
+==========================  ======  =====  ==============  =============================================
+port                        dir     width  clock           function
+==========================  ======  =====  ==============  =============================================
+``clk``                     in      1      .               core clock
+``reg_clk``                 in      1      .               register-port clock, 100 MHz, asynchronous
+``scan_clk0`` .. ``3``      in      1      .               scan clocks, 200 MHz, edges 1.25 ns apart
+``rst_n``                   in      1      async           core reset, active low
+``reg_rst_n``               in      1      async           register-port reset, active low
+``test_mode``               in      1      static          selects the scan clocks
+``scan_en``                 in      1      scan            shift enable
+``scan_in``, ``scan_out``   in/out  360    scan            chains; bits 40p+39:40p are partition p's
+``tapP_valid``              in      1      ``clk``         tap of pipe P = 0..7, as ``tap_valid``
+``tapP_data``               in      512    ``clk``         as ``tap_data``
+``tapP_sideband``           in      64     ``clk``         as ``tap_sideband``
+``verdictP_valid``          in      1      ``clk``         verdict of pipe P
+``verdictP_tag``            in      16     ``clk``         .
+``verdictP_good``           in      1      ``clk``         .
+``sbufK_valid``             out     1      ``clk``         write on shared-buffer port K = 0, 1
+``sbufK_addr``              out     16     ``clk``         address of the cell
+``sbufK_data``              out     512    ``clk``         cell data
+``sbufK_next``              out     16     ``clk``         address of the copy's next cell, 0 on the last
+``sbufK_last``              out     1      ``clk``         the cell is its copy's last
+``sbufK_bytes``             out     7      ``clk``         valid bytes of the cell, 1 to 64
+``sbufK_bad``               out     1      ``clk``         the cell is marked bad
+``sbufK_queue``             out     5      ``clk``         the copy's analyzer queue
+``sbufK_head``              out     16     ``clk``         address of the copy's first cell
+``creditK_valid``           in      1      ``clk``         credit on port K
+``creditK_addr``            in      16     ``clk``         a free shared-buffer address
+``csr_req``                 in      1      ``reg_clk``     register request
+``csr_write``               in      1      ``reg_clk``     1 for a write
+``csr_addr``                in      16     ``reg_clk``     register address
+``csr_wdata``               in      32     ``reg_clk``     write data
+``csr_ack``                 out     1      ``reg_clk``     register acknowledge
+``csr_rdata``               out     32     ``reg_clk``     read data, valid while ``csr_ack`` is 1
+==========================  ======  =====  ==============  =============================================
 
 The top passes ``tapP_*`` and ``verdictP_*`` straight to partition P, so their timing at the top
 ports is the timing at the partition ports.
@@ -94,19 +94,19 @@ A frame arrives as one or more beats with ``tap_valid`` high. Cycles with ``tap_
 between beats and are ignored. Every beat but the last of a frame carries 64 bytes. Frames never
 interleave: after a start beat, the next start beat comes only after the end beat.
 
-=========  ================  ==================================================
-bits       field             meaning
-=========  ================  ==================================================
-0          ``start``         first beat of a frame
-1          ``end``           last beat of a frame (a one-beat frame has both)
-8:2        ``bytes``         valid bytes in the beat, 1 to 64, read on the end beat only
-24:9       ``tag``           frame tag, read on the start beat only
-25         ``slot0_valid``   the frame belongs to a session of table 0
-31:26      ``slot0_session`` session number in table 0
-32         ``slot1_valid``   the frame belongs to a session of table 1
-38:33      ``slot1_session`` session number in table 1
-63:39      reserved          ignored
-=========  ================  ==================================================
+=========  =================  ==================================================
+bits       field              meaning
+=========  =================  ==================================================
+0          ``start``          first beat of a frame
+1          ``end``            last beat of a frame (a one-beat frame has both)
+8:2        ``bytes``          valid bytes in the beat, 1 to 64, read on the end beat only
+24:9       ``tag``            frame tag, read on the start beat only
+25         ``slot0_valid``    the frame belongs to a session of table 0
+31:26      ``slot0_session``  session number in table 0
+32         ``slot1_valid``    the frame belongs to a session of table 1
+38:33      ``slot1_session``  session number in table 1
+63:39      reserved           ignored
+=========  =================  ==================================================
 
 The tag of a frame must not be reused by the pipe until that frame's verdict has been given.
 
