@@ -108,7 +108,8 @@ bits       field              meaning
 63:39      reserved           ignored
 =========  =================  ==================================================
 
-The tag of a frame must not be reused by the pipe until that frame's verdict has been given.
+The tag of a frame must not be reused by the pipe until that frame's verdict has been given. A start
+beat may carry the tag from the cycle of that verdict on.
 
 Sessions and sampling
 ---------------------
