@@ -392,9 +392,10 @@ Test modes
 ----------
 
 ``test_mode`` is 0 in functional mode and 1 in the shift and capture modes, and is held static. It
-changes only while both resets are asserted. With it
-set, clock muxes at the top drive partitions 0 and 6 from ``scan_clk0``, 1 and 7 from ``scan_clk1``, 2
-and 4 from ``scan_clk2``, and 3 and 5 from ``scan_clk3``. The top's link slice for partition P runs on
+changes only while both resets are asserted. The test modes serve scan test only, and the mirror's
+function is specified in functional mode. With ``test_mode`` set, clock muxes at the top drive
+partitions 0 and 6 from ``scan_clk0``, 1 and 7 from ``scan_clk1``, 2 and 4 from ``scan_clk2``, and 3
+and 5 from ``scan_clk3``. The top's link slice for partition P runs on
 partition P's clock, and the merge scheduler, write ports and register port run on ``scan_clk0``.
 ``scan_en`` high shifts every chain by one flop per clock edge. While ``scan_en`` is 1 no macro is enabled,
 so shift never writes a memory. Each chain holds at most 300 flops and stays within one partition or
