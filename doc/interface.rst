@@ -184,9 +184,10 @@ bad           drop (0)   the copy is dropped and its cells are freed
 Released copies are sent in the order in which their verdicts arrived. For two copies of one frame
 released by one verdict, slot 0's copy goes first. A copy that waits for room in the release queue is
 never passed by a copy of a later verdict. A released copy leaves the tracker at once and waits
-in a release queue of 64 copies, so the tracker holds only copies that await a verdict. While the
-release queue is full, a released copy keeps its tracker entry until there is room. The full tap rate
-is kept while fewer than ``TRACKER_DEPTH`` copies await a verdict and cells are free.
+in a release queue of 64 copies, which it leaves when its last cell has been read. The tracker
+therefore holds only copies that await a verdict. While the release queue is full, a released copy
+keeps its tracker entry until there is room. The full tap rate is kept while fewer than
+``TRACKER_DEPTH`` copies await a verdict and cells are free.
 
 Link between partition and top
 ------------------------------
