@@ -186,8 +186,10 @@ released by one verdict, slot 0's copy goes first. A copy that waits for room in
 never passed by a copy of a later verdict. A released copy leaves the tracker at once and waits
 in a release queue of 64 copies, which it leaves when its last cell has been read. The tracker
 therefore holds only copies that await a verdict. While the release queue is full, a released copy
-keeps its tracker entry until there is room. The full tap rate is kept while fewer than
-``TRACKER_DEPTH`` copies await a verdict and cells are free.
+keeps its tracker entry until there is room. A dropped copy likewise leaves the tracker at once and
+waits in a drop queue of eight copies until its cells are freed. While that queue is full it keeps
+its tracker entry. The full tap rate is kept while fewer than ``TRACKER_DEPTH`` copies await a
+verdict and cells are free.
 
 Link between partition and top
 ------------------------------
