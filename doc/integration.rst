@@ -96,9 +96,9 @@ frame from the 80th cycle on is. Software then writes the descriptors of its ses
 address 0x8000 when every pipe takes the same ones.
 
 The lengths above hold in functional mode. In the test modes ``test_mode`` bypasses the
-synchronizers and the logic runs on the 5 ns scan clocks, so in capture 8 ns of ``rst_n`` does not
-flush the write port's field pipeline. The interface gives no minimum for those modes, and a tester
-pattern should count the 8 cycles on the scan clock.
+synchronizers and the logic runs on the 5 ns scan clocks, so 8 ns of ``rst_n`` would not flush the
+write port's field pipeline in capture. A tester pattern must hold ``rst_n`` for the test modes'
+minimum, which the interface's reset table gives.
 
 Buffer manager
 --------------

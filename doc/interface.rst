@@ -370,9 +370,9 @@ synchronously, so a reset acts two to three cycles after it reaches the pin.
 =============  ===========================  =======================================================
 reset          minimum length               effect
 =============  ===========================  =======================================================
-``rst_n``      8 cycles of ``clk``          all copies, cells, credits and addresses in the mirror
-                                            are discarded; counters clear; the session tables are
-                                            cleared by an init walk after the reset ends
+``rst_n``      8 cycles of ``clk``, and in  all copies, cells, credits and addresses in the mirror
+               the test modes 8 cycles of   are discarded; counters clear; the session tables are
+               the scan clocks              cleared by an init walk after the reset ends
 ``reg_rst_n``  4 cycles of ``reg_clk``      ``csr_ack`` falls and the register port is idle
 =============  ===========================  =======================================================
 

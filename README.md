@@ -168,9 +168,6 @@ Every miss of a sign-off check stands in `signoff/pending` with its figure, run 
   1 in `u_partition3.u_release.drop_reads`. By reasoning, that mutant only adds a link-table read
   when a dropped copy's last cell is freed without one, which costs release rate but changes no
   data, and the top bench does not measure the partition's loaded release rate.
-- In capture mode the reset synchronizers are bypassed and the top runs on the 5 ns scan clock, so
-  the 8-cycle minimum reset does not flush the write port's field pipeline there; the interface gives
-  no minimum per mode.
 - The partition holds about twice its estimated cells (about 7,000 registers with enables), and the
   top synthesizes to 37,040 instances against the plan's 32,000.
 - Known weaknesses of the verification: the `exhaust` run reaches an empty pool with a margin of two
