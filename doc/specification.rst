@@ -183,18 +183,18 @@ any stall and not only after a tap write; without the decrement by two, mark and
 frame with a bad verdict leave a cell held forever; admission without a reserved cell leaves a copy
 with no head; and a field not written at allocation is read at the verdict. Writing the model also
 fixed these rules: a verdict matches only entries that still await one; copies enter the release
-queue in verdict order and a waiting copy is never passed; the tap has first claim on the link table
-and, of the two walks, the one that did not read in the last cycle goes next; a freed cell is in the
-bitmap at the end of its cycle and in the prefetch queue one cycle later; a cut ends every copy that
-would continue and no later beat of that frame is stored. The rule that frees a dropped copy's last
-cell without a read (added for the loaded release rate) is in the model too: with it the walk is still
-checked to stay on its chain and end at its last cell, and a model that frees any walk's first cell
-without a read fails on 'drop walk ended early'.
+queue in verdict order and a waiting copy is never passed; the tap has first claim on the link table;
+a freed cell is in the bitmap at the end of its cycle and in the prefetch queue one cycle later; a
+cut ends every copy that would continue and no later beat of that frame is stored. The rule that
+frees a dropped copy's last cell without a read (added for the loaded release rate) is in the model
+too: with it the walk is still checked to stay on its chain and end at its last cell, and a model
+that frees any walk's first cell without a read fails on 'drop walk ended early'.
 
-The models leave out the sampler, descriptors, byte counts, data, reset and the register port. Delays
-are shortened to the least that keeps every overlap, the top may take a cell every cycle, and the
-link model checks for stuck states rather than proving that every cell is written, because the
-liveness run did not finish in 31 minutes.
+The models leave out the sampler, descriptors, byte counts, data, reset and the register port. When
+both walks want the link table, the pipeline model alternates them and leaves out the release
+engine's priority rule. Delays are shortened to the least that keeps every overlap, the top may take
+a cell every cycle, and the link model checks for stuck states rather than proving that every cell
+is written, because the liveness run did not finish in 31 minutes.
 
 Top
 ---
