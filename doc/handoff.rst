@@ -10,6 +10,11 @@ sign-off run is on t16g, the ECO stage's second round on t16's routed database, 
 the router's patches in that stage (fixed in the flow, not yet rebuilt). The figures below come from
 the run that each row names.
 
+Every memory's Liberty view is the typical one (TT, 0.7 V, 25 C) and serves SS and FF alike, with a
+stand-in derate (``doc/integration.rst``, Port budgets). The views at SS and FF, the partition's
+timing and every top timing figure in this note are therefore estimates on typical-only memory
+models.
+
 Static IR drop
 --------------
 
@@ -84,8 +89,8 @@ partition's link slice in the spine (on the partition's phase) feeds the merge l
 where the top's own chains meet the ports. ``check-shift-hold`` reports the worst hold of every
 ordered pair of scan clocks in shift and capture at SS and FF, from t16e's extraction.
 
-The worst hold of each ordered pair of scan clocks that share a path, in ps (t16e, the same in
-shift and capture, because the two modes differ only in ``scan_en``):
+The worst hold of each ordered pair of scan clocks that share a path, in ps (t16e, estimates, the
+same in shift and capture, because the two modes differ only in ``scan_en``):
 
 ======  =======  ==========  ==========  ======================  ======================================
 launch  capture  SS          FF          boundary at FF          worst endpoint at FF
@@ -105,7 +110,8 @@ launch  capture  SS          FF          boundary at FF          worst endpoint 
 A number in parentheses is the count of endpoints under 0. Pairs of different phases have more than
 1.2 ns to spare, because their edges lie a quarter period or more apart. The misses are within one
 phase, inside the top's own registers on phases 0 and 3, and come from the skew of the top's tree
-there, as in functional mode. The partitions' own test-mode hold is signed off in their run (p17).
+there, as in functional mode. The partitions' own test-mode hold is signed off in their run (p17),
+as an estimate like the rest of their timing.
 
 Hold buffers for the test modes
 -------------------------------
@@ -152,14 +158,14 @@ Status
 
 ``mirror_partition`` is signed off: its whole ``signoff run`` on p17 (a clean build of ``8decbf7``,
 run at ``e4cba0d``) ends in ``SIGNOFF PASS`` with 28 checks, and its views from ``make handoff``
-read back clean in ``handoff-check``.
+read back clean in ``handoff-check``. Its timing and its views at SS and FF are estimates.
 
 ``mirror_top`` is not signed off, so these views are not a release. Open, and why:
 
-* The best timing is t16h's (grouped sign-off run, ``b6ac6f8``): setup passes in every mode and
-  corner, hold misses by 3.1 ps (func) and 5.0 ps (shift, capture) at FF on scan inputs in the
-  spine, 18 pins are over the data slew limit at SS, and DRC fails on 1,177 spacing markers that
-  the ECO route left against the wires that it held.
+* The best timing, an estimate, is t16h's (grouped sign-off run, ``b6ac6f8``): setup passes in
+  every mode and corner, hold misses by 3.1 ps (func) and 5.0 ps (shift, capture) at FF on scan
+  inputs in the spine, 18 pins are over the data slew limit at SS, and DRC fails on 1,177 spacing
+  markers that the ECO route left against the wires that it held.
 * t17 (the reworked tree, the edge-row grid fix, the reserved M6 bands open across the die) after
   two ECO rounds (grouped sign-off run, ``a3deaad``): DRC reads 21 markers in the deck's windows,
   but setup misses by 34.1 ps on the shared-buffer outputs, hold by 18.6 ps in the test modes, 40

@@ -8,9 +8,9 @@ placed and routed copies of ``mirror_partition``, one per pipe, in two rows arou
 logic drives the two 512-bit shared-buffer write ports and hosts the register port.
 
 Port behaviour and registers are specified in ``interface.rst``. The partition is signed off (run
-p17). The top is not yet, and ``README.md`` lists what is still open. Sizes marked t16 come from the
-current top build. They follow the partition's size, which the top's floorplan reads from its
-abstract.
+p17), with timing that is an estimate on typical-only memory models (Port budgets). The top is not
+yet, and ``README.md`` lists what is still open. Sizes marked t16 come from the current top build.
+They follow the partition's size, which the top's floorplan reads from its abstract.
 
 Clocks
 ------
@@ -134,6 +134,12 @@ Every budget counts from the mean clock arrival at the registers of the level be
 its clock pin. Minimum delays are 0 throughout. Every input is driven by a ``BUFx4_ASAP7_75t_L`` and
 every output drives 4 fF. Setup uses 30 ps of uncertainty and hold 10 ps, with a 5% derate on cells
 and wires.
+
+Every memory's Liberty view is the platform's typical one (TT, 0.7 V, 25 C) and serves SS and FF
+alike. The only stand-in for the missing corners is a 10% cell-delay derate on the memories, twice
+that of the other cells, in the partition's SDC and in the flat timing of both levels. The
+partition's timing at SS and FF, its views at those corners and every top figure that includes them
+are therefore estimates.
 
 ``mirror_top``, from ``constraints/mirror_top.sdc`` and ``signoff/mirror_top.limits.toml``:
 
@@ -312,9 +318,11 @@ file                                contents
 ==================================  ========================================================
 ``<level>.gds``                     layout, the top's with the partitions' layout merged
 ``<level>.lef``                     abstract, with the partitions' M6 bands open
-``<level>_ss.lib``                  timing model at SS, 0.63 V, 100 C
+``<level>_ss.lib``                  timing model at SS, 0.63 V, 100 C, an estimate on
+                                    typical-only memory models (Port budgets)
 ``<level>_tt.lib``                  timing model at TT, 0.70 V, 25 C
-``<level>_ff.lib``                  timing model at FF, 0.77 V, 0 C
+``<level>_ff.lib``                  timing model at FF, 0.77 V, 0 C, an estimate on
+                                    typical-only memory models
 ``<level>.v``                       scan-inserted netlist
 ``<level>_ss.spef``, ``_tt``,       extracted parasitics for each corner
 ``_ff``

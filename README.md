@@ -10,7 +10,8 @@ the chip team.
 
 ![mirror_top with its eight partitions, run t16h](runs/top_final_t16h.png)
 
-The partition is signed off: its whole `signoff run` on p17 ends in `SIGNOFF PASS`. The top is
+The partition is signed off: its whole `signoff run` on p17 ends in `SIGNOFF PASS`, with timing
+that is an estimate on typical-only memory models, as is every top timing figure below. The top is
 **not signed off**, so release 1.0 is not declared. Its best timing comes from t16h, the ECO stage
 on t16's route, read by a grouped sign-off run (drc, lvs, slack, clocks, electrical, levels,
 parasitics, corners): setup passes in every mode and corner, hold misses by 3.1 ps (func) and 5.0
@@ -29,19 +30,19 @@ the repository at `b6ac6f8` (t16h) and `a3deaad` (t17) and the runs that each ro
 
 | target | limit | measured | run |
 |---|---|---|---|
-| partition setup, SS, 5% OCV, 30 ps uncertainty | slack >= 0 at 1.0 ns | +79.2 ps in every mode | p17, whole sign-off run (`e4cba0d`) |
-| partition hold | >= 0 | +7.3 ps in every mode | p17, whole sign-off run |
+| partition setup, SS, 5% OCV, 30 ps uncertainty | slack >= 0 at 1.0 ns | +79.2 ps in every mode (estimate) | p17, whole sign-off run (`e4cba0d`) |
+| partition hold | >= 0 | +7.3 ps in every mode (estimate) | p17, whole sign-off run |
 | partition clock tree | slew 60 ps at TT, port registers within 50 ps | tree pins 46.7 ps at worst, port-register skew 15.7 ps | p17 `check-clock-partition`; p13 |
 | partition size | die at most 28,000 um2 | 27,443 um2, 55.7% of cells routed, 58,742 instances | p17 |
 | partition static IR drop | 0.8% at the workload's power | VDD 0.55%, VSS 0.66% | p17, whole sign-off run |
 | partition shift IR drop | 1.0% at 1.25 times an alternating shift | VDD 0.39%, VSS 0.46% | p17 `check-ir-shift-partition` |
 | partition release rate, a third of beats kept | 490 cells per 1,000 cycles | 501 | `partition:release_loaded` |
 | top write rate, sustained workload | 1,960 cells per 1,000 cycles | 2,000 | `top:workload` |
-| top functional setup | slack >= 0 at 1.0 ns | passes at every corner in sign-off; +3.0 ps at SS on the flow's extraction (t17 round r2: -34.1 ps on 19 endpoints; t16 -81.5 ps) | t16h, grouped sign-off run; t17 grouped run |
-| top functional hold | >= 0 | -3.1 ps at FF on one endpoint, a scan input inside link slice 2 (t17 round r2: -1.7 ps; t16e -25.0 ps) | t16h, grouped sign-off run |
-| top shift and capture | slack >= 0 | setup passes; hold -5.0 ps at FF on 3 scan inputs between shared-buffer registers, in both modes (t17 round r2: -18.6 ps on 36; t15 -1,965.4 and -961.8 ps) | t16h, grouped sign-off run |
+| top functional setup | slack >= 0 at 1.0 ns | passes at every corner in sign-off; +3.0 ps at SS on the flow's extraction (t17 round r2: -34.1 ps on 19 endpoints; t16 -81.5 ps), all estimates | t16h, grouped sign-off run; t17 grouped run |
+| top functional hold | >= 0 | -3.1 ps at FF on one endpoint, a scan input inside link slice 2 (t17 round r2: -1.7 ps; t16e -25.0 ps), all estimates | t16h, grouped sign-off run |
+| top shift and capture | slack >= 0 | setup passes; hold -5.0 ps at FF on 3 scan inputs between shared-buffer registers, in both modes (t17 round r2: -18.6 ps on 36; t15 -1,965.4 and -961.8 ps), all estimates | t16h, grouped sign-off run |
 | top data slew | 320 ps at every corner | 18 pins over at SS, worst 354.9 ps at `sbuf0_data[476]` D (t17 round r2: 40 pins, 505.8 ps, and 5 at TT; t15: 741 pins) | t16h, grouped sign-off run |
-| hold between scan phases | >= 0 | between phases +1,236.5 ps or more; within phase 0 -5.0 ps at FF on 3 endpoints at the top's own registers; capture at SS not run (stopped for memory) | t16h `check-shift-hold` |
+| hold between scan phases | >= 0 | between phases +1,236.5 ps or more; within phase 0 -5.0 ps at FF on 3 endpoints at the top's own registers; capture at SS not run (stopped for memory), all estimates | t16h `check-shift-hold` |
 | top clock tree | port registers within 50 ps, slew 60 ps at TT | every register within 300 ps of its clock's mean in every mode and corner (t16h); clock slew at TT on t17 round r2 81.0 ps, 5 of 16,555 tree pins over 60 ps in func, 110.7 ps and 23 of 17,465 in shift (t16h: 134.7 ps and 276 pins, 167.9 ps and 302; t16g in sign-off: 128.22 ps on 22 register pins) | t17 and t16h `check-clock-top`; t16g, whole sign-off run |
 | top detailed route | no violation | t17 round r2: 60 of the router's own after two marker passes, and 135 markers on the ECO's nets by `eco_drc.py`, which checks the restored database (the router does not judge held line ends, T17) | t17 |
 | top DRC, LVS, grid in sign-off | clean | t17 round r2: DRC 21 markers in 733 of 3,663 windows (2 M2.S.6, 1 M3.S.6, 12 M4.S.2, 4 M5.S.2, 2 M6.AUX.3), LVS 7 shorts in the channel over partition 0 and the spine; t16h: 1,177 spacing markers, LVS passes; grid passed on t16g | t17 and t16h grouped sign-off runs; t16g |
@@ -49,12 +50,17 @@ the repository at `b6ac6f8` (t16h) and `a3deaad` (t17) and the runs that each ro
 | top static IR drop | 1.6% at the workload's power | sign-off hangs each partition's current on one node ('tool:' rows, 3.78% and 3.95% on t16g and again on t17); `check-top-ir` at 1.25 times: VDD 0.969%, VSS 1.435% (t16g: 1.489% and 1.879% on the edge rows whose rails lacked via stacks, T15) | t17's first ECO database, `--only power,ir` and `check-top-ir-func` (`74f30e8`) |
 | top shift IR drop | 2.0% at 1.25 times an alternating shift | VDD 0.372%, VSS 0.485% (t16e: 0.386% and 0.491%; t15: 0.816% and 0.848%) | t17's first ECO database, `check-top-ir-shift` |
 | combined IR drop, both levels | 3% at 1.25 times | func VDD 1.66%, VSS 2.25%; shift 0.77% and 0.95% | p17 (functional figures times 1.25) with t17's first ECO database |
-| flat timing, top with partitions | slack >= 0 | t17's first ECO: setup -7.4 ps (3 endpoints), hold -23.4 ps at FF (35), every miss in the top's own registers and none inside the partitions; the views read partition-launched hold about 8.5 ps better (T18) (t15: -72.1 and -201.0 ps, 2,480 hold misses inside the partitions) | t17 `check-flat-timing` (`3dcc5a1`) |
+| flat timing, top with partitions | slack >= 0 | t17's first ECO: setup -7.4 ps (3 endpoints), hold -23.4 ps at FF (35), every miss in the top's own registers and none inside the partitions; the views read partition-launched hold about 8.5 ps better (T18) (t15: -72.1 and -201.0 ps, 2,480 hold misses inside the partitions), all estimates | t17 `check-flat-timing` (`3dcc5a1`) |
 | scan chains | at most 300 flops (280 aimed) | partition 40 of 261 or 262; top 40, longest 294 | p17, t16 |
 | scan shift simulation | every chain, all four phases | 360 chains, 73,081 bits compared, none wrong, every `scan_out` 0 once `scan_en` falls | p17, t16 `check-scan-top` |
 | four-state reset simulation | no unknown control output | both levels' RTL and final netlists pass | p17, t15 |
 | bench coverage and mutants | 90% lines and branches; 85% of 30 and 70% of 20 mutants | pass on both levels, with survivors listed below | CI |
 | CI time | about 20 minutes | 12 min 52 s in a clean clone of `6bd2ab9`, beside the top's ECO route | `runs/ci.rst` |
+
+Every memory's Liberty view is the platform's typical one (TT, 0.7 V, 25 C) and serves SS and FF
+alike, with a stand-in derate (Integration notes, Port budgets). The partition's timing, every top
+figure that includes it and the hand-off views at SS and FF are therefore estimates, and the table
+marks them.
 
 ## Tools
 
