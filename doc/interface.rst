@@ -373,7 +373,9 @@ reset          minimum length               effect
 ``rst_n``      8 cycles of ``clk``, and in  all copies, cells, credits and addresses in the mirror
                the test modes 8 cycles of   are discarded; counters clear; the session tables are
                the scan clocks              cleared by an init walk after the reset ends
-``reg_rst_n``  4 cycles of ``reg_clk``      ``csr_ack`` falls and the register port is idle
+``reg_rst_n``  4 cycles of ``reg_clk``,     ``csr_ack`` falls and the register port is idle
+               and in the test modes 4
+               cycles of ``scan_clk0``
 =============  ===========================  =======================================================
 
 After ``rst_n`` rises, each partition clears both descriptor tables and both sampler tables in an init
