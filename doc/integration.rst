@@ -181,7 +181,7 @@ are therefore estimates.
      - 2,000 ps on the clock of the chain's registers
    * - ``rst_n``, ``reg_rst_n``
      - in
-     - at most 2,000 ps to every endpoint, no hold check
+     - 0 ps, so one period to each synchronizer's first stage, no hold check
      - at most 2,500 ps to every endpoint, no hold check
    * - ``test_mode``, ``scan_en``
      - in
@@ -215,7 +215,7 @@ are the same in every mode unless a row says otherwise:
      - 400 ps in func, 2,000 ps in shift and capture
    * - ``rst_n``
      - in
-     - at most 1,000 ps to the synchronizer with no hold check in func, 400 ps in shift and capture
+     - 400 ps, with no hold check in func
    * - ``test_mode``, ``scan_en``
      - in
      - constant in each mode
