@@ -68,7 +68,7 @@ ci-early-top: top-synth
 	  --out $(CI_OUT)/top_early -j $(SIGNOFF_JOBS)
 	$(ci_time)
 
-ci-floorplan: partition-check
+ci-floorplan: partition-check model-ocv-check
 	$(ci_time)
 
 # Sign-off of both levels from a clean checkout: the partition to GDS and views, the top on
@@ -91,5 +91,5 @@ signoff-checks: partition-final top-final
 	$(MAKE) -f scripts/layout_checks.mk check-layout check-layout-bad
 	$(MAKE) check-top-ir check-top-ir-bad
 	$(MAKE) handoff-check-bad
-	$(MAKE) top-floorplan-check-bad top-floorplan-rails-bad top-eco-patches-bad
+	$(MAKE) top-floorplan-check-bad top-floorplan-rails-bad top-eco-patches-bad model-ocv-check
 

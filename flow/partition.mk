@@ -193,3 +193,14 @@ $(PARTITION_VIEWS)/mirror_partition.lef: $(PARTITION_BUILD)/views.stamp
 	    || { rm -f $@; tail -20 $(PARTITION_LOGS)/model_$$corner.log; exit 1; }; \
 	done
 	@ls -l $(PARTITION_VIEWS)
+
+# The models' OCV step on a small model: its costs must land, and a pin without one must fail
+.PHONY: model-ocv-check
+model-ocv-check:
+	@mkdir -p $(PARTITION_BUILD)/cases
+	python3 $(PARTITION_FLOW)/model_ocv.py $(PARTITION_ROOT)/tests/cases/model_ocv_small.lib \
+	  $(PARTITION_ROOT)/tests/cases/model_ocv_small.csv $(PARTITION_BUILD)/cases/model_ocv_small.lib
+	@if python3 $(PARTITION_FLOW)/model_ocv.py $(PARTITION_ROOT)/tests/cases/model_ocv_small.lib \
+	  $(PARTITION_ROOT)/tests/cases/model_ocv_missing.csv $(PARTITION_BUILD)/cases/model_ocv_missing.lib; then \
+	  echo "model-ocv-check: a pin without a cost passed"; exit 1; \
+	else echo "model-ocv-check: a pin without a cost fails, as it must"; fi
