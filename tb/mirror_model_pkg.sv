@@ -547,11 +547,11 @@ package mirror_model_pkg;
         end
       end
       next_release = found + 1;
-      if (result != "") begin
-        return result;
-      end
 
-      result = release_order[found].check(received);
+      // The copy that arrived still counts when an earlier one went missing
+      if (result == "") begin
+        result = release_order[found].check(received);
+      end
       release_order[found].state = COPY_RECEIVED;
       release_order[found].received_count = received.cells.size();
       received_copies++;
