@@ -46,6 +46,7 @@
       "+test=release",
       "+test=release_loaded",
       "+test=verdicts",
+      "+test=verdict_pairs",
       "+test=exhaust",
       "+test=config",
       "+test=resets",

@@ -1328,6 +1328,76 @@ module mirror_partition_tb;
     long_round("verdicts, whole pool after the drops", 300, 64, 1, 12, 0, 0, 1, CELLS, 0);
   endtask
 
+  // Two copies a frame, one frame a cycle
+  // Each verdict settles both copies of its frame, so both must leave the tracker at once. The
+  // copies awaiting a verdict stay well under TRACKER_DEPTH and every cell is free, so nothing may be
+  // refused. Frames of no session pad a burst to a load in which a third of the beats are kept.
+  task automatic pair_round(string label, int bursts, int frames, int padding);
+    tap_frame frame;
+    tap_frame kept[$];
+    status_t earlier;
+    status_t later;
+    int copies;
+    int received;
+    int written;
+    read_status(earlier);
+    written = received_spans_cells.size();
+    for (int burst = 0; burst < bursts; burst++) begin
+      for (int index = 0; index < frames; index++) begin
+        frame = new_frame(1, 64, 1, 1, 1, 1);
+        frame.force_admit = 1;
+        kept.push_back(frame);
+        send(frame);
+      end
+      for (int index = 0; index < padding; index++) begin
+        send(new_frame(1, 64, 0, 0, 0, 0));
+      end
+    end
+    quiesce();
+    check_counters(label);
+    read_status(later);
+
+    copies = 2 * bursts * frames;
+    written = received_spans_cells.size() - written;
+    received = 0;
+    foreach (kept[index]) begin
+      foreach (kept[index].copies[copy]) begin
+        if (kept[index].copies[copy].state == COPY_RECEIVED && kept[index].copies[copy].received_count == 1) begin
+          received++;
+        end
+      end
+    end
+    $display("%s: sampled %0d refused %0d/%0d admitted %0d released %0d, %0d copies written, %0d of %0d as expected",
+             label, later.sampled - earlier.sampled, later.refused_cell - earlier.refused_cell,
+             later.refused_tracker - earlier.refused_tracker, later.admitted - earlier.admitted,
+             later.released - earlier.released, written, received, copies);
+    if (later.sampled - earlier.sampled != copies) begin
+      fail($sformatf("%s: COPIES_SAMPLED rose by %0d, expected %0d", label, later.sampled - earlier.sampled, copies));
+    end
+    if (later.refused_tracker != earlier.refused_tracker || later.refused_cell != earlier.refused_cell) begin
+      fail($sformatf("%s: REFUSED_TRACKER rose by %0d and REFUSED_CELL by %0d with at most %0d copies awaiting a verdict",
+                     label, later.refused_tracker - earlier.refused_tracker, later.refused_cell - earlier.refused_cell,
+                     max_awaiting));
+    end
+    if (later.admitted - earlier.admitted != copies || later.released - earlier.released != copies) begin
+      fail($sformatf("%s: COPIES_ADMITTED rose by %0d and COPIES_RELEASED by %0d, expected %0d each", label,
+                     later.admitted - earlier.admitted, later.released - earlier.released, copies));
+    end
+    if (written != copies || received != copies) begin
+      fail($sformatf("%s: %0d copies written on the link and %0d of %0d as expected", label, written, received, copies));
+    end
+  endtask
+
+  task automatic run_verdict_pairs();
+    set_session(0, 1, 64, 1, 1, POLICY_MARK);
+    set_session(1, 1, 64, 2, 1, POLICY_MARK);
+    credit_mode = CREDIT_IMMEDIATE;
+    pair_round("verdict pairs, 12 frames", 1, 12, 0);
+    pair_round("verdict pairs, 20 frames", 1, 20, 0);
+    pair_round("verdict pairs, 30 frames", 1, 30, 0);
+    pair_round("verdict pairs, third of the beats kept", 3, 12, 24);
+  endtask
+
   // Exhausted tracker and pool
   task automatic run_exhaust();
     tap_frame frame;
@@ -2273,6 +2343,14 @@ module mirror_partition_tb;
     end
   end
 
+  initial begin : run_verdict_pairs_process
+    @(run_start);
+    if (test == "verdict_pairs") begin
+      run_verdict_pairs();
+      ->run_end;
+    end
+  end
+
   initial begin : run_exhaust_process
     @(run_start);
     if (test == "exhaust") begin
@@ -2387,7 +2465,8 @@ module mirror_partition_tb;
     read_configuration();
 
     case (test)
-      "smoke", "workload", "release", "release_loaded", "verdicts", "exhaust", "config", "resets", "long_frames", "random", "registers": begin
+      "smoke", "workload", "release", "release_loaded", "verdicts", "verdict_pairs", "exhaust", "config", "resets",
+      "long_frames", "random", "registers": begin
         ->run_start;
         @(run_end);
       end
