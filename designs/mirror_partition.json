@@ -47,6 +47,7 @@
       "+test=release_loaded",
       "+test=verdicts",
       "+test=verdict_pairs",
+      "+test=outcome_queues",
       "+test=exhaust",
       "+test=config",
       "+test=resets",

@@ -1398,6 +1398,111 @@ module mirror_partition_tb;
     pair_round("verdict pairs, third of the beats kept", 3, 12, 24);
   endtask
 
+  // Release and drop queues apart
+  // A copy that waits for room in its own queue must not hold up copies bound for the other queue.
+  task automatic run_outcome_queues();
+    tap_frame frame;
+    tap_frame long_frame;
+    status_t earlier;
+    status_t later;
+    logic [31:0] state;
+    logic [31:0] released;
+    int entries;
+    set_session(0, 1, 0, 1, 1, POLICY_MARK);
+    set_session(1, 2, 0, 17, 1, POLICY_DROP);
+    set_session(0, 3, 0, 3, 1, POLICY_DROP);
+    set_session(0, 4, 0, 4, 1, POLICY_MARK);
+    set_session(1, 5, 0, 20, 1, POLICY_MARK);
+    credit_mode = CREDIT_IMMEDIATE;
+
+    // Release queue full with the link held
+    // 78 released one-cell copies are six in the FIFO, 64 in the release queue and the rest in the
+    // tracker.
+    credits_paused = 1;
+    for (int index = 0; index < 78; index++) begin
+      frame = new_frame(1, 64, 1, 1, 0, 0);
+      frame.gap = 1;
+      frame.force_admit = 1;
+      send(frame);
+    end
+    wait_tap_idle();
+    wait_verdicts();
+    wait_cycles(20);
+    read_status(earlier);
+    entries = int'(earlier.state[15:8]);
+    $display("outcome queues, link held: STATE entries %0d release queue %0d, FREE_CELLS %0d", entries,
+             earlier.state[23:16], earlier.free_cells);
+    if (earlier.state[23:16] != RELEASE_QUEUE_DEPTH || entries == 0) begin
+      fail($sformatf("outcome queues: STATE 0x%08h with the link held, expected a full release queue and copies left in the tracker",
+                     earlier.state));
+    end
+
+    // Drop behind the full release queue
+    frame = new_frame(1, 64, 0, 0, 1, 2);
+    frame.good = 0;
+    frame.force_admit = 1;
+    send(frame);
+    wait_tap_idle();
+    wait_verdicts();
+    wait_cycles(20);
+    read_status(later);
+    $display("outcome queues, drop behind a full release queue: STATE entries %0d release queue %0d, admitted %0d dropped %0d, FREE_CELLS %0d",
+             later.state[15:8], later.state[23:16], later.admitted - earlier.admitted, later.dropped - earlier.dropped,
+             later.free_cells);
+    if (later.admitted - earlier.admitted != 1) begin
+      fail($sformatf("outcome queues: the dropped copy was not admitted (COPIES_ADMITTED rose by %0d)",
+                     later.admitted - earlier.admitted));
+    end
+    if (int'(later.state[15:8]) != entries || later.dropped - earlier.dropped != 1 || later.free_cells != earlier.free_cells) begin
+      fail($sformatf("outcome queues: after a bad verdict on a drop copy behind a full release queue, STATE entries %0d (was %0d), COPIES_DROPPED rose by %0d, FREE_CELLS %0d (was %0d); expected the copy dropped at once",
+                     later.state[15:8], entries, later.dropped - earlier.dropped, later.free_cells, earlier.free_cells));
+    end
+    quiesce();
+    check_counters("outcome queues, drop behind a full release queue");
+
+    // Release behind a full drop queue
+    // Ten three-cell drop copies and three one-cell mark copies wait for their verdicts. A 230-beat
+    // frame then stores a beat every cycle, so neither walk gets the link table. The ten bad verdicts
+    // and then the three good ones come while it streams. Eight drops fill the drop queue and only the
+    // other two may keep their entries beside the long copy. The release walk may have taken the
+    // first released copy from its queue, so two or three remain there. The long copy runs out of cells
+    // and is cut, because the drops cannot free theirs while it streams.
+    read_status(earlier);
+    for (int index = 0; index < 10; index++) begin
+      frame = new_frame(3, 64, 1, 3, 0, 0);
+      frame.good = 0;
+      frame.hold = 1;
+      frame.force_admit = 1;
+      send(frame);
+    end
+    for (int index = 0; index < 3; index++) begin
+      frame = new_frame(1, 64, 1, 4, 0, 0);
+      frame.hold = 1;
+      frame.force_admit = 1;
+      send(frame);
+    end
+    long_frame = new_frame(230, 64, 0, 0, 1, 5);
+    long_frame.force_admit = 1;
+    send(long_frame);
+    while (!(tap_current == long_frame && tap_beat >= 8)) @(posedge clk);
+    release_held(1);
+    wait_verdicts();
+    wait_cycles(30);
+    cfg_read(ADDR_STATE, state);
+    cfg_read(ADDR_COPIES_RELEASED, released);
+    $display("outcome queues, release behind a full drop queue: STATE entries %0d release queue %0d, COPIES_RELEASED rose by %0d",
+             state[15:8], state[23:16], released - earlier.released);
+    if (tap_current != long_frame) begin
+      fail("bench: the long frame ended before STATE was read");
+    end
+    if (released - earlier.released != 3 || state[15:8] > 3 || state[23:16] < 2 || state[23:16] > 3) begin
+      fail($sformatf("outcome queues: with a full drop queue, STATE entries %0d and release queue %0d while COPIES_RELEASED rose by %0d; expected at most 3 entries and the released copies in the release queue",
+                     state[15:8], state[23:16], released - earlier.released));
+    end
+    quiesce();
+    check_counters("outcome queues, release behind a full drop queue");
+  endtask
+
   // Exhausted tracker and pool
   task automatic run_exhaust();
     tap_frame frame;
@@ -2351,6 +2456,14 @@ module mirror_partition_tb;
     end
   end
 
+  initial begin : run_outcome_queues_process
+    @(run_start);
+    if (test == "outcome_queues") begin
+      run_outcome_queues();
+      ->run_end;
+    end
+  end
+
   initial begin : run_exhaust_process
     @(run_start);
     if (test == "exhaust") begin
@@ -2465,8 +2578,8 @@ module mirror_partition_tb;
     read_configuration();
 
     case (test)
-      "smoke", "workload", "release", "release_loaded", "verdicts", "verdict_pairs", "exhaust", "config", "resets",
-      "long_frames", "random", "registers": begin
+      "smoke", "workload", "release", "release_loaded", "verdicts", "verdict_pairs", "outcome_queues", "exhaust", "config",
+      "resets", "long_frames", "random", "registers": begin
         ->run_start;
         @(run_end);
       end

@@ -20,6 +20,7 @@ TB_PARTITION_RUNS := test=smoke \
                      test=release_loaded \
                      test=verdicts \
                      test=verdict_pairs \
+                     test=outcome_queues \
                      test=exhaust \
                      test=config \
                      test=resets \
