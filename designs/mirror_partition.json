@@ -41,13 +41,11 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=smoke",
       "+test=workload",
       "+test=release",
       "+test=release_loaded",
       "+test=verdicts",
-      "+test=verdict_pairs",
-      "+test=outcome_queues",
+      "+test=tracker",
       "+test=exhaust",
       "+test=config",
       "+test=resets",

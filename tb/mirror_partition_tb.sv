@@ -2464,6 +2464,16 @@ module mirror_partition_tb;
     end
   end
 
+  // Both tracker runs in one, for the sign-off list of runs
+  initial begin : run_tracker_process
+    @(run_start);
+    if (test == "tracker") begin
+      run_verdict_pairs();
+      run_outcome_queues();
+      ->run_end;
+    end
+  end
+
   initial begin : run_exhaust_process
     @(run_start);
     if (test == "exhaust") begin
@@ -2578,7 +2588,7 @@ module mirror_partition_tb;
     read_configuration();
 
     case (test)
-      "smoke", "workload", "release", "release_loaded", "verdicts", "verdict_pairs", "outcome_queues", "exhaust", "config",
+      "smoke", "workload", "release", "release_loaded", "verdicts", "verdict_pairs", "outcome_queues", "tracker", "exhaust", "config",
       "resets", "long_frames", "random", "registers": begin
         ->run_start;
         @(run_end);

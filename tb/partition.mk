@@ -19,6 +19,7 @@ TB_PARTITION_RUNS := test=smoke \
                      test=release \
                      test=release_loaded \
                      test=verdicts \
+                     test=tracker \
                      test=verdict_pairs \
                      test=outcome_queues \
                      test=exhaust \
