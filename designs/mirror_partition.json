@@ -41,11 +41,11 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=smoke",
       "+test=workload",
       "+test=release",
       "+test=release_loaded",
       "+test=verdicts",
+      "+test=tracker",
       "+test=exhaust",
       "+test=config",
       "+test=resets",
