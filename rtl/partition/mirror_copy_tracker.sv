@@ -1,8 +1,9 @@
 // Copy tracker: one entry per admitted copy from its start beat until its verdict. The verdict is
 // compared with every open entry in the cycle after the port register, and the match vector is acted
-// on in the next cycle, when the matching entries join an order queue, slot 0 first. The head of that
-// queue moves one copy a cycle into the release queue or the drop queue and frees its entry, so copies
-// leave in verdict order and a copy that finds its queue full waits here.
+// on in the next cycle, when each matching entry joins the order queue of its outcome, release or
+// drop, slot 0 first. Each order queue moves up to two copies a cycle from its head into its own
+// queue in the release engine and frees their entries, so a copy that finds its queue full waits
+// here and holds up only copies bound for the same queue.
 
 module mirror_copy_tracker
   import mirror_pkg::*;
@@ -30,13 +31,15 @@ module mirror_copy_tracker
 
   input  logic [RELEASE_COUNT_WIDTH-1:0] release_count,
   input  logic [DROP_COUNT_WIDTH-1:0]    drop_count,
-  output logic                           release_push,
-  output logic                           drop_push,
-  output logic [7:0]                     moved_head,
-  output logic [7:0]                     moved_last,
-  output logic [6:0]                     moved_bytes,
-  output logic [4:0]                     moved_queue,
-  output logic                           moved_bad
+  output logic [1:0]                     release_push,
+  output logic [1:0][7:0]                release_head,
+  output logic [1:0][7:0]                release_last,
+  output logic [1:0][6:0]                release_bytes,
+  output logic [1:0][4:0]                release_analyzer_queue,
+  output logic [1:0]                     release_bad,
+  output logic [1:0]                     drop_push,
+  output logic [1:0][7:0]                drop_head,
+  output logic [1:0][7:0]                drop_last
 );
 
   localparam int INDEX_WIDTH = $clog2(DEPTH);
@@ -149,178 +152,210 @@ module mirror_copy_tracker
     good_q <= verdict_good;
   end
 
-  // Order queue
-  // Each entry is in it at most once, so DEPTH places never overflow. The head entry is also kept
-  // one-hot in front_q, so the move itself needs no decode.
-  logic [DEPTH-1:0]       match0;
-  logic [DEPTH-1:0]       match1;
-  logic                   push0;
-  logic                   push1;
-  logic                   push_any;
-  logic [INDEX_WIDTH-1:0] match1_index;
-  logic                   match0_drop;
-  logic                   match1_drop;
-  logic [DEPTH-1:0]       first;
-  logic [INDEX_WIDTH-1:0] first_index;
-  logic                   first_drop;
+  // Outcome of each slot's match
+  logic [1:0][DEPTH-1:0]       match_slot;
+  logic [1:0]                  match_valid;
+  logic [1:0][INDEX_WIDTH-1:0] match_index;
+  logic [1:0]                  match_drop;
 
-  assign match0 = match_q & ~slot;
-  assign match1 = match_q & slot;
-  assign push0 = match0 != '0;
-  assign push1 = match1 != '0;
-  assign push_any = push0 | push1;
+  assign match_slot[0] = match_q & ~slot;
+  assign match_slot[1] = match_q & slot;
 
   always_comb begin
-    first_index = '0;
-    match1_index = '0;
-    match0_drop = 1'b0;
-    match1_drop = 1'b0;
-    for (int entry = 0; entry < DEPTH; entry++) begin
-      first_index = first_index | (match0[entry] ? INDEX_WIDTH'(entry) : '0);
-      match1_index = match1_index | (match1[entry] ? INDEX_WIDTH'(entry) : '0);
-      match0_drop = match0_drop | (match0[entry] & !policy[entry]);
-      match1_drop = match1_drop | (match1[entry] & !policy[entry]);
-    end
-    if (!push0) begin
-      first_index = match1_index;
+    for (int slot_number = 0; slot_number < 2; slot_number++) begin
+      match_valid[slot_number] = match_slot[slot_number] != '0;
+      match_index[slot_number] = '0;
+      match_drop[slot_number] = 1'b0;
+      for (int entry = 0; entry < DEPTH; entry++) begin
+        match_index[slot_number] = match_index[slot_number] | (match_slot[slot_number][entry] ? INDEX_WIDTH'(entry) : '0);
+        match_drop[slot_number] = match_drop[slot_number] | (match_slot[slot_number][entry] & !policy[entry]);
+      end
+      match_drop[slot_number] = match_drop[slot_number] & !good_q;
     end
   end
-
-  assign first = push0 ? match0 : match1;
-  assign first_drop = !good_q & (push0 ? match0_drop : match1_drop);
 
   function automatic logic [INDEX_WIDTH-1:0] next_place(input logic [INDEX_WIDTH-1:0] place);
     next_place = (place == INDEX_WIDTH'(DEPTH - 1)) ? '0 : place + INDEX_WIDTH'(1);
   endfunction
 
-  logic [INDEX_WIDTH-1:0] order_index [DEPTH];
-  logic [DEPTH-1:0]       order_drop;
-  logic [INDEX_WIDTH-1:0] order_head_q;
-  logic [INDEX_WIDTH-1:0] order_tail_q;
-  logic [COUNT_WIDTH-1:0] order_count_q;
-  logic [INDEX_WIDTH-1:0] order_second;
-  logic [INDEX_WIDTH-1:0] order_tail_second;
-  logic [DEPTH-1:0]       front_q;
-  logic                   front_drop_q;
-  logic [DEPTH-1:0]       second_onehot;
-  logic                   move;
-
-  assign order_second = next_place(order_head_q);
-  assign order_tail_second = next_place(order_tail_q);
-
-  always_comb begin
-    for (int entry = 0; entry < DEPTH; entry++) begin
-      second_onehot[entry] = order_index[order_second] == INDEX_WIDTH'(entry);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (push_any) begin
-      order_index[order_tail_q] <= first_index;
-      order_drop[order_tail_q] <= first_drop;
-    end
-    if (push0 && push1) begin
-      order_index[order_tail_second] <= match1_index;
-      order_drop[order_tail_second] <= !good_q & match1_drop;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      order_head_q <= '0;
-      order_tail_q <= '0;
-      order_count_q <= '0;
-    end else begin
-      if (move) begin
-        order_head_q <= order_second;
-      end
-      if (push0 && push1) begin
-        order_tail_q <= next_place(order_tail_second);
-      end else if (push_any) begin
-        order_tail_q <= order_tail_second;
-      end
-      order_count_q <= order_count_q - COUNT_WIDTH'(move) + COUNT_WIDTH'(push0) + COUNT_WIDTH'(push1);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (move && order_count_q >= COUNT_WIDTH'(2)) begin
-      front_q <= second_onehot;
-      front_drop_q <= order_drop[order_second];
-    end else if (push_any && (order_count_q == '0 || (move && order_count_q == COUNT_WIDTH'(1)))) begin
-      front_q <= first;
-      front_drop_q <= first_drop;
-    end
-  end
-
-  // Room in the release and drop queues
-  // A move reaches its queue two edges later, so the flags count the copy in flight and the one
+  // Order queues, release in 0 and drop in 1
+  // Each entry is in at most one of them, once, so DEPTH places never overflow. The first two
+  // entries of a queue are also kept one-hot in front, so a move needs no decode. A move reaches
+  // its queue in the release engine two edges later, so room counts the copies in flight and those
   // moving now. Pops are left out, which can only delay a move by a cycle.
-  logic                           release_room_q;
-  logic                           drop_room_q;
-  logic                           release_move;
-  logic                           drop_move;
-  logic [RELEASE_COUNT_WIDTH:0]   release_pending;
-  logic [DROP_COUNT_WIDTH:0]      drop_pending;
+  logic [1:0][RELEASE_COUNT_WIDTH:0] queue_used;
+  logic [1:0][1:0]                   move;
+  logic [1:0][1:0][DEPTH-1:0]        front;
 
-  assign move = (order_count_q != '0) & (front_drop_q ? drop_room_q : release_room_q);
-  assign release_move = move & !front_drop_q;
-  assign drop_move = move & front_drop_q;
-  assign release_pending = (RELEASE_COUNT_WIDTH + 1)'(release_count) + (RELEASE_COUNT_WIDTH + 1)'(release_push);
-  assign drop_pending = (DROP_COUNT_WIDTH + 1)'(drop_count) + (DROP_COUNT_WIDTH + 1)'(drop_push);
+  assign queue_used[0] = (RELEASE_COUNT_WIDTH + 1)'(release_count) + (RELEASE_COUNT_WIDTH + 1)'(release_push[0]) + (RELEASE_COUNT_WIDTH + 1)'(release_push[1]);
+  assign queue_used[1] = (RELEASE_COUNT_WIDTH + 1)'(drop_count) + (RELEASE_COUNT_WIDTH + 1)'(drop_push[0]) + (RELEASE_COUNT_WIDTH + 1)'(drop_push[1]);
 
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      release_room_q <= 1'b1;
-      drop_room_q <= 1'b1;
-    end else begin
-      release_room_q <= release_pending < (RELEASE_COUNT_WIDTH + 1)'(release_move ? RELEASE_DEPTH - 1 : RELEASE_DEPTH);
-      drop_room_q <= drop_pending < (DROP_COUNT_WIDTH + 1)'(drop_move ? DROP_DEPTH - 1 : DROP_DEPTH);
+  for (genvar destination = 0; destination < 2; destination++) begin : g_order
+    localparam int QUEUE_DEPTH = (destination == 0) ? RELEASE_DEPTH : DROP_DEPTH;
+
+    logic [1:0]                  take;
+    logic [1:0]                  push;
+    logic [1:0][DEPTH-1:0]       pushed;
+    logic [1:0][INDEX_WIDTH-1:0] pushed_index;
+
+    assign take[0] = match_valid[0] & (match_drop[0] == 1'(destination));
+    assign take[1] = match_valid[1] & (match_drop[1] == 1'(destination));
+    assign push[0] = take[0] | take[1];
+    assign push[1] = take[0] & take[1];
+    assign pushed[0] = take[0] ? match_slot[0] : match_slot[1];
+    assign pushed[1] = match_slot[1];
+    assign pushed_index[0] = take[0] ? match_index[0] : match_index[1];
+    assign pushed_index[1] = match_index[1];
+
+    logic [INDEX_WIDTH-1:0] index_store [DEPTH];
+    logic [INDEX_WIDTH-1:0] head_q;
+    logic [INDEX_WIDTH-1:0] tail_q;
+    logic [COUNT_WIDTH-1:0] count_q;
+    logic [1:0][DEPTH-1:0]  front_q;
+    logic [1:0]             room_q;
+    logic [INDEX_WIDTH-1:0] head_second;
+    logic [INDEX_WIDTH-1:0] head_third;
+    logic [INDEX_WIDTH-1:0] head_fourth;
+    logic [INDEX_WIDTH-1:0] tail_second;
+    logic [1:0]             moves;
+    logic [COUNT_WIDTH-1:0] remaining;
+    logic [1:0][DEPTH-1:0]  stored;
+    logic [1:0][DEPTH-1:0]  kept;
+
+    assign head_second = next_place(head_q);
+    assign head_third = next_place(head_second);
+    assign head_fourth = next_place(head_third);
+    assign tail_second = next_place(tail_q);
+
+    // Moves
+    // Room for two implies room for one, so a second move never goes without the first.
+    assign move[destination][0] = (count_q != '0) & room_q[0];
+    assign move[destination][1] = (count_q >= COUNT_WIDTH'(2)) & room_q[1];
+    assign moves = {1'b0, move[destination][0]} + {1'b0, move[destination][1]};
+    assign remaining = count_q - COUNT_WIDTH'(moves);
+    assign front[destination] = front_q;
+
+    // Room after this cycle's moves, compared ahead of the moves
+    logic [3:0] room_after;
+
+    for (genvar taken = 0; taken < 4; taken++) begin : g_room
+      assign room_after[taken] = queue_used[destination] < (RELEASE_COUNT_WIDTH + 1)'(QUEUE_DEPTH - taken);
+    end
+
+    // Third and fourth entries, one-hot
+    for (genvar entry = 0; entry < DEPTH; entry++) begin : g_stored
+      assign stored[0][entry] = index_store[head_third] == INDEX_WIDTH'(entry);
+      assign stored[1][entry] = index_store[head_fourth] == INDEX_WIDTH'(entry);
+    end
+
+    always_comb begin
+      case (moves)
+        2'd0: kept = front_q;
+        2'd1: kept = {stored[0], front_q[1]};
+        default: kept = stored;
+      endcase
+    end
+
+    always_ff @(posedge clk) begin
+      if (push[0]) begin
+        index_store[tail_q] <= pushed_index[0];
+      end
+      if (push[1]) begin
+        index_store[tail_second] <= pushed_index[1];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      front_q[0] <= (remaining != '0) ? kept[0] : pushed[0];
+      front_q[1] <= (remaining >= COUNT_WIDTH'(2)) ? kept[1] : ((remaining == COUNT_WIDTH'(1)) ? pushed[0] : pushed[1]);
+    end
+
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        head_q <= '0;
+        tail_q <= '0;
+        count_q <= '0;
+        room_q <= 2'b11;
+      end else begin
+        if (move[destination][1]) begin
+          head_q <= head_third;
+        end else if (move[destination][0]) begin
+          head_q <= head_second;
+        end
+        if (push[1]) begin
+          tail_q <= next_place(tail_second);
+        end else if (push[0]) begin
+          tail_q <= tail_second;
+        end
+        count_q <= remaining + COUNT_WIDTH'(push[0]) + COUNT_WIDTH'(push[1]);
+        case (moves)
+          2'd0: room_q <= room_after[1:0];
+          2'd1: room_q <= room_after[2:1];
+          default: room_q <= room_after[3:2];
+        endcase
+      end
     end
   end
 
-  // Move to the release or drop queue
+  // Move to the release and drop queues
   logic [DEPTH-1:0] moving;
 
-  assign moving = move ? front_q : '0;
+  always_comb begin
+    moving = '0;
+    for (int destination = 0; destination < 2; destination++) begin
+      for (int lane = 0; lane < 2; lane++) begin
+        moving = moving | (move[destination][lane] ? front[destination][lane] : '0);
+      end
+    end
+  end
 
-  logic [7:0] front_head;
-  logic [7:0] front_last;
-  logic [6:0] front_bytes;
-  logic [4:0] front_queue;
-  logic       front_bad;
+  logic [1:0][7:0] release_front_head;
+  logic [1:0][7:0] release_front_last;
+  logic [1:0][6:0] release_front_bytes;
+  logic [1:0][4:0] release_front_analyzer_queue;
+  logic [1:0]      release_front_bad;
+  logic [1:0][7:0] drop_front_head;
+  logic [1:0][7:0] drop_front_last;
 
   always_comb begin
-    front_head = '0;
-    front_last = '0;
-    front_bytes = '0;
-    front_queue = '0;
-    front_bad = 1'b0;
-    for (int entry = 0; entry < DEPTH; entry++) begin
-      front_head = front_head | (front_q[entry] ? head[entry] : '0);
-      front_last = front_last | (front_q[entry] ? last[entry] : '0);
-      front_bytes = front_bytes | (front_q[entry] ? bytes[entry] : '0);
-      front_queue = front_queue | (front_q[entry] ? analyzer_queue[entry] : '0);
-      front_bad = front_bad | (front_q[entry] & bad[entry]);
+    for (int lane = 0; lane < 2; lane++) begin
+      release_front_head[lane] = '0;
+      release_front_last[lane] = '0;
+      release_front_bytes[lane] = '0;
+      release_front_analyzer_queue[lane] = '0;
+      release_front_bad[lane] = 1'b0;
+      drop_front_head[lane] = '0;
+      drop_front_last[lane] = '0;
+      for (int entry = 0; entry < DEPTH; entry++) begin
+        release_front_head[lane] = release_front_head[lane] | (front[0][lane][entry] ? head[entry] : '0);
+        release_front_last[lane] = release_front_last[lane] | (front[0][lane][entry] ? last[entry] : '0);
+        release_front_bytes[lane] = release_front_bytes[lane] | (front[0][lane][entry] ? bytes[entry] : '0);
+        release_front_analyzer_queue[lane] = release_front_analyzer_queue[lane] | (front[0][lane][entry] ? analyzer_queue[entry] : '0);
+        release_front_bad[lane] = release_front_bad[lane] | (front[0][lane][entry] & bad[entry]);
+        drop_front_head[lane] = drop_front_head[lane] | (front[1][lane][entry] ? head[entry] : '0);
+        drop_front_last[lane] = drop_front_last[lane] | (front[1][lane][entry] ? last[entry] : '0);
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      release_push <= 1'b0;
-      drop_push <= 1'b0;
+      release_push <= 2'b00;
+      drop_push <= 2'b00;
     end else begin
-      release_push <= release_move;
-      drop_push <= drop_move;
+      release_push <= move[0];
+      drop_push <= move[1];
     end
   end
 
   always_ff @(posedge clk) begin
-    moved_head <= front_head;
-    moved_last <= front_last;
-    moved_bytes <= front_bytes;
-    moved_queue <= front_queue;
-    moved_bad <= front_bad;
+    release_head <= release_front_head;
+    release_last <= release_front_last;
+    release_bytes <= release_front_bytes;
+    release_analyzer_queue <= release_front_analyzer_queue;
+    release_bad <= release_front_bad;
+    drop_head <= drop_front_head;
+    drop_last <= drop_front_last;
   end
 
   // Entries
@@ -370,7 +405,8 @@ module mirror_copy_tracker
     if (!reset_n) begin
       free_entries <= COUNT_WIDTH'(DEPTH);
     end else begin
-      free_entries <= free_entries - COUNT_WIDTH'(copy_allocate[0]) - COUNT_WIDTH'(copy_allocate[1]) + COUNT_WIDTH'(move);
+      free_entries <= free_entries - COUNT_WIDTH'(copy_allocate[0]) - COUNT_WIDTH'(copy_allocate[1])
+                      + COUNT_WIDTH'(move[0][0]) + COUNT_WIDTH'(move[0][1]) + COUNT_WIDTH'(move[1][0]) + COUNT_WIDTH'(move[1][1]);
     end
   end
 

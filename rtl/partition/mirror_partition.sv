@@ -244,39 +244,43 @@ module mirror_partition
   // Copy tracker
   logic [RELEASE_COUNT_WIDTH-1:0] release_count;
   logic [DROP_COUNT_WIDTH-1:0]    drop_count;
-  logic       release_push;
-  logic       drop_push;
-  logic [7:0] moved_head;
-  logic [7:0] moved_last;
-  logic [6:0] moved_bytes;
-  logic [4:0] moved_queue;
-  logic       moved_bad;
+  logic [1:0]      release_push;
+  logic [1:0][7:0] release_head;
+  logic [1:0][7:0] release_last;
+  logic [1:0][6:0] release_bytes;
+  logic [1:0][4:0] release_analyzer_queue;
+  logic [1:0]      release_bad;
+  logic [1:0]      drop_push;
+  logic [1:0][7:0] drop_head;
+  logic [1:0][7:0] drop_last;
 
   mirror_copy_tracker u_tracker (
-    .clk           (clk),
-    .reset_n       (reset_n),
-    .verdict_valid (verdict_valid_q),
-    .verdict_tag   (verdict_tag_q),
-    .verdict_good  (verdict_good_q),
-    .copy_allocate (copy_allocate),
-    .copy_update   (copy_update),
-    .copy_tag      (copy_tag),
-    .copy_queue    (copy_queue),
-    .copy_policy   (copy_policy),
-    .copy_cell     (copy_cell),
-    .copy_bytes    (copy_bytes),
-    .copy_cut      (copy_cut),
-    .copy_continue (copy_continue),
-    .free_count    (tracker_free),
-    .release_count (release_count),
-    .drop_count    (drop_count),
-    .release_push  (release_push),
-    .drop_push     (drop_push),
-    .moved_head    (moved_head),
-    .moved_last    (moved_last),
-    .moved_bytes   (moved_bytes),
-    .moved_queue   (moved_queue),
-    .moved_bad     (moved_bad)
+    .clk                    (clk),
+    .reset_n                (reset_n),
+    .verdict_valid          (verdict_valid_q),
+    .verdict_tag            (verdict_tag_q),
+    .verdict_good           (verdict_good_q),
+    .copy_allocate          (copy_allocate),
+    .copy_update            (copy_update),
+    .copy_tag               (copy_tag),
+    .copy_queue             (copy_queue),
+    .copy_policy            (copy_policy),
+    .copy_cell              (copy_cell),
+    .copy_bytes             (copy_bytes),
+    .copy_cut               (copy_cut),
+    .copy_continue          (copy_continue),
+    .free_count             (tracker_free),
+    .release_count          (release_count),
+    .drop_count             (drop_count),
+    .release_push           (release_push),
+    .release_head           (release_head),
+    .release_last           (release_last),
+    .release_bytes          (release_bytes),
+    .release_analyzer_queue (release_analyzer_queue),
+    .release_bad            (release_bad),
+    .drop_push              (drop_push),
+    .drop_head              (drop_head),
+    .drop_last              (drop_last)
   );
 
   // Release engine
@@ -299,38 +303,40 @@ module mirror_partition
   logic        read_bad;
 
   mirror_release_engine u_release (
-    .clk             (clk),
-    .reset_n         (reset_n),
-    .scan_en         (scan_en),
-    .release_push    (release_push),
-    .drop_push       (drop_push),
-    .moved_head      (moved_head),
-    .moved_last      (moved_last),
-    .moved_bytes     (moved_bytes),
-    .moved_queue     (moved_queue),
-    .moved_bad       (moved_bad),
-    .release_count   (release_count),
-    .drop_count      (drop_count),
-    .stage_write     (stage_write),
-    .write_cell      (write_cell),
-    .write_next      (write_next),
-    .stage_enable    (stage_enable),
-    .link_enable     (link_enable),
-    .macro_write     (macro_write),
-    .macro_address   (macro_address),
-    .link_write_data (link_write_data),
-    .link_next       (link_read_data[7:0]),
-    .slot_release    (slot_release),
-    .read_issue      (read_issue),
-    .read_valid      (read_valid),
-    .read_first      (read_first),
-    .read_last       (read_last),
-    .read_queue      (read_queue),
-    .read_bytes      (read_bytes),
-    .read_bad        (read_bad),
-    .read_cell       (read_cell),
-    .drop_release    (drop_release),
-    .drop_cell       (drop_cell)
+    .clk                    (clk),
+    .reset_n                (reset_n),
+    .scan_en                (scan_en),
+    .release_push           (release_push),
+    .release_head           (release_head),
+    .release_last           (release_last),
+    .release_bytes          (release_bytes),
+    .release_analyzer_queue (release_analyzer_queue),
+    .release_bad            (release_bad),
+    .drop_push              (drop_push),
+    .drop_head              (drop_head),
+    .drop_last              (drop_last),
+    .release_count          (release_count),
+    .drop_count             (drop_count),
+    .stage_write            (stage_write),
+    .write_cell             (write_cell),
+    .write_next             (write_next),
+    .stage_enable           (stage_enable),
+    .link_enable            (link_enable),
+    .macro_write            (macro_write),
+    .macro_address          (macro_address),
+    .link_write_data        (link_write_data),
+    .link_next              (link_read_data[7:0]),
+    .slot_release           (slot_release),
+    .read_issue             (read_issue),
+    .read_valid             (read_valid),
+    .read_first             (read_first),
+    .read_last              (read_last),
+    .read_queue             (read_queue),
+    .read_bytes             (read_bytes),
+    .read_bad               (read_bad),
+    .read_cell              (read_cell),
+    .drop_release           (drop_release),
+    .drop_cell              (drop_cell)
   );
 
   // Staging buffer and link table
@@ -419,8 +425,8 @@ module mirror_partition
   assign counter_increment[COUNT_REFUSED_CELL] = event_refused_cell;
   assign counter_increment[COUNT_REFUSED_TRACKER] = event_refused_tracker;
   assign counter_increment[COUNT_CUT] = event_cut;
-  assign counter_increment[COUNT_RELEASED] = {1'b0, release_push};
-  assign counter_increment[COUNT_DROPPED] = {1'b0, drop_push};
+  assign counter_increment[COUNT_RELEASED] = {1'b0, release_push[0]} + {1'b0, release_push[1]};
+  assign counter_increment[COUNT_DROPPED] = {1'b0, drop_push[0]} + {1'b0, drop_push[1]};
   assign counter_increment[COUNT_CELLS_SENT] = {1'b0, send_release};
 
   mirror_partition_config u_config (

@@ -12,13 +12,15 @@ module mirror_release_engine
   input  logic         reset_n,
   input  logic         scan_en,
 
-  input  logic         release_push,
-  input  logic         drop_push,
-  input  logic [7:0]   moved_head,
-  input  logic [7:0]   moved_last,
-  input  logic [6:0]   moved_bytes,
-  input  logic [4:0]   moved_queue,
-  input  logic         moved_bad,
+  input  logic [1:0]      release_push,
+  input  logic [1:0][7:0] release_head,
+  input  logic [1:0][7:0] release_last,
+  input  logic [1:0][6:0] release_bytes,
+  input  logic [1:0][4:0] release_analyzer_queue,
+  input  logic [1:0]      release_bad,
+  input  logic [1:0]      drop_push,
+  input  logic [1:0][7:0] drop_head,
+  input  logic [1:0][7:0] drop_last,
   output logic [RELEASE_COUNT_WIDTH-1:0] release_count,
   output logic [DROP_COUNT_WIDTH-1:0]    drop_count,
 
@@ -61,13 +63,18 @@ module mirror_release_engine
     logic [7:0] last;
   } drop_record_t;
 
-  release_record_t moved;
+  release_record_t [1:0] moved;
+  drop_record_t [1:0]    dropped;
 
-  assign moved.head = moved_head;
-  assign moved.last = moved_last;
-  assign moved.bytes = moved_bytes;
-  assign moved.analyzer_queue = moved_queue;
-  assign moved.bad = moved_bad;
+  for (genvar lane = 0; lane < 2; lane++) begin : g_lane
+    assign moved[lane].head = release_head[lane];
+    assign moved[lane].last = release_last[lane];
+    assign moved[lane].bytes = release_bytes[lane];
+    assign moved[lane].analyzer_queue = release_analyzer_queue[lane];
+    assign moved[lane].bad = release_bad[lane];
+    assign dropped[lane].head = drop_head[lane];
+    assign dropped[lane].last = drop_last[lane];
+  end
 
   logic release_go;
   logic drop_go;
@@ -81,15 +88,18 @@ module mirror_release_engine
   logic drop_pop;
 
   // Release queue
-  // The head copy is kept in front_q as well, so the walk never reads through the 64-way mux.
+  // The head copy is kept in front_q as well, so the walk never reads through the 64-way mux. Up to
+  // two copies arrive a cycle, the second only with the first.
   release_record_t                  release_store [RELEASE_DEPTH];
   release_record_t                  front_q;
   release_record_t                  second_record;
   logic [RELEASE_DEPTH-1:0]         release_tail_q;
+  logic [RELEASE_DEPTH-1:0]         release_tail_next;
   logic [RELEASE_DEPTH-1:0]         release_second_q;
   logic [RELEASE_COUNT_WIDTH-1:0]   release_count_q;
 
   assign release_pop = release_go & release_last_hit;
+  assign release_tail_next = {release_tail_q[RELEASE_DEPTH-2:0], release_tail_q[RELEASE_DEPTH-1]};
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -97,20 +107,25 @@ module mirror_release_engine
       release_second_q <= RELEASE_DEPTH'(2);
       release_count_q <= '0;
     end else begin
-      if (release_push) begin
-        release_tail_q <= {release_tail_q[RELEASE_DEPTH-2:0], release_tail_q[RELEASE_DEPTH-1]};
+      if (release_push[1]) begin
+        release_tail_q <= {release_tail_next[RELEASE_DEPTH-2:0], release_tail_next[RELEASE_DEPTH-1]};
+      end else if (release_push[0]) begin
+        release_tail_q <= release_tail_next;
       end
       if (release_pop) begin
         release_second_q <= {release_second_q[RELEASE_DEPTH-2:0], release_second_q[RELEASE_DEPTH-1]};
       end
-      release_count_q <= release_count_q + RELEASE_COUNT_WIDTH'(release_push) - RELEASE_COUNT_WIDTH'(release_pop);
+      release_count_q <= release_count_q + RELEASE_COUNT_WIDTH'(release_push[0]) + RELEASE_COUNT_WIDTH'(release_push[1])
+                         - RELEASE_COUNT_WIDTH'(release_pop);
     end
   end
 
   always_ff @(posedge clk) begin
     for (int place = 0; place < RELEASE_DEPTH; place++) begin
-      if (release_push && release_tail_q[place]) begin
-        release_store[place] <= moved;
+      if (release_push[0] && release_tail_q[place]) begin
+        release_store[place] <= moved[0];
+      end else if (release_push[1] && release_tail_next[place]) begin
+        release_store[place] <= moved[1];
       end
     end
   end
@@ -125,15 +140,15 @@ module mirror_release_engine
   always_ff @(posedge clk) begin
     if (release_pop && release_count_q >= RELEASE_COUNT_WIDTH'(2)) begin
       front_q <= second_record;
-    end else if (release_push && (release_count_q == '0 || (release_pop && release_count_q == RELEASE_COUNT_WIDTH'(1)))) begin
-      front_q <= moved;
+    end else if (release_push[0] && (release_count_q == '0 || (release_pop && release_count_q == RELEASE_COUNT_WIDTH'(1)))) begin
+      front_q <= moved[0];
     end
   end
 
   assign release_count = release_count_q;
 
   // Drop queue, head in entry 0
-  // Both places a push could land in are decoded from the count, and the late pop picks one.
+  // The places a push could land in are decoded from the count, and the late pop picks them.
   drop_record_t [DROP_DEPTH-1:0] drop_store;
   logic [DROP_COUNT_WIDTH-1:0]   drop_count_q;
 
@@ -143,20 +158,24 @@ module mirror_release_engine
     if (!reset_n) begin
       drop_count_q <= '0;
     end else begin
-      drop_count_q <= drop_count_q - DROP_COUNT_WIDTH'(drop_pop) + DROP_COUNT_WIDTH'(drop_push);
+      drop_count_q <= drop_count_q - DROP_COUNT_WIDTH'(drop_pop) + DROP_COUNT_WIDTH'(drop_push[0]) + DROP_COUNT_WIDTH'(drop_push[1]);
     end
   end
 
   always_ff @(posedge clk) begin
     for (int place = 0; place < DROP_DEPTH; place++) begin
       if (drop_pop) begin
-        if (drop_push && drop_count_q == DROP_COUNT_WIDTH'(place + 1)) begin
-          drop_store[place] <= {moved_head, moved_last};
+        if (drop_push[0] && drop_count_q == DROP_COUNT_WIDTH'(place + 1)) begin
+          drop_store[place] <= dropped[0];
+        end else if (drop_push[1] && drop_count_q == DROP_COUNT_WIDTH'(place)) begin
+          drop_store[place] <= dropped[1];
         end else if (place + 1 < DROP_DEPTH) begin
           drop_store[place] <= drop_store[(place + 1) % DROP_DEPTH];
         end
-      end else if (drop_push && drop_count_q == DROP_COUNT_WIDTH'(place)) begin
-        drop_store[place] <= {moved_head, moved_last};
+      end else if (drop_push[0] && drop_count_q == DROP_COUNT_WIDTH'(place)) begin
+        drop_store[place] <= dropped[0];
+      end else if (drop_push[1] && drop_count_q + DROP_COUNT_WIDTH'(1) == DROP_COUNT_WIDTH'(place)) begin
+        drop_store[place] <= dropped[1];
       end
     end
   end
