@@ -96,10 +96,13 @@ design uses 16, the accepted value nearest the estimate. Sixteen entries are amp
 leaves the tracker at its verdict: with verdicts six cycles after the end beat, only the copies of
 the current frame and of the last few frames wait in it.
 
-The registered verdict is compared with the tag of every entry in one cycle. A match moves the copy
+The registered verdict is compared with the tag of every entry in one cycle. A match sends the copy
 to the release queue (a good verdict, or a bad one under the mark policy) or to the drop queue (a bad
-verdict under the drop policy), and frees the entry. Only copies that still await a verdict occupy
-the tracker. The release queue holds 64 copies. While it is full a released copy keeps its entry.
+verdict under the drop policy). In the next cycle the matching entries join the tracker's order queue
+for that destination, slot 0 first. Each of the two order queues moves up to two copies a cycle from
+its head and frees their entries, so both copies of a verdict leave together and only copies that
+still await a verdict occupy the tracker. The release queue holds 64 copies. A copy whose queue is
+full keeps its entry and holds up only the copies behind it that are bound for the same queue.
 
 Release engine and link
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -112,10 +115,10 @@ After an interruption the walk restarts from the pointer that was registered aft
 The drop walk reads only the link table and shares its port under the same rule, except at a copy's
 last cell: when that cell's address comes from a register (the head of a one-cell copy, or the pointer
 saved after an interrupted walk), its next pointer is not needed, so the walk frees it without a read
-and takes no port cycle, beside a tap write or a release read. Dropped copies wait
-in a drop queue of eight copies. The release walk has the link table first, unless six or more copies
-wait to be dropped, so that dropped copies cannot hold tracker entries for long while the link is
-busy.
+and takes no port cycle, beside a tap write or a release read. Dropped copies wait in a drop queue of
+eight copies. Both queues take up to two copies a cycle from the tracker. The release walk has the link
+table first, unless six or more copies wait to be dropped, so that dropped copies cannot hold tracker
+entries for long while the link is busy.
 
 Released cells wait in an output FIFO of six cells. Each is announced to the top, which answers with
 a credit, and is sent as two 256-bit beats. A FIFO slot is held for eleven cycles from its read to its
