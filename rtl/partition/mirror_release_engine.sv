@@ -89,21 +89,28 @@ module mirror_release_engine
 
   // Release queue
   // The head copy is kept in front_q as well, so the walk never reads through the 64-way mux. Up to
-  // two copies arrive a cycle, the second only with the first.
+  // two copies arrive a cycle, the second only with the first. The two copies are swapped once into
+  // an even and an odd record by the tail's parity, so every place takes one record and needs no
+  // extra input mux.
   release_record_t                  release_store [RELEASE_DEPTH];
   release_record_t                  front_q;
   release_record_t                  second_record;
+  release_record_t [1:0]            parity_record;
   logic [RELEASE_DEPTH-1:0]         release_tail_q;
   logic [RELEASE_DEPTH-1:0]         release_tail_next;
+  logic                             release_tail_odd_q;
   logic [RELEASE_DEPTH-1:0]         release_second_q;
   logic [RELEASE_COUNT_WIDTH-1:0]   release_count_q;
 
   assign release_pop = release_go & release_last_hit;
   assign release_tail_next = {release_tail_q[RELEASE_DEPTH-2:0], release_tail_q[RELEASE_DEPTH-1]};
+  assign parity_record[0] = release_tail_odd_q ? moved[1] : moved[0];
+  assign parity_record[1] = release_tail_odd_q ? moved[0] : moved[1];
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       release_tail_q <= RELEASE_DEPTH'(1);
+      release_tail_odd_q <= 1'b0;
       release_second_q <= RELEASE_DEPTH'(2);
       release_count_q <= '0;
     end else begin
@@ -112,6 +119,7 @@ module mirror_release_engine
       end else if (release_push[0]) begin
         release_tail_q <= release_tail_next;
       end
+      release_tail_odd_q <= release_tail_odd_q ^ release_push[0] ^ release_push[1];
       if (release_pop) begin
         release_second_q <= {release_second_q[RELEASE_DEPTH-2:0], release_second_q[RELEASE_DEPTH-1]};
       end
@@ -122,10 +130,8 @@ module mirror_release_engine
 
   always_ff @(posedge clk) begin
     for (int place = 0; place < RELEASE_DEPTH; place++) begin
-      if (release_push[0] && release_tail_q[place]) begin
-        release_store[place] <= moved[0];
-      end else if (release_push[1] && release_tail_next[place]) begin
-        release_store[place] <= moved[1];
+      if ((release_push[0] && release_tail_q[place]) || (release_push[1] && release_tail_next[place])) begin
+        release_store[place] <= parity_record[place % 2];
       end
     end
   end
