@@ -161,14 +161,18 @@ module mirror_copy_tracker
   assign match_slot[0] = match_q & ~slot;
   assign match_slot[1] = match_q & slot;
 
-  always_comb begin
-    for (int slot_number = 0; slot_number < 2; slot_number++) begin
-      match_valid[slot_number] = match_slot[slot_number] != '0;
+  for (genvar slot_number = 0; slot_number < 2; slot_number++) begin : g_match
+    logic [DEPTH-1:0] matched;
+
+    assign matched = match_slot[slot_number];
+    assign match_valid[slot_number] = matched != '0;
+
+    always_comb begin
       match_index[slot_number] = '0;
       match_drop[slot_number] = 1'b0;
       for (int entry = 0; entry < DEPTH; entry++) begin
-        match_index[slot_number] = match_index[slot_number] | (match_slot[slot_number][entry] ? INDEX_WIDTH'(entry) : '0);
-        match_drop[slot_number] = match_drop[slot_number] | (match_slot[slot_number][entry] & !policy[entry]);
+        match_index[slot_number] = match_index[slot_number] | (matched[entry] ? INDEX_WIDTH'(entry) : '0);
+        match_drop[slot_number] = match_drop[slot_number] | (matched[entry] & !policy[entry]);
       end
       match_drop[slot_number] = match_drop[slot_number] & !good_q;
     end
@@ -300,14 +304,8 @@ module mirror_copy_tracker
   // Move to the release and drop queues
   logic [DEPTH-1:0] moving;
 
-  always_comb begin
-    moving = '0;
-    for (int destination = 0; destination < 2; destination++) begin
-      for (int lane = 0; lane < 2; lane++) begin
-        moving = moving | (move[destination][lane] ? front[destination][lane] : '0);
-      end
-    end
-  end
+  assign moving = (move[0][0] ? front[0][0] : '0) | (move[0][1] ? front[0][1] : '0)
+                | (move[1][0] ? front[1][0] : '0) | (move[1][1] ? front[1][1] : '0);
 
   logic [1:0][7:0] release_front_head;
   logic [1:0][7:0] release_front_last;
@@ -317,8 +315,14 @@ module mirror_copy_tracker
   logic [1:0][7:0] drop_front_head;
   logic [1:0][7:0] drop_front_last;
 
-  always_comb begin
-    for (int lane = 0; lane < 2; lane++) begin
+  for (genvar lane = 0; lane < 2; lane++) begin : g_lane
+    logic [DEPTH-1:0] release_front;
+    logic [DEPTH-1:0] drop_front;
+
+    assign release_front = front[0][lane];
+    assign drop_front = front[1][lane];
+
+    always_comb begin
       release_front_head[lane] = '0;
       release_front_last[lane] = '0;
       release_front_bytes[lane] = '0;
@@ -327,13 +331,13 @@ module mirror_copy_tracker
       drop_front_head[lane] = '0;
       drop_front_last[lane] = '0;
       for (int entry = 0; entry < DEPTH; entry++) begin
-        release_front_head[lane] = release_front_head[lane] | (front[0][lane][entry] ? head[entry] : '0);
-        release_front_last[lane] = release_front_last[lane] | (front[0][lane][entry] ? last[entry] : '0);
-        release_front_bytes[lane] = release_front_bytes[lane] | (front[0][lane][entry] ? bytes[entry] : '0);
-        release_front_analyzer_queue[lane] = release_front_analyzer_queue[lane] | (front[0][lane][entry] ? analyzer_queue[entry] : '0);
-        release_front_bad[lane] = release_front_bad[lane] | (front[0][lane][entry] & bad[entry]);
-        drop_front_head[lane] = drop_front_head[lane] | (front[1][lane][entry] ? head[entry] : '0);
-        drop_front_last[lane] = drop_front_last[lane] | (front[1][lane][entry] ? last[entry] : '0);
+        release_front_head[lane] = release_front_head[lane] | (release_front[entry] ? head[entry] : '0);
+        release_front_last[lane] = release_front_last[lane] | (release_front[entry] ? last[entry] : '0);
+        release_front_bytes[lane] = release_front_bytes[lane] | (release_front[entry] ? bytes[entry] : '0);
+        release_front_analyzer_queue[lane] = release_front_analyzer_queue[lane] | (release_front[entry] ? analyzer_queue[entry] : '0);
+        release_front_bad[lane] = release_front_bad[lane] | (release_front[entry] & bad[entry]);
+        drop_front_head[lane] = drop_front_head[lane] | (drop_front[entry] ? head[entry] : '0);
+        drop_front_last[lane] = drop_front_last[lane] | (drop_front[entry] ? last[entry] : '0);
       end
     end
   end
