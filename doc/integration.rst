@@ -336,6 +336,13 @@ model took the slow corner's clock-to-output. The partition's models carry its c
 the clock pin (``min_clock_tree_path`` and ``max_clock_tree_path``). ASAP7 has one set of extraction
 rules, so the three SPEF files of a level hold the same extraction.
 
+The writer leaves the SDC's derates out of every arc, so the flow adds each level's on-chip
+variation to its models' setup and hold tables: for every input it measures the setup and hold
+slack at input delay 0 without and with the level's derates (5% on cells and wires, 10% on the
+memories) and raises that pin's tables by the difference (``flow/model_ocv.tcl``). The
+clock-to-output arcs are written without derates, and the level that reads a model derates them
+as cell delays, as the top's SDC does.
+
 Each clock-to-output arc of a model is its level's late path at that corner: the writer has one
 table for an arc and fills it from the late analysis. On p17 at FF the path to ``lnk_data[214]``
 is 177.3 ps late and 166.8 ps early, so hold read through the FF model is about 10 ps better than
