@@ -1388,6 +1388,42 @@ module mirror_partition_tb;
     end
   endtask
 
+  // Drops through every entry
+  // Slot 0 takes the lowest free entries and slot 1 the highest, so TRACKER_DEPTH copies of one
+  // slot, with their bad verdicts held back, take every entry. Every copy must be dropped and none
+  // written.
+  task automatic drop_round(string label, int slot, int frames, int delay);
+    tap_frame frame;
+    status_t earlier;
+    status_t later;
+    int written;
+    read_status(earlier);
+    written = received_spans_cells.size();
+    for (int index = 0; index < frames; index++) begin
+      frame = new_frame(1, 64, slot == 0, 2, slot == 1, 2);
+      frame.good = 0;
+      frame.verdict_delay = delay;
+      frame.force_admit = 1;
+      send(frame);
+    end
+    quiesce();
+    wait_pool_full(label);
+    check_counters(label);
+    read_status(later);
+    written = received_spans_cells.size() - written;
+    $display("%s: sampled %0d admitted %0d dropped %0d released %0d, %0d copies written", label,
+             later.sampled - earlier.sampled, later.admitted - earlier.admitted,
+             later.dropped - earlier.dropped, later.released - earlier.released, written);
+    if (later.admitted - earlier.admitted != frames || later.dropped - earlier.dropped != frames) begin
+      fail($sformatf("%s: COPIES_ADMITTED rose by %0d and COPIES_DROPPED by %0d, expected %0d each", label,
+                     later.admitted - earlier.admitted, later.dropped - earlier.dropped, frames));
+    end
+    if (later.released != earlier.released || written != 0) begin
+      fail($sformatf("%s: COPIES_RELEASED rose by %0d and %0d copies were written, expected none", label,
+                     later.released - earlier.released, written));
+    end
+  endtask
+
   task automatic run_verdict_pairs();
     set_session(0, 1, 64, 1, 1, POLICY_MARK);
     set_session(1, 1, 64, 2, 1, POLICY_MARK);
@@ -1396,6 +1432,10 @@ module mirror_partition_tb;
     pair_round("verdict pairs, 20 frames", 1, 20, 0);
     pair_round("verdict pairs, 30 frames", 1, 30, 0);
     pair_round("verdict pairs, third of the beats kept", 3, 12, 24);
+    set_session(0, 2, 64, 3, 1, POLICY_DROP);
+    set_session(1, 2, 64, 4, 1, POLICY_DROP);
+    drop_round("drops on slot 0 through the tracker", 0, tracker_depth, tracker_depth + 2);
+    drop_round("drops on slot 1 through the tracker", 1, tracker_depth, tracker_depth + 2);
   endtask
 
   // Release and drop queues apart
