@@ -201,3 +201,11 @@ partition's loaded release rate was 450 of 490 cells per 1,000 cycles, because t
 port carried tap writes, the release and the drop walk's reads. In `a95653f` the drop walk frees a
 copy's last cell without a read when that cell's address comes from a register, and the loaded
 release reads 501; `murphi/cell_pipeline.m` takes the same rule.
+
+A second change mends the copy tracker, whose verdict outcomes did not leave as the interface
+states: one order queue moved one copy a cycle, so a verdict for both slots each cycle built a
+backlog that refused copies with fewer than `TRACKER_DEPTH` awaiting a verdict, and a copy waiting
+for a full release or drop queue held up copies bound for the other. The tracker now has an order
+queue per outcome, each moving up to two copies a cycle (`90ceea0` to `b25153e`), and the bench's
+`tracker` run, which failed before the change, passes (`verdict_pairs` and `outcome_queues` in
+`tb/partition_runs.txt`). The partition was laid out again with it (p18).
