@@ -74,10 +74,12 @@ set_output_delay {*}$outside -max $scan_budget [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 
 # Reset
-# In func, rst_n reaches only the first stage of the reset synchronizer and keeps the spine's input
-# budget, so that the top's check of one period from its pin holds through the timing model. It is
-# asserted asynchronously, so it has no hold check. The test modes bypass the synchronizer, and there
-# the tester drives rst_n on the clock with the same budget.
+# In func, rst_n reaches only the first stage of the reset synchronizer. It keeps the spine's input
+# budget and is bounded by one period with the capture clock's latency counted, the same bound as a
+# clocked input, so that the top's bound of one period from its pin holds through the timing model.
+# It is asserted asynchronously, so it has no hold check. The test modes bypass the synchronizer, and
+# there the tester drives rst_n on the clock with the same budget.
 if {$mode eq "func"} {
+  set_max_delay $period -from [get_ports rst_n]
   set_false_path -hold -from [get_ports rst_n]
 }
