@@ -81,6 +81,7 @@ used in place. `make model` needs Debian's `rumur`. `.ci/run` installs the Debia
 | `make -f scripts/sim_checks.mk check-scan-partition check-scan-top check-sim-bad` | the shift simulation from the chain-definition files, and the simulations' bad cases; `check-reset-*` are the four-state reset simulations |
 | `make -f scripts/layout_checks.mk check-layout check-layout-bad` | cells, Vt mix and flops per phase, clock tree, flat timing, shift IR drop, hold between scan phases, and their bad cases |
 | `make check-top-ir check-top-ir-bad` | the top's static IR drop with each partition's current along its straps, standing in for sign-off's IR items |
+| `make model-ocv-check` | the timing models' OCV step (`flow/model_ocv.py`) on a small model, and its bad case, a pin without a cost |
 | `make model` | both Murphi models |
 
 Each stage saves a database under `build/` and runs again only when its inputs' content changes. A
