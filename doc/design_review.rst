@@ -321,3 +321,33 @@ these findings. Each row gives the fix and the run or test that covers it.
        on every partition-launched path. The ECO repairs hold with 10 ps of margin on the views'
        reading, and flat timing judges the result.
      - ``runs/top_flat_timing.rst`` (t17); ``check-flat-timing`` on t17's round r2 final database
+   * - T19
+     - Twelve one-beat frames a cycle, each sampled on both slots, with good verdicts one a cycle:
+       3 of 24 copies refused for want of a tracker entry with at most 14 awaiting a verdict (11
+       of 40 with 20 frames). A dropped copy behind a full release queue kept its entry until the
+       link returned, and released copies behind a full drop queue kept theirs.
+     - The tracker's one order queue moved one copy a cycle to whichever queue its head was bound
+       for. Each outcome now has its own order queue, which moves up to two copies a cycle into
+       its queue, and the release and drop queues take two copies a cycle.
+     - ``partition:verdict_pairs``, ``partition:outcome_queues`` and ``partition:tracker`` (failed
+       before the change, pass after it)
+   * - T20
+     - The top's functional SDC bounded ``rst_n`` and ``reg_rst_n`` by two core periods with the
+       clock latency ignored, so a reset could reach a synchronizer one edge late and act in the
+       fourth cycle after it reached the pin, against the interface's two to three.
+     - Each reset is bounded by one period of its clock with the capture latency counted (at the
+       top from the pin, in the partition with the spine's input budget), which is the clocked
+       check that the interface's figure rests on.
+     - sign-off's sdc, constrained and slack items; p18's whole sign-off run
+   * - T21
+     - The partition's timing models carried no on-chip variation on their input checks, so the
+       top and the chip timed setup and hold at the partition inputs without the partition's 5%.
+     - ``write_timing_model`` leaves set_timing_derate out. The model sessions measure what the
+       level's derates cost each input's setup and hold slack and add it to that pin's tables
+       (``flow/model_ocv.tcl``, ``flow/model_ocv.py``).
+     - ``make model-ocv-check`` and its bad case; the costs of p18's models (``runs/models.rst``)
+   * - T22
+     - The ECO's test-mode hold repair cut hold from every input port, so it could not repair a
+       test-mode hold miss at the credit, register-port or top scan inputs, which sign-off checks.
+     - The ECO keeps only the nets into the partitions out of repair, as the tree stage does.
+     - the next ECO round (not yet run on a build with it)
