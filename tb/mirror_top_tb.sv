@@ -1601,6 +1601,96 @@ module mirror_top_tb;
     final_checks(1'b0, 1'b1, 2);
   endtask
 
+  // One burst of back-to-back frames of one choice on every pipe, until its last end beat
+  task automatic burst(logic [13:0] choice, int beats, int count, int delay);
+    bit sending;
+    verdict_min = delay;
+    verdict_span = 0;
+    for (int p = 0; p < 8; p++) begin
+      choices[p].delete();
+      choices[p].push_back(choice);
+      length_min[p] = beats;
+      length_max[p] = beats;
+      frame_budget[p] = count;
+      traffic_on[p] = 1'b1;
+    end
+    do begin
+      @(tick);
+      sending = 1'b0;
+      for (int p = 0; p < 8; p++) if (frame_budget[p] != 0 || current[p] >= 0) sending = 1'b1;
+    end while (sending);
+    for (int p = 0; p < 8; p++) traffic_on[p] = 1'b0;
+  endtask
+
+  // Held verdicts over a half-full staging buffer
+  // Released copies of 35-beat frames hold the low half of every staging buffer while no credit is
+  // given, so the copies that follow end in cells 128 and above. Slot 1 copies whose verdicts are
+  // held keep the top entries of the tracker, so the pairs that follow put slot 1 in lower and lower
+  // entries, and a pair goes to the release queue in one cycle with slot 1 second.
+  localparam logic [13:0] FILL = {1'b0, 6'd0, 1'b1, 6'd3};
+  localparam logic [13:0] PAIR = {1'b1, 6'd3, 1'b1, 6'd3};
+  localparam logic [13:0] HELD = {1'b1, 6'd3, 1'b0, 6'd0};
+  localparam logic [13:0] DROP = {1'b1, 6'd4, 1'b1, 6'd4};
+
+  task automatic held_verdicts();
+    drain(200);
+    start_gap_pct = 0;
+    bad_pct = 0;
+    hold_back(0);
+    returns_held = 1'b1;
+
+    // Use up the addresses that the top holds, so no cell is freed under the fill
+    burst(FILL, 1, 8, 6);
+    while (credits_sent[0] != writes_seen[0] || credits_sent[1] != writes_seen[1]) @(tick);
+    burst(FILL, 35, 4, 6);
+    wait_cycles(20);
+
+    // Eight pairs across the tracker
+    burst(PAIR, 1, 8, 12);
+    wait_cycles(30);
+
+    // Pairs beside held slot 1 copies
+    burst(HELD, 1, 8, 400);
+    burst(PAIR, 1, 4, 12);
+    wait_cycles(30);
+    burst(HELD, 1, 4, 400);
+    burst(PAIR, 1, 2, 12);
+    wait_cycles(30);
+    burst(HELD, 1, 2, 400);
+    burst(PAIR, 1, 1, 12);
+    while (!pipes_idle()) @(tick);
+
+    // Both slots dropped, a pair a cycle
+    // Each pair reaches the drop queue in the cycle that frees the copy before it.
+    bad_pct = 100;
+    burst(DROP, 1, 12, 6);
+    while (!pipes_idle()) @(tick);
+    bad_pct = 50;
+    returns_held = 1'b0;
+  endtask
+
+  // Whole staging buffer
+  // A cell lost to a wrong drop record can still leave FREE_CELLS at 256, so with every pipe idle
+  // a 256-beat copy on each pipe must arrive whole.
+  task automatic whole_buffer();
+    int unsigned copies [8];
+    int unsigned cut [8];
+    drain(200);
+    for (int p = 0; p < 8; p++) begin
+      copies[p] = scoreboard[p].received_copies;
+      cut[p] = scoreboard[p].received_cut;
+    end
+    bad_pct = 0;
+    burst(FILL, 256, 1, 6);
+    drain(200);
+    for (int p = 0; p < 8; p++) begin
+      if (scoreboard[p].received_copies != copies[p] + 1 || scoreboard[p].received_cut != cut[p]) begin
+        fail($sformatf("pipe %0d: a 256-beat copy into an empty staging buffer gave %0d copies, %0d of them cut", p,
+                       scoreboard[p].received_copies - copies[p], scoreboard[p].received_cut - cut[p]));
+      end
+    end
+  endtask
+
   task automatic run_verdicts();
     power_up(4096);
     // Drop on slot 0 and mark on slot 1, with different truncations sharing cells
@@ -1608,6 +1698,10 @@ module mirror_top_tb;
     set_session(-1, 1, 1, 100, 21, 1, 1'b1);
     set_session(-1, 0, 2, 200, 22, 2, 1'b1);
     set_session(-1, 1, 2, 0, 23, 3, 1'b0);
+    set_session(-1, 0, 3, 0, 24, 1, 1'b1);
+    set_session(-1, 1, 3, 0, 25, 1, 1'b1);
+    set_session(-1, 0, 4, 0, 26, 1, 1'b0);
+    set_session(-1, 1, 4, 0, 27, 1, 1'b0);
     for (int p = 0; p < 8; p++) begin
       choices[p].push_back({1'b1, 6'd1, 1'b1, 6'd1});
       choices[p].push_back({1'b1, 6'd2, 1'b1, 6'd2});
@@ -1622,6 +1716,12 @@ module mirror_top_tb;
     // Verdicts out of frame order
     verdict_span = 30;
     wait_cycles(1500);
+
+    // The tracker's next entries depend on its history, so a second round reaches entries that
+    // the first round missed
+    held_verdicts();
+    held_verdicts();
+    whole_buffer();
     final_checks(1'b0, 1'b1, 0);
   endtask
 
