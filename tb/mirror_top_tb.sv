@@ -1665,6 +1665,12 @@ module mirror_top_tb;
     bad_pct = 100;
     burst(DROP, 1, 12, 6);
     while (!pipes_idle()) @(tick);
+
+    // New copies while the held ones wait
+    // A cell freed by a wrong drop is taken again here and overwritten before its copy is sent.
+    bad_pct = 0;
+    burst(FILL, 8, 4, 6);
+    while (!pipes_idle()) @(tick);
     bad_pct = 50;
     returns_held = 1'b0;
   endtask
