@@ -173,7 +173,11 @@ Every miss of a sign-off check stands in `signoff/pending` with its figure, run 
   at 1 in `u_write_counters`' copy count, which a legal run cannot expose, and `!drop_free` stuck at
   1 in `u_partition3.u_release.drop_reads`. By reasoning, that mutant only adds a link-table read
   when a dropped copy's last cell is freed without one, which costs release rate but changes no
-  data, and the top bench does not measure the partition's loaded release rate.
+  data, and the top bench does not measure the partition's loaded release rate. The tracker's two
+  order queues added a third, `drop_push[1]` inverted in `u_partition4.u_release.drop_store` for
+  place 7 of the drop queue under a pop. That store matters only when a pair of drops arrives in the
+  cycle of a pop with seven copies queued, and the tracker moves a pair only when the count will be
+  six or less, so no legal run reaches it.
 - The partition holds about twice its estimated cells (about 7,000 registers with enables), and the
   top synthesizes to 37,040 instances against the plan's 32,000.
 - Known weaknesses of the verification: the `exhaust` run reaches an empty pool with a margin of two
