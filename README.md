@@ -169,20 +169,26 @@ Every miss of a sign-off check stands in `signoff/pending` with its figure, run 
   the reroute mode that t16 and t17 used, with a route floor of -120 ps (t17: -109.3 ps on `rst_n`,
   closed by the ECO), by default (`b96cc54`); t17's route needed no `TOP_ROUTE_ALLOW_DRC`.
 - The top's 40 chains: 32 hold more than the 280 aimed for (limit 300).
-- Mutant survivors. Partition (p17): `u_tracker.release_push` stuck at 1 in the release queue's
-  tail store, a slot that nothing reads while it is written. Top (t16 run): `write_valid[1]` stuck
-  at 1 in `u_write_counters`' copy count, which a legal run cannot expose, and `!drop_free` stuck at
-  1 in `u_partition3.u_release.drop_reads`. By reasoning, that mutant only adds a link-table read
-  when a dropped copy's last cell is freed without one, which costs release rate but changes no
-  data, and the top bench does not measure the partition's loaded release rate. The tracker's two
-  order queues added a third, `drop_push[1]` inverted in `u_partition4.u_release.drop_store` for
-  place 7 of the drop queue under a pop. That store matters only when a pair of drops arrives in the
-  cycle of a pop with seven copies queued, and the tracker moves a pair only when the count will be
-  six or less, so no legal run reaches it.
+- Mutant survivors. Partition: `u_tracker.release_push[0]` stuck at 1 in the release queue's store,
+  which only writes the empty tail place again (or, with the queue full, the head's place, whose
+  copy `front_q` already holds), so no run can expose it. Top: `write_valid[1]` stuck at 1 in
+  `u_write_counters`' copy count, which a legal run cannot expose, and `!drop_free` stuck at 1 in
+  `u_partition3.u_release.drop_reads`. By reasoning, that mutant only adds a link-table read when a
+  dropped copy's last cell is freed without one, which costs release rate but changes no data, and
+  the top bench does not measure the partition's loaded release rate. The tracker's two order queues
+  added a third, `drop_push[1]` inverted in `u_partition4.u_release.drop_store` for place 7 of the
+  drop queue under a pop. That store matters only when a pair of drops arrives in the cycle of a pop
+  with seven copies queued, and the tracker moves a pair only when the count will be six or less, so
+  by reasoning no legal run reaches it (a probe in every partition of the top bench never saw that
+  state; no proof was run).
 - The partition holds about twice its estimated cells (about 7,000 registers with enables), and the
   top synthesizes to 37,040 instances against the plan's 32,000.
 - Known weaknesses of the verification: the `exhaust` run reaches an empty pool with a margin of two
-  refused copies at a tracker depth of 16; the top bench switches `test_mode` once, under both resets.
+  refused copies at a tracker depth of 16; the top bench switches `test_mode` once, under both resets;
+  the top's `verdicts` run sends a released copy ending at cell 128 or above through every tracker
+  entry on lane 0 but misses entry 1 on lane 1 in five partitions, and it catches mutant 29 (a last
+  cell's bit 7 lost) only by its drain time-out; `partition:outcome_queues` accepts two or three
+  entries and released copies in case B, where the mend gives exactly three.
 
 ## Layout
 
