@@ -42,3 +42,27 @@ setup, fall    -6.68825    -5.09065
 ``make model-ocv-check`` runs the step on a small model in ``tests/cases``, whose costs must land,
 and on the same model with one pin's costs left out, which must fail (it does: "1 pins with check
 arcs but no cost").
+
+p18's models
+------------
+
+p18's views (``make partition-views``, repository at ``8ad5762`` with the partition SDC of
+``f840508``) raised 2,632 setup and hold tables on 658 input pins at each corner. The costs in ps,
+median and largest over each group of inputs (``build/views/mirror_partition_<corner>.lib.ocv``):
+
+===============  =================  =================  =================
+inputs           SS setup / hold    TT setup / hold    FF setup / hold
+===============  =================  =================  =================
+``tap_data``     14.8 / 15.2, 18.4  10.9 / 11.2, 13.2  8.7 / 9.0, 10.3
+``verdict_*``    15.1 / 15.5, 16.8  11.1 / 11.4, 12.1  8.8 / 9.1, 9.5
+``cfg_*``        14.6 / 15.0, 24.4  10.8 / 11.1, 17.4  8.7 / 8.9, 13.6
+``scan_in``      13.8 / 14.4, 16.2  10.6 / 11.1, 12.3  8.6 / 8.9, 10.2
+``rst_n``        45.8 / 14.6        34.2 / 10.8        27.5 / 8.7
+===============  =================  =================  =================
+
+(setup median / hold median, then the largest of either.) The largest cost is on ``scan_en``,
+65.5 ps of setup at SS, whose paths reach every scan flop. At FF ``tap_data[507]`` costs 9.1 ps
+of hold for a rising input and 9.2 ps for a falling one, which matches the 8.9 ps that flat
+timing found hidden by p17's model (``runs/top_flat_timing.rst``). The top's timing on these views
+now carries them: each tap, verdict and credit input asks about 9 ps more hold at FF than on p17's
+views, which the top's hold repair must add.
