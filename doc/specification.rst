@@ -254,11 +254,14 @@ Partition
 ~~~~~~~~~
 
 The partition is a rectangle of about 2:1 with its tap edge north in its own frame and its spine
-edge south. Cells and macros fill 52% of the core. The macros take about 6,640 um2
-(four 16.72 x 84 um staging macros, a 8.93 x 42 um link table, two 14.63 x 6 um descriptor macros and
-two 8.36 x 28 um sampler macros), and synthesis gives the cell area, which together set the core.
-The plan expected about 208 x 104 um. With 7,294 um2 of placed cells the core is 231.1 x 115.6 um
-(run p3), because the partition has twice the estimated cells.
+edge south. The core is sized for cells and macros to fill 52% of it on the netlist frozen for
+layout, and later changes use the 2% that the outline keeps for late fixes. The macros take about
+6,640 um2 (four 16.72 x 84 um staging macros, a 8.93 x 42 um link table, two 14.63 x 6 um descriptor
+macros and two 8.36 x 28 um sampler macros), and synthesis gives the cell area, which together set
+the core. The plan expected about 208 x 104 um. With p17's 13,879 um2 of cells and macros the core
+is 230.958 x 115.560 um and the die 233.118 x 117.720 um, because the partition has twice the
+estimated cells. The copy tracker's two order queues take the netlist to 14,201 um2, 53.2% of that
+core.
 
 The four staging macros form two mirrored pairs, each with its pin edge facing a data lane: S0 (MY)
 and S1 (R0) around lane A, S2 (MY) and S3 (R0) around lane B. Lane A carries tap bits 127:0 and

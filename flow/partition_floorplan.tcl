@@ -23,7 +23,7 @@ link_design $design_top
 # Scan flops
 source $flow_dir/partition_scan.tcl
 
-# Core from the netlist area, cells and macros at the target utilization
+# Core from the frozen netlist's area at the target utilization
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set netlist_area 0.0
@@ -31,7 +31,7 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set netlist_area [expr {$netlist_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
 }
-set core_area [expr {$netlist_area * 100.0 / $core_utilization_pct}]
+set core_area [expr {$frozen_netlist_area_um2 * 100.0 / $core_utilization_pct}]
 set row_height 0.27
 set site_width 0.054
 set core_height [expr {max(sqrt($core_area * $core_aspect), $minimum_core_height)}]
@@ -39,8 +39,8 @@ set core_height [expr {round($core_height / $row_height) * $row_height}]
 set core_width [expr {round($core_area / $core_height / $site_width) * $site_width}]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
-puts [format "floorplan: netlist %.0f um2, core %.3f x %.3f um, die %.3f x %.3f um" \
-  $netlist_area $core_width $core_height $die_width $die_height]
+puts [format "floorplan: netlist %.0f um2 (%.1f%% of the core), core %.3f x %.3f um, die %.3f x %.3f um" \
+  $netlist_area [expr {100.0 * $netlist_area / ($core_width * $core_height)}] $core_width $core_height $die_width $die_height]
 initialize_floorplan -site $site_name \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]

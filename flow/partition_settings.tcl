@@ -55,6 +55,12 @@ set scan_swap {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 
 # Floorplan
 set core_utilization_pct 52
+# The outline stays the one sized at 52% on p17's netlist (the frozen netlist with its one change
+# after the freeze), 13,879 um2 of cells and macros, which gives p17's core of 230.958 x 115.560 um.
+# Later netlists fill the 2% that the outline keeps for late fixes: the copy tracker's two order
+# queues take the netlist to 14,201 um2 (53.2%), and sized on it the die would be 28,072 um2,
+# over the 28,000 allowed, and the top over its 360,000.
+set frozen_netlist_area_um2 13879
 set core_aspect 0.5
 set core_margin 1.08
 # The staging macros are 84 um tall and need the tap and link bands above and below them.
