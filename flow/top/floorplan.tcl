@@ -270,13 +270,23 @@ make_region register_core $register_port_prefixes $register_core_clock {} after:
 # Clock muxes
 # Each partition's mux is placed beside the partition's clock pin on the spine edge,
 # the core and register-port muxes at the die centre where the top's tree is rooted.
+# A mux that would land on a tap cell moves east past it.
 proc place_cell {inst x y} {
   global block
   set site_width [[lindex [$block getRows] 0] getSpacing]
+  set width [[$inst getMaster] getWidth]
   set x [expr {($x / $site_width) * $site_width}]
   foreach row [$block getRows] {
     set box [$row getBBox]
     if {$y >= [$box yMin] && $y < [$box yMax] && $x >= [$box xMin] && $x < [$box xMax]} {
+      foreach tap [$block getInsts] {
+        if {![string match TAP_* [$tap getName]]} continue
+        set tap_box [$tap getBBox]
+        if {[$tap_box yMin] != [$box yMin]} continue
+        if {$x < [$tap_box xMax] && $x + $width > [$tap_box xMin]} {
+          set x [expr {(([$tap_box xMax] + $site_width - 1) / $site_width) * $site_width}]
+        }
+      }
       $inst setOrient [$row getOrient]
       $inst setLocation $x [$box yMin]
       $inst setPlacementStatus FIRM
