@@ -154,16 +154,16 @@ scripts as p10, whose build folder was lost with its machine): ``make partition-
 minutes on 8 threads, beside the top's synthesis and trial placements. Up to global route every
 figure equals p9's and p10's, so the flow repeats exactly at this thread count.
 
-=====  ===============  ===========  ==========  ===========  ========  =======
-run    stage            setup SS ps  hold FF ps  cells        util %    SLVT %
-=====  ===============  ===========  ==========  ===========  ========  =======
-p11    global placement +117.9       -10.1 (SS)  48,454       52.2      8.8
-p11    scan stitch      +92.2        +9.0 (SS)   49,460       52.5      8.6
-p11    clock tree       +75.2        +7.8        54,761       54.4      7.8
-p11    global route     +46.7        +7.4        59,399       55.7      7.2
-p11    detailed route   +77.8        -2.5        59,399       55.7      7.2
-p11    final            +86.7        -1.5        59,399       55.7      7.2
-=====  ===============  ===========  ==========  ===========  ========  =======
+=====  ================  ===========  ==========  ===========  ========  =======
+run    stage             setup SS ps  hold FF ps  cells        util %    SLVT %
+=====  ================  ===========  ==========  ===========  ========  =======
+p11    global placement  +117.9       -10.1 (SS)  48,454       52.2      8.8
+p11    scan stitch       +92.2        +9.0 (SS)   49,460       52.5      8.6
+p11    clock tree        +75.2        +7.8        54,761       54.4      7.8
+p11    global route      +46.7        +7.4        59,399       55.7      7.2
+p11    detailed route    +77.8        -2.5        59,399       55.7      7.2
+p11    final             +86.7        -1.5        59,399       55.7      7.2
+=====  ================  ===========  ==========  ===========  ========  =======
 
 Global route had no overflow (M2 38.8%, 21.6% of all resources) and inserted 4,623 hold buffers.
 Detailed routing took 39 minutes on 8 threads: 16,969 violations after the first iteration, 2,798
@@ -277,3 +277,46 @@ clock's mean, and shift-mode IR (0.393% VDD, 0.460% VSS).
 .. image:: partition_final_p17.png
 
 p17 routed (``build/partition_p17/reports/final.png``).
+
+p18: the copy tracker's mend, and the outline
+---------------------------------------------
+
+p18 is a clean build of ``8ad5762``: the copy tracker with one order queue per outcome (T19), the
+functional ``rst_n`` kept at the spine's budget, and the views with the OCV costs of
+``runs/models.rst``. Synthesis gave 14,201 um2 of cells and macros against p17's 13,879, and the
+floorplan, which sized the core on the current netlist at 52%, made the die 235.764 x 119.070 um.
+
+=====  =====================  ===========  ==========  ==========  =============  ==================
+run    stage                  setup SS ps  hold SS ps  hold FF ps  cells          note
+=====  =====================  ===========  ==========  ==========  =============  ==================
+p18    global placement       +117.0       .           .           50,835         52.2%
+p18    clock tree             +99.9        +8.4        +7.9        56,902
+p18    global route           +65.0        +23.1       +14.5       61,520         no overflow
+p18    detailed route         +79.9        +6.3        -1.6        61,520         0 violations, 63 min
+p18    final                  +79.9        +17.7       +2.0        61,520         one cell to RVT
+=====  =====================  ===========  ==========  ==========  =============  ==================
+
+The route's one hold miss, -1.6 ps at FF from ``scan_in[36]`` into a transmitter flop's scan input
+through its port buffer, was taken by the final stage's swap of that buffer to RVT. Detailed routing
+took 63 minutes on 8 threads (18,800 violations after the first iteration, then 2,462, 50, 7 and
+none) and peaked at 23.0 GB.
+
+Its whole sign-off run was stopped after 21 minutes, with lock, design, size, structure, bench,
+equiv, placement, crossings, coverage, grid, lvs, electrical, parasitics, corners, slack (54 of 54)
+and routing passed, because the die is 28,072 um2 against the 28,000 allowed and the top's die on
+it came out at 993.600 x 368.010 um, 365,650 um2 against 360,000. The top's placement on it also
+stopped: at column 1 the partitions' clock pins fell on a tap column, and the clock muxes placed
+beside them overlapped two tap cells (DPL-0033). The specification sizes the outline at 52% on
+the netlist frozen for layout, with 2% for late fixes, so the floorplan now sizes the core on p17's
+netlist (13,879 um2, core 230.958 x 115.560 um) and the tracker's netlist fills 53.2% of it
+(``1c5ca5a``); the top's floorplan moves a mux that would land on a tap cell past it. p19 is the
+build with that outline.
+
+The own checks on p18's final database and netlist pass: the four-state reset simulation of the
+RTL and of the final netlist (1,204 checks each), the scan shift simulation (3.5 minutes), cells
+(55.6% utilization, 5.6% SLVT), clock slew (46.5 ps at TT, none of 11,984 pins over 60) and
+shift-mode IR (VDD 0.590%, VSS 0.673%).
+
+.. image:: partition_final_p18.png
+
+p18 routed, the outline over the limit.
