@@ -91,8 +91,9 @@ t17,f5be555,mirror_top,eco round r2 marker pass 3,not run,not run,not run,0,624,
 t17,f5be555,mirror_top,eco round r2 final,-34.1,-298.8,-1.7,0,195,13044,second pass's database (135 check markers and 60 router violations); shift and capture hold -18.6 ps (17 endpoints); 40 slew pins at SS (505.8 ps; 145 rerouted nets more than doubled in length); core skew 118.5 ps at SS; clock own check at TT: func 81.0 ps (5 pins over 60) and shift 110.7 ps (23 pins)
 t17,a3deaad,mirror_top,grouped sign-off (round r2),-34.1,-276.6,-18.6,0,21,13044,signoff --only drc lvs slack electrical parasitics corners (68 min at -j 8 beside a 7-thread route): DRC 21 markers in 733 of 3663 windows (M2.S.6 2; M3.S.6 1; M4.S.2 12; M5.S.2 4; M6.AUX.3 2; t16h 1177); LVS 7 shorts; setup -34.1 ps on 19 endpoints; hold -18.6 ps at FF in shift and capture; 40 slew pins at SS; parasitics and corners pass
 t17,8d0b6d0,mirror_top,full route trial (round r2 repairs),not run,not run,not run,903,76,,every net routed again and none held from 5_2_eco_r2_capture.odb at 14 threads: global route over capacity only at x 150 to 250 and y 300 to 365 um (the channel over partition 0); detailed route 30692 then 5744 4236 515 230 and 76 to 183 from the 5th to the 26th iteration (t17's own route reached 0 in 7); stopped in the 27th iteration at 76 after 2 h 47 min, one worker holding it; 24.6 GB peak; the first attempt at 7 threads beside sign-off was stopped by the kernel's memory handler at 23.0 GB
-p18,8ad5762,mirror_partition,global placement,117.0,0.0,-10.1,not run,not run,7632.9,clean build with the copy tracker's two order queues (T19) and the rst_n budget; 50835 cells; 52.2%
+p18,8ad5762,mirror_partition,global placement,117.0,0.0,-10.1,not run,not run,7632.9,clean build with the copy tracker's two order queues (T19) and the rst_n budget; 50835 cells; 52.2%; die 235.764 x 119.070 um (28072 um2) sized on the new netlist
 p18,8ad5762,mirror_partition,clock tree,99.9,0.0,7.9,not run,not run,8093.4,56902 cells; hold at FF +7.9 ps after repair
 p18,8ad5762,mirror_partition,global route,65.0,0.0,14.5,0,not run,8430.7,no overflow; 61520 cells after repair
 p18,8ad5762,mirror_partition,detailed route,79.9,0.0,-1.6,0,0,8430.7,63 min at 8 threads and 23.0 GB (18800 then 2462 50 7 violations then none); hold -1.6 ps at FF on scan_in[36] to u_transmitter.slot_data[2807] SI
 p18,f840508,mirror_partition,final,79.9,0.0,2.0,0,0,8430.7,one input buffer swapped from LVT to RVT for hold; final and views stages with the rst_n bound as set_max_delay; views with OCV on the input checks (runs/models.rst)
+p18,f840508,mirror_partition,whole sign-off (stopped),79.9,0.0,2.0,0,not run,8430.7,stopped after 21 min with 16 checks passed (slack 54 of 54; lvs; routing) because the die is over 28000 um2 and the top's over 360000; superseded by p19 with p17's outline
