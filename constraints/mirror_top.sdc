@@ -145,8 +145,9 @@ if {$mode eq "func"} {
   # Both resets enter two-flop synchronizers, here and in every partition and link slice.
   # Each is bounded by one period of its clock from the pin to every first stage, with the
   # capture clock's latency counted, so every synchronizer samples a reset at the first or
-  # second edge after it reaches the pin and the reset acts two to three cycles after that.
-  # A reset is asserted asynchronously, so there is no hold relation to the outside clock.
+  # second edge after it reaches the pin, and the reset acts two to three cycles after it
+  # reaches the pin. A reset is asserted asynchronously, so there is no hold relation to the
+  # outside clock.
   set_input_delay 0 -clock clk [get_ports rst_n]
   set_input_delay 0 -clock reg_clk [get_ports reg_rst_n]
   set_max_delay $core_period -from [get_ports rst_n]
