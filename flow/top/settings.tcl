@@ -217,11 +217,12 @@ set clock_sink_cluster_diameter ""
 # The tree builder sizes its segments for the buffers' Liberty limit (320 ps) unless it
 # is given a slew: t15's tree reached 287 ps at TT at leaves 91 um from their driver,
 # against 60 ps at every clock pin. The builder characterizes at the slow corner, about
-# a fifth slower than TT. With 50 ps and a buffer every 50 um, t17's routed tree read 222
-# clock pins over 50 ps at TT on 37 nets (worst 88.2 ps), and the ECO's splits of those
-# nets widened the core skew from 76 to 118 ps, so the tree gets 40 ps and 40 um.
-set clock_max_slew_ps 40
-set clock_buffer_distance 40
+# a fifth slower than TT, so it gets 50 ps, and a buffer at least every 50 um. The builder
+# gave the same tree at 40 ps and 40 um on t18a's placement (1,809 buffers, 218 clock pins
+# over 60 ps at TT on the measured wire), so neither figure bounds the H-tree nets that
+# are slowest there (runs/top_clock_tree.rst).
+set clock_max_slew_ps 50
+set clock_buffer_distance 50
 # A buffer at each branch point of the tree builder's H-tree longer than this. Without
 # one, a small subtree's root buffer drove its 16 branch buffers over up to 75 by 23 um
 # (t16e's slowest clock nets, 173.0 ps at TT; a tree trial on t15's placement without
