@@ -114,7 +114,8 @@ trial  change against the trial before              pins > 60   worst    skew   
 17c    each partition mux fed by a run of trunk     286/16,359  181.9    91.7   750.6 - 842.2   -58.7
        buffers from its tap; a buffer at every
        H-tree branch point over 10 um
-17d    17c with two levels of sink clusters         no change (the builder ignored it)
+17d    17c with two levels of sink clusters,        as 17c      .        .      .               .
+       which the builder ignored
 17e    17c with the builder's own sink clusters     201/16,437  110.9    50.1   784.6 - 834.7   -54.1
 17f    17c with clusters of 30 sinks in 30 um       135/15,427  161.6    80.2   778.6 - 858.8   -58.1
 17g    17e with BUFx12f balance strings             197/16,555  110.9    56.7   790.1 - 846.7   -43.4
@@ -155,3 +156,29 @@ check-clock-top-shift-TT LAYOUT_OUT=build/checks_layout_t17``, repository at ``8
 which reads the functional mode, never saw them. Both fail the 60 ps limit; the split is to read
 the test modes too.
 
+
+t18a: the tree's slew settings
+------------------------------
+
+t17's routed tree read 222 clock pins over 50 ps at TT before the ECO split them, and the splits
+widened the core skew from 76 to 118 ps (``runs/top_eco.rst``), so the next tree was to meet the
+slew limit itself. A trial top on p18's views (``build/top_t18a``, repository at ``0fa7bd6`` with
+``1c5ca5a``'s floorplan fix, 6 threads) built its tree with the characterization slew at 40 ps and
+a buffer every 40 um, and a second tree stage on the same stitched placement (``build/top_t18b``)
+with t17's 50 ps and 50 um. ``scripts/clock_slew_estimate.tcl`` at 36.7 ohm per um read both the
+same, to the last pin::
+
+    clock_slew_estimate: build/top_t18a/4_1_cts.odb at 0.0367 kohm/um: worst
+      clkbuf_leaf_22_u_clock_core.u_mux_tap7_clock/A 186.664871, 218 of 16593 clock pins over 60 ps at TT
+    clock_slew_estimate: build/top_t18b/4_1_cts.odb at 0.0367 kohm/um: worst
+      clkbuf_leaf_22_u_clock_core.u_mux_tap7_clock/A 186.664871, 218 of 16593 clock pins over 60 ps at TT
+
+Both trees have 1,809 buffers, core latency 786.8 to 861.2 ps and skew 74.4 ps at SS (t17: 1,766,
+789.0 to 865.4 and 76.4). Neither setting reaches the nets that are slow: the worst are H-tree
+nets below the core's tap-7 mux, where one BUFx12f drives 11 to 14 branch buffers over 67 to 102
+by 9 to 17 um (186.7 ps on ``clknet_4_0_1_u_clock_core.u_mux_tap7_clock``, 12 pins over 74.1 by
+14.9 um), and the balance strings' last BUFx4f ahead of a partition mux (121.1 ps over 58.5 by
+49.4 um). The settings were put back (``git log flow/top/settings.tcl``). What is left to try is
+the split of such nets at the tree stage, before balancing, so that the balance strings absorb
+the latency it adds instead of the routed tree's skew, and wider clock wires (a non-default rule
+at the tree stage), which cut the resistance that these nets are limited by.
