@@ -97,3 +97,7 @@ p18,8ad5762,mirror_partition,global route,65.0,0.0,14.5,0,not run,8430.7,no over
 p18,8ad5762,mirror_partition,detailed route,79.9,0.0,-1.6,0,0,8430.7,63 min at 8 threads and 23.0 GB (18800 then 2462 50 7 violations then none); hold -1.6 ps at FF on scan_in[36] to u_transmitter.slot_data[2807] SI
 p18,f840508,mirror_partition,final,79.9,0.0,2.0,0,0,8430.7,one input buffer swapped from LVT to RVT for hold; final and views stages with the rst_n bound as set_max_delay; views with OCV on the input checks (runs/models.rst)
 p18,f840508,mirror_partition,whole sign-off (stopped),79.9,0.0,2.0,0,not run,8430.7,stopped after 21 min with 16 checks passed (slack 54 of 54; lvs; routing) because the die is over 28000 um2 and the top's over 360000; superseded by p19 with p17's outline
+t18a,0fa7bd6,mirror_top,global placement,-466.7,-1795.9,7.4,not run,not run,9646,trial on p18's views (partitions 235.764 x 119.070 um; die 993.600 x 368.010 um over the limit); 55686 cells; worst from rst_n into u_partition7 against the model's 727.8 ps setup arc with ideal clocks (one-period bound); floorplan with 1c5ca5a's mux fix
+t18a,0fa7bd6,mirror_top,clock tree,10.2,0.0,-61.8,not run,not run,11522,tree at 40 ps and 40 um: 1809 tree buffers; core latency 786.8 to 861.2 ps and skew 74.4 ps at SS; 10759 hold buffers in func; the same tree as t18b at 50 ps and 50 um (218 of 16593 clock pins over 60 ps at TT on the estimate, worst 186.7 ps); each tap edge channel 1140 hold and 595 input buffers
+t18a,0fa7bd6,mirror_top,shift and capture,139.8,0.0,-92.7,not run,not run,12415,10859 hold buffers in shift (RSZ-0064) worst scan_in[359] to csr_rdata[24] at FF; capture -27.4 ps
+t18a,0fa7bd6,mirror_top,global route,-95.8,-2517.3,-3.5,0,not run,12656,no overflow (M2 43.2%); worst setup u_register_port.core_read_data[18] to csr_rdata[18] (clk to reg_clk); core skew 62.4 ps at SS; not routed further (trial on oversized partitions)
