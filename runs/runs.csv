@@ -101,3 +101,8 @@ t18a,0fa7bd6,mirror_top,global placement,-466.7,-1795.9,7.4,not run,not run,9646
 t18a,0fa7bd6,mirror_top,clock tree,10.2,0.0,-61.8,not run,not run,11522,tree at 40 ps and 40 um: 1809 tree buffers; core latency 786.8 to 861.2 ps and skew 74.4 ps at SS; 10759 hold buffers in func; the same tree as t18b at 50 ps and 50 um (218 of 16593 clock pins over 60 ps at TT on the estimate, worst 186.7 ps); each tap edge channel 1140 hold and 595 input buffers
 t18a,0fa7bd6,mirror_top,shift and capture,139.8,0.0,-92.7,not run,not run,12415,10859 hold buffers in shift (RSZ-0064) worst scan_in[359] to csr_rdata[24] at FF; capture -27.4 ps
 t18a,0fa7bd6,mirror_top,global route,-95.8,-2517.3,-3.5,0,not run,12656,no overflow (M2 43.2%); worst setup u_register_port.core_read_data[18] to csr_rdata[18] (clk to reg_clk); core skew 62.4 ps at SS; not routed further (trial on oversized partitions)
+p19,1c5ca5a,mirror_partition,global placement,99.3,0.0,-10.1,not run,not run,7633.1,p18's inputs on p17's outline (core 230.958 x 115.560 um; die 233.118 x 117.720 um; 27443 um2); the netlist fills 53.2% of the core (53.5% placed)
+p19,1c5ca5a,mirror_partition,clock tree,74.8,0.0,7.7,not run,not run,8090.7,56849 cells
+p19,1c5ca5a,mirror_partition,global route,44.6,0.0,14.9,0,not run,8431.4,no overflow; 61522 cells; 56.9%
+p19,1c5ca5a,mirror_partition,detailed route,70.9,0.0,2.5,0,0,8431.4,about 50 min at 8 threads beside top trials (20751 then 3684 2775 110 5 violations then none)
+p19,1c5ca5a,mirror_partition,final,70.9,0.0,6.4,0,0,8431.4,5 cells swapped from LVT to RVT for hold; hold +16.9 ps at SS
