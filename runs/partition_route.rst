@@ -320,3 +320,25 @@ shift-mode IR (VDD 0.590%, VSS 0.673%).
 .. image:: partition_final_p18.png
 
 p18 routed, the outline over the limit.
+
+p19: the tracker's netlist on p17's outline
+-------------------------------------------
+
+p19 is a clean build of ``1c5ca5a``: p18's inputs with the core sized on the frozen netlist's area,
+so the die is p17's 233.118 x 117.720 um (27,443 um2) and the tracker's netlist fills 53.2% of the
+core (53.5% placed, 56.9% routed).
+
+=====  =====================  ===========  ==========  ==========  =============  ==================
+run    stage                  setup SS ps  hold SS ps  hold FF ps  cells          note
+=====  =====================  ===========  ==========  ==========  =============  ==================
+p19    global placement       +99.3        .           .           50,873         53.5%
+p19    clock tree             +74.8        +15.4       +7.7        56,849
+p19    global route           +44.6        +25.6       +14.9       61,522         no overflow
+p19    detailed route         +70.9        +6.1        +2.5        61,522         0 violations
+p19    final                  +70.9        +16.9       +6.4        61,522         5 cells to RVT
+=====  =====================  ===========  ==========  ==========  =============  ==================
+
+Detailed routing needed two more iterations than p18's on the smaller core (20,751 violations after
+the first, then 3,684, 2,775, 110, 5 and none), about 50 minutes on 8 threads while two top trials
+shared the machine.
+

@@ -10,21 +10,24 @@ the chip team.
 
 ![mirror_top with its eight partitions, run t16h](runs/top_final_t16h.png)
 
-The partition is signed off: its whole `signoff run` on p17 ends in `SIGNOFF PASS`, with timing
-that is an estimate on typical-only memory models, as is every top timing figure below. The top is
-**not signed off**, so release 1.0 is not declared. Its best timing comes from t16h, the ECO stage
-on t16's route, read by a grouped sign-off run (drc, lvs, slack, clocks, electrical, levels,
-parasitics, corners): setup passes in every mode and corner, hold misses by 3.1 ps (func) and 5.0
-ps (shift, capture) at FF, 18 pins are over the slew limit at SS, and DRC fails on 1,177 spacing
-markers that the ECO route left against the wires that it held (T17). t17, a new build with the
-reworked tree, the edge-row grid fix and the ECO's clock split, went through two ECO rounds, the
-second with marker passes against the restored database: its grouped sign-off run reads 21 DRC
-markers in the deck's windows (19 spacing, 2 M6 bends), but setup -34.1 ps, hold -18.6 ps in the
-test modes, 40 slew pins and 7 LVS shorts, from the skew that the rounds' clock splits widened,
-from nets that the routes took round held wires, and from a full channel over partition 0 in which
-the repair moved cells (`runs/top_eco.rst`, `runs/top_signoff.rst`). The figures below come from
-the repository at `b6ac6f8` (t16h) and `a3deaad` (t17) and the runs that each row names
-(`runs/runs.csv` gives each run's commit).
+The partition's copy tracker was mended after p17 (each verdict's outcomes now leave the tracker at
+once, T19), and the partition was laid out again as p19 on p17's outline; its whole `signoff run` is
+in `runs/partition_signoff.rst`, with timing that is an estimate on typical-only memory models, as
+is every top timing figure below. The top is **not signed off**, so release 1.0 is not declared,
+and it has not yet been laid out on p19's views: its figures below come from t16h and t17, both
+built on p17's partition. t16h, the ECO stage on t16's route, read by a grouped sign-off run (drc,
+lvs, slack, clocks, electrical, levels, parasitics, corners), passes setup in every mode and
+corner, misses hold by 3.1 ps (func) and 5.0 ps (shift, capture) at FF, has 18 pins over the slew
+limit at SS, and fails DRC on 1,177 spacing markers that the ECO route left against the wires
+that it held (T17). t17, with the reworked tree, the edge-row grid fix and the ECO's clock split,
+went through two ECO rounds, the second with marker passes against the restored database: its
+grouped sign-off run reads 21 DRC markers in the deck's windows (19 spacing, 2 M6 bends), but setup
+-34.1 ps, hold -18.6 ps in the test modes, 40 slew pins and 7 LVS shorts, from the skew that the
+rounds' clock splits widened, from nets that the routes took round held wires, and from a full
+channel over partition 0 in which the repair moved cells (`runs/top_eco.rst`,
+`runs/top_signoff.rst`). The top figures come from the repository at `b6ac6f8` (t16h) and `a3deaad`
+(t17), the partition's from `1c5ca5a` (p19), and each row names its run (`runs/runs.csv` gives each
+run's commit).
 
 ## Targets and results
 
