@@ -200,3 +200,30 @@ run    ir VDD / VSS             hold ps     setup ps    release rate   result
 =====  =======================  ==========  ==========  =============  ==================
 p17    0.55% / 0.66%            +7.3        +79.2       501            PASS
 =====  =======================  ==========  ==========  =============  ==================
+
+p19: the tracker's mend
+-----------------------
+
+``signoff run signoff/mirror_partition.toml -j 10`` on p19 (``runs/partition_route.rst``,
+repository at ``1c5ca5a`` and its successors up to the run, 23 minutes beside the partition's own
+checks) ends::
+
+    FAIL  record       18 of 21 items passed, 0 s
+            fail cell_area_um2: 8431.4, recorded as 8113.1 (within 162)
+            fail synth_cells: 51667, recorded as 48801 (within 976)
+            fail wire_length_um: 3.5815e+05, recorded as 3.3574e+05 (within 6.71e+03)
+    SIGNOFF FAIL mirror_partition (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every other check passes: setup +70.9 ps at SS in func, hold +6.8 ps at FF in every mode, static
+IR 0.530% on VDD and 0.747% on VSS (the worst at hold buffers near x 213 um, against p17's 0.66%),
+power 71.8 mW on the workload, the die 27,443 um2, the release rates 500 and 501, and drc, lvs,
+clocks and the sdc items. The record check holds the main figures within 2% of
+``runs/signoff.csv``, which p17's run wrote; the tracker's two order queues add 3,000 cells
+(6%), 318 um2 of cells and 7% of wire, so the figures are recorded again with ``--record`` on the
+same database, as the command's help asks after a change that moves them.
+
+=====  =======================  ==========  ==========  =============  ==================
+run    ir VDD / VSS             hold ps     setup ps    release rate   result
+=====  =======================  ==========  ==========  =============  ==================
+p19    0.530% / 0.747%          +6.8        +70.9       501            FAIL (record)
+=====  =======================  ==========  ==========  =============  ==================

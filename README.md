@@ -33,12 +33,12 @@ run's commit).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| partition setup, SS, 5% OCV, 30 ps uncertainty | slack >= 0 at 1.0 ns | +79.2 ps in every mode (estimate) | p17, whole sign-off run (`e4cba0d`) |
-| partition hold | >= 0 | +7.3 ps in every mode (estimate) | p17, whole sign-off run |
-| partition clock tree | slew 60 ps at TT, port registers within 50 ps | tree pins 46.7 ps at worst, port-register skew 15.7 ps | p17 `check-clock-partition`; p13 |
-| partition size | die at most 28,000 um2 | 27,443 um2, 55.7% of cells routed, 58,742 instances | p17 |
-| partition static IR drop | 0.8% at the workload's power | VDD 0.55%, VSS 0.66% | p17, whole sign-off run |
-| partition shift IR drop | 1.0% at 1.25 times an alternating shift | VDD 0.39%, VSS 0.46% | p17 `check-ir-shift-partition` |
+| partition setup, SS, 5% OCV, 30 ps uncertainty | slack >= 0 at 1.0 ns | +70.9 ps in func, over 2.6 ns in shift and capture (estimate; p17: +79.2 ps) | p19, whole sign-off run (`1c5ca5a`) |
+| partition hold | >= 0 | +6.8 ps at FF in every mode (estimate; p17: +7.3 ps) | p19, whole sign-off run |
+| partition clock tree | slew 60 ps at TT, port registers within 50 ps | tree pins 49.3 ps at worst, none of 11,988 over 60 ps; port-register skew 15.7 ps (p13) | p19 `check-clock-partition`; p13 |
+| partition size | die at most 28,000 um2 | 27,443 um2 on p17's outline, 56.9% of the core routed, 61,522 instances (p18, sized on its own netlist: 28,072 um2) | p19 |
+| partition static IR drop | 0.8% at the workload's power | VDD 0.530%, VSS 0.747% at 71.8 mW (p17: 0.55% and 0.66%) | p19, whole sign-off run |
+| partition shift IR drop | 1.0% at 1.25 times an alternating shift | VDD 0.364%, VSS 0.592% | p19 `check-ir-shift-partition` |
 | partition release rate, a third of beats kept | 490 cells per 1,000 cycles | 501 | `partition:release_loaded` |
 | top write rate, sustained workload | 1,960 cells per 1,000 cycles | 2,000 | `top:workload` |
 | top functional setup | slack >= 0 at 1.0 ns | passes at every corner in sign-off; +3.0 ps at SS on the flow's extraction (t17 round r2: -34.1 ps on 19 endpoints; t16 -81.5 ps), all estimates | t16h, grouped sign-off run; t17 grouped run |
@@ -52,11 +52,11 @@ run's commit).
 | top size | die at most 360,000 um2 | 359,184 um2 (983.232 x 365.310 um) | t16 |
 | top static IR drop | 1.6% at the workload's power | sign-off hangs each partition's current on one node ('tool:' rows, 3.78% and 3.95% on t16g and again on t17); `check-top-ir` at 1.25 times: VDD 0.969%, VSS 1.435% (t16g: 1.489% and 1.879% on the edge rows whose rails lacked via stacks, T15) | t17's first ECO database, `--only power,ir` and `check-top-ir-func` (`74f30e8`) |
 | top shift IR drop | 2.0% at 1.25 times an alternating shift | VDD 0.372%, VSS 0.485% (t16e: 0.386% and 0.491%; t15: 0.816% and 0.848%) | t17's first ECO database, `check-top-ir-shift` |
-| combined IR drop, both levels | 3% at 1.25 times | func VDD 1.66%, VSS 2.25%; shift 0.77% and 0.95% | p17 (functional figures times 1.25) with t17's first ECO database |
+| combined IR drop, both levels | 3% at 1.25 times | func VDD 1.63%, VSS 2.37%; shift 0.74% and 1.08% | p19 (functional figures times 1.25) with t17's first ECO database |
 | flat timing, top with partitions | slack >= 0 | t17's first ECO: setup -7.4 ps (3 endpoints), hold -23.4 ps at FF (35), every miss in the top's own registers and none inside the partitions; the views read partition-launched hold about 8.5 ps better (T18) (t15: -72.1 and -201.0 ps, 2,480 hold misses inside the partitions), all estimates | t17 `check-flat-timing` (`3dcc5a1`) |
-| scan chains | at most 300 flops (280 aimed) | partition 40 of 261 or 262; top 40, longest 294 | p17, t16 |
-| scan shift simulation | every chain, all four phases | 360 chains, 73,081 bits compared, none wrong, every `scan_out` 0 once `scan_en` falls | p17, t16 `check-scan-top` |
-| four-state reset simulation | no unknown control output | both levels' RTL and final netlists pass | p17, t15 |
+| scan chains | at most 300 flops (280 aimed) | partition 40 of 265 or 266; top 40, longest 294 | p19, t16 |
+| scan shift simulation | every chain, all four phases | partition 40 chains, 6,895 bits compared (p19); top 360 chains, 73,081 bits (t16); none wrong, every `scan_out` 0 once `scan_en` falls | p19 `check-scan-partition`, t16 `check-scan-top` |
+| four-state reset simulation | no unknown control output | both levels' RTL and final netlists pass | p19, t15 |
 | bench coverage and mutants | 90% lines and branches; 85% of 30 and 70% of 20 mutants | pass on both levels, with survivors listed below | CI |
 | CI time | about 20 minutes | 12 min 52 s in a clean clone of `6bd2ab9`, beside the top's ECO route | `runs/ci.rst` |
 
