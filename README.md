@@ -94,9 +94,19 @@ configurations take `-D build=...` (the top's also `partition_build` and `partit
 
 ## Closed
 
-- The partition signs off at p17, with its own checks passing (reset simulation, shift simulation,
+- The partition signed off at p17, with its own checks passing (reset simulation, shift simulation,
   cells, clock tree, shift IR drop). Its loaded release rate was fixed in the RTL (`a95653f`, the
-  one change after the freeze) and its IR drop in the floorplan (`d2fac36`).
+  first change after the freeze) and its IR drop in the floorplan (`d2fac36`). p19, with the copy
+  tracker's mend on p17's outline, passes every check of its whole run but the record of its
+  figures, which the tracker's cells moved, and every own check.
+- The copy tracker's outcomes (T19): both copies of a verdict leave the tracker at once, and a copy
+  waiting for a full release or drop queue holds up only copies bound for that queue
+  (`partition:tracker`, which failed on the old tracker).
+- The resets' bound (T20): one period of their clock from the pin to every synchronizer's first
+  stage with the capture latency counted, which is the interface's two to three cycles.
+- The timing models carry each level's OCV on their setup and hold tables (T21,
+  `runs/models.rst`), and the ECO's test-mode hold repair leaves out only the nets into the
+  partitions (T22).
 - The top's routed-database ECO (`flow/top/eco_repair.tcl`, `flow/top/eco_route.py`) routes only the
   nets that it changed and those over changed cells, holding every other wire (`runs/top_eco.rst`).
   On t15 it had taken up every net again. Its second round on t16e (t16g) closed functional setup
@@ -123,6 +133,13 @@ configurations take `-D build=...` (the top's also `partition_build` and `partit
 
 Every miss of a sign-off check stands in `signoff/pending` with its figure, run and cause.
 
+- The top has not been laid out on p19's views, so none of its figures include the copy tracker's
+  mend, the resets' one-period bound or the models' OCV. A trial on p18's views (t18a, partitions
+  over their size limit) reached global route with no overflow, setup -95.8 ps on a register-port
+  crossing and hold -3.5 ps; before the tree the resets' bound reads -466.7 ps into the partitions
+  (ideal clocks against the model's 727.8 ps setup arc), which the tree's latency covers. Its tree
+  stage showed that the tree builder's slew and buffer-distance settings do not change the tree
+  (`runs/top_clock_tree.rst`), so the clock slew at TT is still to be met at the tree stage.
 - No whole sign-off run has finished on the top since t15; t16h and t17's second round were read
   by grouped runs (`runs/top_signoff.rst`), and `clocks` has not reported on either (t16h's was
   stopped after 2 hours 10 minutes in its SDC audits). `levels` passes on t16h with p17's whole run.
