@@ -6,8 +6,7 @@ sampler, and ``mirror_top`` holds eight placed and routed copies of it with the 
 shared-buffer write ports and the register port. ``make handoff`` writes the views of both levels
 from their final databases (``doc/integration.rst``, Hand-off views), and ``make handoff-check``
 reads each one back. The partition was signed off at run p17 and laid out again as p19 with the
-copy tracker's mend, whose whole run passes every check but the record of its figures, which are
-recorded again (``runs/partition_signoff.rst``). The views of this note come from earlier runs and
+copy tracker's mend, whose whole run ends in ``SIGNOFF PASS`` (``runs/partition_signoff.rst``). The views of this note come from earlier runs and
 have not been written from p19. The top is not signed off and has not been laid out on p19. Its latest whole
 sign-off run is on t16g, the ECO stage's second round on t16's routed database, whose layout lost
 the router's patches in that stage (fixed in the flow, not yet rebuilt). The figures below come from

@@ -220,10 +220,15 @@ power 71.8 mW on the workload, the die 27,443 um2, the release rates 500 and 501
 clocks and the sdc items. The record check holds the main figures within 2% of
 ``runs/signoff.csv``, which p17's run wrote; the tracker's two order queues add 3,000 cells
 (6%), 318 um2 of cells and 7% of wire, so the figures are recorded again with ``--record`` on the
-same database, as the command's help asks after a change that moves them.
+same database, as the command's help asks after a change that moves them. That run
+(``signoff run signoff/mirror_partition.toml --record -j 12``, 20 minutes) ends::
+
+    SIGNOFF PASS mirror_partition: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+and wrote p19's figures into ``runs/signoff.csv``.
 
 =====  =======================  ==========  ==========  =============  ==================
 run    ir VDD / VSS             hold ps     setup ps    release rate   result
 =====  =======================  ==========  ==========  =============  ==================
-p19    0.530% / 0.747%          +6.8        +70.9       501            FAIL (record)
+p19    0.530% / 0.747%          +6.8        +70.9       501            PASS (recorded)
 =====  =======================  ==========  ==========  =============  ==================

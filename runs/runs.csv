@@ -106,3 +106,4 @@ p19,1c5ca5a,mirror_partition,clock tree,74.8,0.0,7.7,not run,not run,8090.7,5684
 p19,1c5ca5a,mirror_partition,global route,44.6,0.0,14.9,0,not run,8431.4,no overflow; 61522 cells; 56.9%
 p19,1c5ca5a,mirror_partition,detailed route,70.9,0.0,2.5,0,0,8431.4,about 50 min at 8 threads beside top trials (20751 then 3684 2775 110 5 violations then none)
 p19,1c5ca5a,mirror_partition,final,70.9,0.0,6.4,0,0,8431.4,5 cells swapped from LVT to RVT for hold; hold +16.9 ps at SS
+p19,1c5ca5a,mirror_partition,whole sign-off,70.9,0.0,6.8,0,0,8431.4,SIGNOFF FAIL on record alone (28 checks pass; cell area synth cells and wire length over 2% from p17's record); run again with --record: SIGNOFF PASS (28 passed) in 20 min at -j 12; IR VDD 0.530% VSS 0.747%; 71.8 mW

@@ -5,19 +5,19 @@ mirror_partition,bench_release_peak_cells_per_kcycle,500
 mirror_partition,bench_workload_cells_per_kcycle,362
 mirror_partition,bench_workload_from_ns,648
 mirror_partition,bench_workload_to_ns,3648
-mirror_partition,cell_area_um2,8113.07
+mirror_partition,cell_area_um2,8431.42
 mirror_partition,core_area_um2,26689.5
 mirror_partition,die_area_um2,27442.7
 mirror_partition,excepted_endpoints,4
 mirror_partition,exceptions,4
-mirror_partition,hold_slack_ns,0.007332
+mirror_partition,hold_slack_ns,0.006827
 mirror_partition,max_delays_ns,1
 mirror_partition,period_ns,1
-mirror_partition,power_mw,71.3975
-mirror_partition,setup_slack_ns,0.079157
-mirror_partition,synth_cells,48801
-mirror_partition,timed_endpoints,66432
-mirror_partition,wire_length_um,335739
+mirror_partition,power_mw,71.7943
+mirror_partition,setup_slack_ns,0.070906
+mirror_partition,synth_cells,51667
+mirror_partition,timed_endpoints,67476
+mirror_partition,wire_length_um,358151
 mirror_top,bench_cycles,14625
 mirror_top,bench_partition_cells_per_kcycle,500
 mirror_top,bench_steady_end_ns,4216

@@ -11,8 +11,8 @@ the chip team.
 ![mirror_top with its eight partitions, run t16h](runs/top_final_t16h.png)
 
 The partition's copy tracker was mended after p17 (each verdict's outcomes now leave the tracker at
-once, T19), and the partition was laid out again as p19 on p17's outline; its whole `signoff run` is
-in `runs/partition_signoff.rst`, with timing that is an estimate on typical-only memory models, as
+once, T19), and the partition was laid out again as p19 on p17's outline: its whole `signoff run`
+ends in `SIGNOFF PASS` (`runs/partition_signoff.rst`), with timing that is an estimate on typical-only memory models, as
 is every top timing figure below. The top is **not signed off**, so release 1.0 is not declared,
 and it has not yet been laid out on p19's views: its figures below come from t16h and t17, both
 built on p17's partition. t16h, the ECO stage on t16's route, read by a grouped sign-off run (drc,
@@ -97,8 +97,8 @@ configurations take `-D build=...` (the top's also `partition_build` and `partit
 - The partition signed off at p17, with its own checks passing (reset simulation, shift simulation,
   cells, clock tree, shift IR drop). Its loaded release rate was fixed in the RTL (`a95653f`, the
   first change after the freeze) and its IR drop in the floorplan (`d2fac36`). p19, with the copy
-  tracker's mend on p17's outline, passes every check of its whole run but the record of its
-  figures, which the tracker's cells moved, and every own check.
+  tracker's mend on p17's outline, signs off: its whole run ends in `SIGNOFF PASS` once its figures,
+  which the tracker's cells moved, are recorded again, and every own check passes.
 - The copy tracker's outcomes (T19): both copies of a verdict leave the tracker at once, and a copy
   waiting for a full release or drop queue holds up only copies bound for that queue
   (`partition:tracker`, which failed on the old tracker).
