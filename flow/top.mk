@@ -107,7 +107,7 @@ $(TOP_BUILD)/3_stitch.odb: $(TOP_BUILD)/stamps/stitch
 	@cat $(TOP_BUILD)/reports/stitch_summary.txt
 
 # Clock tree and repair: functional first, then hold in each test mode
-$(eval $(call top_stamp,cts,$(TOP_BUILD)/3_stitch.odb $(TOP_SDC) $(TOP_SETTINGS) flow/top/cts.tcl flow/top/clock_trunk.tcl flow/top/balance.tcl flow/top/test_hold.tcl flow/top/summary.tcl flow/top/checks.tcl))
+$(eval $(call top_stamp,cts,$(TOP_BUILD)/3_stitch.odb $(TOP_SDC) $(TOP_SETTINGS) flow/top/cts.tcl flow/top/clock_split.tcl flow/top/clock_trunk.tcl flow/top/balance.tcl flow/top/test_hold.tcl flow/top/summary.tcl flow/top/checks.tcl))
 $(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/stamps/cts
 	$(call top_run,cts,SIGNOFF_MODE=func $(TOP_OPENROAD) flow/top/cts.tcl)
 	$(call top_run,cts_shift,SIGNOFF_MODE=shift TOP_INPUT=4_1_cts.odb TOP_OUTPUT=4_2_shift.odb $(TOP_OPENROAD) flow/top/test_hold.tcl)
@@ -150,7 +150,7 @@ $(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/stamps/route
 TOP_ECO_ROUNDS ?= 2
 TOP_ECO_MARKER_PASSES ?= 6
 export TOP_ECO_MARKER_PASSES
-$(eval $(call top_stamp,eco,$(TOP_BUILD)/5_route.odb $(TOP_SDC) $(TOP_SETTINGS) flow/top/eco_round.sh flow/top/eco_extract.tcl flow/top/eco_clock.tcl flow/top/eco_repair.tcl flow/top/hold_mend.tcl flow/top/eco_route.py flow/top/eco_drc.py flow/top/eco_wires.py flow/top/eco_patches.py flow/top/eco_common.tcl flow/top/summary.tcl flow/top/checks.tcl))
+$(eval $(call top_stamp,eco,$(TOP_BUILD)/5_route.odb $(TOP_SDC) $(TOP_SETTINGS) flow/top/eco_round.sh flow/top/eco_extract.tcl flow/top/eco_clock.tcl flow/top/clock_split.tcl flow/top/eco_repair.tcl flow/top/hold_mend.tcl flow/top/eco_route.py flow/top/eco_drc.py flow/top/eco_wires.py flow/top/eco_patches.py flow/top/eco_common.tcl flow/top/summary.tcl flow/top/checks.tcl))
 $(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/stamps/eco | $(TOP_BUILD)/reports/route_func_summary.txt
 	@input=5_route.odb; for round in $$(seq 1 $(TOP_ECO_ROUNDS)); do \
 	  flow/top/eco_round.sh r$$round $$input 5_3_eco_r$$round.odb || exit 1; input=5_3_eco_r$$round.odb; \

@@ -3,6 +3,7 @@
 source $::env(TOP_SETTINGS)
 source [file dirname [info script]]/checks.tcl
 source [file dirname [info script]]/summary.tcl
+source [file dirname [info script]]/clock_split.tcl
 set build $::env(TOP_BUILD)
 set reports $build/reports
 file mkdir $reports
@@ -83,6 +84,42 @@ clock_tree_synthesis -buf_list $clock_buffer_cells -root_buf $clock_root_buffer 
   -distance_between_buffers $clock_buffer_distance \
   -branching_point_buffers_distance $clock_branch_buffer_distance -repair_clock_nets
 report_cts -out_file $reports/cts_tree.txt
+
+# Split of slow tree nets (clock_split.tcl), functional and test clocks together
+# The builder sizes each net on its own model of the wire, and on the estimate at the
+# measured clock wire resistance its H-tree nets below the core's muxes read up to 186.7 ps
+# at TT (t18a: one BUFx12f driving 11 to 14 branch buffers over 67 to 102 um), while its
+# slew settings do not change the tree (runs/top_clock_tree.rst). Each net with a pin over
+# the target is split here, before the roots are balanced, so that the balance strings
+# take up the latency that the split adds instead of the routed tree's skew, as an ECO
+# split does. The session has SS and FF: the target is read at SS, where a wire-bound net's
+# slew is about a tenth above TT's.
+set tree_split_slew_ps 55
+set tree_split_passes 2
+set block [ord::get_db_block]
+set_propagated_clock [all_clocks]
+set handle [open $reports/cts_split.txt w]
+for {set pass 1} {$pass <= $tree_split_passes} {incr pass} {
+  estimate_parasitics -placement
+  lassign [slow_clock_nets [expr {$tree_split_slew_ps * 1e-12}]] pins worst nets
+  puts $handle "pass $pass clock_pins_over_target $pins clock_nets_over_target [dict size $nets] worst_ps [format %.1f $worst]"
+  puts "Tree split pass $pass: $pins clock pins over $tree_split_slew_ps ps at SS on [dict size $nets] nets, worst [format %.1f $worst] ps"
+  if {![dict size $nets]} break
+  lassign [split_clock_nets $block $nets $eco_clock_copy_reach] split skipped marked
+  puts $handle "pass $pass clock_nets_split $split clock_nets_left [llength $skipped]"
+  foreach line $skipped {
+    puts $handle "left $line"
+  }
+  # global_connect skips dont_touch cells, so the copies of trunk cells get their mark after it.
+  global_connect
+  foreach object $marked {
+    $object setDoNotTouch 1
+  }
+}
+estimate_parasitics -placement
+lassign [slow_clock_nets [expr {$tree_split_slew_ps * 1e-12}]] pins worst nets
+puts $handle "after clock_pins_over_target $pins clock_nets_over_target [dict size $nets] worst_ps [format %.1f $worst]"
+close $handle
 
 delete_clock [get_clocks {scan_clk0 scan_clk1 scan_clk2 scan_clk3}]
 set ::clock_tree_built 1
