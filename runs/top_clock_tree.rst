@@ -182,3 +182,32 @@ by 9 to 17 um (186.7 ps on ``clknet_4_0_1_u_clock_core.u_mux_tap7_clock``, 12 pi
 the split of such nets at the tree stage, before balancing, so that the balance strings absorb
 the latency it adds instead of the routed tree's skew, and wider clock wires (a non-default rule
 at the tree stage), which cut the resistance that these nets are limited by.
+
+
+t19s: a split at the tree stage
+-------------------------------
+
+``flow/top/clock_split.tcl`` holds the ECO's split (``eco_clock.tcl``) as two procedures, and
+``cts.tcl`` now calls them right after the tree builder, with the functional and test clocks
+defined and propagated, on the placement estimate at 36.7 ohm per um: each net with a pin over
+55 ps at SS (the session has SS and FF) is cut in two, or gets a repeater if it has one load, in
+up to two passes, and only then are the roots balanced. A trial on t18a's stitched placement with
+p18's views (``build/top_t19s``, 3 threads, repository at ``8bb8776``'s scripts):
+
+=====  ==========================================  ============  =======  =====  ==============  =======
+trial  change                                      pins > 60     worst    skew   latency         hold
+=====  ==========================================  ============  =======  =====  ==============  =======
+18a    t17's settings (as 18b)                     218/16,593    186.7    74.4   786.8 - 861.2   -61.8
+19s    18a with the split before balancing         11/16,791     119.4    37.9   790.1 - 828.0   -53.4
+=====  ==========================================  ============  =======  =====  ==============  =======
+
+The split's report (``reports/cts_split.txt``): the first pass found 584 clock pins over 55 ps at
+SS on 150 nets and split 91 of them, the second 151 pins on 102 nets and split 43; 104 pins on 86
+nets stay over at SS, on nets that the split leaves alone (each tap mux's output, which the
+balance strings then drive, the partitions' ``clock_out`` nets and the clock ports). The worst
+nets that it split were buffered long wires that the builder's own repair left on the test
+clocks' routes (up to 244.6 ps at SS). The estimate at TT afterwards (``scripts/clock_slew_estimate.tcl``)
+reads 11 pins over 60 ps: the last BUFx4f of two balance strings (119.4 and 118.5 ps over 58 by
+49 um), a trunk run's net of 105 um and its split copy (117.6 ps), the ``reg_clk`` port's net
+(96.2 ps) and the ends of three trunk runs (66.6 to 81.4 ps). ``reg_clk``'s latency rose from 511.7
+to 558.9 ps at SS. t19 is the first top built with the split.
