@@ -107,3 +107,7 @@ p19,1c5ca5a,mirror_partition,global route,44.6,0.0,14.9,0,not run,8431.4,no over
 p19,1c5ca5a,mirror_partition,detailed route,70.9,0.0,2.5,0,0,8431.4,about 50 min at 8 threads beside top trials (20751 then 3684 2775 110 5 violations then none)
 p19,1c5ca5a,mirror_partition,final,70.9,0.0,6.4,0,0,8431.4,5 cells swapped from LVT to RVT for hold; hold +16.9 ps at SS
 p19,1c5ca5a,mirror_partition,whole sign-off,70.9,0.0,6.8,0,0,8431.4,SIGNOFF FAIL on record alone (28 checks pass; cell area synth cells and wire length over 2% from p17's record); run again with --record: SIGNOFF PASS (28 passed) in 20 min at -j 12; IR VDD 0.530% VSS 0.747%; 71.8 mW
+t19,8bb8776,mirror_top,global placement,-438.5,-1434.8,7.2,not run,not run,9612,p19's views; 55610 cells; worst setup is rst_n's one-period bound on ideal clocks; 12 threads
+t19,8bb8776,mirror_top,scan stitch,-438.6,-2300.2,not run,not run,not run,,40 chains; longest 294
+t19,8bb8776,mirror_top,clock tree,-23.4,-23.4,-27.3,not run,not run,12093,slow tree nets split before balancing (cts_split.txt: 597 clock pins over 55 ps at SS on 159 nets; 139 split in two passes); core latency 788.1 to 836.0 ps and skew 47.8 ps at SS (t17 76.4); shift and capture hold +1.2 ps (5250 hold buffers); 11 threads
+t19,8bb8776,mirror_top,global route,-88.1,-2289.4,-1.8,36,not run,12335,first route clean; after repair (3302 hold buffers) 36 over capacity in 24 gcells at x 782.6 to 784.3 um and y 358.5 to 365.3 um (the north channel over partition 3; 716 buffers in x 770 to 800 before repair) and the stage went on with TOP_ROUTE_ALLOW_CONGESTION=1; worst setup a scan input (write port to register port; held off by scan_en in sign-off's func mode); skew 68.9 ps at SS; 14 threads
