@@ -351,3 +351,14 @@ these findings. Each row gives the fix and the run or test that covers it.
        test-mode hold miss at the credit, register-port or top scan inputs, which sign-off checks.
      - The ECO keeps only the nets into the partitions out of repair, as the tree stage does.
      - the next ECO round (not yet run on a build with it)
+   * - T23
+     - The top's tree builder leaves H-tree nets that are slow on the routed wire: on the estimate
+       at the measured clock wire resistance t18a's tree read 186.7 ps at TT (218 clock pins over
+       60 ps, one BUFx12f driving 11 to 14 branch buffers over 67 to 102 um), and its slew and
+       buffer-distance settings built the same tree. The ECO's splits on the routed tree then
+       widened the core skew (t17: 76.3 to 118.5 ps at SS).
+     - The tree stage splits each clock net with a pin over 55 ps at SS on the estimate, in two
+       passes and before the roots are balanced (``flow/top/clock_split.tcl``, shared with the
+       ECO's split), so that the balance strings take up the latency that the split adds.
+     - trial t19s on t18a's placement (11 clock pins over 60 ps at TT on the estimate, core skew
+       37.9 ps at SS against 74.4, ``runs/top_clock_tree.rst``); t19's tree stage (skew 47.8 ps)
