@@ -11,7 +11,7 @@ t6,36f5e70 with the place.tcl and settings.tcl of the next commit,mirror_top,glo
 p4,this commit,mirror_partition,scan stitch,90.7,0.0,9.0 (SS),not run,not run,7279.0,40 chains of 261 or 262 flops by location; hold read at SS before the tree
 p5,this commit,mirror_partition,clock tree and repair,81.7,0.0,7.9,not run,not run,7856.2,634 BUFx12f; 55595 cells; 54.6%; SLVT 7.7%; shift and capture hold +8.0 ps at FF
 p6,this commit,mirror_partition,global route,58.9,0.0,8.0,0,not run,7883.2,55959 cells; latency 203 to 295 ps (skew 91.6 ps); detailed route started and not finished in this session
-t5s,36f5e70 (t5 placement) with the flow/top scripts of the next commit,mirror_top,scan stitch,-378.3,-21419.9,not run,not run,not run,,40 chains: 19 on scan_clk0 core, 7+7+6 on the slices of phases 1 to 3, 1 of 94 reg_clk flops; longest 294 flops
+t5s,36f5e70 (t5 placement) with the flow/top scripts of the next commit,mirror_top,scan stitch,-378.3,-21419.9,not run,not run,not run,,"40 chains: 19 on scan_clk0 core, 7+7+6 on the slices of phases 1 to 3, 1 of 94 reg_clk flops; longest 294 flops"
 p7,8da4bbe,mirror_partition,detailed route,84.8,0.0,-3.3,0,0,8200.9,hold repair at global route with 15 ps margin (4586 buffers); 60318 cells; 55.9%; 0 antenna
 p8,8da4bbe,mirror_partition,final,80.0,0.0,0.6,0,0,8200.9,12 LVT cells swapped to RVT for hold; fill and GDS; views per corner
 t7,9b2f76d,mirror_top,global placement,-291.2,-65016.6,-13.8,not run,not run,9060,partition views of p8; scan ports at 400 ps in func; read mux and credit inputs cross the spine
@@ -90,7 +90,7 @@ t17,74f30e8,mirror_top,eco round r2 marker pass 2,not run,not run,not run,0,135,
 t17,f5be555,mirror_top,eco round r2 marker pass 3,not run,not run,not run,0,624,,release margin 3 um: 102 nets named by 195 markers and 7804 more with wires within 3 um routed again in 59 min and 22.4 GB at 12 threads; 46 router violations left (30 in the channel over partition 0); eco_drc.py: 624 markers on the ECO's nets (303 end-of-line keep-out; 160 corner spacing); margin withdrawn and pass 3 discarded
 t17,f5be555,mirror_top,eco round r2 final,-34.1,-298.8,-1.7,0,195,13044,second pass's database (135 check markers and 60 router violations); shift and capture hold -18.6 ps (17 endpoints); 40 slew pins at SS (505.8 ps; 145 rerouted nets more than doubled in length); core skew 118.5 ps at SS; clock own check at TT: func 81.0 ps (5 pins over 60) and shift 110.7 ps (23 pins)
 t17,a3deaad,mirror_top,grouped sign-off (round r2),-34.1,-276.6,-18.6,0,21,13044,signoff --only drc lvs slack electrical parasitics corners (68 min at -j 8 beside a 7-thread route): DRC 21 markers in 733 of 3663 windows (M2.S.6 2; M3.S.6 1; M4.S.2 12; M5.S.2 4; M6.AUX.3 2; t16h 1177); LVS 7 shorts; setup -34.1 ps on 19 endpoints; hold -18.6 ps at FF in shift and capture; 40 slew pins at SS; parasitics and corners pass
-t17,8d0b6d0,mirror_top,full route trial (round r2 repairs),not run,not run,not run,903,76,,every net routed again and none held from 5_2_eco_r2_capture.odb at 14 threads: global route over capacity only at x 150 to 250 and y 300 to 365 um (the channel over partition 0); detailed route 30692 then 5744 4236 515 230 and 76 to 183 from the 5th to the 26th iteration (t17's own route reached 0 in 7); stopped in the 27th iteration at 76 after 2 h 47 min, one worker holding it; 24.6 GB peak; the first attempt at 7 threads beside sign-off was stopped by the kernel's memory handler at 23.0 GB
+t17,8d0b6d0,mirror_top,full route trial (round r2 repairs),not run,not run,not run,903,76,,"every net routed again and none held from 5_2_eco_r2_capture.odb at 14 threads: global route over capacity only at x 150 to 250 and y 300 to 365 um (the channel over partition 0); detailed route 30692 then 5744 4236 515 230 and 76 to 183 from the 5th to the 26th iteration (t17's own route reached 0 in 7); stopped in the 27th iteration at 76 after 2 h 47 min, one worker holding it; 24.6 GB peak; the first attempt at 7 threads beside sign-off was stopped by the kernel's memory handler at 23.0 GB"
 p18,8ad5762,mirror_partition,global placement,117.0,0.0,-10.1,not run,not run,7632.9,clean build with the copy tracker's two order queues (T19) and the rst_n budget; 50835 cells; 52.2%; die 235.764 x 119.070 um (28072 um2) sized on the new netlist
 p18,8ad5762,mirror_partition,clock tree,99.9,0.0,7.9,not run,not run,8093.4,56902 cells; hold at FF +7.9 ps after repair
 p18,8ad5762,mirror_partition,global route,65.0,0.0,14.5,0,not run,8430.7,no overflow; 61520 cells after repair
@@ -98,7 +98,7 @@ p18,8ad5762,mirror_partition,detailed route,79.9,0.0,-1.6,0,0,8430.7,63 min at 8
 p18,f840508,mirror_partition,final,79.9,0.0,2.0,0,0,8430.7,one input buffer swapped from LVT to RVT for hold; final and views stages with the rst_n bound as set_max_delay; views with OCV on the input checks (runs/models.rst)
 p18,f840508,mirror_partition,whole sign-off (stopped),79.9,0.0,2.0,0,not run,8430.7,stopped after 21 min with 16 checks passed (slack 54 of 54; lvs; routing) because the die is over 28000 um2 and the top's over 360000; superseded by p19 with p17's outline
 t18a,0fa7bd6,mirror_top,global placement,-466.7,-1795.9,7.4,not run,not run,9646,trial on p18's views (partitions 235.764 x 119.070 um; die 993.600 x 368.010 um over the limit); 55686 cells; worst from rst_n into u_partition7 against the model's 727.8 ps setup arc with ideal clocks (one-period bound); floorplan with 1c5ca5a's mux fix
-t18a,0fa7bd6,mirror_top,clock tree,10.2,0.0,-61.8,not run,not run,11522,tree at 40 ps and 40 um: 1809 tree buffers; core latency 786.8 to 861.2 ps and skew 74.4 ps at SS; 10759 hold buffers in func; the same tree as t18b at 50 ps and 50 um (218 of 16593 clock pins over 60 ps at TT on the estimate, worst 186.7 ps); each tap edge channel 1140 hold and 595 input buffers
+t18a,0fa7bd6,mirror_top,clock tree,10.2,0.0,-61.8,not run,not run,11522,"tree at 40 ps and 40 um: 1809 tree buffers; core latency 786.8 to 861.2 ps and skew 74.4 ps at SS; 10759 hold buffers in func; the same tree as t18b at 50 ps and 50 um (218 of 16593 clock pins over 60 ps at TT on the estimate, worst 186.7 ps); each tap edge channel 1140 hold and 595 input buffers"
 t18a,0fa7bd6,mirror_top,shift and capture,139.8,0.0,-92.7,not run,not run,12415,10859 hold buffers in shift (RSZ-0064) worst scan_in[359] to csr_rdata[24] at FF; capture -27.4 ps
 t18a,0fa7bd6,mirror_top,global route,-95.8,-2517.3,-3.5,0,not run,12656,no overflow (M2 43.2%); worst setup u_register_port.core_read_data[18] to csr_rdata[18] (clk to reg_clk); core skew 62.4 ps at SS; not routed further (trial on oversized partitions)
 p19,1c5ca5a,mirror_partition,global placement,99.3,0.0,-10.1,not run,not run,7633.1,p18's inputs on p17's outline (core 230.958 x 115.560 um; die 233.118 x 117.720 um; 27443 um2); the netlist fills 53.2% of the core (53.5% placed)
@@ -111,3 +111,5 @@ t19,8bb8776,mirror_top,global placement,-438.5,-1434.8,7.2,not run,not run,9612,
 t19,8bb8776,mirror_top,scan stitch,-438.6,-2300.2,not run,not run,not run,,40 chains; longest 294
 t19,8bb8776,mirror_top,clock tree,-23.4,-23.4,-27.3,not run,not run,12093,slow tree nets split before balancing (cts_split.txt: 597 clock pins over 55 ps at SS on 159 nets; 139 split in two passes); core latency 788.1 to 836.0 ps and skew 47.8 ps at SS (t17 76.4); shift and capture hold +1.2 ps (5250 hold buffers); 11 threads
 t19,8bb8776,mirror_top,global route,-88.1,-2289.4,-1.8,36,not run,12335,first route clean; after repair (3302 hold buffers) 36 over capacity in 24 gcells at x 782.6 to 784.3 um and y 358.5 to 365.3 um (the north channel over partition 3; 716 buffers in x 770 to 800 before repair) and the stage went on with TOP_ROUTE_ALLOW_CONGESTION=1; worst setup a scan input (write port to register port; held off by scan_en in sign-off's func mode); skew 68.9 ps at SS; 14 threads
+t19,8bb8776,mirror_top,detailed route,-113.0,-2583.9,-0.5,0,0,12335,"195 min at 14 threads and 23.7 GB peak (24066 then 4758 3562 196 23 8 8 1 1 violations then none; no antenna violation); setup misses on 111 endpoints, 110 of them shared-buffer output registers (97 of port 1); worst u_write_port.write_port[1].select[0] to sbuf1_data[248] (launch clock 733.5 ps and capture 638.0 ps); shift and capture setup +115.8 ps and hold -22.2 ps at FF on 29 endpoints (scan inputs between shared-buffer registers); core skew 73.6 ps at SS and 44.6 ps at FF"
+t19,8bb8776,mirror_top,final,-113.0,-2583.9,-0.5,0,0,12335,TOP_ECO=0 (no ECO stage); 4099116 filler cells; GDS merged with p19 (323 s)

@@ -326,3 +326,48 @@ at SS and 58.4 ps at FF, and the placement estimate at the measured resistance r
 pins over 60 ps at TT at the tree stage (t16's route on the same estimate: 481). The ECO stage
 follows in ``runs/top_eco.rst``.
 
+
+t19: p19's views, the tree-stage split
+--------------------------------------
+
+t19 is a clean build at ``8bb8776`` on p19's views (``make -f flow/top.mk top-final TOP_ECO=0``,
+``TOP_THREADS`` as the table gives), with the slow clock nets split at the tree stage before the
+roots are balanced (``flow/top/clock_split.tcl``, T23, ``runs/top_clock_tree.rst``). No ECO stage
+ran on it: its final database is the detailed route's. Figures are the flow's, at SS for setup and
+FF for hold, on the estimate before the route and on the router's extraction after it.
+
+==============  ===========  ==========  ===========  =============================================
+stage           setup ps     hold ps     cells        note
+==============  ===========  ==========  ===========  =============================================
+placement       -438.5       +7.2        55,610       12 threads; the worst path is the resets'
+                                                      one-period bound on ideal clocks
+scan stitch     -438.6       .           .            40 chains, longest 294
+clock tree      +10.7        -53.6 FF    70,434       11 threads; 139 of 159 slow nets split (597
+                                                      clock pins over 55 ps at SS on the estimate);
+                                                      core skew 47.8 ps at SS (t17: 76.4)
+shift, capture  +114.7       +1.2 FF     78,236       5,250 hold buffers; functional timing then
+                                                      reads -23.4 ps and -27.3 ps at FF
+global route    -88.1        -1.8 FF     81,547       14 threads; 3,302 hold buffers; 36 over
+                                                      capacity after the repair, in 24 gcells of
+                                                      the north channel over partition 3 (x 782.6
+                                                      to 784.3 um), so the stage went on with
+                                                      ``TOP_ROUTE_ALLOW_CONGESTION=1``
+detailed route  -113.0       -0.5 FF     81,547       195 min at 14 threads, 23.7 GB peak; 24,066,
+                                                      4,758, 3,562, 196, 23, 8, 8, 1, 1 violations,
+                                                      then none; no antenna violation
+==============  ===========  ==========  ===========  =============================================
+
+Routed, functional setup misses on 111 endpoints (TNS -2,583.9 ps), 110 of them shared-buffer
+output registers, 97 on port 1. The worst path runs from ``u_write_port.write_port[1].select[0]``,
+whose clock arrives at 733.5 ps, through the port's select buffering and AO gates to
+``sbuf1_data[248]``, whose clock arrives at 638.0 ps: 95.5 ps of the 113.0 ps is skew between the
+write port's select registers and the port's output registers. The core skew is 73.6 ps at SS and
+44.6 ps at FF (latency 655.6 to 729.2 ps at SS), against 68.9 ps at global route. Shift and capture
+pass setup by 115.8 ps and miss hold at FF by 22.2 ps on 29 endpoints (TNS -334.3 ps), scan inputs
+between shared-buffer registers (``sbuf1_data[350]`` to ``sbuf1_data[426]``). Functional hold
+misses by 0.5 ps on one endpoint. These are the misses that the ECO stage is for; t19 went to
+sign-off without it (``runs/top_signoff.rst``).
+
+.. image:: top_final_t19.png
+
+t19 routed (``build/top/reports/final.png``, reduced to 800 pixels and 256 colours).

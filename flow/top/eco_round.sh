@@ -84,6 +84,14 @@ for mode in func shift capture; do
 done
 rm -f $B/eco_${tag}.spef
 
+# A trial of the repairs alone (TOP_ECO_REPAIR_ONLY=1) stops here: <output> is the repaired,
+# unrouted database, which no later stage takes.
+if [ "${TOP_ECO_REPAIR_ONLY:-0}" = 1 ]; then
+  cp $B/$previous $B/$output
+  echo "eco_round $tag: repairs only, $B/$output is not routed"
+  exit 0
+fi
+
 # 3. First route of the changed nets, allowed over capacity at the global route
 current=5_3_eco_${tag}_0.odb
 run eco_${tag}_route_0 TOP_ECO_ALLOW_CONGESTION=1 TOP_ROUTE_ALLOW_DRC=1 TOP_ECO_DRC=eco_${tag}_route_drc_0.rpt \
