@@ -8,8 +8,9 @@ placed and routed copies of ``mirror_partition``, one per pipe, in two rows arou
 logic drives the two 512-bit shared-buffer write ports and hosts the register port.
 
 Port behaviour and registers are specified in ``interface.rst``. The partition is signed off (run
-p17), with timing that is an estimate on typical-only memory models (Port budgets). The top is not
-yet, and ``README.md`` lists what is still open. Sizes marked t16 come from the current top build.
+p19), with timing that is an estimate on typical-only memory models (Port budgets). The top is not
+yet, and ``README.md`` lists what is still open. Sizes marked t16 are those of every top build
+since, t19 included.
 They follow the partition's size, which the top's floorplan reads from its abstract.
 
 Clocks
@@ -37,7 +38,7 @@ partitions of a phase sit in different rows and columns, so the shift current is
 edges a period.
 
 The scan ports ``scan_in[40p+39:40p]`` and ``scan_out[40p+39:40p]`` carry partition p's 40 chains
-(261 or 262 flops each in p17). Bits 359 to 320 are the top's own 40 chains. Each stays within one
+(265 or 266 flops each in p19). Bits 359 to 320 are the top's own 40 chains. Each stays within one
 clock root, and stitching decides which bits each root takes, so the chain-definition file is the
 reference. In t16 they are:
 
@@ -303,8 +304,8 @@ sign-off). The top's own analysis (``check-top-ir``) takes every bump as an idea
 nominal 0.7 V, so the chip must deliver that supply at the bumps, and any drop in the package and
 bumps is outside this budget. For
 the whole mirror, the analyses of run t15 used 767.6 mW in functional mode and 289.1 mW in shift,
-both at 1.25 times the measured power. The partition reads 0.55% on VDD and 0.66% on VSS at the
-workload's power (p17). The top's drop is still open (``runs/top_ir.rst``).
+both at 1.25 times the measured power. The partition reads 0.530% on VDD and 0.747% on VSS at the
+workload's power (p19, whole sign-off run). The top's drop is still open (``runs/top_ir.rst``).
 
 Hand-off views
 --------------

@@ -158,3 +158,44 @@ proc edge_channel_cells {block limit} {
   }
   return $cells
 }
+
+# Nets whose every load is a cell left as routed (edge_channel_cells) or a partition pin can
+# take no repair, yet repair_timing -hold still picks such a net and stops the session on it
+# (RSZ-3009, "insertBufferBeforeLoads: no loads specified"; t19's first repair on the port
+# net verdict6_tag[11], whose input buffer stands in the channel over partition 6). These nets
+# are marked don't-touch for the session, and the list is returned so that it can be cleared.
+proc keep_nets_of_kept_loads {block} {
+  set kept {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND CLOCK} || [$net isSpecial] || [$net isDoNotTouch]} continue
+    set loads 0
+    set open 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      incr loads
+      set inst [$iterm getInst]
+      if {![$inst isDoNotTouch] && ![[$inst getMaster] isBlock]} {
+        set open 1
+        break
+      }
+    }
+    if {$loads && !$open} {
+      $net setDoNotTouch 1
+      lappend kept $net
+    }
+  }
+  return $kept
+}
+
+# The partition pins on the nets that keep_nets_of_kept_loads returned, as pin names
+proc kept_partition_pins {nets} {
+  set pins {}
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  return $pins
+}

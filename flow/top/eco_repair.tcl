@@ -66,6 +66,8 @@ puts "Channel cells left as routed: [llength $channel_cells]"
 # their ports stand over the partition pins where there are no rows. Every other input,
 # the scan inputs among them, gets hold repair in each mode.
 puts "Port nets kept from repair: [keep_partition_port_nets]"
+set kept_nets [keep_nets_of_kept_loads $block]
+puts "Nets whose every load is kept, left as routed: [llength $kept_nets]"
 # Slew is repaired again after setup, whose larger and faster cells load their drivers
 # more, and to a margin, since nets that the session adds have no wire yet: t16g's repair
 # had slew once, before setup, and its routed database read 72 pins over 320 ps at SS
@@ -80,6 +82,16 @@ repair_timing -hold -hold_margin $hold_margin_ps -max_passes $repair_passes
 # What the repair leaves under the margin (RSZ-0064, t17: -27.7 ps on scan inputs) gets delay
 # cells ahead of the pins (hold_mend.tcl).
 set tag [expr {[info exists ::env(TOP_ECO_TAG)] ? $::env(TOP_ECO_TAG) : "eco"}]
+# The mend puts a cell ahead of a pin, which it cannot do on a kept net (RSZ-3017 on
+# u_partition6/verdict_tag[11] in t19's first repair stopped the session), so in this session
+# the partition pins of the kept nets are left out of the mend's search by a hold false path.
+# The exclusion steers this repair only: the SDC has no such exception and sign-off checks
+# hold at these pins as before.
+set kept_pins [kept_partition_pins $kept_nets]
+puts "Partition pins on kept nets, left out of the mend: [llength $kept_pins]"
+if {[llength $kept_pins]} {
+  set_false_path -hold -to [get_pins $kept_pins]
+}
 puts "Hold delay cells ahead of endpoints under the margin: [mend_hold $hold_margin_ps \
   [lindex $hold_delay_cells 0] {} $eco_hold_mend_rounds $eco_hold_mend_count hold_mend_${tag}_$mode]"
 set_dont_use $hold_delay_cells
@@ -89,6 +101,9 @@ detailed_placement
 unlock_cells $locked
 foreach inst $channel_cells {
   $inst setDoNotTouch 0
+}
+foreach net $kept_nets {
+  $net setDoNotTouch 0
 }
 global_connect
 check_placement -verbose
