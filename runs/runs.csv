@@ -113,3 +113,4 @@ t19,8bb8776,mirror_top,clock tree,-23.4,-23.4,-27.3,not run,not run,12093,slow t
 t19,8bb8776,mirror_top,global route,-88.1,-2289.4,-1.8,36,not run,12335,first route clean; after repair (3302 hold buffers) 36 over capacity in 24 gcells at x 782.6 to 784.3 um and y 358.5 to 365.3 um (the north channel over partition 3; 716 buffers in x 770 to 800 before repair) and the stage went on with TOP_ROUTE_ALLOW_CONGESTION=1; worst setup a scan input (write port to register port; held off by scan_en in sign-off's func mode); skew 68.9 ps at SS; 14 threads
 t19,8bb8776,mirror_top,detailed route,-113.0,-2583.9,-0.5,0,0,12335,"195 min at 14 threads and 23.7 GB peak (24066 then 4758 3562 196 23 8 8 1 1 violations then none; no antenna violation); setup misses on 111 endpoints, 110 of them shared-buffer output registers (97 of port 1); worst u_write_port.write_port[1].select[0] to sbuf1_data[248] (launch clock 733.5 ps and capture 638.0 ps); shift and capture setup +115.8 ps and hold -22.2 ps at FF on 29 endpoints (scan inputs between shared-buffer registers); core skew 73.6 ps at SS and 44.6 ps at FF"
 t19,8bb8776,mirror_top,final,-113.0,-2583.9,-0.5,0,0,12335,TOP_ECO=0 (no ECO stage); 4099116 filler cells; GDS merged with p19 (323 s)
+t19e,81f53ea,mirror_top,eco round r1 repairs (no route),15.8,0.0,10.0,not run,not run,12530,"trial of eco_round.sh with TOP_ECO_REPAIR_ONLY=1 on a copy of t19's routed database at 4 threads; clock split func 3 of 4 nets and shift 7 of 8; func setup -113.0 to +15.8 and hold -25.9 to +10.0 ps; shift hold -18.1 to +10.0 ps; capture +10.0 ps; 84134 cells; new nets unrouted; the first two attempts stopped on RSZ-3009 and RSZ-3017 at verdict6_tag[11] (nets whose loads are all kept cells; now left as routed); summaries after the mend leave out hold at 5103 kept partition pins"

@@ -492,6 +492,50 @@ in), so where its violations lie and its timing were not read; the
 global route's overflow was at the channel alone, so a full route after such a repair does not
 escape the channel either, and the repairs now leave its cells as routed.
 
+t19e: the repairs of one round on t19's routed database
+-------------------------------------------------------
+
+t19e is a trial of the ECO round's clock split and repairs, without its routes
+(``TOP_ECO_REPAIR_ONLY=1 flow/top/eco_round.sh r1 5_route.odb 5_2_eco_r1_repaired.odb`` with
+``TOP_BUILD=build/top_t19e``, which holds a copy of t19's ``5_route.odb``, at 4 threads beside
+t19's whole sign-off run). It is the first round with the test-mode hold repair that leaves out
+only the nets into the partitions (T22). Its first two attempts stopped in the functional
+session:
+
+* ``repair_timing -hold`` stopped on RSZ-3009 (``insert_buffer failed on drvr_pin
+  'verdict6_tag[11]'``, after RSZ-3015 ``no loads specified``). The port's only load is its input
+  buffer in the channel over partition 6, one of the 23,115 channel cells that the repairs leave
+  as routed, so the resizer found no load ahead of which it could insert and stopped instead of
+  passing over the net. The repairs now mark every net whose loads are all kept cells or
+  partition pins as don't-touch for the session (``keep_nets_of_kept_loads``, 27,683 nets on
+  t19).
+* The hold mend then stopped on RSZ-3017 at ``u_partition6/verdict_tag[11]``, a partition pin on
+  such a net. Its search now leaves out the 5,103 partition pins of the kept nets by a hold
+  false path that the session lifts after the mend (``kept_partition_pins``). The SDC holds no
+  such exception.
+
+The third attempt ran through in about 30 minutes. Figures are the sessions' own, on the
+extraction of the routed database, with the nets that the sessions add or change unrouted:
+
+========================  =====================  =====================  ====================
+figure                    before (split done)    after func             after shift, capture
+========================  =====================  =====================  ====================
+func setup, SS            -113.0 ps              +15.8 ps               .
+func hold, FF             -25.9 ps               +10.0 ps               .
+shift hold, FF            -18.1 ps               .                      +10.0 ps
+capture hold, FF          .                      .                      +10.0 ps
+standard cells            81,557                 83,743                 84,134
+========================  =====================  =====================  ====================
+
+The clock split took 3 of 4 functional nets over the target (75.9 ps at TT, 5 pins) and 7 of 8
+in shift (101.9 ps, 12 pins). In func the repair inserted 1,397 slew buffers on 864 nets, resized
+207 cells for setup (the worst endpoint after it is ``u_partition7/rst_n`` at +15.8 ps), inserted
+611 hold buffers and 178 delay cells ahead of endpoints; in shift 374 hold buffers and 17 delay
+cells; capture needed none. The test-mode sessions had no input-port exclusion, as T22 asks.
+The trial ran before the session lifted the exclusion after the mend (it now does), so its
+summaries after the mend leave out hold at those 5,103 pins. No route of this round has run: with the
+whole sign-off run on the machine there was no room for the ECO route's 17 to 25 GB.
+
 What failed or went unchecked
 -----------------------------
 

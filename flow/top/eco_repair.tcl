@@ -85,8 +85,8 @@ set tag [expr {[info exists ::env(TOP_ECO_TAG)] ? $::env(TOP_ECO_TAG) : "eco"}]
 # The mend puts a cell ahead of a pin, which it cannot do on a kept net (RSZ-3017 on
 # u_partition6/verdict_tag[11] in t19's first repair stopped the session), so in this session
 # the partition pins of the kept nets are left out of the mend's search by a hold false path.
-# The exclusion steers this repair only: the SDC has no such exception and sign-off checks
-# hold at these pins as before.
+# The exclusion steers the mend only and is lifted after it, so the summaries read these pins:
+# the SDC has no such exception and sign-off checks hold at these pins as before.
 set kept_pins [kept_partition_pins $kept_nets]
 puts "Partition pins on kept nets, left out of the mend: [llength $kept_pins]"
 if {[llength $kept_pins]} {
@@ -95,6 +95,9 @@ if {[llength $kept_pins]} {
 puts "Hold delay cells ahead of endpoints under the margin: [mend_hold $hold_margin_ps \
   [lindex $hold_delay_cells 0] {} $eco_hold_mend_rounds $eco_hold_mend_count hold_mend_${tag}_$mode]"
 set_dont_use $hold_delay_cells
+if {[llength $kept_pins]} {
+  unset_path_exceptions -hold -to [get_pins $kept_pins]
+}
 # Cells that repair neither added nor resized stay where they are routed.
 set locked [lock_unchanged_cells $block $masters]
 detailed_placement
