@@ -350,7 +350,9 @@ these findings. Each row gives the fix and the run or test that covers it.
      - The ECO's test-mode hold repair cut hold from every input port, so it could not repair a
        test-mode hold miss at the credit, register-port or top scan inputs, which sign-off checks.
      - The ECO keeps only the nets into the partitions out of repair, as the tree stage does.
-     - the next ECO round (not yet run on a build with it)
+     - trial t19e, one round's repairs on t19's routed database: shift and capture hold +10.0 ps
+       on the sessions' reading with no input-port exclusion (``runs/top_eco.rst``); no ECO
+       route has run with it
    * - T23
      - The top's tree builder leaves H-tree nets that are slow on the routed wire: on the estimate
        at the measured clock wire resistance t18a's tree read 186.7 ps at TT (218 clock pins over
@@ -362,3 +364,12 @@ these findings. Each row gives the fix and the run or test that covers it.
        ECO's split), so that the balance strings take up the latency that the split adds.
      - trial t19s on t18a's placement (11 clock pins over 60 ps at TT on the estimate, core skew
        37.9 ps at SS against 74.4, ``runs/top_clock_tree.rst``); t19's tree stage (skew 47.8 ps)
+   * - T24
+     - The ECO's repairs stopped on nets that they could not change: with the edge channels' cells
+       left as routed, the functional hold repair picked the port net ``verdict6_tag[11]``, whose
+       only load is its input buffer in the channel over partition 6, and stopped on RSZ-3009; the
+       hold mend then stopped on RSZ-3017 at ``u_partition6/verdict_tag[11]``.
+     - Each repair session marks every net whose loads are all kept cells or partition pins as
+       don't-touch (``keep_nets_of_kept_loads``) and leaves their partition pins out of the mend's
+       search, lifting that exclusion before its summaries (``kept_partition_pins``).
+     - trial t19e ran through all three modes (27,683 nets and 5,103 pins kept on t19)

@@ -496,7 +496,7 @@ t19e: the repairs of one round on t19's routed database
 -------------------------------------------------------
 
 t19e is a trial of the ECO round's clock split and repairs, without its routes
-(``TOP_ECO_REPAIR_ONLY=1 flow/top/eco_round.sh r1 5_route.odb 5_2_eco_r1_repaired.odb`` with
+(repository at ``81f53ea``; ``TOP_ECO_REPAIR_ONLY=1 flow/top/eco_round.sh r1 5_route.odb 5_2_eco_r1_repaired.odb`` with
 ``TOP_BUILD=build/top_t19e``, which holds a copy of t19's ``5_route.odb``, at 4 threads beside
 t19's whole sign-off run). It is the first round with the test-mode hold repair that leaves out
 only the nets into the partitions (T22). Its first two attempts stopped in the functional
