@@ -6,11 +6,10 @@ sampler, and ``mirror_top`` holds eight placed and routed copies of it with the 
 shared-buffer write ports and the register port. ``make handoff`` writes the views of both levels
 from their final databases (``doc/integration.rst``, Hand-off views), and ``make handoff-check``
 reads each one back. The partition was signed off at run p17 and laid out again as p19 with the
-copy tracker's mend, whose whole run ends in ``SIGNOFF PASS`` (``runs/partition_signoff.rst``). The views of this note come from earlier runs and
-have not been written from p19. The top is not signed off and has not been laid out on p19. Its latest whole
-sign-off run is on t16g, the ECO stage's second round on t16's routed database, whose layout lost
-the router's patches in that stage (fixed in the flow, not yet rebuilt). The figures below come from
-the run that each row names.
+copy tracker's mend, whose whole run ends in ``SIGNOFF PASS`` (``runs/partition_signoff.rst``). The
+top was laid out again on p19's views as t19 and routed without the ECO stage; it is not signed
+off. The views of this note have not been written from p19 or t19: they come from the runs that
+each row names, as do the figures below.
 
 Every memory's Liberty view is the typical one (TT, 0.7 V, 25 C) and serves SS and FF alike, with a
 stand-in derate (``doc/integration.rst``, Port budgets). The views at SS and FF, the partition's
@@ -30,6 +29,8 @@ level      mode     power analysed                               VDD      VSS   
 =========  =======  ===========================================  =======  =======  ==============================
 partition  func     71.40 mW, the workload's, scaled by 1.25      0.69%    0.82%    p17, whole sign-off run
 partition  shift    30.53 mW, 1.25 times an alternating shift    0.393%   0.460%   p17, ``check-ir-shift-partition``
+partition  func     71.8 mW, the workload's, scaled by 1.25       0.66%    0.93%    p19, whole sign-off run
+partition  shift    1.25 times an alternating shift              0.364%   0.592%   p19, ``check-ir-shift-partition``
 top        func     767.6 mW, 1.25 times the workload's          2.420%   2.522%   t15, ``check-top-ir``
 top        func     the same, mesh reaching the south edge       1.075%   1.571%   copy of t15 with ``828daa2``
 top        func     769.6 mW, 1.25 times the workload's          1.489%   1.879%   t16g, ``check-top-ir``
@@ -44,6 +45,8 @@ both       func     t17, with the edge rows' stacks (T15)        1.66%    2.25% 
 both       shift    t15's grid                                   1.21%    1.31%    within it
 both       shift    t16e, with the mesh fix                      0.78%    0.95%    within it
 both       shift    t17, with the edge rows' stacks              0.77%    0.95%    within it
+both       func     p19 with t17                                 1.63%    2.37%    within it
+both       shift    p19 with t17                                 0.74%    1.08%    within it
 =========  =======  ===========================================  =======  =======  ==============================
 
 The mesh fix is built into t16 and later. The shift run on t16e shows it (0.49% against t15's
@@ -89,31 +92,34 @@ Hold between scan phases
 The four scan clocks have one period and rise 1.25 ns apart. Data crosses between phases where a
 partition's link slice in the spine (on the partition's phase) feeds the merge logic (phase 0), and
 where the top's own chains meet the ports. ``check-shift-hold`` reports the worst hold of every
-ordered pair of scan clocks in shift and capture at SS and FF, from t16e's extraction.
+ordered pair of scan clocks in shift and capture at SS and FF, from t19's extraction.
 
-The worst hold of each ordered pair of scan clocks that share a path, in ps (t16e, estimates, the
-same in shift and capture, because the two modes differ only in ``scan_en``):
+The worst hold of each ordered pair of scan clocks that share a path, in ps (t19 without the ECO
+stage, estimates, the same in shift and capture, because the two modes differ only in
+``scan_en``):
 
 ======  =======  ==========  ==========  ======================  ======================================
 launch  capture  SS          FF          boundary at FF          worst endpoint at FF
 ======  =======  ==========  ==========  ======================  ======================================
-0       0        -1.6        -10.5 (2)   merge to merge          ``sbuf1_data[506]`` scan input
-0       1        +3,924.7    +3,833.0    slice to slice          ``u_link_slice7.credit_1``
-0       2        +2,589.1    +2,544.4    merge to merge          ``partition_cfg_wdata[159]``
-0       3        +1,423.1    +1,320.5    slice to merge          ``partition_cfg_wdata[160]``
-1       0        +1,234.4    +1,225.4    merge to merge          ``u_merge_scheduler.link_queue[7]``
-1       1        +19.7       +4.9        merge to merge          ``cell_data[745]``
-2       0        +2,457.0    +2,464.3    merge to merge          ``config_rdata_returned[158]``
-2       2        +24.6       +3.5        slice to merge          ``cell_data[1494]``
-3       0        +3,727.9    +3,718.8    merge to merge          ``u_merge_scheduler.link_queue[3]``
-3       3        +28.6       -14.0 (7)   merge to merge          ``cell_data[2771]``
+0       0        -31.5 (17)  -22.2 (56)  merge to merge          ``sbuf1_data[426]`` scan input
+0       1        +4,039.1    +3,903.7    slice to merge          ``partition_cfg_wdata[36]``
+0       2        +2,667.2    +2,584.8    merge to merge          ``partition_cfg_wdata[141]``
+0       3        +1,554.4    +1,418.7    slice to merge          ``partition_cfg_wdata[166]``
+1       0        +1,065.2    +1,132.0    merge to merge          ``sbuf0_data[253]``
+1       1        -11.6 (2)   -12.5 (9)   slice to merge          ``cell_data[4095]``
+2       0        +2,291.6    +2,368.8    merge to merge          ``sbuf0_data[195]``
+2       2        +25.6       +8.2        merge to merge          ``cell_data[2277]`` scan input
+3       0        +3,592.3    +3,649.5    merge to merge          ``sbuf0_data[12]``
+3       3        +3.9        -4.8 (11)   slice to merge          ``cell_data[2018]``
 ======  =======  ==========  ==========  ======================  ======================================
 
 A number in parentheses is the count of endpoints under 0. Pairs of different phases have more than
-1.2 ns to spare, because their edges lie a quarter period or more apart. The misses are within one
-phase, inside the top's own registers on phases 0 and 3, and come from the skew of the top's tree
-there, as in functional mode. The partitions' own test-mode hold is signed off in their run (p17),
-as an estimate like the rest of their timing.
+1.0 ns to spare, because their edges lie a quarter period or more apart. The misses are within one
+phase, inside the top's own registers on phases 0, 1 and 3: between shared-buffer registers on
+phase 0 and from link slices 7 and 3 into the merge registers. They are the test-mode hold that
+the ECO stage repairs, which has not been routed on t19 (t16e, after its ECO: -10.5 ps on phase 0
+and -14.0 ps on phase 3 at FF). The partitions' own test-mode hold is signed off in their run
+(p19), as an estimate like the rest of their timing.
 
 Hold buffers for the test modes
 -------------------------------
@@ -158,32 +164,30 @@ aimed for, and none more than the limit of 300.
 Status
 ------
 
-``mirror_partition`` is signed off: its whole ``signoff run`` on p17 (a clean build of ``8decbf7``,
-run at ``e4cba0d``) ends in ``SIGNOFF PASS`` with 28 checks, and its views from ``make handoff``
-read back clean in ``handoff-check``. Its timing and its views at SS and FF are estimates.
+``mirror_partition`` is signed off: its whole ``signoff run`` on p19 (a clean build of
+``1c5ca5a``) ends in ``SIGNOFF PASS`` with 28 checks, as p17's did before the copy tracker's mend.
+Its timing and its views at SS and FF are estimates. ``make handoff`` last wrote and read back
+the partition's views from p17 and the top's from t16e.
 
 ``mirror_top`` is not signed off, so these views are not a release. Open, and why:
 
-* The best timing, an estimate, is t16h's (grouped sign-off run, ``b6ac6f8``): setup passes in
-  every mode and corner, hold misses by 3.1 ps (func) and 5.0 ps (shift, capture) at FF on scan
-  inputs in the spine, 18 pins are over the data slew limit at SS, and DRC fails on 1,177 spacing
-  markers that the ECO route left against the wires that it held.
-* t17 (the reworked tree, the edge-row grid fix, the reserved M6 bands open across the die) after
-  two ECO rounds (grouped sign-off run, ``a3deaad``): DRC reads 21 markers in the deck's windows,
-  but setup misses by 34.1 ps on the shared-buffer outputs, hold by 18.6 ps in the test modes, 40
-  pins are over the slew limit at SS and LVS finds 7 shorts, from the skew that the rounds' clock
-  splits widened, from nets routed round held wires and from a full channel over partition 0. The
-  rows in ``signoff/pending`` carry t17's figures, with t16h's beside them.
+* t19, the top on p19's views (a clean build of ``8bb8776``), routed with no violation left in the
+  router but without the ECO stage: on the router's extraction functional setup misses by 113.0
+  ps on 111 shared-buffer output registers, hold in shift and capture by 22.2 ps at FF on 29 scan
+  inputs between them, and 700 pins are over the data slew limit. Its whole sign-off run and own
+  checks are in ``runs/top_signoff.rst``, and ``signoff/pending`` lists what it fails.
+* One ECO round's repairs on t19 (t19e) read +15.8 ps of setup and +10.0 ps of hold in every mode
+  on their own reading, with the changed nets unrouted. No ECO'd top has yet passed DRC: t17's
+  second round left 21 deck markers and 7 LVS shorts (``runs/top_signoff.rst``).
 * The static IR drop of the top: sign-off puts each partition's current on one node ('tool:' rows).
   The own check on t17's first ECO database passes (VDD 0.969%, VSS 1.435% against 1.6%); both
-  levels together are within 3%.
-* Clock slew on the routed top is over 60 ps at TT: 81.0 ps in func and 110.7 ps in shift on t17
-  after its second round, at split copies.
-* Partition-launched hold at the top is about 10 ps worse than the partition views show, because
-  the views' clock-to-output arcs are late arcs (``runs/top_flat_timing.rst``): a top that
-  integrates these views must repair those paths with that margin, or time them flat.
-* The views were last written from t16e (``build/handoff_t16e``); t16h's and t17's have not been
-  written.
+  levels together are within 3%. It has not been run on t19.
+* Clock slew on the routed top is over 60 ps at TT: on t19 75.9 ps in func (2 pins) and 101.9 ps
+  in shift (8 pins), at split copies.
+* Partition-launched hold at the top is worse than the partition views show, because the views'
+  clock-to-output arcs are late arcs (``runs/top_flat_timing.rst``): on t19 flat timing reads
+  -2.5 ps on 8 endpoints, 7 of them partition-launched paths into link slices. A top that
+  integrates these views must repair those paths with about 10 ps of margin, or time them flat.
 
 Figures name their run above. The repository's state for each run is in ``runs/runs.csv``, and the
 views and checks of this note were made with the repository at ``a7b47a5`` or later on the same

@@ -1,6 +1,56 @@
 Top sign-off
 ============
 
+Whole run on t19
+----------------
+
+``signoff run signoff/mirror_top.toml --record --out build/signoff/t19_whole`` reads t19's final
+database (``build/top``, a clean build of ``8bb8776`` on p19's views, routed with ``TOP_ECO=0``,
+``runs/top_route.rst``). The first attempt (``-j 12``, repository at ``3a2697e``) passed its first
+12 checks (lock, size, design, structure, equiv, bench, rtl, coverage, gatesim, mutants, placement,
+crossings; antenna and rebuilt not applicable) and was then killed by the kernel for want of memory
+after 78 minutes (its own process at 16.5 GB), when the own checks' shift IR session on the top
+(17.7 GB) ran beside it, with a sign-off timing session (8.6 GB) and the deck's windows. The run
+was started again alone with ``-j 14`` from the same database.
+
+Own checks on t19
+-----------------
+
+``make -f scripts/layout_checks.mk check-cells-top check-clock-top check-shift-hold
+check-flat-timing check-ir-shift-top LAYOUT_THREADS=3`` on t19's final database with p19 (repository
+at ``3a2697e``):
+
+=====================================  ====================================================
+check                                  result
+=====================================  ====================================================
+``check-cells-top``                    passed: SLVT 5.7% of the top's 81,547 cells and 5.6%
+                                       of 573,723 with the partitions; 11,079 registers each
+                                       on its mux's phase; busiest phase 28.1% of 96,071 flops
+``check-clock-top`` func               every register within 300 ps of its clock's mean at
+                                       SS, FF and TT; TT fails on slew: 75.9 ps at
+                                       ``clock_trunk_clk_19_split/A``, 2 of 16,675 clock pins
+                                       over 60 ps (t17 round r2: 81.0 ps, 5 pins)
+``check-clock-top`` shift              every register within 300 ps of its clock's mean; TT
+                                       fails on slew: 101.9 ps at
+                                       ``clkbuf_1_1_4_scan_clk0_split_split/A``, 8 of 17,659
+                                       clock pins over 60 ps (t17 round r2: 110.7 ps, 23)
+``check-shift-hold``                   failed, within phases only, the same in shift and
+                                       capture: phase 0 -31.5 ps at SS (17 endpoints) and
+                                       -22.2 ps at FF (56), ``sbuf1_data[350]`` to the scan
+                                       input of ``sbuf1_data[426]``; phase 1 -11.6 and -12.5
+                                       ps (link slice 7 to the merge registers); phase 3
+                                       -4.8 ps at FF (11, link slice 3 to the merge
+                                       registers); pairs of different phases +1,065 ps or more
+``check-flat-timing``                  failed: setup -113.0 ps at SS (116 endpoints, all in
+                                       the top), hold -2.5 ps at FF (8 endpoints, 7 of them
+                                       partition-launched paths into link slices 1 and 7, and
+                                       ``config_rdata[255]`` to the reset synchronizer of
+                                       link slice 7), on 573,803 instances
+``check-ir-shift-partition`` (p19)     passed: VDD 0.364%, VSS 0.592% against 1.0%
+``check-ir-shift-top``                 not finished: stopped after 37 minutes at 17.7 GB,
+                                       so that the whole run could have the memory
+=====================================  ====================================================
+
 Grouped run on t17's round r2
 -----------------------------
 
@@ -318,7 +368,8 @@ exceptions,
 routing,
 levels,
 goals,
-faults, record
+faults,
+record
 =============  ========  ===============================================================
 
 The static IR drop is 4.55% on both nets, but only at one node in each of four partitions: the

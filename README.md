@@ -8,26 +8,24 @@ links and hosts the register port. `doc/specification.rst` explains the design, 
 specifies its ports and registers, and `doc/integration.rst` and `doc/handoff.rst` are the notes for
 the chip team.
 
-![mirror_top with its eight partitions, run t16h](runs/top_final_t16h.png)
+![mirror_top with its eight partitions, run t19](runs/top_final_t19.png)
 
 The partition's copy tracker was mended after p17 (each verdict's outcomes now leave the tracker at
 once, T19), and the partition was laid out again as p19 on p17's outline: its whole `signoff run`
-ends in `SIGNOFF PASS` (`runs/partition_signoff.rst`), with timing that is an estimate on typical-only memory models, as
-is every top timing figure below. The top is **not signed off**, so release 1.0 is not declared,
-and it has not yet been laid out on p19's views: its figures below come from t16h and t17, both
-built on p17's partition. t16h, the ECO stage on t16's route, read by a grouped sign-off run (drc,
-lvs, slack, clocks, electrical, levels, parasitics, corners), passes setup in every mode and
-corner, misses hold by 3.1 ps (func) and 5.0 ps (shift, capture) at FF, has 18 pins over the slew
-limit at SS, and fails DRC on 1,177 spacing markers that the ECO route left against the wires
-that it held (T17). t17, with the reworked tree, the edge-row grid fix and the ECO's clock split,
-went through two ECO rounds, the second with marker passes against the restored database: its
-grouped sign-off run reads 21 DRC markers in the deck's windows (19 spacing, 2 M6 bends), but setup
--34.1 ps, hold -18.6 ps in the test modes, 40 slew pins and 7 LVS shorts, from the skew that the
-rounds' clock splits widened, from nets that the routes took round held wires, and from a full
-channel over partition 0 in which the repair moved cells (`runs/top_eco.rst`,
-`runs/top_signoff.rst`). The top figures come from the repository at `b6ac6f8` (t16h) and `a3deaad`
-(t17), the partition's from `1c5ca5a` (p19), and each row names its run (`runs/runs.csv` gives each
-run's commit).
+ends in `SIGNOFF PASS` (`runs/partition_signoff.rst`), with timing that is an estimate on
+typical-only memory models, as is every top timing figure below. The top was laid out again on
+p19's views as t19, a clean build of `8bb8776` with the tree stage's clock split (T23), and routed
+with no violation left in the router; no ECO stage ran on it. The top is **not signed off**, so
+release 1.0 is not declared. On the router's extraction t19 misses functional setup by 113.0 ps on
+111 endpoints, the shared-buffer output registers, where 95.5 ps of the worst path is skew from the
+write port's select registers, and test-mode hold by 22.2 ps at FF on 29 scan inputs between
+shared-buffer registers (`runs/top_route.rst`). These are the misses that the ECO stage repairs: a
+trial of one round's repairs on t19's routed database (t19e, not routed) reads +15.8 ps of setup
+and +10.0 ps of hold in every mode on its sessions' own reading (`runs/top_eco.rst`); no ECO route
+has run on t19. t19's whole sign-off run and own checks are in `runs/top_signoff.rst`. The top's
+figures come from the repository at `8bb8776` (t19) unless a row names an earlier run (t16h at
+`b6ac6f8`, t17 at `a3deaad`), the partition's from `1c5ca5a` (p19), and `runs/runs.csv` gives each
+run's commit.
 
 ## Targets and results
 
@@ -41,20 +39,20 @@ run's commit).
 | partition shift IR drop | 1.0% at 1.25 times an alternating shift | VDD 0.364%, VSS 0.592% | p19 `check-ir-shift-partition` |
 | partition release rate, a third of beats kept | 490 cells per 1,000 cycles | 501 | `partition:release_loaded` |
 | top write rate, sustained workload | 1,960 cells per 1,000 cycles | 2,000 | `top:workload` |
-| top functional setup | slack >= 0 at 1.0 ns | passes at every corner in sign-off; +3.0 ps at SS on the flow's extraction (t17 round r2: -34.1 ps on 19 endpoints; t16 -81.5 ps), all estimates | t16h, grouped sign-off run; t17 grouped run |
-| top functional hold | >= 0 | -3.1 ps at FF on one endpoint, a scan input inside link slice 2 (t17 round r2: -1.7 ps; t16e -25.0 ps), all estimates | t16h, grouped sign-off run |
-| top shift and capture | slack >= 0 | setup passes; hold -5.0 ps at FF on 3 scan inputs between shared-buffer registers, in both modes (t17 round r2: -18.6 ps on 36; t15 -1,965.4 and -961.8 ps), all estimates | t16h, grouped sign-off run |
-| top data slew | 320 ps at every corner | 18 pins over at SS, worst 354.9 ps at `sbuf0_data[476]` D (t17 round r2: 40 pins, 505.8 ps, and 5 at TT; t15: 741 pins) | t16h, grouped sign-off run |
-| hold between scan phases | >= 0 | between phases +1,236.5 ps or more; within phase 0 -5.0 ps at FF on 3 endpoints at the top's own registers; capture at SS not run (stopped for memory), all estimates | t16h `check-shift-hold` |
-| top clock tree | port registers within 50 ps, slew 60 ps at TT | every register within 300 ps of its clock's mean in every mode and corner (t16h); clock slew at TT on t17 round r2 81.0 ps, 5 of 16,555 tree pins over 60 ps in func, 110.7 ps and 23 of 17,465 in shift (t16h: 134.7 ps and 276 pins, 167.9 ps and 302; t16g in sign-off: 128.22 ps on 22 register pins) | t17 and t16h `check-clock-top`; t16g, whole sign-off run |
-| top detailed route | no violation | t17 round r2: 60 of the router's own after two marker passes, and 135 markers on the ECO's nets by `eco_drc.py`, which checks the restored database (the router does not judge held line ends, T17) | t17 |
-| top DRC, LVS, grid in sign-off | clean | t17 round r2: DRC 21 markers in 733 of 3,663 windows (2 M2.S.6, 1 M3.S.6, 12 M4.S.2, 4 M5.S.2, 2 M6.AUX.3), LVS 7 shorts in the channel over partition 0 and the spine; t16h: 1,177 spacing markers, LVS passes; grid passed on t16g | t17 and t16h grouped sign-off runs; t16g |
-| top size | die at most 360,000 um2 | 359,184 um2 (983.232 x 365.310 um) | t16 |
+| top functional setup | slack >= 0 at 1.0 ns | t19, no ECO: -113.0 ps at SS on 111 endpoints, the shared-buffer output registers, on the router's extraction (flat timing with p19 inside: -113.0 ps on 116); t19e's repairs, unrouted: +15.8 ps; t16h passed at every corner in sign-off (t17 round r2: -34.1 ps), all estimates | t19 route and `check-flat-timing`; t19e; t16h and t17 grouped sign-off runs |
+| top functional hold | >= 0 | t19: -0.5 ps at FF on the views; flat timing -2.5 ps on 8 endpoints, 7 of them partition-launched paths into link slices 1 and 7 (T18); t19e's repairs +10.0 ps; t16h -3.1 ps in sign-off, all estimates | t19 route and `check-flat-timing`; t19e; t16h |
+| top shift and capture | slack >= 0 | t19: setup +115.8 ps; hold -22.2 ps at FF on 29 scan inputs between shared-buffer registers, in both modes; t19e's repairs +10.0 ps (t17 round r2: -18.6 ps; t16h -5.0 ps), all estimates | t19 route; t19e |
+| top data slew | 320 ps at every corner | t19, no ECO: 700 pins over in the flow's report, worst 491.6 ps at `sbuf1_data[325]` D; the ECO's repair on t19e buffered 864 nets (t16h: 18 pins at SS, 354.9 ps; t17 round r2: 40 pins, 505.8 ps) | t19 route; t19e; t16h and t17 grouped runs |
+| hold between scan phases | >= 0 | between phases +1,065.2 ps or more; within phases, the same in shift and capture: phase 0 -31.5 ps at SS (17 endpoints) and -22.2 ps at FF (56) between shared-buffer registers, phase 1 -12.5 ps, phase 3 -4.8 ps at FF (link slices into the merge registers), all estimates | t19 `check-shift-hold` |
+| top clock tree | port registers within 50 ps, slew 60 ps at TT | every register within 300 ps of its clock's mean in every mode and corner; clock slew at TT 75.9 ps in func (2 of 16,675 tree pins over 60 ps) and 101.9 ps in shift (8 of 17,659), at split copies (t17 round r2: 81.0 ps and 5 pins, 110.7 ps and 23) | t19 `check-clock-top` |
+| top detailed route | no violation | t19: none left after nine iterations (24,066 at the first), no antenna violation; no ECO route has run on it (t17 round r2: 60 of the router's own and 135 markers on the ECO's nets) | t19 |
+| top DRC, LVS, grid in sign-off | clean | t19: in its whole run (`runs/top_signoff.rst`); t17 round r2: DRC 21 markers in 733 of 3,663 windows, LVS 7 shorts; t16h: 1,177 spacing markers, LVS passes | t19 whole run; t17 and t16h grouped runs |
+| top size | die at most 360,000 um2 | 359,184 um2 (983.232 x 365.310 um) | t16 to t19 |
 | top static IR drop | 1.6% at the workload's power | sign-off hangs each partition's current on one node ('tool:' rows, 3.78% and 3.95% on t16g and again on t17); `check-top-ir` at 1.25 times: VDD 0.969%, VSS 1.435% (t16g: 1.489% and 1.879% on the edge rows whose rails lacked via stacks, T15) | t17's first ECO database, `--only power,ir` and `check-top-ir-func` (`74f30e8`) |
-| top shift IR drop | 2.0% at 1.25 times an alternating shift | VDD 0.372%, VSS 0.485% (t16e: 0.386% and 0.491%; t15: 0.816% and 0.848%) | t17's first ECO database, `check-top-ir-shift` |
+| top shift IR drop | 2.0% at 1.25 times an alternating shift | VDD 0.372%, VSS 0.485% (t16e: 0.386% and 0.491%; t15: 0.816% and 0.848%); not finished on t19 | t17's first ECO database, `check-top-ir-shift` |
 | combined IR drop, both levels | 3% at 1.25 times | func VDD 1.63%, VSS 2.37%; shift 0.74% and 1.08% | p19 (functional figures times 1.25) with t17's first ECO database |
-| flat timing, top with partitions | slack >= 0 | t17's first ECO: setup -7.4 ps (3 endpoints), hold -23.4 ps at FF (35), every miss in the top's own registers and none inside the partitions; the views read partition-launched hold about 8.5 ps better (T18) (t15: -72.1 and -201.0 ps, 2,480 hold misses inside the partitions), all estimates | t17 `check-flat-timing` (`3dcc5a1`) |
-| scan chains | at most 300 flops (280 aimed) | partition 40 of 265 or 266; top 40, longest 294 | p19, t16 |
+| flat timing, top with partitions | slack >= 0 | t19: setup -113.0 ps at SS (116 endpoints, all in the top), hold -2.5 ps at FF (8), none inside the partitions (t17's first ECO: -7.4 and -23.4 ps; t15: -72.1 and -201.0 ps with 2,480 hold misses inside the partitions), all estimates | t19 `check-flat-timing` |
+| scan chains | at most 300 flops (280 aimed) | partition 40 of 265 or 266; top 40, longest 294 | p19, t19 |
 | scan shift simulation | every chain, all four phases | partition 40 chains, 6,895 bits compared (p19); top 360 chains, 73,081 bits (t16); none wrong, every `scan_out` 0 once `scan_en` falls | p19 `check-scan-partition`, t16 `check-scan-top` |
 | four-state reset simulation | no unknown control output | both levels' RTL and final netlists pass | p19, t15 |
 | bench coverage and mutants | 90% lines and branches; 85% of 30 and 70% of 20 mutants | pass on both levels, with survivors listed below | CI |
@@ -90,7 +88,9 @@ used in place. `make model` needs Debian's `rumur`. `.ci/run` installs the Debia
 Each stage saves a database under `build/` and runs again only when its inputs' content changes. A
 trial build takes other folders, for example `make -f flow/top.mk top-place TOP_BUILD=build/top_t17
 TOP_PARTITION_BUILD=build/partition_p17 TOP_PARTITION_VIEWS=build/views_p17`, and the sign-off
-configurations take `-D build=...` (the top's also `partition_build` and `partition_views`).
+configurations take `-D build=...` (the top's also `partition_build` and `partition_views`). A trial of one ECO round's
+repairs without its routes runs `flow/top/eco_round.sh` with `TOP_ECO_REPAIR_ONLY=1` and the
+variables that `flow/top.mk` exports (`runs/top_eco.rst`, t19e).
 
 ## Closed
 
@@ -107,6 +107,13 @@ configurations take `-D build=...` (the top's also `partition_build` and `partit
 - The timing models carry each level's OCV on their setup and hold tables (T21,
   `runs/models.rst`), and the ECO's test-mode hold repair leaves out only the nets into the
   partitions (T22).
+- The top is laid out again on p19's views (t19, a clean build of `8bb8776`), so its netlist and
+  views hold the copy tracker's mend, the resets' one-period bound and the models' OCV, with its
+  slow clock nets split at the tree stage before the roots are balanced (T23): routed with no
+  violation left in the router, core skew 73.6 ps at SS (t17: 76.3 ps at its route).
+- The ECO's repair sessions no longer stop on a net whose loads are all kept cells or partition
+  pins (T24); the trial of one round's repairs on t19 (t19e) runs through all three modes, with the
+  test modes' hold repair reaching every input port but those into the partitions (T22).
 - The top's routed-database ECO (`flow/top/eco_repair.tcl`, `flow/top/eco_route.py`) routes only the
   nets that it changed and those over changed cells, holding every other wire (`runs/top_eco.rst`).
   On t15 it had taken up every net again. Its second round on t16e (t16g) closed functional setup
@@ -133,16 +140,15 @@ configurations take `-D build=...` (the top's also `partition_build` and `partit
 
 Every miss of a sign-off check stands in `signoff/pending` with its figure, run and cause.
 
-- The top has not been laid out on p19's views, so none of its figures include the copy tracker's
-  mend, the resets' one-period bound or the models' OCV. A trial on p18's views (t18a, partitions
-  over their size limit) reached global route with no overflow, setup -95.8 ps on a register-port
-  crossing and hold -3.5 ps; before the tree the resets' bound reads -466.7 ps into the partitions
-  (ideal clocks against the model's 727.8 ps setup arc), which the tree's latency covers. Its tree
-  stage showed that the tree builder's slew and buffer-distance settings do not change the tree
-  (`runs/top_clock_tree.rst`), so the clock slew at TT is still to be met at the tree stage.
-- No whole sign-off run has finished on the top since t15; t16h and t17's second round were read
-  by grouped runs (`runs/top_signoff.rst`), and `clocks` has not reported on either (t16h's was
-  stopped after 2 hours 10 minutes in its SDC audits). `levels` passes on t16h with p17's whole run.
+- t19, the top on p19's views, has had no ECO stage. Its routed database misses functional setup
+  by 113.0 ps on the shared-buffer output registers, test-mode hold by 22.2 ps on scan inputs
+  between them, and has 700 pins over the data slew limit in the flow's report. One round's
+  repairs on it (t19e) read +15.8 ps of setup and +10.0 ps of hold in every mode on the sessions'
+  reading, with the nets that they change unrouted; the round's routes and marker passes have not
+  run on t19 (each route takes 17 to 25 GB and one to three hours, and no route could run beside
+  the whole sign-off run), so neither the routed timing nor the DRC of an ECO'd t19 is known.
+- t19's whole sign-off run is recorded in `runs/top_signoff.rst`, with each check that it fails
+  listed in `signoff/pending` with its figure. `clocks` last reported on t16g.
 - DRC after the ECO (T17): the router read each held wire (a special box of shape type NONE) as
   longer than its metal and does not judge end-of-line rules at a held line end, so the ECO runs
   in rounds (`flow/top/eco_round.sh`) whose marker passes route the nets of `eco_drc.py`'s markers
@@ -167,17 +173,17 @@ Every miss of a sign-off check stands in `signoff/pending` with its figure, run 
   route at the channel over partition 0 only, and its detailed route stayed at 81 to 230
   violations from its fifth to its 26th iteration (stopped in its 27th iteration at 76, so where they
   lie and its timing were not read).
-- Clock slew at TT: after t17's second round the own check reads 81.0 ps in func (5 of 16,555
-  pins over 60 ps) and 110.7 ps in shift (23 of 17,465, at the split copies of the balance
-  strings' repeaters), against 85.9 ps and 183.2 ps after its first ECO and 134.7 ps and 167.9 ps
-  on t16h. The reworked tree costs latency (core about 110 ps longer than t16's at the tree stage),
-  its test-mode roots balance to 877 ps against t16's 652, which cost 11,768 hold buffers in shift
-  and capture against 1,595.
+- Clock slew at TT: t19's tree, split at the tree stage (T23), reads 75.9 ps in func (2 of 16,675
+  clock pins over 60 ps, at the split copy of a trunk buffer) and 101.9 ps in shift (8 of 17,659,
+  at split copies of the scan roots' buffers), against 81.0 ps and 5 pins, 110.7 ps and 23 pins
+  after t17's second ECO round. The ECO's split on t19e took 3 of the 4 functional nets and 7 of
+  the 8 shift nets over the target.
 - The partition views hide about 10 ps of hold at the top (T18): `write_timing_model` writes each
   clock-to-output arc from the partition's late analysis (p17 at FF: 177.3 ps late, 166.8 ps early
   to `lnk_data[214]`), and the top's timing on the views reads partition-launched hold 8.0 to 8.7
   ps better than flat timing. The ECO repairs hold with 10 ps of margin on the views' reading;
-  flat timing judges the result.
+  flat timing judges the result. On t19 without the ECO flat timing reads -2.5 ps on 8 endpoints,
+  7 of them such paths.
 - The top's static IR drop: sign-off puts each partition's whole current on one node ('tool:' rows,
   tried again with signoff 1.6d on t16g and on t17's first ECO database, with the same figures).
   `check-top-ir` stands in and passes on t17 (VDD 0.969%, VSS 1.435%); both levels together stay
