@@ -149,7 +149,7 @@ stage          setup SS ps  hold ps     cells        note
 place          -1.1         +7.4        55,506       15 min; util 63.8%, spine 6.9%
 scan stitch    -47.3        .           .            40 chains, longest 294; 4 min
 clock tree     -141.5       -230.4 FF   65,271       13 min; 7,030 hold buffers in func
-shift, capt.  .            -69.1 FF    71,079       4,004 and 1,804 more hold buffers
+shift, capt.   .            -69.1 FF    71,079       4,004 and 1,804 more hold buffers
 global route   -183.2       -185.6 FF   71,150       7 min; no overflow, M2 43.8%, 16.8% in all
 =============  ===========  ==========  ===========  ========================================
 
