@@ -190,6 +190,23 @@ $(HANDOFF_TOP_OUT)/mirror_top.lef: $(HANDOFF_STAMPS)/top_lef
 	$(call handoff_run,top_lef,$(HANDOFF_TOP_ENV) HANDOFF_OUTPUT=$@ $(HANDOFF_TOP_SESSION) $(HANDOFF_OPENROAD) \
 	  $(HANDOFF_FLOW)/handoff/top_lef.tcl)
 
+# Bad case of the abstract's band guard: the final database with the upper row's bands removed
+# (tests/cases/top_lef_band_missing.tcl) must be refused. Outside CI, since it needs the top.
+.PHONY: handoff-top-lef-bad
+handoff-top-lef-bad:
+	@test -s $(HANDOFF_TOP_BUILD)/final.odb || { echo "handoff-top-lef-bad: cannot run, no $(HANDOFF_TOP_BUILD)/final.odb"; exit 1; }
+	@mkdir -p $(HANDOFF_OUT)/cases
+	$(call handoff_run,top_lef_band_missing,HANDOFF_DB=$(abspath $(HANDOFF_TOP_BUILD))/final.odb \
+	  HANDOFF_BAD_DB=$(abspath $(HANDOFF_OUT))/cases/band_missing.odb $(HANDOFF_OPENROAD) $(HANDOFF_CASES)/top_lef_band_missing.tcl)
+	@if $(HANDOFF_TOP_ENV) HANDOFF_DB=$(abspath $(HANDOFF_OUT))/cases/band_missing.odb HANDOFF_OUTPUT=$(HANDOFF_OUT)/cases/band_missing.lef \
+	  $(HANDOFF_OPENROAD) $(HANDOFF_FLOW)/handoff/top_lef.tcl > $(HANDOFF_LOGS)/top_lef_bad.log 2>&1; then \
+	  echo "handoff-top-lef-bad: the guard passed the bad case (log $(HANDOFF_LOGS)/top_lef_bad.log)"; exit 1; fi
+	@grep -q 'top_lef: no reserved M6 band over' $(HANDOFF_LOGS)/top_lef_bad.log || \
+	  { echo "handoff-top-lef-bad: failed for another reason"; tail -3 $(HANDOFF_LOGS)/top_lef_bad.log; exit 1; }
+	@grep -m 1 'top_lef: no reserved M6 band over' $(HANDOFF_LOGS)/top_lef_bad.log
+	@rm -f $(HANDOFF_OUT)/cases/band_missing.odb
+	@echo "handoff-top-lef-bad: rejected as it should be"
+
 # Parasitics by the flow's extraction script, copied to every corner
 $(HANDOFF_TOP_OUT)/mirror_top_ss.spef: $(HANDOFF_STAMPS)/top_extract
 	@mkdir -p $(@D)

@@ -23,14 +23,26 @@ foreach obstruction [$block getObstructions] {
     lappend bands [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
 }
+# The floorplan blocks each band across the whole die (t17 on), so there is one obstruction a
+# band height, not one a partition: every partition must lie under at least one band.
 set partitions 0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq $block_name} {
-    incr partitions
+  if {[[$inst getMaster] getName] ne $block_name} continue
+  incr partitions
+  set box [$inst getBBox]
+  set covered 0
+  foreach band $bands {
+    lassign $band x0 y0 x1 y1
+    if {$x0 < [$box xMax] && $x1 > [$box xMin] && $y0 < [$box yMax] && $y1 > [$box yMin]} {
+      incr covered
+    }
+  }
+  if {!$covered} {
+    error "top_lef: no reserved M6 band over [$inst getName] in $::env(HANDOFF_DB)"
   }
 }
-if {[llength $bands] < $partitions} {
-  error "top_lef: [llength $bands] M6 bands for $partitions partitions in $::env(HANDOFF_DB)"
+if {!$partitions} {
+  error "top_lef: no $block_name in $::env(HANDOFF_DB)"
 }
 puts "top_lef: [llength $bands] reserved M6 bands over $partitions partitions"
 
@@ -57,9 +69,8 @@ if {$crossing} {
 write_abstract_lef -bloat_occupied_layers $output.raw
 
 # M6 obstruction
-# The die less the bands, cut into horizontal slabs at every band edge. The bands open
-# only over the partitions, because the top's own M6 wires and straps cross the
-# channels between them at the band heights.
+# The die less the bands, cut into horizontal slabs at every band edge. Each band opens
+# wherever the floorplan blocks it, which is the whole die width.
 proc micron {value} {
   return [format %.3f [expr {double($value) / $::dbu}]]
 }
