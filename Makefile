@@ -90,6 +90,6 @@ signoff-checks: partition-final top-final
 	  check-scan-partition check-scan-top check-sim-bad
 	$(MAKE) -f scripts/layout_checks.mk check-layout check-layout-bad
 	$(MAKE) check-top-ir check-top-ir-bad
-	$(MAKE) handoff-check-bad
+	$(MAKE) handoff-check-bad handoff-top-lef-bad
 	$(MAKE) top-floorplan-check-bad top-floorplan-rails-bad top-eco-patches-bad model-ocv-check
 

@@ -76,7 +76,7 @@ used in place. `make model` needs Debian's `rumur`. `.ci/run` installs the Debia
 |---|---|
 | `make ci` | the test command of CI: function checks of both levels, the partition flow through global placement, `signoff --early` on both levels and the floorplan rules |
 | `make signoff` | both levels from a clean checkout to GDS, the whole `signoff run` of each, the own checks and the hand-off views (outside CI, more than ten hours) |
-| `make handoff` | the hand-off views of both levels from their final databases under `build/handoff`; `make handoff-check` reads them back and `make handoff-check-bad` shows each read-back rejecting its bad case |
+| `make handoff` | the hand-off views of both levels from their final databases under `build/handoff`; `make handoff-check` reads them back and `make handoff-check-bad` shows each read-back rejecting its bad case, and `make handoff-top-lef-bad` the abstract's band guard (needs the top's final database) |
 | `make partition-place`, `partition-stitch`, `partition-cts`, `partition-route`, `partition-final`, `partition-views` | the partition's stages |
 | `make -f flow/top.mk top-place`, `top-stitch`, `top-cts`, `top-route`, `top-eco`, `top-final` | the top's stages; `top-eco` repairs on the routed database's extraction and routes only what it changed, keeping every other wire (`TOP_ECO=0` skips it) |
 | `make -f scripts/sim_checks.mk check-scan-partition check-scan-top check-sim-bad` | the shift simulation from the chain-definition files, and the simulations' bad cases; `check-reset-*` are the four-state reset simulations |
