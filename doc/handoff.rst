@@ -146,19 +146,19 @@ Scan chains
 Each level's chain-definition file (``<level>.chains``) lists every chain's ports, clock, phase,
 length and flops in shift order, with ``test_mode`` and ``scan_en`` for each mode. The shift
 simulation reads these files and passes through every chain on all four phases, on the final
-netlists of p17 and of t16 with p17 (73,081 scan-out bits compared, none wrong, including four
+netlists of p19 and of t19 with p19 (71,689 scan-out bits compared, none wrong, including four
 periods with ``scan_en`` at 0 in which every ``scan_out`` must read 0).
 
 =====  ===========  ======  ======  ==========  ===========================  ================
 phase  clock        chains  flops   partitions  top's own chains             lengths
 =====  ===========  ======  ======  ==========  ===========================  ================
-0      scan_clk0    101     26,687  0, 6        21 (one on ``reg_clk``)      94 to 285
-1      scan_clk1    87      22,664  1, 7        7                            251 to 262
-2      scan_clk2    86      22,664  2, 4        6                            261 to 294
-3      scan_clk3    86      22,664  3, 5        6                            261 to 294
+0      scan_clk0    101     27,035  0, 6        21 (one on ``reg_clk``)      94 to 285
+1      scan_clk1    87      23,012  1, 7        7                            251 to 266
+2      scan_clk2    86      23,012  2, 4        6                            265 to 294
+3      scan_clk3    86      23,012  3, 5        6                            265 to 294
 =====  ===========  ======  ======  ==========  ===========================  ================
 
-Every partition chain holds 261 or 262 flops. 32 of the top's 40 chains hold more than the 280
+Every partition chain holds 265 or 266 flops (p19). 32 of the top's 40 chains hold more than the 280
 aimed for, and none more than the limit of 300.
 
 Status

@@ -49,6 +49,11 @@ check                                  result
 ``check-ir-shift-partition`` (p19)     passed: VDD 0.364%, VSS 0.592% against 1.0%
 ``check-ir-shift-top``                 not finished: stopped after 37 minutes at 17.7 GB,
                                        so that the whole run could have the memory
+``check-scan-top`` (final netlist)     passed: 360 chains on the four phases, 71,689
+                                       scan-out bits, none wrong, the last 4 periods with
+                                       ``scan_en`` at 0
+``check-reset-top-netlist``            passed: 1,030 reset checks, 300 cycles after both
+                                       resets, no unknown control output
 =====================================  ====================================================
 
 Grouped run on t17's round r2

@@ -53,8 +53,8 @@ run's commit.
 | combined IR drop, both levels | 3% at 1.25 times | func VDD 1.63%, VSS 2.37%; shift 0.74% and 1.08% | p19 (functional figures times 1.25) with t17's first ECO database |
 | flat timing, top with partitions | slack >= 0 | t19: setup -113.0 ps at SS (116 endpoints, all in the top), hold -2.5 ps at FF (8), none inside the partitions (t17's first ECO: -7.4 and -23.4 ps; t15: -72.1 and -201.0 ps with 2,480 hold misses inside the partitions), all estimates | t19 `check-flat-timing` |
 | scan chains | at most 300 flops (280 aimed) | partition 40 of 265 or 266; top 40, longest 294 | p19, t19 |
-| scan shift simulation | every chain, all four phases | partition 40 chains, 6,895 bits compared (p19); top 360 chains, 73,081 bits (t16); none wrong, every `scan_out` 0 once `scan_en` falls | p19 `check-scan-partition`, t16 `check-scan-top` |
-| four-state reset simulation | no unknown control output | both levels' RTL and final netlists pass | p19, t15 |
+| scan shift simulation | every chain, all four phases | partition 40 chains, 6,895 bits compared (p19); top 360 chains, 71,689 bits (t19); none wrong, every `scan_out` 0 once `scan_en` falls | p19 `check-scan-partition`, t19 `check-scan-top` |
+| four-state reset simulation | no unknown control output | both levels' RTL and final netlists pass | p19, t19 `check-reset-top-netlist` |
 | bench coverage and mutants | 90% lines and branches; 85% of 30 and 70% of 20 mutants | pass on both levels, with survivors listed below | CI |
 | CI time | about 20 minutes | 12 min 52 s in a clean clone of `6bd2ab9`, beside the top's ECO route | `runs/ci.rst` |
 
