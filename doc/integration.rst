@@ -40,7 +40,7 @@ edges a period.
 The scan ports ``scan_in[40p+39:40p]`` and ``scan_out[40p+39:40p]`` carry partition p's 40 chains
 (265 or 266 flops each in p19). Bits 359 to 320 are the top's own 40 chains. Each stays within one
 clock root, and stitching decides which bits each root takes, so the chain-definition file is the
-reference. In t16 they are:
+reference. In t19, as in t16, they are:
 
 =============  =============  ===============================================  ======  =======
 scan bits      clock          registers                                        chains  longest
