@@ -8,8 +8,9 @@ from their final databases (``doc/integration.rst``, Hand-off views), and ``make
 reads each one back. The partition was signed off at run p17 and laid out again as p19 with the
 copy tracker's mend, whose whole run ends in ``SIGNOFF PASS`` (``runs/partition_signoff.rst``). The
 top was laid out again on p19's views as t19 and routed without the ECO stage; it is not signed
-off. The views of this note have not been written from p19 or t19: they come from the runs that
-each row names, as do the figures below.
+off. ``make handoff`` wrote the views of this note from p19 and t19 (repository at ``7046f7a``), and
+``make handoff-check`` read both levels back clean. The figures below come from the runs that each
+row names.
 
 Every memory's Liberty view is the typical one (TT, 0.7 V, 25 C) and serves SS and FF alike, with a
 stand-in derate (``doc/integration.rst``, Port budgets). The views at SS and FF, the partition's
@@ -166,8 +167,8 @@ Status
 
 ``mirror_partition`` is signed off: its whole ``signoff run`` on p19 (a clean build of
 ``1c5ca5a``) ends in ``SIGNOFF PASS`` with 28 checks, as p17's did before the copy tracker's mend.
-Its timing and its views at SS and FF are estimates. ``make handoff`` last wrote and read back
-the partition's views from p17 and the top's from t16e.
+Its timing and its views at SS and FF are estimates. Its views are written from p19 and read
+back clean.
 
 ``mirror_top`` is not signed off, so these views are not a release. Open, and why:
 

@@ -125,7 +125,7 @@ variables that `flow/top.mk` exports (`runs/top_eco.rst`, t19e).
 - The top's test-mode budgets count from each scan clock's mean arrival, and each top chain's ports
   are timed on its own phase (t15's -1,965 ps in shift is gone): t16g's sign-off passes every sdc
   item and every port register's skew budget in every mode.
-- Hand-off: `make handoff` writes both levels' views and chain definitions, and reads them back.
+- Hand-off: `make handoff` writes both levels' views and chain definitions, and reads them back: on p19 and t19 `handoff-check` passes (the top's abstract needed the band guard mended for the die-wide bands).
 - The top's M9 straps no longer overhang the die (`cc9d016`), and the reserved M6 bands are blocked
   across the whole die width (`c54748e`), built into t17.
 - The ECO stage keeps the router's patches (T14): its repair sessions read the SPEF of a session that
