@@ -175,11 +175,15 @@ back clean.
 * t19, the top on p19's views (a clean build of ``8bb8776``), routed with no violation left in the
   router but without the ECO stage: on the router's extraction functional setup misses by 113.0
   ps on 111 shared-buffer output registers, hold in shift and capture by 22.2 ps at FF on 29 scan
-  inputs between them, and 700 pins are over the data slew limit. Its whole sign-off run and own
-  checks are in ``runs/top_signoff.rst``, and ``signoff/pending`` lists what it fails.
+  inputs between them, and 700 pins are over the data slew limit. Its whole sign-off run passes DRC
+  in the deck's windows, LVS and grid, and fails these slack and slew items (setup -113.0 ps,
+  test-mode hold -31.5 ps at SS, and 7.4 ps of output hold at ``csr_rdata`` in the test modes); it
+  had not finished its clock, SDC and routing checks when this note was written
+  (``runs/top_signoff.rst``). ``signoff/pending`` lists what it fails.
 * One ECO round's repairs on t19 (t19e) read +15.8 ps of setup and +10.0 ps of hold in every mode
   on their own reading, with the changed nets unrouted. No ECO'd top has yet passed DRC: t17's
-  second round left 21 deck markers and 7 LVS shorts (``runs/top_signoff.rst``).
+  second round left 21 deck markers and 7 LVS shorts (``runs/top_signoff.rst``), and t19, routed
+  without it, passes both.
 * The static IR drop of the top: sign-off puts each partition's current on one node ('tool:' rows).
   The own check on t17's first ECO database passes (VDD 0.969%, VSS 1.435% against 1.6%); both
   levels together are within 3%. It has not been run on t19.

@@ -11,7 +11,52 @@ database (``build/top``, a clean build of ``8bb8776`` on p19's views, routed wit
 crossings; antenna and rebuilt not applicable) and was then killed by the kernel for want of memory
 after 78 minutes (its own process at 16.5 GB), when the own checks' shift IR session on the top
 (17.7 GB) ran beside it, with a sign-off timing session (8.6 GB) and the deck's windows. The run
-was started again alone with ``-j 14`` from the same database.
+was started again with ``-j 14`` from the same database at ``0359921``, with every other job of the
+session set to be the kernel's first choice for a kill (``oom_score_adj`` 1000; the top's IR check
+``check-top-ir-func`` was killed that way at 12 GB). Its checks as they reported, with the session's
+last look at 3 hours 46 minutes::
+
+    PASS  lock, size, design, structure, equiv, bench, rtl, coverage, gatesim, mutants
+    PASS  placement    4 of 4 items passed, 3326 s
+    PASS  power        4 of 4 items passed, 4724 s   (each partition at its own run's 71.79 mW)
+    PASS  grid         7 of 7 items passed, 5055 s
+    PASS  macros       7 of 7 items passed, 8493 s
+    PASS  crossings    10 of 10 items passed, 8588 s
+    FAIL  drc          3 of 8 items passed, 9080 s
+            fail pending/rule/M2.S.6, M3.S.6, M4.S.2, M5.S.2, M6.AUX.3: nothing fails under the
+            pending row: remove the row (the deck ran on 733 of the die's 3,663 windows)
+    FAIL  lvs          7 of 8 items passed, 9242 s
+            fail pending/shorts: nothing fails under the pending row: remove the row
+    OPEN  ir           0 of 2 items passed, 10238 s
+            fail drop/VDD: 3.7993 % (at most 1.6), 26.6 mV at u_partition2 (613.359, 301.137)
+            fail drop/VSS: 3.9761 % (at most 1.6), 27.8 mV at u_partition4 (126.927, 66.897)
+    PASS  parasitics   3 of 3 items passed, 10738 s
+    FAIL  electrical   13 of 22 items passed, 10739 s
+            fail slew/func/SS: 700 pins over; worst sbuf1_data[325]$_DFF_P_/D 0.4916 ns (at most 0.32)
+            fail slew/func/TT: 2 pins over; worst sbuf1_data[325]$_DFF_P_/D 0.3257 ns
+            (the same in shift and capture; FF passes, whose three pending rows are to go)
+    FAIL  slack        32 of 45 items passed, 10743 s
+            fail setup/func/SS: -0.11299 ns, u_write_port.write_port[1].select[0] to
+            sbuf1_data[248]; 110 of 27032 endpoints miss, by 2.572 ns in all
+            fail output_setup/func/SS: -0.024909 ns, sbuf1_data[79]; 3 of 1183
+            fail hold/func/FF: -0.000516 ns, config_rdata[255] to the scan input of
+            u_link_slice7.u_reset_sync.stage1; 1 of 27012
+            fail hold/shift/SS, TT, FF: -31.5, -25.7, -22.2 ps, sbuf1_data[350] to the scan input
+            of sbuf1_data[426]; 19, 30 and 63 of 27370 (the same in capture)
+            fail output_hold/shift/TT, FF: -2.6, -7.4 ps at csr_rdata[31]; 5 and 13 of 1543
+            (capture the same, of 1503)
+    PASS  corners      14 of 14 items passed, 10743 s
+
+t19 passes DRC in the deck's 733 windows and LVS, which no ECO'd top did (t16h: 1,177 spacing
+markers; t17's round r2: 21 markers and 7 shorts), so the rows of those items in
+``signoff/pending`` are removed. What fails is the timing and slew
+that the ECO stage repairs, which did not run on t19 (trial t19e, ``runs/top_eco.rst``), and the
+IR items of the 'tool:' rows, tried again on t19 with signoff 1.6d and the same one node per
+partition. When this landed, ``clocks``, ``sdc``, ``exceptions``, ``routing``, ``levels``,
+``goals``, ``faults`` and ``record`` had not reported: the timing audits were running one mode and
+corner at a time (``timing/shift/SS/audit``, 45 minutes in, with func and capture to follow), so no
+verdict, ``report.json`` or ``runs/signoff.csv`` row of t19 exists yet. ``signoff/pending`` holds
+t19's figures for every item above; its ``clocks`` rows still carry t16g's.
 
 Own checks on t19
 -----------------

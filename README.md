@@ -22,7 +22,10 @@ write port's select registers, and test-mode hold by 22.2 ps at FF on 29 scan in
 shared-buffer registers (`runs/top_route.rst`). These are the misses that the ECO stage repairs: a
 trial of one round's repairs on t19's routed database (t19e, not routed) reads +15.8 ps of setup
 and +10.0 ps of hold in every mode on its sessions' own reading (`runs/top_eco.rst`); no ECO route
-has run on t19. t19's whole sign-off run and own checks are in `runs/top_signoff.rst`. The top's
+has run on t19. t19's whole sign-off run passes DRC in the deck's 733 windows, LVS, grid, power,
+parasitics, corners and every function check, and fails the slack and slew items above and the IR
+items of the 'tool:' rows; its clock, SDC, exception, routing and level checks had not reported
+when this landed (`runs/top_signoff.rst`). The top's
 figures come from the repository at `8bb8776` (t19) unless a row names an earlier run (t16h at
 `b6ac6f8`, t17 at `a3deaad`), the partition's from `1c5ca5a` (p19), and `runs/runs.csv` gives each
 run's commit.
@@ -39,16 +42,16 @@ run's commit.
 | partition shift IR drop | 1.0% at 1.25 times an alternating shift | VDD 0.364%, VSS 0.592% | p19 `check-ir-shift-partition` |
 | partition release rate, a third of beats kept | 490 cells per 1,000 cycles | 501 | `partition:release_loaded` |
 | top write rate, sustained workload | 1,960 cells per 1,000 cycles | 2,000 | `top:workload` |
-| top functional setup | slack >= 0 at 1.0 ns | t19, no ECO: -113.0 ps at SS on 111 endpoints, the shared-buffer output registers, on the router's extraction (flat timing with p19 inside: -113.0 ps on 116); t19e's repairs, unrouted: +15.8 ps; t16h passed at every corner in sign-off (t17 round r2: -34.1 ps), all estimates | t19 route and `check-flat-timing`; t19e; t16h and t17 grouped sign-off runs |
-| top functional hold | >= 0 | t19: -0.5 ps at FF on the views; flat timing -2.5 ps on 8 endpoints, 7 of them partition-launched paths into link slices 1 and 7 (T18); t19e's repairs +10.0 ps; t16h -3.1 ps in sign-off, all estimates | t19 route and `check-flat-timing`; t19e; t16h |
-| top shift and capture | slack >= 0 | t19: setup +115.8 ps; hold -22.2 ps at FF on 29 scan inputs between shared-buffer registers, in both modes; t19e's repairs +10.0 ps (t17 round r2: -18.6 ps; t16h -5.0 ps), all estimates | t19 route; t19e |
-| top data slew | 320 ps at every corner | t19, no ECO: 700 pins over in the flow's report, worst 491.6 ps at `sbuf1_data[325]` D; the ECO's repair on t19e buffered 864 nets (t16h: 18 pins at SS, 354.9 ps; t17 round r2: 40 pins, 505.8 ps) | t19 route; t19e; t16h and t17 grouped runs |
+| top functional setup | slack >= 0 at 1.0 ns | t19, no ECO: -113.0 ps at SS on 110 endpoints in sign-off (111 on the router's extraction), the shared-buffer output registers, and -24.9 ps at 3 of their ports (flat timing with p19 inside: -113.0 ps on 116); t19e's repairs, unrouted: +15.8 ps; t16h passed at every corner in sign-off (t17 round r2: -34.1 ps), all estimates | t19 whole run, route and `check-flat-timing`; t19e; t16h and t17 grouped runs |
+| top functional hold | >= 0 | t19: -0.5 ps at FF on one endpoint in sign-off, a scan input of link slice 7's reset synchronizer; flat timing -2.5 ps on 8 endpoints, 7 of them partition-launched paths into link slices 1 and 7 (T18); t19e's repairs +10.0 ps; t16h -3.1 ps, all estimates | t19 whole run and `check-flat-timing`; t19e; t16h |
+| top shift and capture | slack >= 0 | t19 in sign-off: setup passes; hold -31.5 ps at SS, -25.7 at TT and -22.2 ps at FF (19, 30 and 63 endpoints) on scan inputs between shared-buffer registers, and -7.4 ps at FF on 13 register-port outputs (`csr_rdata`), the same in both modes; t19e's repairs +10.0 ps (t17 round r2: -18.6 ps; t16h -5.0 ps), all estimates | t19 whole run; t19e |
+| top data slew | 320 ps at every corner | t19, no ECO: 700 pins over at SS, worst 491.6 ps at `sbuf1_data[325]` D, 2 at TT, none at FF, in every mode; the ECO's repair on t19e buffered 864 nets (t16h: 18 pins at SS; t17 round r2: 40 pins, 505.8 ps) | t19 whole run; t19e |
 | hold between scan phases | >= 0 | between phases +1,065.2 ps or more; within phases, the same in shift and capture: phase 0 -31.5 ps at SS (17 endpoints) and -22.2 ps at FF (56) between shared-buffer registers, phase 1 -12.5 ps, phase 3 -4.8 ps at FF (link slices into the merge registers), all estimates | t19 `check-shift-hold` |
 | top clock tree | port registers within 50 ps, slew 60 ps at TT | every register within 300 ps of its clock's mean in every mode and corner; clock slew at TT 75.9 ps in func (2 of 16,675 tree pins over 60 ps) and 101.9 ps in shift (8 of 17,659), at split copies (t17 round r2: 81.0 ps and 5 pins, 110.7 ps and 23) | t19 `check-clock-top` |
 | top detailed route | no violation | t19: none left after nine iterations (24,066 at the first), no antenna violation; no ECO route has run on it (t17 round r2: 60 of the router's own and 135 markers on the ECO's nets) | t19 |
-| top DRC, LVS, grid in sign-off | clean | t19: in its whole run (`runs/top_signoff.rst`); t17 round r2: DRC 21 markers in 733 of 3,663 windows, LVS 7 shorts; t16h: 1,177 spacing markers, LVS passes | t19 whole run; t17 and t16h grouped runs |
+| top DRC, LVS, grid in sign-off | clean | t19: DRC passes in the deck's 733 of 3,663 windows, LVS passes (metal traced to the cells' pins), grid passes (t17 round r2: 21 markers and 7 shorts; t16h: 1,177 spacing markers) | t19 whole sign-off run |
 | top size | die at most 360,000 um2 | 359,184 um2 (983.232 x 365.310 um) | t16 to t19 |
-| top static IR drop | 1.6% at the workload's power | sign-off hangs each partition's current on one node ('tool:' rows, 3.78% and 3.95% on t16g and again on t17); `check-top-ir` at 1.25 times: VDD 0.969%, VSS 1.435% (t16g: 1.489% and 1.879% on the edge rows whose rails lacked via stacks, T15) | t17's first ECO database, `--only power,ir` and `check-top-ir-func` (`74f30e8`) |
+| top static IR drop | 1.6% at the workload's power | sign-off hangs each partition's current on one node ('tool:' rows, 3.80% and 3.98% on t19 with signoff 1.6d; 3.78% and 3.95% on t16g); `check-top-ir` at 1.25 times: VDD 0.969%, VSS 1.435% on t17 (t16g: 1.489% and 1.879% before T15); not read on t19, where the session was killed for memory beside the whole run | t19 whole run; t17's first ECO database, `check-top-ir-func` (`74f30e8`) |
 | top shift IR drop | 2.0% at 1.25 times an alternating shift | VDD 0.372%, VSS 0.485% (t16e: 0.386% and 0.491%; t15: 0.816% and 0.848%); not finished on t19 | t17's first ECO database, `check-top-ir-shift` |
 | combined IR drop, both levels | 3% at 1.25 times | func VDD 1.63%, VSS 2.37%; shift 0.74% and 1.08% | p19 (functional figures times 1.25) with t17's first ECO database |
 | flat timing, top with partitions | slack >= 0 | t19: setup -113.0 ps at SS (116 endpoints, all in the top), hold -2.5 ps at FF (8), none inside the partitions (t17's first ECO: -7.4 and -23.4 ps; t15: -72.1 and -201.0 ps with 2,480 hold misses inside the partitions), all estimates | t19 `check-flat-timing` |
@@ -147,8 +150,12 @@ Every miss of a sign-off check stands in `signoff/pending` with its figure, run 
   reading, with the nets that they change unrouted; the round's routes and marker passes have not
   run on t19 (each route takes 17 to 25 GB and one to three hours, and no route could run beside
   the whole sign-off run), so neither the routed timing nor the DRC of an ECO'd t19 is known.
-- t19's whole sign-off run is recorded in `runs/top_signoff.rst`, with each check that it fails
-  listed in `signoff/pending` with its figure. `clocks` last reported on t16g.
+- t19's whole sign-off run had not finished when this landed: `clocks`, `sdc`, `exceptions`,
+  `routing`, `levels`, `goals`, `faults` and `record` had not reported (its timing audits run one
+  mode and corner at a time), so it has no verdict and `runs/signoff.csv` no row of t19. Every item
+  that it had failed stands in `signoff/pending` with t19's figure; the `clocks` rows still carry
+  t16g's, the last run in which `clocks` reported. An earlier attempt was killed for memory beside
+  the own checks (`runs/top_signoff.rst`).
 - DRC after the ECO (T17): the router read each held wire (a special box of shape type NONE) as
   longer than its metal and does not judge end-of-line rules at a held line end, so the ECO runs
   in rounds (`flow/top/eco_round.sh`) whose marker passes route the nets of `eco_drc.py`'s markers
@@ -185,7 +192,8 @@ Every miss of a sign-off check stands in `signoff/pending` with its figure, run 
   flat timing judges the result. On t19 without the ECO flat timing reads -2.5 ps on 8 endpoints,
   7 of them such paths.
 - The top's static IR drop: sign-off puts each partition's whole current on one node ('tool:' rows,
-  tried again with signoff 1.6d on t16g and on t17's first ECO database, with the same figures).
+  tried again with signoff 1.6d on t16g, on t17's first ECO database and on t19, with the same
+  node per partition: 3.80% and 3.98% on t19).
   `check-top-ir` stands in and passes on t17 (VDD 0.969%, VSS 1.435%); both levels together stay
   within 3% (1.66% and 2.25%). Shift on t17: 0.372% and 0.485% against 2.0%.
 - Flat timing: t15's 2,480 hold misses inside the partitions are gone on t16e and on t17's first
