@@ -342,3 +342,10 @@ Detailed routing needed two more iterations than p18's on the smaller core (20,7
 the first, then 3,684, 2,775, 110, 5 and none), about 50 minutes on 8 threads while two top trials
 shared the machine.
 
+p19 was built again from ``1c5ca5a``'s inputs (unchanged at ``cc25ca7``) on a new machine, whose
+build folder started empty (``make partition-final partition-views``, 8 threads, 67 minutes in
+all). Every figure of the table above came out the same: +70.9 ps of setup at SS and +6.4 ps of
+hold at FF after the final stage, 61,522 cells and 8,431.4 um2. The router's violation counts
+differed (14,002 after the first iteration, then 2,982, 2,410, 102, 5 and none), so the routed
+wires are not shown to equal those of the build that signed off; that layout is gone with the old
+machine and was not compared. The views for the top were written again from the new build.

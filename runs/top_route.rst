@@ -371,3 +371,14 @@ sign-off without it (``runs/top_signoff.rst``).
 .. image:: top_final_t19.png
 
 t19 routed (``build/top/reports/final.png``, reduced to 800 pixels and 256 colours).
+
+t19 was built again on a new machine, whose build folder started empty, from the same inputs
+(``8bb8776``'s stages, unchanged at ``cc25ca7``) on the views of p19's rebuild
+(``runs/partition_route.rst``), with the table's thread counts: 12 for the floorplan, placement and
+scan stitch, 11 for the tree, 14 for global and detailed route, and ``TOP_ROUTE_ALLOW_CONGESTION=1``
+from the start. Every figure of the table came out the same, to the congestion of the second
+global route (24 gcells) and the routed timing (setup -113.0 ps, TNS -2,583.9 ps, hold -0.5 ps at
+FF, shift hold -22.2 ps, core skew 73.6 ps at SS). The router's counts differed (19,717 violations
+after the first iteration, then 4,237, 3,428, 196, 17, 8, 8, 1, 1 and none). Stage times on this
+machine: placement 12 min, scan stitch 3 min, tree with the test modes' hold 16 min, global route
+11 min, detailed route 73 min.
