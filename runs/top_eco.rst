@@ -536,6 +536,53 @@ The trial ran before the session lifted the exclusion after the mend (it now doe
 summaries after the mend leave out hold at those 5,103 pins. No route of this round has run: with the
 whole sign-off run on the machine there was no room for the ECO route's 17 to 25 GB.
 
+t19, round r1 routed
+--------------------
+
+On the rebuilt t19 (``runs/top_route.rst``), the ECO stage ran from make with one round
+(``make -f flow/top.mk top-eco TOP_THREADS=14 TOP_ECO_ROUNDS=1``, repository at ``cc25ca7``), since
+a second round on t17 raised the core skew and lost setup again. Its clock split and repairs
+repeated t19e's figures (3 of 4 functional nets and 7 of 8 shift nets split; setup +15.8 ps; 84,134
+cells); the functional session's summary, which now reads hold at the 5,103 kept partition pins
+too, ended at -7.1 ps (TNS -862.7 ps) on the estimate of the unrouted nets. The sessions took
+10 minutes together.
+
+The first route took 33 minutes and 22.2 GB at 14 threads: 16,197 nets routed (10,261 of them kept
+nets over the 3,233 cells that the repair added, resized or moved) and 75,291 held, and the router
+ended with no violation of its own (13,312 after the first iteration). ``timing.tcl`` on its
+extraction, in func only (``TOP_STAGE=trial_eco_r1_0``, one thread beside the marker passes):
+
+======================  ==============================================================
+figure                  after the first route of round r1
+======================  ==============================================================
+setup, SS               -12.9 ps on 2 endpoints (TNS -21.8 ps): ``sbuf0_data[263]`` D
+                        and ``u_register_port.returned_data[8]`` SI (-8.9 ps)
+hold, FF                -10.5 ps on 4 endpoints (TNS -25.2 ps): ``cell_data[2363]`` to
+                        ``cell_data[2348]``, ``config_rdata[255]`` to link slice 7's reset
+                        synchronizer (-8.3 ps), link slice 6 to ``cell_data[3455]`` (-6.1 ps)
+data slew               6 pins over 320 ps, worst 334.7 ps at ``sbuf0_data[419]`` D
+core skew               78.6 ps at SS, 45.3 ps at FF (route: 73.6 and 44.6 ps)
+======================  ==============================================================
+
+The shift and capture timing of the routed round was not read. ``eco_drc.py`` on the restored
+database then found 965 markers on the ECO's nets (490 end-of-line keep-out, 318 corner spacing,
+131 end-of-line spacing, 25 metal spacing, 1 short) and 21 between unchanged nets alone, the
+rules that the router does not judge against held wires (T17). The first marker pass routed their
+nets again in 39 minutes and ended at 34 violations of its own after 25 iterations; the second
+check found 233 markers on the ECO's nets. The first marker pass routed the 895 nets that the markers named, with 90,593 held (21.9 GB
+peak). ``timing.tcl`` on its result, in func: setup -54.8 ps on 81 endpoints (TNS -1,264.1 ps),
+shared-buffer output registers of port 1 behind ``u_write_port.write_port[1].select[7]``'s
+fan-out, where the first route read -12.9 ps on 2; hold -9.4 ps at FF; 41 pins over the slew limit
+against 6; core skew 81.2 ps at SS. So the marker pass, which routes for DRC alone, gave back most
+of what the repairs gained; which of the 895 nets lengthened was not traced (the fan-out's
+inverter ``_32601_`` keeps its 40.2 um net). Shift timing after the first route read hold -18.7 ps
+at FF (``u_link_slice6.bad_1`` to ``cell_data[3455]``, then -13.6 ps between shared-buffer
+registers) and setup +162.1 ps. The second marker pass was stopped in its fourth iteration (1,536,
+335 and 247 violations after the first three) to give the machine to the whole sign-off run of t19
+without the ECO, which had never ended (``runs/top_signoff.rst``). Round r1 has therefore no
+output, and its databases after the first route and the first marker pass stay in the build
+folder only.
+
 What failed or went unchecked
 -----------------------------
 

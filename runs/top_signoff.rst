@@ -58,6 +58,10 @@ corner at a time (``timing/shift/SS/audit``, 45 minutes in, with func and captur
 verdict, ``report.json`` or ``runs/signoff.csv`` row of t19 exists yet. ``signoff/pending`` holds
 t19's figures for every item above; its ``clocks`` rows still carry t16g's.
 
+That run stopped with its session before it reported the rest, and the machine was then replaced,
+so it never gave a verdict. The rebuilt t19 (``runs/top_route.rst``) has had no whole run; its ECO
+round r1 is in ``runs/top_eco.rst``.
+
 Own checks on t19
 -----------------
 

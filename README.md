@@ -13,22 +13,27 @@ the chip team.
 The partition's copy tracker was mended after p17 (each verdict's outcomes now leave the tracker at
 once, T19), and the partition was laid out again as p19 on p17's outline: its whole `signoff run`
 ends in `SIGNOFF PASS` (`runs/partition_signoff.rst`), with timing that is an estimate on
-typical-only memory models, as is every top timing figure below. The top was laid out again on
-p19's views as t19, a clean build of `8bb8776` with the tree stage's clock split (T23), and routed
-with no violation left in the router; no ECO stage ran on it. The top is **not signed off**, so
-release 1.0 is not declared. On the router's extraction t19 misses functional setup by 113.0 ps on
-111 endpoints, the shared-buffer output registers, where 95.5 ps of the worst path is skew from the
-write port's select registers, and test-mode hold by 22.2 ps at FF on 29 scan inputs between
-shared-buffer registers (`runs/top_route.rst`). These are the misses that the ECO stage repairs: a
-trial of one round's repairs on t19's routed database (t19e, not routed) reads +15.8 ps of setup
-and +10.0 ps of hold in every mode on its sessions' own reading (`runs/top_eco.rst`); no ECO route
-has run on t19. t19's whole sign-off run passes DRC in the deck's 733 windows, LVS, grid, power,
-parasitics, corners and every function check, and fails the slack and slew items above and the IR
-items of the 'tool:' rows; its clock, SDC, exception, routing and level checks had not reported
-when this landed (`runs/top_signoff.rst`). The top's
-figures come from the repository at `8bb8776` (t19) unless a row names an earlier run (t16h at
-`b6ac6f8`, t17 at `a3deaad`), the partition's from `1c5ca5a` (p19), and `runs/runs.csv` gives each
-run's commit.
+typical-only memory models, as is every top timing figure below. The top was laid out again on p19's
+views as t19, a clean build of `8bb8776` with the tree stage's clock split (T23), and routed with no
+violation left in the router. The top is **not signed off**, so release 1.0 is not declared. On the
+router's extraction t19 misses functional setup by 113.0 ps on 111 endpoints, the shared-buffer
+output registers, where 95.5 ps of the worst path is skew from the write port's select registers,
+and test-mode hold by 22.2 ps at FF on 29 scan inputs between shared-buffer registers
+(`runs/top_route.rst`). These are the misses that the ECO stage repairs. Both levels were built
+again on a new machine from the same inputs, and every figure of p19's and t19's stages came out the
+same (`runs/partition_route.rst`, `runs/top_route.rst`). On that build the ECO stage's round r1
+routed its changes: on the extraction of its first route the top misses functional setup by 12.9 ps
+on 2 endpoints and hold by 10.5 ps at FF on 4, with 6 pins over the slew limit, and the check of the
+restored database found 965 markers on the ECO's nets, 233 after the first marker pass; that pass,
+which routes for DRC alone, took setup back to -54.8 ps on 81 endpoints, and the round was stopped
+in its second pass to give the machine to a whole sign-off run of t19 (`runs/top_eco.rst`). The
+first whole sign-off run of t19, on the old machine, passed DRC in the deck's 733 windows, LVS,
+grid, power, parasitics, corners and every function check, and failed the slack and slew items above
+and the IR items of the 'tool:' rows; it stopped with the session before its clock, SDC, exception,
+routing and level checks reported, so it has no verdict (`runs/top_signoff.rst`). The top's figures
+come from the repository at `8bb8776` (t19; its ECO round r1 at `cc25ca7`) unless a row names an
+earlier run (t16h at `b6ac6f8`, t17 at `a3deaad`), the partition's from `1c5ca5a` (p19), and
+`runs/runs.csv` gives each run's commit.
 
 ## Targets and results
 
@@ -143,19 +148,22 @@ variables that `flow/top.mk` exports (`runs/top_eco.rst`, t19e).
 
 Every miss of a sign-off check stands in `signoff/pending` with its figure, run and cause.
 
-- t19, the top on p19's views, has had no ECO stage. Its routed database misses functional setup
-  by 113.0 ps on the shared-buffer output registers, test-mode hold by 22.2 ps on scan inputs
-  between them, and has 700 pins over the data slew limit in the flow's report. One round's
-  repairs on it (t19e) read +15.8 ps of setup and +10.0 ps of hold in every mode on the sessions'
-  reading, with the nets that they change unrouted; the round's routes and marker passes have not
-  run on t19 (each route takes 17 to 25 GB and one to three hours, and no route could run beside
-  the whole sign-off run), so neither the routed timing nor the DRC of an ECO'd t19 is known.
-- t19's whole sign-off run had not finished when this landed: `clocks`, `sdc`, `exceptions`,
-  `routing`, `levels`, `goals`, `faults` and `record` had not reported (its timing audits run one
-  mode and corner at a time), so it has no verdict and `runs/signoff.csv` no row of t19. Every item
-  that it had failed stands in `signoff/pending` with t19's figure; the `clocks` rows still carry
-  t16g's, the last run in which `clocks` reported. An earlier attempt was killed for memory beside
-  the own checks (`runs/top_signoff.rst`).
+- t19, the top on p19's views, has no finished ECO stage. Its routed database misses functional
+  setup by 113.0 ps on the shared-buffer output registers, test-mode hold by 22.2 ps on scan inputs
+  between them, and has 700 pins over the data slew limit in the flow's report. The ECO stage's
+  round r1 (one round, `TOP_ECO_ROUNDS=1`) routed its changes on the rebuilt t19: after its first
+  route, functional setup -12.9 ps on 2 endpoints, hold -10.5 ps at FF on 4 and 6 slew pins over
+  (shift hold -18.7 ps), and 965 markers on the ECO's nets, 233 after the first marker pass. That
+  pass routed 895 nets for DRC alone and took setup to -54.8 ps on 81 endpoints and the slew
+  misses to 41 pins; which nets lengthened was not traced. The round was stopped in its second
+  pass, so no ECO'd t19 has a final database, a GDS or a sign-off run.
+- t19's whole sign-off run (before the ECO) never finished; it stopped with its session and the
+  machine was then replaced: `clocks`, `sdc`, `exceptions`, `routing`, `levels`, `goals`, `faults`
+  and `record` had not reported (its timing audits run one mode and corner at a time), so it has no
+  verdict and `runs/signoff.csv` no row of t19. Every item that it had failed stands in
+  `signoff/pending` with t19's figure; the `clocks` rows still carry t16g's, the last run in which
+  `clocks` reported. An earlier attempt was killed for memory beside the own checks
+  (`runs/top_signoff.rst`).
 - DRC after the ECO (T17): the router read each held wire (a special box of shape type NONE) as
   longer than its metal and does not judge end-of-line rules at a held line end, so the ECO runs
   in rounds (`flow/top/eco_round.sh`) whose marker passes route the nets of `eco_drc.py`'s markers
