@@ -59,8 +59,10 @@ verdict, ``report.json`` or ``runs/signoff.csv`` row of t19 exists yet. ``signof
 t19's figures for every item above; its ``clocks`` rows still carry t16g's.
 
 That run stopped with its session before it reported the rest, and the machine was then replaced,
-so it never gave a verdict. The rebuilt t19 (``runs/top_route.rst``) has had no whole run; its ECO
-round r1 is in ``runs/top_eco.rst``.
+so it never gave a verdict. A whole run on the rebuilt t19 (``runs/top_route.rst``), from its
+detailed route with ``TOP_ECO=0``, was started at ``44dace6`` (``signoff run signoff/mirror_top.toml
+--record -j 14 --out build/signoff/t19_whole``); it had not ended when this landed. The ECO round
+r1 on the rebuild is in ``runs/top_eco.rst``.
 
 Own checks on t19
 -----------------
