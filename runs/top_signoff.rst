@@ -61,8 +61,13 @@ t19's figures for every item above; its ``clocks`` rows still carry t16g's.
 That run stopped with its session before it reported the rest, and the machine was then replaced,
 so it never gave a verdict. A whole run on the rebuilt t19 (``runs/top_route.rst``), from its
 detailed route with ``TOP_ECO=0``, was started at ``44dace6`` (``signoff run signoff/mirror_top.toml
---record -j 14 --out build/signoff/t19_whole``); it had not ended when this landed. The ECO round
-r1 on the rebuild is in ``runs/top_eco.rst``.
+--record -j 14 --out build/signoff/t19_whole``). After 114 minutes it had reported PASS for lock,
+size, design, equiv, structure, bench, rtl, coverage, gatesim, mutants, placement, grid, power,
+LVS, crossings, DRC (3 of 3 items, 6,535 s), parasitics, corners and macros, and OPEN for
+electrical (13 of 19 items) and slack (32 of 45): every item that fails stands in
+``signoff/pending``. Its timing audits were still running when the session's time ran short, so
+clocks, sdc, exceptions, routing, levels, ir, goals, faults and record had not reported and there
+is no verdict. The ECO round r1 on the rebuild is in ``runs/top_eco.rst``.
 
 Own checks on t19
 -----------------

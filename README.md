@@ -163,8 +163,10 @@ Every miss of a sign-off check stands in `signoff/pending` with its figure, run 
   verdict and `runs/signoff.csv` no row of t19. Every item that it had failed stands in
   `signoff/pending` with t19's figure; the `clocks` rows still carry t16g's, the last run in which
   `clocks` reported. An earlier attempt was killed for memory beside the own checks
-  (`runs/top_signoff.rst`). A new whole run on the rebuilt t19, without the ECO, was started in
-  this stop and had not ended when this landed.
+  (`runs/top_signoff.rst`). A new whole run on the rebuilt t19, without the ECO, passed DRC, LVS,
+  grid, power, parasitics, corners and every function check, and its electrical and slack items
+  are OPEN (every miss on the pending list), but its timing audits had not ended when the
+  session's time ran short, so it too has no verdict.
 - DRC after the ECO (T17): the router read each held wire (a special box of shape type NONE) as
   longer than its metal and does not judge end-of-line rules at a held line end, so the ECO runs
   in rounds (`flow/top/eco_round.sh`) whose marker passes route the nets of `eco_drc.py`'s markers
