@@ -18,7 +18,7 @@ THREADS ?= 8
 -include flow/handoff.mk
 
 .PHONY: help ci ci-function ci-function-partition ci-function-top ci-flow ci-early ci-early-partition ci-early-top ci-floorplan \
-  signoff signoff-partition signoff-top signoff-checks
+  signoff
 
 help:
 	@echo "make ci          checks run by CI (function, flow to global placement, early sign-off, floorplan rules)"
@@ -27,7 +27,8 @@ help:
 	@echo "make handoff     hand-off views of both levels from their final databases (handoff-check reads them back)"
 
 # CI runs the function checks of both levels, the partition flow to global placement, the early
-# sign-off of both levels and the floorplan rules; make -j runs the independent parts side by side.
+# sign-off of both levels, the floorplan rules and the overflow check's cases; make -j runs the
+# independent parts side by side.
 CI_OUT := build/ci
 SIGNOFF_JOBS ?= 3
 # The top's mutants are CI's longest part (about 20 minutes of bench runs at 3 jobs), so
@@ -68,28 +69,22 @@ ci-early-top: top-synth
 	  --out $(CI_OUT)/top_early -j $(SIGNOFF_JOBS)
 	$(ci_time)
 
-ci-floorplan: partition-check model-ocv-check
+ci-floorplan: partition-check model-ocv-check check-top-global-route-cases
 	$(ci_time)
 
 # Sign-off of both levels from a clean checkout: the partition to GDS and views, the top on
-# those views to GDS, then the full signoff run of each level and the own checks.
-# It runs outside CI and takes several hours.
+# those views to GDS, the whole signoff run of each level, the own checks and the hand-off
+# views, then a summary (build/signoff/summary.txt). Every step runs even when one before it
+# fails, unless it needs that step's output; scripts/signoff_all.sh says in which order and
+# what runs side by side, and scripts/signoff_summary.py how the summary judges. It runs
+# outside CI and takes several hours.
 SIGNOFF_OUT := build/signoff
-SIGNOFF_FULL_JOBS ?= 6
+# Jobs of the top's whole run, which has the machine alone, and of the partition's, which
+# runs beside the top's flow
+SIGNOFF_FULL_JOBS ?= 14
+SIGNOFF_PARTITION_JOBS ?= 2
 
-signoff: signoff-partition signoff-top signoff-checks handoff-check
-
-signoff-partition: partition-final partition-views
-	signoff run signoff/mirror_partition.toml --out $(SIGNOFF_OUT)/mirror_partition -j $(SIGNOFF_FULL_JOBS)
-
-signoff-top: signoff-partition top-final
-	signoff run signoff/mirror_top.toml --out $(SIGNOFF_OUT)/mirror_top -j $(SIGNOFF_FULL_JOBS)
-
-signoff-checks: partition-final top-final
-	$(MAKE) -f scripts/sim_checks.mk check-reset-partition check-reset-top check-reset-final check-reset-top-netlist \
-	  check-scan-partition check-scan-top check-sim-bad
-	$(MAKE) -f scripts/layout_checks.mk check-layout check-layout-bad
-	$(MAKE) check-top-ir check-top-ir-bad
-	$(MAKE) handoff-check-bad handoff-top-lef-bad
-	$(MAKE) top-floorplan-check-bad top-floorplan-rails-bad top-eco-patches-bad model-ocv-check
+signoff:
+	MAKE="$(MAKE)" SIGNOFF_OUT=$(SIGNOFF_OUT) SIGNOFF_FULL_JOBS=$(SIGNOFF_FULL_JOBS) \
+	  SIGNOFF_PARTITION_JOBS=$(SIGNOFF_PARTITION_JOBS) scripts/signoff_all.sh
 

@@ -4,6 +4,7 @@ source $::env(TOP_SETTINGS)
 source [file dirname [info script]]/checks.tcl
 source [file dirname [info script]]/hold_mend.tcl
 source [file dirname [info script]]/summary.tcl
+source [file dirname [info script]]/overflow.tcl
 set build $::env(TOP_BUILD)
 set reports $build/reports
 set_thread_count $thread_count
@@ -73,8 +74,9 @@ if {!$route_repair} {
     puts "Hold repair left out at global route (TOP_ROUTE_HOLD_REPAIR=0)"
   }
   detailed_placement
-  # TOP_ROUTE_ALLOW_CONGESTION=1 lets a first pass go on past overflow after repair, so
-  # that the congestion report is written and the later stages can be tried.
+  # TOP_ROUTE_ALLOW_CONGESTION=1 (make's default) lets the stage go on past overflow after
+  # the repair: the overflow is written below for check-top-global-route, and the detailed
+  # route must clear it. The recorded top (t19) left 36 over capacity in 24 gcells here.
   set congestion_options {}
   if {[info exists ::env(TOP_ROUTE_ALLOW_CONGESTION)] && $::env(TOP_ROUTE_ALLOW_CONGESTION)} {
     set congestion_options -allow_congestion
@@ -87,6 +89,9 @@ if {!$route_repair} {
       -congestion_report_file $reports/global_route_congestion.rpt {*}$congestion_options
   }
 }
+# The overflow that the last global route leaves, for check-top-global-route
+write_overflow $reports/global_route_congestion.rpt $reports/global_route_overflow.txt
+
 # global_connect skips cells marked dont_touch (the clock trunk's buffers, ODB-0383), and
 # clock_trunk.tcl creates them without supply connections, so their mark is lifted while it runs.
 set kept {}

@@ -1,0 +1,96 @@
+#!/usr/bin/env bash
+# make signoff: both levels from a clean checkout to GDS, the whole signoff run of each level,
+# the own checks and the hand-off views, in that order, and a summary of them all.
+#
+# Every step runs even when one before it fails, unless it needs that step's output; a step
+# left out for that is listed as not run. A step's log is in $SIGNOFF_OUT/logs. Each step's
+# exit status goes to $SIGNOFF_OUT/steps.txt, which scripts/signoff_summary.py judges at the
+# end (summary.txt): a level's run must end in SIGNOFF PASS or SIGNOFF OPEN (every miss on the
+# pending list), and an own check that fails must have its row in signoff/pending, which holds
+# its figure and reason. make signoff exits 1 otherwise.
+#
+# The partition's whole run and its own checks run beside the top's flow, which needs the
+# partition's views only: the top's stages use 11 to 14 threads, the partition's side 2 to 3.
+# The top's whole run then has the machine alone (it peaks near 28 GB), and the top's own
+# checks follow it, one at a time.
+set -u
+out=${SIGNOFF_OUT:-build/signoff}
+make=${MAKE:-make}
+partition_jobs=${SIGNOFF_PARTITION_JOBS:-2}
+top_jobs=${SIGNOFF_FULL_JOBS:-14}
+logs=$out/logs
+mkdir -p "$logs"
+steps=$out/steps.txt
+: > "$steps"
+
+# step NAME COMMAND...: runs COMMAND with its output in logs/NAME.log and records its status
+step() {
+  local name=$1 start rc
+  shift
+  start=$(date +%s)
+  echo "$name started $(date -u +%H:%M:%S)"
+  "$@" > "$logs/$name.log" 2>&1
+  rc=$?
+  echo "$name $rc $(( $(date +%s) - start ))" >> "$steps"
+  echo "$name ended with exit status $rc after $(( $(date +%s) - start )) s"
+  return $rc
+}
+
+# skip NAME REASON: records a step that could not run
+skip() {
+  echo "$1 - 0 $2" >> "$steps"
+  echo "$1 not run: $2"
+}
+
+# The partition's own checks, which need its final database only
+partition_checks="check-reset-partition check-reset-top check-reset-final check-scan-partition check-sim-bad \
+check-cells-partition check-clock-partition check-ir-shift-partition model-ocv-check \
+check-top-global-route-cases"
+# The top's own checks, after its whole run (check-top-ir reads that run's power)
+top_checks="check-top-global-route check-reset-top-netlist check-scan-top \
+check-cells-top check-clock-top check-flat-timing check-ir-shift-top check-shift-hold check-layout-bad \
+check-top-ir check-top-ir-bad handoff-check-bad handoff-top-lef-bad top-floorplan-check-bad \
+top-floorplan-rails-bad top-eco-patches-bad handoff-check"
+
+# own_check NAME: runs one own check with the makefile that holds it
+own_check() {
+  case $1 in
+    check-reset-*|check-scan-*|check-sim-bad) step "$1" $make -f scripts/sim_checks.mk "$1" ;;
+    check-cells-*|check-clock-*|check-flat-timing|check-ir-shift-*|check-shift-hold|check-layout-bad)
+      step "$1" $make -f scripts/layout_checks.mk "$1" ;;
+    *) step "$1" $make "$1" ;;
+  esac
+}
+
+partition_side() {
+  step signoff-partition signoff run signoff/mirror_partition.toml --out "$out/mirror_partition" -j "$partition_jobs"
+  for check in $partition_checks; do
+    own_check "$check"
+  done
+}
+
+# A make run parses the partition's views once, at its start, so the top's flow runs in a
+# make of its own after the views exist.
+if step partition-build $make partition-final partition-views; then
+  partition_side &
+  side=$!
+  step top-build $make top-final
+  top_built=$?
+  wait $side
+  if [ $top_built -eq 0 ]; then
+    step signoff-top signoff run signoff/mirror_top.toml --out "$out/mirror_top" -j "$top_jobs"
+    for check in $top_checks; do
+      own_check "$check"
+    done
+  else
+    skip signoff-top "the top's flow failed"
+    for check in $top_checks; do skip "$check" "the top's flow failed"; done
+  fi
+else
+  for name in top-build signoff-partition signoff-top $partition_checks $top_checks; do
+    skip "$name" "the partition's flow failed"
+  done
+fi
+
+python3 scripts/signoff_summary.py --steps "$steps" --logs "$logs" --pending signoff/pending \
+  --out "$out/summary.txt"
