@@ -83,8 +83,11 @@ SIGNOFF_OUT := build/signoff
 # runs beside the top's flow
 SIGNOFF_FULL_JOBS ?= 14
 SIGNOFF_PARTITION_JOBS ?= 2
+# Levels whose run records its figures in runs/signoff.csv (--record) after a change that
+# moves them, for example SIGNOFF_RECORD=mirror_top; by default every run compares with it.
+SIGNOFF_RECORD ?=
 
 signoff:
 	MAKE="$(MAKE)" SIGNOFF_OUT=$(SIGNOFF_OUT) SIGNOFF_FULL_JOBS=$(SIGNOFF_FULL_JOBS) \
-	  SIGNOFF_PARTITION_JOBS=$(SIGNOFF_PARTITION_JOBS) scripts/signoff_all.sh
+	  SIGNOFF_PARTITION_JOBS=$(SIGNOFF_PARTITION_JOBS) SIGNOFF_RECORD="$(SIGNOFF_RECORD)" scripts/signoff_all.sh
 

@@ -18,6 +18,13 @@ out=${SIGNOFF_OUT:-build/signoff}
 make=${MAKE:-make}
 partition_jobs=${SIGNOFF_PARTITION_JOBS:-2}
 top_jobs=${SIGNOFF_FULL_JOBS:-14}
+# SIGNOFF_RECORD names the levels whose run records its figures in runs/signoff.csv
+# (--record), after a change that moves them; by default each run compares with that file.
+record() {
+  case " ${SIGNOFF_RECORD:-} " in
+    *" $1 "*) echo --record ;;
+  esac
+}
 logs=$out/logs
 mkdir -p "$logs"
 steps=$out/steps.txt
@@ -63,7 +70,8 @@ own_check() {
 }
 
 partition_side() {
-  step signoff-partition signoff run signoff/mirror_partition.toml --out "$out/mirror_partition" -j "$partition_jobs"
+  step signoff-partition signoff run signoff/mirror_partition.toml $(record mirror_partition) \
+    --out "$out/mirror_partition" -j "$partition_jobs"
   for check in $partition_checks; do
     own_check "$check"
   done
@@ -78,7 +86,8 @@ if step partition-build $make partition-final partition-views; then
   top_built=$?
   wait $side
   if [ $top_built -eq 0 ]; then
-    step signoff-top signoff run signoff/mirror_top.toml --out "$out/mirror_top" -j "$top_jobs"
+    step signoff-top signoff run signoff/mirror_top.toml $(record mirror_top) \
+      --out "$out/mirror_top" -j "$top_jobs"
     for check in $top_checks; do
       own_check "$check"
     done
