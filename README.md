@@ -83,10 +83,10 @@ used in place. `make model` needs Debian's `rumur`. `.ci/run` installs the Debia
 | command | what it does |
 |---|---|
 | `make ci` | the test command of CI: function checks of both levels, the partition flow through global placement, `signoff --early` on both levels and the floorplan rules |
-| `make signoff` | both levels from a clean checkout to GDS, the whole `signoff run` of each, the own checks and the hand-off views (outside CI, more than ten hours) |
+| `make signoff` | both levels from a clean checkout to GDS, the whole `signoff run` of each, the own checks and the hand-off views, then `build/signoff/summary.txt`, which lists every step as passed, as a miss whose row in `signoff/pending` gives its figure, or as failed (`scripts/signoff_all.sh`; outside CI, about eight hours); `SIGNOFF_RECORD=mirror_top` records that level's figures in `runs/signoff.csv` after a change that moves them |
 | `make handoff` | the hand-off views of both levels from their final databases under `build/handoff`; `make handoff-check` reads them back and `make handoff-check-bad` shows each read-back rejecting its bad case, and `make handoff-top-lef-bad` the abstract's band guard (needs the top's final database) |
 | `make partition-place`, `partition-stitch`, `partition-cts`, `partition-route`, `partition-final`, `partition-views` | the partition's stages |
-| `make -f flow/top.mk top-place`, `top-stitch`, `top-cts`, `top-route`, `top-eco`, `top-final` | the top's stages; `top-eco` repairs on the routed database's extraction and routes only what it changed, keeping every other wire (`TOP_ECO=0` skips it) |
+| `make -f flow/top.mk top-place`, `top-stitch`, `top-cts`, `top-global-route`, `top-route`, `top-eco`, `top-final` | the top's stages, each at the thread count that t19 was built with (12 to the scan stitch, 11 for the tree, 14 from the global route on; `TOP_THREADS` sets one count for all, which gives another layout); the global route goes on past the overflow that its repair leaves (`TOP_ROUTE_ALLOW_CONGESTION=0` stops it there), and `make check-top-global-route` judges that overflow; `top-eco` repairs on the routed database's extraction and routes only what it changed, keeping every other wire, and `top-final` reads its output with `TOP_ECO=1` (off by default, as t19 was built) |
 | `make -f scripts/sim_checks.mk check-scan-partition check-scan-top check-sim-bad` | the shift simulation from the chain-definition files, and the simulations' bad cases; `check-reset-*` are the four-state reset simulations |
 | `make -f scripts/layout_checks.mk check-layout check-layout-bad` | cells, Vt mix and flops per phase, clock tree, flat timing, shift IR drop, hold between scan phases, and their bad cases |
 | `make check-top-ir check-top-ir-bad` | the top's static IR drop with each partition's current along its straps, standing in for sign-off's IR items |
