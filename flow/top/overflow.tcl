@@ -2,9 +2,10 @@
 # tclsh runs it on the cases in tests/cases as well)
 
 # Overflow left after the last global route, read from its congestion report: every marker
-# is one gcell over capacity, and a line that does not parse stops the stage. The figure
-# goes to global_route_overflow.txt, which check-top-global-route judges, since with
-# TOP_ROUTE_ALLOW_CONGESTION=1 (make's default) the stage goes on past it.
+# is one gcell over capacity, with its figures on a line headed 'comment:' (the installed
+# OpenROAD) or 'congestion information:' (earlier releases). A line that does not parse stops
+# the stage. The figure goes to global_route_overflow.txt, which check-top-global-route
+# judges, since with TOP_ROUTE_ALLOW_CONGESTION=1 (make's default) the stage goes on past it.
 proc write_overflow {report path} {
   if {![file exists $report]} {
     error "no congestion report $report after the global route"
@@ -20,7 +21,7 @@ proc write_overflow {report path} {
     set line [string trim $line]
     if {[string match "violation type:*" $line]} {
       incr markers
-    } elseif {[string match "congestion information:*" $line]} {
+    } elseif {[string match "congestion information:*" $line] || [string match "comment:*" $line]} {
       if {![regexp {capacity:(\d+) usage:(\d+) (?:overflow|congestion):(-?\d+)$} $line -> capacity usage excess]} {
         error "unparsed line in $report: $line"
       }
