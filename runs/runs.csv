@@ -116,3 +116,4 @@ t19,8bb8776,mirror_top,final,-113.0,-2583.9,-0.5,0,0,12335,TOP_ECO=0 (no ECO sta
 t19e,81f53ea,mirror_top,eco round r1 repairs (no route),15.8,0.0,10.0,not run,not run,12530,"trial of eco_round.sh with TOP_ECO_REPAIR_ONLY=1 on a copy of t19's routed database at 4 threads; clock split func 3 of 4 nets and shift 7 of 8; func setup -113.0 to +15.8 and hold -25.9 to +10.0 ps; shift hold -18.1 to +10.0 ps; capture +10.0 ps; 84134 cells; new nets unrouted; the first two attempts stopped on RSZ-3009 and RSZ-3017 at verdict6_tag[11] (nets whose loads are all kept cells; now left as routed); summaries after the mend leave out hold at 5103 kept partition pins"
 t19,cc25ca7,mirror_top,eco r1 first route,-12.9,-21.8,-10.5,not run,965,12530,"make top-eco with TOP_ECO_ROUNDS=1 at 14 threads on the rebuilt t19; clock split and repairs as t19e; first route 33 min and 22.2 GB (16197 nets routed and 75291 held; 13312 router violations after the first iteration then none); drc column: eco_drc markers on the ECO nets (and 21 between unchanged nets); timing func only at SS and FF on its extraction (trial_eco_r1_0); setup misses on 2 endpoints and hold on 4; 6 slew pins over; core skew 78.6 ps at SS; first marker pass 39 min (34 router violations) then 233 markers"
 t19,cc25ca7,mirror_top,eco r1 marker pass 1,-54.8,-1264.1,-9.4,not run,233,12530,"895 marker nets routed again with 90593 held (37 min and 21.9 GB; 34 router violations left); drc column: eco_drc markers on the ECO nets after it; timing func only on its extraction (trial_eco_r1_1): setup misses on 81 shared-buffer output registers of port 1 behind write_port[1].select[7] (first route: 2); 41 slew pins over; core skew 81.2 ps at SS; the second pass was stopped in its fourth iteration to give the machine to the whole sign-off run"
+t19,bfccb0b,mirror_top,final (make signoff),-113.0,-2583.9,-0.5,36,0,12335,"make signoff SIGNOFF_RECORD=mirror_top from an empty build folder on p19 built again (same stamps); stages at the pinned thread counts (12, 11, 14) with TOP_ROUTE_ALLOW_CONGESTION=1 and TOP_ECO=0 by default; overflow column: after the global route's repair, in 24 gcells (check-top-global-route fails on it); detailed route 89 min with the violation counts of t19's first build; every figure equal to t19's"

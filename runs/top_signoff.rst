@@ -1,6 +1,63 @@
 Top sign-off
 ============
 
+make signoff from a clean checkout
+----------------------------------
+
+``make signoff`` (``scripts/signoff_all.sh``) was run on a machine whose build folder started empty,
+with the partition built first by ``make partition-final partition-views`` (the first step of
+``make signoff``, which then found it up to date). Its first run, at ``a769dbf``, stopped the top's
+global route on a line of the congestion report that the overflow reader did not parse: the
+installed OpenROAD heads each marker's figures ``comment:``. The reader takes both forms since
+``bfccb0b``, and the second run, ``make signoff SIGNOFF_RECORD=mirror_top`` at ``bfccb0b``, started at
+19:12 UTC. Its steps as they ended:
+
+==================================  ========  ===================================================
+step                                seconds   result
+==================================  ========  ===================================================
+partition-build                     1         up to date: p19 rebuilt at the same stamps
+                                              (61,522 cells, setup +70.9 ps at SS, hold +6.4 ps
+                                              at FF)
+signoff-partition                   3,425     ``SIGNOFF PASS mirror_partition: 29 passed``, the
+                                              record check 21 of 21 against ``runs/signoff.csv``
+                                              (``-j 2``, beside the top's flow)
+check-reset-partition, -top,        1 to 26   pass (1,204 and 1,030 reset checks, 300 cycles)
+-final
+check-scan-partition                101       pass
+check-sim-bad                       6         pass (each bad case rejected on its signal)
+check-cells-partition               6         pass: SLVT 5.6% of 61,522 cells
+check-clock-partition               158       pass: 55.1 ps worst clock slew at SS, none of
+                                              11,988 pins over 60 ps
+check-ir-shift-partition            204       pass: VDD 0.364%, VSS 0.592% against 1.0%
+model-ocv-check                     1         pass
+check-top-global-route-cases        0         pass: the empty report passes, two gcells over
+                                              capacity fail on their figure, an unparsed line
+                                              stops the reader
+top-build                           6,654     t19 again: every figure below equal to
+                                              ``runs/top_route.rst``
+==================================  ========  ===================================================
+
+The top's flow ran at the thread counts that ``flow/top.mk`` now pins (12 to the scan stitch, 11
+for the tree, 14 from the global route on), with ``TOP_ROUTE_ALLOW_CONGESTION=1`` and
+``TOP_ECO=0`` by default:
+
+- placement -438.5 ps (55,610 cells); tree and test-mode hold: setup -23.4 ps and hold -27.3 ps at FF
+  (78,236 cells), the figures of t19's tree stage;
+- global route: setup -88.1 ps, hold -1.8 ps at FF, 81,547 cells, and 36 over capacity in 24 gcells
+  after the repair (worst 4, within x 782.61 to 787.74 um and y 358.53 to 364.23 um), which
+  ``check-top-global-route`` fails on and ``signoff/pending`` lists; the stage went on;
+- detailed route: 24,066, 4,758, 3,562, 196, 23, 8, 8, 1, 1 violations and then none, the counts of
+  t19's first build, in 89 minutes; on its extraction setup -113.0 ps (TNS -2,583.9), hold -0.5 ps
+  at FF, shift and capture setup +115.8 ps and hold -22.2 ps;
+- final GDS with p19 merged, 186 s.
+
+Stage times: floorplan 81 s, placement 816 s, scan stitch 180 s, tree 552 s with 441 s and 62 s for
+the test modes' hold, global route 732 s, detailed route 5,348 s, each mode's timing about 2
+minutes.
+
+The top's whole run (``-j 14``, ``--record``) started at 21:03 UTC, with the top's own checks,
+``handoff-check`` and the summary to follow it.
+
 Whole run on t19
 ----------------
 

@@ -30,8 +30,10 @@ in its second pass to give the machine to a whole sign-off run of t19 (`runs/top
 first whole sign-off run of t19, on the old machine, passed DRC in the deck's 733 windows, LVS,
 grid, power, parasitics, corners and every function check, and failed the slack and slew items above
 and the IR items of the 'tool:' rows; it stopped with the session before its clock, SDC, exception,
-routing and level checks reported, so it has no verdict (`runs/top_signoff.rst`). The top's figures
-come from the repository at `8bb8776` (t19; its ECO round r1 at `cc25ca7`) unless a row names an
+routing and level checks reported, so it has no verdict (`runs/top_signoff.rst`). `make signoff` from a clean checkout at `bfccb0b` built both levels again to the same figures
+and passed the partition's whole run; the top's whole run had not ended when this landed. The top's
+figures come from the repository at `8bb8776` (t19, built again by `make signoff` at `bfccb0b`; its
+ECO round r1 at `cc25ca7`) unless a row names an
 earlier run (t16h at `b6ac6f8`, t17 at `a3deaad`), the partition's from `1c5ca5a` (p19), and
 `runs/runs.csv` gives each run's commit.
 
@@ -82,7 +84,7 @@ used in place. `make model` needs Debian's `rumur`. `.ci/run` installs the Debia
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command of CI: function checks of both levels, the partition flow through global placement, `signoff --early` on both levels and the floorplan rules |
+| `make ci` | the test command of CI: function checks of both levels, the partition flow through global placement, `signoff --early` on both levels, the floorplan rules and the global route overflow check's cases |
 | `make signoff` | both levels from a clean checkout to GDS, the whole `signoff run` of each, the own checks and the hand-off views, then `build/signoff/summary.txt`, which lists every step as passed, as a miss whose row in `signoff/pending` gives its figure, or as failed (`scripts/signoff_all.sh`; outside CI, about eight hours); `SIGNOFF_RECORD=mirror_top` records that level's figures in `runs/signoff.csv` after a change that moves them |
 | `make handoff` | the hand-off views of both levels from their final databases under `build/handoff`; `make handoff-check` reads them back and `make handoff-check-bad` shows each read-back rejecting its bad case, and `make handoff-top-lef-bad` the abstract's band guard (needs the top's final database) |
 | `make partition-place`, `partition-stitch`, `partition-cts`, `partition-route`, `partition-final`, `partition-views` | the partition's stages |
@@ -210,9 +212,17 @@ Every miss of a sign-off check stands in `signoff/pending` with its figure, run 
 - Flat timing: t15's 2,480 hold misses inside the partitions are gone on t16e and on t17's first
   ECO database (setup -7.4 ps on 3 endpoints, hold -23.4 ps on 35, all in the top's own registers,
   `runs/top_flat_timing.rst`). It was not run on t17's second round.
-- `make signoff` has not been run from a clean checkout. The top's global route now repairs in
-  the reroute mode that t16 and t17 used, with a route floor of -120 ps (t17: -109.3 ps on `rst_n`,
-  closed by the ECO), by default (`b96cc54`); t17's route needed no `TOP_ROUTE_ALLOW_DRC`.
+- `make signoff` from a clean checkout has not ended. Its run at `bfccb0b` (`make signoff
+  SIGNOFF_RECORD=mirror_top`, on a machine whose build folder started empty) built p19 and t19
+  again with every stage's figure equal to the records, and t19's detailed route took the same
+  violation counts as its first build; the partition's whole run passed (`SIGNOFF PASS`, 29 passed,
+  its record check too) and so did each of its own checks. The top's whole run started at 21:03 UTC
+  and had not ended when this landed, so the top's verdict, its own checks, the hand-off check and
+  `build/signoff/summary.txt` are still to come (`runs/top_signoff.rst`). The run before it, at
+  `a769dbf`, stopped at the top's global route on the congestion report's `comment:` lines, which
+  the overflow reader now takes. The global route's overflow after its repair, 36 over capacity in
+  24 gcells in the north channel over partition 3, no longer stops the stage: `check-top-global-route`
+  fails on it and `signoff/pending` lists it, and the detailed route leaves no violation.
 - The top's 40 chains: 32 hold more than the 280 aimed for (limit 300).
 - Mutant survivors. Partition: `u_tracker.release_push[0]` stuck at 1 in the release queue's store,
   which only writes the empty tail place again (or, with the queue full, the head's place, whose
