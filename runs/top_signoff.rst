@@ -56,7 +56,18 @@ the test modes' hold, global route 732 s, detailed route 5,348 s, each mode's ti
 minutes.
 
 The top's whole run (``-j 14``, ``--record``) started at 21:03 UTC, with the top's own checks,
-``handoff-check`` and the summary to follow it.
+``handoff-check`` and the summary to follow it. At 22:23 UTC (4,739 s) it had reported::
+
+    PASS  lock, size, design, equiv, structure, rtl, bench, coverage, gatesim, placement, mutants
+    PASS  grid         7 of 7 items passed, 1289 s
+    PASS  macros       7 of 7 items passed, 1874 s
+    PASS  crossings    10 of 10 items passed, 3729 s
+    PASS  drc          3 of 3 items passed, 4339 s
+    PASS  lvs          7 of 7 items passed, 4484 s
+    PASS  power        4 of 4 items passed, 4739 s
+
+and the rest (electrical, slack, parasitics, corners, ir, clocks, sdc, exceptions, routing,
+levels, goals, faults) had not reported when this was written, so there is no verdict yet.
 
 Whole run on t19
 ----------------
