@@ -65,9 +65,21 @@ The top's whole run (``-j 14``, ``--record``) started at 21:03 UTC, with the top
     PASS  drc          3 of 3 items passed, 4339 s
     PASS  lvs          7 of 7 items passed, 4484 s
     PASS  power        4 of 4 items passed, 4739 s
+    PASS  parasitics   3 of 3 items passed, 5796 s
+    OPEN  electrical   13 of 19 items passed, 5798 s
+            fail slew/func/SS: 700 pins over; worst sbuf1_data[325]$_DFF_P_/D 0.4916 ns
+            fail slew/func/TT: 2 pins over; worst sbuf1_data[325]$_DFF_P_/D 0.3257 ns
+            (the same in shift and capture)
+    OPEN  slack        32 of 45 items passed, 5800 s
+            fail setup/func/SS: -0.11299 ns, 110 of 27032 endpoints; output_setup/func/SS
+            -0.024909 ns, 3 of 1183; hold/func/FF -0.000516 ns, 1 of 27012; hold/shift and
+            hold/capture at SS, TT, FF -31.5, -25.7, -22.2 ps; output_hold/shift and capture
+            at TT and FF -2.6 and -7.4 ps
+    PASS  corners      14 of 14 items passed, 5800 s
 
-and the rest (electrical, slack, parasitics, corners, ir, clocks, sdc, exceptions, routing,
-levels, goals, faults) had not reported when this was written, so there is no verdict yet.
+Every electrical and slack figure equals the first whole run's on t19 and stands in
+``signoff/pending``, so both checks are OPEN. At 23:33 UTC (about 9,000 s) ir, clocks, sdc,
+exceptions, routing, levels, goals, faults and record had not reported, so there is no verdict yet.
 
 Whole run on t19
 ----------------
