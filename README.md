@@ -216,8 +216,10 @@ Every miss of a sign-off check stands in `signoff/pending` with its figure, run 
   SIGNOFF_RECORD=mirror_top`, on a machine whose build folder started empty) built p19 and t19
   again with every stage's figure equal to the records, and t19's detailed route took the same
   violation counts as its first build; the partition's whole run passed (`SIGNOFF PASS`, 29 passed,
-  its record check too) and so did each of its own checks. The top's whole run started at 21:03 UTC
-  and had not ended when this landed, so the top's verdict, its own checks, the hand-off check and
+  its record check too) and so did each of its own checks. The top's whole run started at 21:03 UTC: DRC, LVS,
+  grid, power, parasitics, corners and every function check passed, electrical and slack read OPEN
+  with t19's figures, every miss on the pending list, and its IR, clock, SDC and audit checks had
+  not reported when this landed, so the top's verdict, its own checks, the hand-off check and
   `build/signoff/summary.txt` are still to come (`runs/top_signoff.rst`). The run before it, at
   `a769dbf`, stopped at the top's global route on the congestion report's `comment:` lines, which
   the overflow reader now takes. The global route's overflow after its repair, 36 over capacity in
