@@ -78,8 +78,10 @@ The top's whole run (``-j 14``, ``--record``) started at 21:03 UTC, with the top
     PASS  corners      14 of 14 items passed, 5800 s
 
 Every electrical and slack figure equals the first whole run's on t19 and stands in
-``signoff/pending``, so both checks are OPEN. At 23:33 UTC (about 9,000 s) ir, clocks, sdc,
-exceptions, routing, levels, goals, faults and record had not reported, so there is no verdict yet.
+``signoff/pending``, so both checks are OPEN. At 00:02 UTC (about 10,700 s) ir, clocks, sdc,
+exceptions, routing, levels, goals, faults and record had not reported, so there is no verdict yet:
+the timing audits had run for func and shift and were 16 minutes into capture at SS, one
+session at a time (4.1 GB), and the IR solve had written VDD's figures.
 
 Whole run on t19
 ----------------
