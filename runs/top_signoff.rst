@@ -76,12 +76,16 @@ The top's whole run (``-j 14``, ``--record``) started at 21:03 UTC, with the top
             hold/capture at SS, TT, FF -31.5, -25.7, -22.2 ps; output_hold/shift and capture
             at TT and FF -2.6 and -7.4 ps
     PASS  corners      14 of 14 items passed, 5800 s
+    OPEN  ir           0 of 2 items passed, 13306 s
+            fail drop/VDD: 3.7993 % (at most 1.6), 26.6 mV at u_partition2 (613.359, 301.137)
+            fail drop/VSS: 3.9761 % (at most 1.6), 27.8 mV at u_partition4 (126.927, 66.897)
 
-Every electrical and slack figure equals the first whole run's on t19 and stands in
-``signoff/pending``, so both checks are OPEN. At 00:02 UTC (about 10,700 s) ir, clocks, sdc,
+The IR items, tried again with signoff 1.6d, read the figures of the 'tool:' rows (each
+partition's current on one node). Every electrical and slack figure equals the first whole run's on t19 and stands in
+``signoff/pending``, so both checks are OPEN. At 00:02 UTC (about 10,700 s) clocks, sdc,
 exceptions, routing, levels, goals, faults and record had not reported, so there is no verdict yet:
 the timing audits had run for func and shift and were 16 minutes into capture at SS, one
-session at a time (4.1 GB), and the IR solve had written VDD's figures.
+session at a time (4.1 GB), and the IR solve had written VDD's figures. IR reported at 13,306 s (00:45 UTC).
 
 Whole run on t19
 ----------------
