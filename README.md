@@ -193,7 +193,8 @@ Every miss of a sign-off check stands in `signoff/pending` with its figure, run 
   route at the channel over partition 0 only, and its detailed route stayed at 81 to 230
   violations from its fifth to its 26th iteration (stopped in its 27th iteration at 76, so where they
   lie and its timing were not read).
-- Clock slew at TT: t19's tree, split at the tree stage (T23), reads 75.9 ps in func (2 of 16,675
+- Clock slew at TT: sign-off's `clocks` check passes t19's clock slew in every mode (`make signoff`
+  at `bfccb0b`). The own check `check-clock-top` on t19's tree, split at the tree stage (T23), reads 75.9 ps in func (2 of 16,675
   clock pins over 60 ps, at the split copy of a trunk buffer) and 101.9 ps in shift (8 of 17,659,
   at split copies of the scan roots' buffers), against 81.0 ps and 5 pins, 110.7 ps and 23 pins
   after t17's second ECO round. The ECO's split on t19e took 3 of the 4 functional nets and 7 of
@@ -218,7 +219,9 @@ Every miss of a sign-off check stands in `signoff/pending` with its figure, run 
   violation counts as its first build; the partition's whole run passed (`SIGNOFF PASS`, 29 passed,
   its record check too) and so did each of its own checks. The top's whole run started at 21:03 UTC: DRC, LVS,
   grid, power, parasitics, corners and every function check passed, electrical and slack read OPEN
-  with t19's figures, every miss on the pending list, and its IR, clock, SDC and audit checks had
+  with t19's figures, every miss on the pending list, and IR read the 'tool:' rows' figures again,
+  exceptions and SDC passed, and clocks failed only on its three pending rows, which carried t16g's
+  figures and are now removed since t19 passes them; routing, levels, goals, faults and record had
   not reported when this landed, so the top's verdict, its own checks, the hand-off check and
   `build/signoff/summary.txt` are still to come (`runs/top_signoff.rst`). The run before it, at
   `a769dbf`, stopped at the top's global route on the congestion report's `comment:` lines, which
