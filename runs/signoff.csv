@@ -23,16 +23,16 @@ mirror_top,bench_partition_cells_per_kcycle,500
 mirror_top,bench_steady_end_ns,4216
 mirror_top,bench_steady_start_ns,1216
 mirror_top,bench_write_cells_per_kcycle,2000
-mirror_top,cell_area_um2,11298.6
-mirror_top,core_area_um2,359342
-mirror_top,die_area_um2,359342
-mirror_top,excepted_endpoints,1564
-mirror_top,exceptions,14
-mirror_top,hold_slack_ns,-0.961817
-mirror_top,max_delays_ns,5.5
+mirror_top,cell_area_um2,12334.7
+mirror_top,core_area_um2,359184
+mirror_top,die_area_um2,359184
+mirror_top,excepted_endpoints,1882
+mirror_top,exceptions,17
+mirror_top,hold_slack_ns,-0.03147
+mirror_top,max_delays_ns,13.5
 mirror_top,period_ns,1
-mirror_top,power_mw,614.059
-mirror_top,setup_slack_ns,-1.96544
+mirror_top,power_mw,623.343
+mirror_top,setup_slack_ns,-0.112993
 mirror_top,synth_cells,37032
-mirror_top,timed_endpoints,86721
-mirror_top,wire_length_um,2.13604e+06
+mirror_top,timed_endpoints,86041
+mirror_top,wire_length_um,2.17131e+06
