@@ -30,8 +30,9 @@ in its second pass to give the machine to a whole sign-off run of t19 (`runs/top
 first whole sign-off run of t19, on the old machine, passed DRC in the deck's 733 windows, LVS,
 grid, power, parasitics, corners and every function check, and failed the slack and slew items above
 and the IR items of the 'tool:' rows; it stopped with the session before its clock, SDC, exception,
-routing and level checks reported, so it has no verdict (`runs/top_signoff.rst`). `make signoff` from a clean checkout at `bfccb0b` built both levels again to the same figures
-and passed the partition's whole run; the top's whole run had not ended when this landed. The top's
+routing and level checks reported, so it has no verdict (`runs/top_signoff.rst`). `make signoff` from a clean checkout at `bfccb0b` built both levels again to the same figures,
+passed the partition's whole run, and ran the top's: `SIGNOFF FAIL` only on three stale `clocks`
+rows (now removed), with its other misses OPEN. The top's
 figures come from the repository at `8bb8776` (t19, built again by `make signoff` at `bfccb0b`; its
 ECO round r1 at `cc25ca7`) unless a row names an
 earlier run (t16h at `b6ac6f8`, t17 at `a3deaad`), the partition's from `1c5ca5a` (p19), and
@@ -213,21 +214,21 @@ Every miss of a sign-off check stands in `signoff/pending` with its figure, run 
 - Flat timing: t15's 2,480 hold misses inside the partitions are gone on t16e and on t17's first
   ECO database (setup -7.4 ps on 3 endpoints, hold -23.4 ps on 35, all in the top's own registers,
   `runs/top_flat_timing.rst`). It was not run on t17's second round.
-- `make signoff` from a clean checkout has not ended. Its run at `bfccb0b` (`make signoff
-  SIGNOFF_RECORD=mirror_top`, on a machine whose build folder started empty) built p19 and t19
-  again with every stage's figure equal to the records, and t19's detailed route took the same
-  violation counts as its first build; the partition's whole run passed (`SIGNOFF PASS`, 29 passed,
-  its record check too) and so did each of its own checks. The top's whole run started at 21:03 UTC: DRC, LVS,
-  grid, power, parasitics, corners and every function check passed, electrical and slack read OPEN
-  with t19's figures, every miss on the pending list, and IR read the 'tool:' rows' figures again,
-  exceptions and SDC passed, and clocks failed only on its three pending rows, which carried t16g's
-  figures and are now removed since t19 passes them; routing, levels, goals, faults and record had
-  not reported when this landed, so the top's verdict, its own checks, the hand-off check and
-  `build/signoff/summary.txt` are still to come (`runs/top_signoff.rst`). The run before it, at
-  `a769dbf`, stopped at the top's global route on the congestion report's `comment:` lines, which
-  the overflow reader now takes. The global route's overflow after its repair, 36 over capacity in
-  24 gcells in the north channel over partition 3, no longer stops the stage: `check-top-global-route`
-  fails on it and `signoff/pending` lists it, and the detailed route leaves no violation.
+- `make signoff` from a clean checkout at `bfccb0b` (`make signoff SIGNOFF_RECORD=mirror_top`, on
+  a machine whose build folder started empty) built p19 and t19 again with every stage's figure
+  equal to the records; t19's detailed route took the violation counts of its first build. The
+  partition's whole run passed (`SIGNOFF PASS`, 29 passed, its record check too), and so did each
+  of its own checks. The top's whole run (5 h 5 min at `-j 14`) ends `SIGNOFF FAIL` on `clocks`
+  alone: three pending rows that carried t16g's clock slew, which t19 passes, so they are removed.
+  DRC, LVS, grid, power, parasitics, corners, routing, levels, goals, SDC, exceptions and every
+  function check pass. Electrical, slack and IR are OPEN with t19's figures, every miss on the
+  pending list. `runs/signoff.csv` now holds t19's figures. The top's own checks, the hand-off
+  check and `build/signoff/summary.txt` followed that run and had not all ended when this landed
+  (`runs/top_signoff.rst`). The run before it, at `a769dbf`, stopped at the top's global route on
+  the congestion report's `comment:` lines, which the overflow reader now takes. The global route's
+  overflow after its repair, 36 over capacity in 24 gcells in the north channel over partition 3,
+  no longer stops the stage: `check-top-global-route` fails on it, `signoff/pending` lists it, and
+  the detailed route leaves no violation.
 - The top's 40 chains: 32 hold more than the 280 aimed for (limit 300).
 - Mutant survivors. Partition: `u_tracker.release_push[0]` stuck at 1 in the release queue's store,
   which only writes the empty tail place again (or, with the queue full, the head's place, whose
