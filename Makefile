@@ -79,9 +79,9 @@ ci-floorplan: partition-check model-ocv-check check-top-global-route-cases
 # what runs side by side, and scripts/signoff_summary.py how the summary judges. It runs
 # outside CI and takes several hours.
 SIGNOFF_OUT := build/signoff
-# Jobs of the top's whole run, which has the machine alone, and of the partition's, which
-# runs beside the top's flow
-SIGNOFF_FULL_JOBS ?= 14
+# Jobs of the top's whole run, which runs beside the top's own checks, and of the
+# partition's, which runs beside the top's flow
+SIGNOFF_FULL_JOBS ?= 12
 SIGNOFF_PARTITION_JOBS ?= 2
 # Levels whose run records its figures in runs/signoff.csv (--record) after a change that
 # moves them, for example SIGNOFF_RECORD=mirror_top; by default every run compares with it.

@@ -1,7 +1,8 @@
 # Layout and timing checks of both levels, run as make -f scripts/layout_checks.mk TARGET
 
 SHELL := /bin/bash
-LAYOUT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+LAYOUT_MAKEFILE := $(abspath $(lastword $(MAKEFILE_LIST)))
+LAYOUT_ROOT := $(abspath $(dir $(LAYOUT_MAKEFILE))/..)
 LAYOUT_OUT ?= $(LAYOUT_ROOT)/build/checks_layout
 LAYOUT_THREADS ?= 3
 LAYOUT_LIMITS ?= $(LAYOUT_ROOT)/scripts/layout_limits.tcl
@@ -215,25 +216,52 @@ check-shift-hold: $(foreach run,$(SHIFT_HOLD_RUNS),$(LAYOUT_OUT)/shift_hold/$(ru
 # sets of limits tighter than the specification's.
 BAD_OUT := $(LAYOUT_OUT)/cases
 
-check-layout-bad: $(PARTITION_SPEF_RULE) $(TOP_SPEF_RULE)
+BAD_CASES := slvt phase clock-window ir-drop shift-hold flat-slack
+.PHONY: check-layout-bad-slvt check-layout-bad-phase check-layout-bad-clock-window check-layout-bad-ir-drop \
+        check-layout-bad-shift-hold check-layout-bad-flat-slack
+
+# Every case runs and is judged, even after one fails, and the target fails if any does.
+check-layout-bad:
+	@failed=""; \
+	for case in $(BAD_CASES); do \
+	  $(MAKE) --no-print-directory -f $(LAYOUT_MAKEFILE) check-layout-bad-$$case || failed="$$failed $$case"; \
+	done; \
+	if [ -n "$$failed" ]; then \
+	  echo "check-layout-bad failed:$$failed (of $(BAD_CASES))"; exit 1; \
+	else \
+	  echo "check-layout-bad passed: each of the $(words $(BAD_CASES)) cases was rejected on its own rule"; \
+	fi
+
+check-layout-bad-slvt: $(PARTITION_SPEF_RULE)
 	@mkdir -p $(BAD_OUT)
 	CASE_DB=$(LAYOUT_PARTITION_DB) CASE_OUT=$(BAD_OUT)/slvt.odb $(LAYOUT_OPENROAD) $(CASES)/layout_slvt.tcl > $(BAD_OUT)/slvt_make.log 2>&1 \
-	  || { tail -5 $(BAD_OUT)/slvt_make.log; exit 1; }
+	  || { tail -5 $(BAD_OUT)/slvt_make.log; echo "slvt: the case could not be built, log in $(BAD_OUT)/slvt_make.log"; exit 1; }
 	$(call layout_bad,slvt,$(BAD_OUT)/slvt.log,SLVT,$(LAYOUT_ENV) CHECK_LEVEL=partition CHECK_DB=$(BAD_OUT)/slvt.odb \
 	  $(LAYOUT_OPENROAD) $(LAYOUT_SCRIPTS)/check_cells.tcl)
+
+check-layout-bad-phase:
+	@mkdir -p $(BAD_OUT)
 	CASE_DB=$(LAYOUT_TOP_DB) CASE_OUT=$(BAD_OUT)/phase.odb $(LAYOUT_OPENROAD) $(CASES)/layout_phase.tcl > $(BAD_OUT)/phase_make.log 2>&1 \
-	  || { tail -5 $(BAD_OUT)/phase_make.log; exit 1; }
+	  || { tail -5 $(BAD_OUT)/phase_make.log; echo "phase: the case could not be built, log in $(BAD_OUT)/phase_make.log"; exit 1; }
 	$(call layout_bad,phase,$(BAD_OUT)/phase.log,wrong phase,$(LAYOUT_ENV) CHECK_LEVEL=top CHECK_DB=$(BAD_OUT)/phase.odb \
 	  CHECK_PARTITION_DB=$(LAYOUT_PARTITION_DB) CHECK_BLOCK_VIEWS=$(LAYOUT_BLOCK_VIEWS) \
 	  $(LAYOUT_OPENROAD) $(LAYOUT_SCRIPTS)/check_cells.tcl)
+
+check-layout-bad-clock-window: $(PARTITION_SPEF_RULE)
 	$(call layout_bad,clock_window,$(BAD_OUT)/clock_window.log,mean arrival,CHECK_LIMITS=$(CASES)/layout_clock_window.tcl \
 	  CHECK_THREADS=$(LAYOUT_THREADS) CHECK_LEVEL=partition CHECK_DB=$(LAYOUT_PARTITION_DB) CHECK_SPEF=$(LAYOUT_PARTITION_SPEF) \
 	  CHECK_CORNER=SS CHECK_MODE=func $(LAYOUT_OPENROAD) $(LAYOUT_SCRIPTS)/check_clock_tree.tcl)
+
+check-layout-bad-ir-drop: $(PARTITION_SPEF_RULE)
 	$(call layout_bad,ir_drop,$(BAD_OUT)/ir_drop.log,drops,CHECK_LIMITS=$(CASES)/layout_ir_drop.tcl \
 	  CHECK_THREADS=$(LAYOUT_THREADS) CHECK_LEVEL=partition CHECK_DB=$(LAYOUT_PARTITION_DB) CHECK_SPEF=$(LAYOUT_PARTITION_SPEF) \
 	  CHECK_REPORT=$(BAD_OUT)/ir_drop.txt $(LAYOUT_OPENROAD) $(LAYOUT_SCRIPTS)/shift_ir.tcl)
+
+check-layout-bad-shift-hold: $(TOP_SPEF_RULE)
 	$(call layout_bad,shift_hold,$(BAD_OUT)/shift_hold.log,under 1000,$(SHIFT_HOLD_ENV) \
 	  CHECK_LIMITS=$(CASES)/layout_shift_hold.tcl CHECK_MODE=shift CHECK_CORNER=FF CHECK_REPORT=$(BAD_OUT)/shift_hold.txt \
 	  $(LAYOUT_OPENROAD) $(LAYOUT_SCRIPTS)/shift_hold.tcl)
+
+check-layout-bad-flat-slack: $(PARTITION_SPEF_RULE) $(TOP_SPEF_RULE)
 	$(call layout_bad,flat_slack,$(BAD_OUT)/flat_slack.log,setup slack,$(FLAT_ENV) \
 	  CHECK_LIMITS=$(CASES)/layout_flat_slack.tcl CHECK_CORNER=SS CHECK_REPORT=$(BAD_OUT)/flat_slack.txt $(LAYOUT_STA) $(LAYOUT_SCRIPTS)/flat_timing.tcl)

@@ -11,13 +11,17 @@
 #
 # The partition's whole run and its own checks run beside the top's flow, which needs the
 # partition's views only: the top's stages use 11 to 14 threads, the partition's side 2 to 3.
-# The top's whole run then has the machine alone (it peaks near 28 GB), and the top's own
-# checks follow it, one at a time.
+# The top's whole run (12 jobs, near 28 GB at its peak) then runs beside the top's own checks,
+# which start once the partition's side has ended, one at a time, each once the machine has
+# SIGNOFF_CHECK_MEMORY_GB free; the operating system ends such a check before the whole run
+# if memory runs out. The top's IR checks take up to 18 GB a mode and read the whole run's
+# power, so they follow it.
 set -u
 out=${SIGNOFF_OUT:-build/signoff}
 make=${MAKE:-make}
 partition_jobs=${SIGNOFF_PARTITION_JOBS:-2}
-top_jobs=${SIGNOFF_FULL_JOBS:-14}
+top_jobs=${SIGNOFF_FULL_JOBS:-12}
+check_memory_gb=${SIGNOFF_CHECK_MEMORY_GB:-16}
 # SIGNOFF_RECORD names the levels whose run records its figures in runs/signoff.csv
 # (--record), after a change that moves them; by default each run compares with that file.
 record() {
@@ -53,19 +57,31 @@ skip() {
 partition_checks="check-reset-partition check-reset-top check-reset-final check-scan-partition check-sim-bad \
 check-cells-partition check-clock-partition check-ir-shift-partition model-ocv-check \
 check-top-global-route-cases"
-# The top's own checks, after its whole run (check-top-ir reads that run's power)
-top_checks="check-top-global-route check-reset-top-netlist check-scan-top \
+# The top's own checks beside its whole run, and those after it (check-top-ir reads its power)
+top_checks_beside="check-top-global-route check-reset-top-netlist check-scan-top \
 check-cells-top check-clock-top check-flat-timing check-ir-shift-top check-shift-hold check-layout-bad \
-check-top-ir check-top-ir-bad handoff-check-bad handoff-top-lef-bad top-floorplan-check-bad \
-top-floorplan-rails-bad top-eco-patches-bad handoff-check"
+handoff-check-bad handoff-top-lef-bad top-floorplan-check-bad top-floorplan-rails-bad top-eco-patches-bad \
+handoff-check"
+top_checks_after="check-top-ir check-top-ir-bad"
+top_checks="$top_checks_beside $top_checks_after"
 
-# own_check NAME: runs one own check with the makefile that holds it
+# wait_for_memory: until the machine has check_memory_gb of memory available
+wait_for_memory() {
+  while [ "$(awk '/^MemAvailable:/ { print int($2 / 1048576) }' /proc/meminfo)" -lt "$check_memory_gb" ]; do
+    sleep 60
+  done
+}
+
+# own_check NAME [PREFIX...]: runs one own check with the makefile that holds it; make -k runs
+# every part of the check even when one fails. PREFIX goes before make (for example choom).
 own_check() {
-  case $1 in
-    check-reset-*|check-scan-*|check-sim-bad) step "$1" $make -f scripts/sim_checks.mk "$1" ;;
+  local name=$1
+  shift
+  case $name in
+    check-reset-*|check-scan-*|check-sim-bad) step "$name" "$@" $make -k -f scripts/sim_checks.mk "$name" ;;
     check-cells-*|check-clock-*|check-flat-timing|check-ir-shift-*|check-shift-hold|check-layout-bad)
-      step "$1" $make -f scripts/layout_checks.mk "$1" ;;
-    *) step "$1" $make "$1" ;;
+      step "$name" "$@" $make -k -f scripts/layout_checks.mk "$name" ;;
+    *) step "$name" "$@" $make -k "$name" ;;
   esac
 }
 
@@ -84,14 +100,21 @@ if step partition-build $make partition-final partition-views; then
   side=$!
   step top-build $make top-final
   top_built=$?
-  wait $side
   if [ $top_built -eq 0 ]; then
     step signoff-top signoff run signoff/mirror_top.toml $(record mirror_top) \
-      --out "$out/mirror_top" -j "$top_jobs"
-    for check in $top_checks; do
-      own_check "$check"
+      --out "$out/mirror_top" -j "$top_jobs" &
+    whole=$!
+    wait $side
+    for check in $top_checks_beside; do
+      wait_for_memory
+      own_check "$check" choom -n 500 --
     done
+    wait $whole
+    # The machine is free again: both modes of check-top-ir side by side (make -j 2), then its bad case
+    step check-top-ir $make -k -j 2 check-top-ir
+    own_check check-top-ir-bad
   else
+    wait $side
     skip signoff-top "the top's flow failed"
     for check in $top_checks; do skip "$check" "the top's flow failed"; done
   fi
