@@ -14,8 +14,10 @@
 # The top's whole run (12 jobs, near 28 GB at its peak) then runs beside the top's own checks,
 # which start once the partition's side has ended, one at a time, each once the machine has
 # SIGNOFF_CHECK_MEMORY_GB free; the operating system ends such a check before the whole run
-# if memory runs out. The top's IR checks take up to 18 GB a mode and read the whole run's
-# power, so they follow it.
+# if memory runs out. The top's IR checks take up to 18 GB a session, for which the whole
+# run leaves no room (it was once killed for memory beside check-ir-shift-top), and
+# check-top-ir reads its power, so they follow it: check-top-ir's two modes side by side, then
+# check-ir-shift-top beside check-top-ir-bad.
 set -u
 out=${SIGNOFF_OUT:-build/signoff}
 make=${MAKE:-make}
@@ -57,12 +59,12 @@ skip() {
 partition_checks="check-reset-partition check-reset-top check-reset-final check-scan-partition check-sim-bad \
 check-cells-partition check-clock-partition check-ir-shift-partition model-ocv-check \
 check-top-global-route-cases"
-# The top's own checks beside its whole run, and those after it (check-top-ir reads its power)
+# The top's own checks beside its whole run, and those after it
 top_checks_beside="check-top-global-route check-reset-top-netlist check-scan-top \
-check-cells-top check-clock-top check-flat-timing check-ir-shift-top check-shift-hold check-layout-bad \
-handoff-check-bad handoff-top-lef-bad top-floorplan-check-bad top-floorplan-rails-bad top-eco-patches-bad \
+check-cells-top check-clock-top check-flat-timing check-shift-hold check-layout-bad handoff-check-bad \
+handoff-top-lef-bad top-floorplan-check-bad top-floorplan-rails-bad top-eco-patches-bad \
 handoff-check"
-top_checks_after="check-top-ir check-top-ir-bad"
+top_checks_after="check-top-ir check-ir-shift-top check-top-ir-bad"
 top_checks="$top_checks_beside $top_checks_after"
 
 # wait_for_memory: until the machine has check_memory_gb of memory available
@@ -110,9 +112,13 @@ if step partition-build $make partition-final partition-views; then
       own_check "$check" choom -n 500 --
     done
     wait $whole
-    # The machine is free again: both modes of check-top-ir side by side (make -j 2), then its bad case
+    # The machine is free again: both modes of check-top-ir side by side (make -j 2), then
+    # check-ir-shift-top beside check-top-ir-bad
     step check-top-ir $make -k -j 2 check-top-ir
+    own_check check-ir-shift-top &
+    shift_ir=$!
     own_check check-top-ir-bad
+    wait $shift_ir
   else
     wait $side
     skip signoff-top "the top's flow failed"
