@@ -14,16 +14,23 @@
 # The top's whole run (12 jobs, near 28 GB at its peak) then runs beside the top's own checks,
 # which start once the partition's side has ended, one at a time, each once the machine has
 # SIGNOFF_CHECK_MEMORY_GB free; the operating system ends such a check before the whole run
-# if memory runs out. The top's IR checks take up to 18 GB a session, for which the whole
-# run leaves no room (it was once killed for memory beside check-ir-shift-top), and
-# check-top-ir reads its power, so they follow it: check-top-ir's two modes side by side, then
-# check-ir-shift-top beside check-top-ir-bad.
+# if memory runs out. The top's IR checks take up to 18 GB a session, so they follow the other
+# own checks, still beside the whole run, one at a time, each once the machine has
+# SIGNOFF_IR_MEMORY_GB free: check-ir-shift-top, check-top-ir-bad, then check-top-ir, whose
+# functional mode reads the whole run's power and so waits for its power group. The kernel
+# ends such a check first when memory runs out (oom_score_adj 1000 or 500). A check that fails
+# while the kernel's count of such kills (oom_kill in /proc/vmstat) rose is not recorded: its
+# log is kept as NAME.beside.log and it runs again after the whole run, on a machine with
+# nothing else running.
 set -u
 out=${SIGNOFF_OUT:-build/signoff}
 make=${MAKE:-make}
 partition_jobs=${SIGNOFF_PARTITION_JOBS:-2}
 top_jobs=${SIGNOFF_FULL_JOBS:-12}
 check_memory_gb=${SIGNOFF_CHECK_MEMORY_GB:-16}
+ir_memory_gb=${SIGNOFF_IR_MEMORY_GB:-20}
+# the kernel's count of processes that it ended for memory (a test may name another file)
+oom_counter=${SIGNOFF_OOM_COUNTER:-/proc/vmstat}
 # SIGNOFF_RECORD names the levels whose run records its figures in runs/signoff.csv
 # (--record), after a change that moves them; by default each run compares with that file.
 record() {
@@ -64,14 +71,19 @@ top_checks_beside="check-top-global-route check-reset-top-netlist check-scan-top
 check-cells-top check-clock-top check-flat-timing check-shift-hold check-layout-bad handoff-check-bad \
 handoff-top-lef-bad top-floorplan-check-bad top-floorplan-rails-bad top-eco-patches-bad \
 handoff-check"
-top_checks_after="check-top-ir check-ir-shift-top check-top-ir-bad"
+top_checks_after="check-ir-shift-top check-top-ir-bad check-top-ir"
 top_checks="$top_checks_beside $top_checks_after"
 
-# wait_for_memory: until the machine has check_memory_gb of memory available
+# wait_for_memory [GB]: until the machine has GB (check_memory_gb by default) of memory available
 wait_for_memory() {
-  while [ "$(awk '/^MemAvailable:/ { print int($2 / 1048576) }' /proc/meminfo)" -lt "$check_memory_gb" ]; do
+  local gb=${1:-$check_memory_gb}
+  while [ "$(awk '/^MemAvailable:/ { print int($2 / 1048576) }' /proc/meminfo)" -lt "$gb" ]; do
     sleep 60
   done
+}
+
+oom_kills() {
+  awk '$1 == "oom_kill" { print $2 }' "$oom_counter"
 }
 
 # own_check NAME [PREFIX...]: runs one own check with the makefile that holds it; make -k runs
@@ -85,6 +97,25 @@ own_check() {
       step "$name" "$@" $make -k -f scripts/layout_checks.mk "$name" ;;
     *) step "$name" "$@" $make -k "$name" ;;
   esac
+}
+
+# ir_check NAME [PREFIX...]: one of the top's IR checks; check-top-ir runs its shift mode, then
+# its functional mode
+ir_check() {
+  local name=$1
+  shift
+  case $name in
+    check-top-ir) step "$name" "$@" $make -k check-top-ir-shift check-top-ir-func ;;
+    *) own_check "$name" "$@" ;;
+  esac
+}
+
+# wait_for_power: until the top's whole run has reported its power group, or has ended
+wait_for_power() {
+  while kill -0 "$whole" 2> /dev/null \
+      && ! grep -qE '^ *(PASS|FAIL|OPEN|N/A) +power ' "$logs/signoff-top.log" 2> /dev/null; do
+    sleep 60
+  done
 }
 
 partition_side() {
@@ -111,14 +142,24 @@ if step partition-build $make partition-final partition-views; then
       wait_for_memory
       own_check "$check" choom -n 500 --
     done
+    again=""
+    for check in $top_checks_after; do
+      [ "$check" = check-top-ir ] && wait_for_power
+      wait_for_memory "$ir_memory_gb"
+      kills=$(oom_kills)
+      if ! ir_check "$check" choom -n 500 --; then
+        if [ "$(oom_kills)" != "$kills" ]; then
+          sed -i "/^$check /d" "$steps"
+          mv "$logs/$check.log" "$logs/$check.beside.log"
+          echo "$check ended while the kernel ended a process for memory; it runs again after the whole run"
+          again="$again $check"
+        fi
+      fi
+    done
     wait $whole
-    # The machine is free again: both modes of check-top-ir side by side (make -j 2), then
-    # check-ir-shift-top beside check-top-ir-bad
-    step check-top-ir $make -k -j 2 check-top-ir
-    own_check check-ir-shift-top &
-    shift_ir=$!
-    own_check check-top-ir-bad
-    wait $shift_ir
+    for check in $again; do
+      ir_check "$check"
+    done
   else
     wait $side
     skip signoff-top "the top's flow failed"
