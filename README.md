@@ -26,13 +26,12 @@ routed its changes: on the extraction of its first route the top misses function
 on 2 endpoints and hold by 10.5 ps at FF on 4, with 6 pins over the slew limit, and the check of the
 restored database found 965 markers on the ECO's nets, 233 after the first marker pass; that pass,
 which routes for DRC alone, took setup back to -54.8 ps on 81 endpoints, and the round was stopped
-in its second pass to give the machine to a whole sign-off run of t19 (`runs/top_eco.rst`). The
-first whole sign-off run of t19, on the old machine, passed DRC in the deck's 733 windows, LVS,
-grid, power, parasitics, corners and every function check, and failed the slack and slew items above
-and the IR items of the 'tool:' rows; it stopped with the session before its clock, SDC, exception,
-routing and level checks reported, so it has no verdict (`runs/top_signoff.rst`). `make signoff` from a clean checkout at `bfccb0b` built both levels again to the same figures,
-passed the partition's whole run, and ran the top's: `SIGNOFF FAIL` only on three stale `clocks`
-rows (now removed), with its other misses OPEN. The top's
+in its second pass to give the machine to a whole sign-off run of t19 (`runs/top_eco.rst`). t19's
+whole sign-off run, in `make signoff` at `bfccb0b`, passed DRC in the deck's 733 windows, LVS,
+grid, power, parasitics, corners, routing, SDC, exceptions, every clock item and every function
+check; its
+slack, slew and IR items fail, each in `signoff/pending` with its figure (`runs/top_signoff.rst`).
+The top's
 figures come from the repository at `8bb8776` (t19, built again by `make signoff` at `bfccb0b`; its
 ECO round r1 at `cc25ca7`) unless a row names an
 earlier run (t16h at `b6ac6f8`, t17 at `a3deaad`), the partition's from `1c5ca5a` (p19), and
@@ -59,9 +58,9 @@ earlier run (t16h at `b6ac6f8`, t17 at `a3deaad`), the partition's from `1c5ca5a
 | top detailed route | no violation | t19: none left after nine iterations (24,066 at the first), no antenna violation; no ECO route has run on it (t17 round r2: 60 of the router's own and 135 markers on the ECO's nets) | t19 |
 | top DRC, LVS, grid in sign-off | clean | t19: DRC passes in the deck's 733 of 3,663 windows, LVS passes (metal traced to the cells' pins), grid passes (t17 round r2: 21 markers and 7 shorts; t16h: 1,177 spacing markers) | t19 whole sign-off run |
 | top size | die at most 360,000 um2 | 359,184 um2 (983.232 x 365.310 um) | t16 to t19 |
-| top static IR drop | 1.6% at the workload's power | sign-off hangs each partition's current on one node ('tool:' rows, 3.80% and 3.98% on t19 with signoff 1.6d; 3.78% and 3.95% on t16g); `check-top-ir` at 1.25 times: VDD 0.969%, VSS 1.435% on t17 (t16g: 1.489% and 1.879% before T15); not read on t19, where the session was killed for memory beside the whole run | t19 whole run; t17's first ECO database, `check-top-ir-func` (`74f30e8`) |
-| top shift IR drop | 2.0% at 1.25 times an alternating shift | VDD 0.372%, VSS 0.485% (t16e: 0.386% and 0.491%; t15: 0.816% and 0.848%); not finished on t19 | t17's first ECO database, `check-top-ir-shift` |
-| combined IR drop, both levels | 3% at 1.25 times | func VDD 1.63%, VSS 2.37%; shift 0.74% and 1.08% | p19 (functional figures times 1.25) with t17's first ECO database |
+| top static IR drop | 1.6% at the workload's power | sign-off hangs each partition's whole current on one node ('tool:' rows: VDD 3.80%, VSS 3.98% on t19); `check-top-ir`, which spreads each partition's current along its straps and stands in for them, has not read t19 (t17's first ECO database at 1.25 times: VDD 0.969%, VSS 1.435%) | t19 whole run; t17 `check-top-ir-func` |
+| top shift IR drop | 2.0% at 1.25 times an alternating shift | **miss**: VDD 2.122% (14.85 mV) at `u_partition2`, VSS 2.430% (17.01 mV) at `u_partition4`, with each partition's shift current on one node; `check-top-ir-shift`, which spreads it along the straps, has not read t19 (t17's first ECO database: 0.372% and 0.485%) | t19 `check-ir-shift-top` (`make signoff` at `bfccb0b`); t17 `check-top-ir-shift` |
+| combined IR drop, both levels | 3% at 1.25 times | shift: **miss**, VSS 3.022% (top 2.430%, partition 0.592%), VDD 2.486% (2.122% and 0.364%); func: the partition's share VDD 0.663%, VSS 0.934% (p19's 0.530% and 0.747% at 1.25 times), the top's not read on t19 (with t17's figures 1.63% and 2.37%) | t19 `check-ir-shift-top`, p19 `check-ir-shift-partition` and whole run; t17 `check-top-ir-func` |
 | flat timing, top with partitions | slack >= 0 | t19: setup -113.0 ps at SS (116 endpoints, all in the top), hold -2.5 ps at FF (8), none inside the partitions (t17's first ECO: -7.4 and -23.4 ps; t15: -72.1 and -201.0 ps with 2,480 hold misses inside the partitions), all estimates | t19 `check-flat-timing` |
 | scan chains | at most 300 flops (280 aimed) | partition 40 of 265 or 266; top 40, longest 294 | p19, t19 |
 | scan shift simulation | every chain, all four phases | partition 40 chains, 6,895 bits compared (p19); top 360 chains, 71,689 bits (t19); none wrong, every `scan_out` 0 once `scan_en` falls | p19 `check-scan-partition`, t19 `check-scan-top` |
@@ -86,7 +85,7 @@ used in place. `make model` needs Debian's `rumur`. `.ci/run` installs the Debia
 | command | what it does |
 |---|---|
 | `make ci` | the test command of CI: function checks of both levels, the partition flow through global placement, `signoff --early` on both levels, the floorplan rules and the global route overflow check's cases |
-| `make signoff` | both levels from a clean checkout to GDS, the whole `signoff run` of each, the own checks and the hand-off views, then `build/signoff/summary.txt`, which lists every step as passed, as a miss whose row in `signoff/pending` gives its figure, or as failed (`scripts/signoff_all.sh`; outside CI, about eight hours); `SIGNOFF_RECORD=mirror_top` records that level's figures in `runs/signoff.csv` after a change that moves them |
+| `make signoff` | both levels from a clean checkout to GDS, the whole `signoff run` of each, the own checks and the hand-off views, then `build/signoff/summary.txt`, which lists every step as passed, as a miss whose row in `signoff/pending` gives its figure, or as failed (`scripts/signoff_all.sh`; outside CI). The top's own checks, its IR checks last, run beside its whole run, and an IR check that fails while the kernel ends a process for memory runs again after it. At `2d0abd9`, on 15 cores at 2.0 GHz from an empty build folder, the partition's flow took 2 h 10 min and the top's reached its detailed route after 1 h 50 min; the top's whole run took 5 h 5 min at `bfccb0b` on an earlier machine; `SIGNOFF_RECORD=mirror_top` records that level's figures in `runs/signoff.csv` after a change that moves them |
 | `make handoff` | the hand-off views of both levels from their final databases under `build/handoff`; `make handoff-check` reads them back and `make handoff-check-bad` shows each read-back rejecting its bad case, and `make handoff-top-lef-bad` the abstract's band guard (needs the top's final database) |
 | `make partition-place`, `partition-stitch`, `partition-cts`, `partition-route`, `partition-final`, `partition-views` | the partition's stages |
 | `make -f flow/top.mk top-place`, `top-stitch`, `top-cts`, `top-global-route`, `top-route`, `top-eco`, `top-final` | the top's stages, each at the thread count that t19 was built with (12 to the scan stitch, 11 for the tree, 14 from the global route on; `TOP_THREADS` sets one count for all, which gives another layout); the global route goes on past the overflow that its repair leaves (`TOP_ROUTE_ALLOW_CONGESTION=0` stops it there), and `make check-top-global-route` judges that overflow; `top-eco` repairs on the routed database's extraction and routes only what it changed, keeping every other wire, and `top-final` reads its output with `TOP_ECO=1` (off by default, as t19 was built) |
@@ -160,16 +159,9 @@ Every miss of a sign-off check stands in `signoff/pending` with its figure, run 
   pass routed 895 nets for DRC alone and took setup to -54.8 ps on 81 endpoints and the slew
   misses to 41 pins; which nets lengthened was not traced. The round was stopped in its second
   pass, so no ECO'd t19 has a final database, a GDS or a sign-off run.
-- t19's whole sign-off run (before the ECO) never finished; it stopped with its session and the
-  machine was then replaced: `clocks`, `sdc`, `exceptions`, `routing`, `levels`, `goals`, `faults`
-  and `record` had not reported (its timing audits run one mode and corner at a time), so it has no
-  verdict and `runs/signoff.csv` no row of t19. Every item that it had failed stands in
-  `signoff/pending` with t19's figure; the `clocks` rows still carry t16g's, the last run in which
-  `clocks` reported. An earlier attempt was killed for memory beside the own checks
-  (`runs/top_signoff.rst`). A new whole run on the rebuilt t19, without the ECO, passed DRC, LVS,
-  grid, power, parasitics, corners and every function check, and its electrical and slack items
-  are OPEN (every miss on the pending list), but its timing audits had not ended when the
-  session's time ran short, so it too has no verdict.
+- t19's whole sign-off run, in `make signoff` at `bfccb0b`, ended `SIGNOFF FAIL` on three `clocks`
+  rows alone, which carried t16g's clock slew and have since been removed; every other item that
+  it failed stands in `signoff/pending` with t19's figure.
 - DRC after the ECO (T17): the router read each held wire (a special box of shape type NONE) as
   longer than its metal and does not judge end-of-line rules at a held line end, so the ECO runs
   in rounds (`flow/top/eco_round.sh`) whose marker passes route the nets of `eco_drc.py`'s markers
@@ -208,26 +200,22 @@ Every miss of a sign-off check stands in `signoff/pending` with its figure, run 
   7 of them such paths.
 - The top's static IR drop: sign-off puts each partition's whole current on one node ('tool:' rows,
   tried again with signoff 1.6d on t16g, on t17's first ECO database and on t19, with the same
-  node per partition: 3.80% and 3.98% on t19).
-  `check-top-ir` stands in and passes on t17 (VDD 0.969%, VSS 1.435%); both levels together stay
-  within 3% (1.66% and 2.25%). Shift on t17: 0.372% and 0.485% against 2.0%.
+  node per partition: 3.80% and 3.98% on t19). `check-top-ir` stands in, spreading each
+  partition's current along its straps: it passes on t17's first ECO database (VDD 0.969%, VSS
+  1.435% against 1.6%) and has not read t19.
+- Top shift IR drop, a miss: `check-ir-shift-top` on t19 reads VSS 2.430% at `u_partition4` and
+  VDD 2.122% at `u_partition2` against 2.0%, and 3.022% with the partition's 0.592% against 3%.
 - Flat timing: t15's 2,480 hold misses inside the partitions are gone on t16e and on t17's first
   ECO database (setup -7.4 ps on 3 endpoints, hold -23.4 ps on 35, all in the top's own registers,
   `runs/top_flat_timing.rst`). It was not run on t17's second round.
-- `make signoff` from a clean checkout at `bfccb0b` (`make signoff SIGNOFF_RECORD=mirror_top`, on
-  a machine whose build folder started empty) built p19 and t19 again with every stage's figure
-  equal to the records; t19's detailed route took the violation counts of its first build. The
-  partition's whole run passed (`SIGNOFF PASS`, 29 passed, its record check too), and so did each
-  of its own checks. The top's whole run (5 h 5 min at `-j 14`) ends `SIGNOFF FAIL` on `clocks`
-  alone: three pending rows that carried t16g's clock slew, which t19 passes, so they are removed.
-  DRC, LVS, grid, power, parasitics, corners, routing, levels, goals, SDC, exceptions and every
-  function check pass. Electrical, slack and IR are OPEN with t19's figures, every miss on the
-  pending list. `runs/signoff.csv` now holds t19's figures. The top's own checks, the hand-off
-  check and `build/signoff/summary.txt` followed that run and had not all ended when this landed
-  (`runs/top_signoff.rst`). The run before it, at `a769dbf`, stopped at the top's global route on
-  the congestion report's `comment:` lines, which the overflow reader now takes. The global route's
+- `make signoff` has not reached its summary in any run. The run at `2d0abd9`, from an empty
+  build folder on a new machine, built p19 to its recorded figures in 2 h 10 min and passed the
+  partition's whole run (`SIGNOFF PASS`, 29 passed) and each of its own checks; when this landed
+  it was in the top's detailed route, with the top's whole run (5 h 5 min at `bfccb0b` on an
+  earlier machine), its own checks, `handoff-check` and the summary to follow
+  (`runs/top_signoff.rst`). The global route's
   overflow after its repair, 36 over capacity in 24 gcells in the north channel over partition 3,
-  no longer stops the stage: `check-top-global-route` fails on it, `signoff/pending` lists it, and
+  does not stop the stage: `check-top-global-route` fails on it, `signoff/pending` lists it, and
   the detailed route leaves no violation.
 - The top's 40 chains: 32 hold more than the 280 aimed for (limit 300).
 - Mutant survivors. Partition: `u_tracker.release_push[0]` stuck at 1 in the release queue's store,
