@@ -117,3 +117,4 @@ t19e,81f53ea,mirror_top,eco round r1 repairs (no route),15.8,0.0,10.0,not run,no
 t19,cc25ca7,mirror_top,eco r1 first route,-12.9,-21.8,-10.5,not run,965,12530,"make top-eco with TOP_ECO_ROUNDS=1 at 14 threads on the rebuilt t19; clock split and repairs as t19e; first route 33 min and 22.2 GB (16197 nets routed and 75291 held; 13312 router violations after the first iteration then none); drc column: eco_drc markers on the ECO nets (and 21 between unchanged nets); timing func only at SS and FF on its extraction (trial_eco_r1_0); setup misses on 2 endpoints and hold on 4; 6 slew pins over; core skew 78.6 ps at SS; first marker pass 39 min (34 router violations) then 233 markers"
 t19,cc25ca7,mirror_top,eco r1 marker pass 1,-54.8,-1264.1,-9.4,not run,233,12530,"895 marker nets routed again with 90593 held (37 min and 21.9 GB; 34 router violations left); drc column: eco_drc markers on the ECO nets after it; timing func only on its extraction (trial_eco_r1_1): setup misses on 81 shared-buffer output registers of port 1 behind write_port[1].select[7] (first route: 2); 41 slew pins over; core skew 81.2 ps at SS; the second pass was stopped in its fourth iteration to give the machine to the whole sign-off run"
 t19,bfccb0b,mirror_top,final (make signoff),-113.0,-2583.9,-0.5,36,0,12335,"make signoff SIGNOFF_RECORD=mirror_top from an empty build folder on p19 built again (same stamps); stages at the pinned thread counts (12, 11, 14) with TOP_ROUTE_ALLOW_CONGESTION=1 and TOP_ECO=0 by default; overflow column: after the global route's repair, in 24 gcells (check-top-global-route fails on it); detailed route 89 min with the violation counts of t19's first build; every figure equal to t19's"
+t19,2d0abd9,mirror_top,final (make signoff),-113.0,-2583.9,-0.5,36,0,12335,"make signoff from an empty build folder on a new machine (15 cores at 2.0 GHz) on p19 built in the same run (7813 s, p19's figures and router counts); top-build 18580 s at the pinned thread counts with TOP_ROUTE_ALLOW_CONGESTION=1 and TOP_ECO=0; detailed route 3 h 1 min with the violation counts of t19's first build; every figure equal to t19's; the session's end stops the run in the top's whole run, started at 22:18 UTC"

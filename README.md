@@ -32,8 +32,8 @@ grid, power, parasitics, corners, routing, SDC, exceptions, every clock item and
 check; its
 slack, slew and IR items fail, each in `signoff/pending` with its figure (`runs/top_signoff.rst`).
 The top's
-figures come from the repository at `8bb8776` (t19, built again by `make signoff` at `bfccb0b`; its
-ECO round r1 at `cc25ca7`) unless a row names an
+figures come from the repository at `8bb8776` (t19, built again by `make signoff` at `bfccb0b` and
+`2d0abd9`; its ECO round r1 at `cc25ca7`) unless a row names an
 earlier run (t16h at `b6ac6f8`, t17 at `a3deaad`), the partition's from `1c5ca5a` (p19), and
 `runs/runs.csv` gives each run's commit.
 
@@ -85,7 +85,7 @@ used in place. `make model` needs Debian's `rumur`. `.ci/run` installs the Debia
 | command | what it does |
 |---|---|
 | `make ci` | the test command of CI: function checks of both levels, the partition flow through global placement, `signoff --early` on both levels, the floorplan rules and the global route overflow check's cases |
-| `make signoff` | both levels from a clean checkout to GDS, the whole `signoff run` of each, the own checks and the hand-off views, then `build/signoff/summary.txt`, which lists every step as passed, as a miss whose row in `signoff/pending` gives its figure, or as failed (`scripts/signoff_all.sh`; outside CI). The top's own checks, its IR checks last, run beside its whole run, and an IR check that fails while the kernel ends a process for memory runs again after it. At `2d0abd9`, on 15 cores at 2.0 GHz from an empty build folder, the partition's flow took 2 h 10 min and the top's reached its detailed route after 1 h 50 min; the top's whole run took 5 h 5 min at `bfccb0b` on an earlier machine; `SIGNOFF_RECORD=mirror_top` records that level's figures in `runs/signoff.csv` after a change that moves them |
+| `make signoff` | both levels from a clean checkout to GDS, the whole `signoff run` of each, the own checks and the hand-off views, then `build/signoff/summary.txt`, which lists every step as passed, as a miss whose row in `signoff/pending` gives its figure, or as failed (`scripts/signoff_all.sh`; outside CI). The top's own checks, its IR checks last, run beside its whole run, and an IR check that fails while the kernel ends a process for memory runs again after it. At `2d0abd9`, on 15 cores at 2.0 GHz from an empty build folder, the partition's flow took 2 h 10 min and the top's 5 h 10 min; the top's whole run took 5 h 5 min at `bfccb0b` on an earlier machine; `SIGNOFF_RECORD=mirror_top` records that level's figures in `runs/signoff.csv` after a change that moves them |
 | `make handoff` | the hand-off views of both levels from their final databases under `build/handoff`; `make handoff-check` reads them back and `make handoff-check-bad` shows each read-back rejecting its bad case, and `make handoff-top-lef-bad` the abstract's band guard (needs the top's final database) |
 | `make partition-place`, `partition-stitch`, `partition-cts`, `partition-route`, `partition-final`, `partition-views` | the partition's stages |
 | `make -f flow/top.mk top-place`, `top-stitch`, `top-cts`, `top-global-route`, `top-route`, `top-eco`, `top-final` | the top's stages, each at the thread count that t19 was built with (12 to the scan stitch, 11 for the tree, 14 from the global route on; `TOP_THREADS` sets one count for all, which gives another layout); the global route goes on past the overflow that its repair leaves (`TOP_ROUTE_ALLOW_CONGESTION=0` stops it there), and `make check-top-global-route` judges that overflow; `top-eco` repairs on the routed database's extraction and routes only what it changed, keeping every other wire, and `top-final` reads its output with `TOP_ECO=1` (off by default, as t19 was built) |
@@ -209,11 +209,11 @@ Every miss of a sign-off check stands in `signoff/pending` with its figure, run 
   ECO database (setup -7.4 ps on 3 endpoints, hold -23.4 ps on 35, all in the top's own registers,
   `runs/top_flat_timing.rst`). It was not run on t17's second round.
 - `make signoff` has not reached its summary in any run. The run at `2d0abd9`, from an empty
-  build folder on a new machine, built p19 to its recorded figures in 2 h 10 min and passed the
-  partition's whole run (`SIGNOFF PASS`, 29 passed) and each of its own checks; when this landed
-  it was in the top's detailed route, with the top's whole run (5 h 5 min at `bfccb0b` on an
-  earlier machine), its own checks, `handoff-check` and the summary to follow
-  (`runs/top_signoff.rst`). The global route's
+  build folder on a new machine, built p19 (2 h 10 min) and t19 (5 h 10 min) to their recorded
+  figures and passed the partition's whole run (`SIGNOFF PASS`, 29 passed) and each of its own
+  checks; when this landed it had just started the top's whole run (5 h 5 min at `bfccb0b` on an
+  earlier machine), which the end of its session stops before the top's own checks,
+  `handoff-check` and the summary (`runs/top_signoff.rst`). The global route's
   overflow after its repair, 36 over capacity in 24 gcells in the north channel over partition 3,
   does not stop the stage: `check-top-global-route` fails on it, `signoff/pending` lists it, and
   the detailed route leaves no violation.
